@@ -53,7 +53,9 @@ Port              Period       Logic
 asynchronously and released through a two-stage synchronizer in its own
 domain. While a reset is asserted, every valid and ready output of its domain
 is 0 from the assertion onwards, not only from the next edge, so no transfer
-completes on any edge while the reset is asserted.
+completes on any edge while the reset is asserted. The one exception is
+``ahb_hreadyout``, which is 1 (with ``ahb_hresp`` 0) while the fabric reset is
+asserted, as AHB-Lite requires of a slave in reset.
 
 The minimum reset lengths follow from what each reset must clear.
 
@@ -241,7 +243,8 @@ Address            Register             Type  Description
 =================  ===================  ====  ================================
 
 In the base revision ``CTRL`` reads 0 and ignores writes. Reserved bits read
-0 and ignore writes. ``CTX_CMD`` reads 0.
+0 and ignore writes. ``CTX_CMD`` reads 0. A write to a read-only register
+(``ACTIVE``, ``CTX_STATUS``, the tracker) ends with ERROR.
 
 4.1 Context registers
 --------------------------------------------------------------------------------
