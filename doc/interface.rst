@@ -126,11 +126,11 @@ Requests leave host_fwd in the order they were accepted. A request accepted at
 edge n is presented on host_fwd from edge n+4, so the earliest forwarding
 transfer is at edge n+5. This latency of 5 cycles holds for every request
 except while host_fwd_ready holds the pipeline, and except for a write held
-by the recopy bound (6.5).
+by the recopy bound (5.4).
 
 ``host_req_ready`` is a registered output. When host_fwd_ready falls, up to two
 requests already in flight are taken into a skid buffer. When a table port is
-needed by another user (6.7), host_req_ready is 0 for one cycle, so the bubble
+needed by another user (5.7), host_req_ready is 0 for one cycle, so the bubble
 comes before acceptance and no accepted request is delayed by it.
 
 3.2 AXI4 manager interfaces (core_clk, south edge)
@@ -223,7 +223,8 @@ operation.
 ================================================================================
 
 Every register is 32 bits wide and taken by word accesses only. Addresses not
-listed here answer with ERROR.
+listed here answer with ERROR. Every register resets to 0 with the core reset,
+so ZERO_EN is 0 after reset and every context is IDLE.
 
 =================  ===================  ====  ================================
 Address            Register             Type  Description
