@@ -274,8 +274,10 @@ Bits     Field       Description
 =======  ==========  ==========================================================
 2:0      STATE       0 IDLE, 1 ACTIVE, 2 STOPPING, 3 STOPPED, 4 DONE
 8        ERROR       a subpage of this context committed ERROR since the last
-                     START
-25:16    FINISHED    subpages committed since the last START (0 to 512)
+                     fresh START
+25:16    FINISHED    subpages committed NEW or ZERO since the last fresh START
+                     (0 to 512); an ERROR commit does not count, so a subpage
+                     retried after a resume counts once
 =======  ==========  ==========================================================
 
 4.2 Gather table
@@ -328,11 +330,14 @@ and sets FINISHED to 0. Steering starts in the cycle the START takes effect,
 and every subpage is taken as OLD until the clear is done.
 
 A fresh start's first subpage is allocated only once the tracker is cleared
-and every host write that was accepted before the START and already past the
-context match (in R3, R4 or R5) has left host_fwd and then T_VIS cycles have
-passed. Such writes were forwarded without a context, so the copy could not
-otherwise see them. With no host write in flight at the START, the delay is
-the tracker clear alone (16 cycles).
+and every host write that was accepted before the START and had already been
+matched against the contexts (in R2 to R5) has left host_fwd and then T_VIS
+cycles have passed. Such writes were forwarded without a context, so the copy
+could not otherwise see them. With no host write in flight at the START, the
+first allocation comes 19 cycles after the START, the 16-word tracker clear
+and its registers. The wait covers every write that matched no context, not
+only writes to the starting context's host range, so a start under heavy
+write traffic can wait up to about T_VIS + 8 cycles longer than it must.
 
 5.2 Steering
 --------------------------------------------------------------------------------
@@ -405,7 +410,10 @@ stall.
 After an entry commits, it is kept for the few cycles in which requests that
 read the tracker before the commit are still in R3 and R4. Such a request is
 steered by the code that the entry committed (NEW, ERROR, or ZERO), never by
-the tracker word it read.
+the tracker word it read. The tracker write lands one edge after the commit,
+and a read on that edge still returns the old code, so the entry stays
+visible until the second advancing pipeline edge after the landing edge:
+without stalls, in the commit cycle and the three cycles after it.
 
 5.5 Stopping, resuming and releasing
 --------------------------------------------------------------------------------

@@ -11,9 +11,6 @@ package hpe_pkg;
   localparam int CONTEXTS     = 8;
   localparam int ENTRIES      = 8;
   localparam int MOVERS       = 4;
-  localparam int SUBPAGES     = 512;
-  localparam int LINES        = 64;
-  localparam int QUARTER_LINES = 16;
 
   // ---------------------------------------------------------------------------
   // Copy protocol
@@ -30,7 +27,6 @@ package hpe_pkg;
   localparam logic [1:0] CODE_OLD   = 2'd0;
   localparam logic [1:0] CODE_NEW   = 2'd1;
   localparam logic [1:0] CODE_ERROR = 2'd2;
-  localparam logic [1:0] CODE_SPARE = 2'd3;
 
   // ---------------------------------------------------------------------------
   // Context states, as read in CTX_STATUS

@@ -1,0 +1,297 @@
+// =============================================================================
+// hpe_dispatcher.sv  Subpage walk, allocation and mover job offers
+// =============================================================================
+
+module hpe_dispatcher
+  import hpe_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      rst_n,
+
+  // Contexts
+  input  logic [CONTEXTS-1:0]       active,
+  input  logic [CONTEXTS-1:0]       copying,
+  input  logic [CONTEXTS-1:0]       fresh_start,
+  input  logic [CONTEXTS-1:0]       walk_restart,
+  input  logic [CONTEXTS-1:0]       cfg_split,
+  input  logic [CONTEXTS-1:0][18:0] cfg_host_base,
+  input  logic [CONTEXTS-1:0][18:0] cfg_frame_base,
+  output logic [CONTEXTS-1:0]       walk_done,
+
+  // Gather words
+  output logic [CONTEXTS-1:0]       gather_request,
+  output logic [CONTEXTS-1:0][7:0]  gather_word_index,
+  input  logic [CONTEXTS-1:0]       gather_grant,
+  input  logic [CONTEXTS-1:0][63:0] gather_word,
+
+  // Tracker words
+  output logic [CONTEXTS-1:0]       tracker_request,
+  output logic [CONTEXTS-1:0][3:0]  tracker_word_index,
+  input  logic [CONTEXTS-1:0]       tracker_grant,
+  input  logic [63:0]               tracker_data,
+  input  logic                      tracker_write_valid,
+  input  logic [6:0]                tracker_write_word,
+  input  logic [63:0]               tracker_write_mask,
+  input  logic [63:0]               tracker_write_data,
+
+  // In-flight table
+  input  logic                      free_available,
+  input  logic [2:0]                free_entry,
+  output logic                      allocate,
+  output logic [2:0]                allocate_context,
+  output logic [8:0]                allocate_subpage,
+  output logic [18:0]               allocate_host_base,
+  output logic [27:0]               allocate_pfn,
+  input  logic                      recopy_valid,
+  input  logic [2:0]                recopy_entry,
+  input  logic [2:0]                recopy_context,
+  input  logic [8:0]                recopy_subpage,
+  input  logic [27:0]               recopy_pfn,
+  input  logic [63:0]               recopy_lines,
+  output logic                      recopy_take,
+
+  // Mover jobs
+  output logic [MOVERS-1:0]         job_valid,
+  input  logic [MOVERS-1:0]         job_ready,
+  output logic [2:0]                job_entry,
+  output logic [MOVERS-1:0][29:0]   job_src,
+  output logic [MOVERS-1:0][29:0]   job_dst,
+  output logic [MOVERS-1:0][15:0]   job_mask,
+  output logic [MOVERS-1:0]         job_valid_next,
+
+  output logic                      busy
+);
+
+  // ---------------------------------------------------------------------------
+  // Walk state
+  // ---------------------------------------------------------------------------
+
+  logic [CONTEXTS-1:0][9:0]  pointer;
+  logic [CONTEXTS-1:0]       gather_valid;
+  logic [CONTEXTS-1:0]       gather_loading;
+  logic [CONTEXTS-1:0]       tracker_valid;
+  logic [CONTEXTS-1:0]       tracker_loading;
+  logic [CONTEXTS-1:0][63:0] tracker_copy;
+  logic [2:0]                last_served;
+
+  // ---------------------------------------------------------------------------
+  // Next subpage of each context
+  // ---------------------------------------------------------------------------
+
+  logic [CONTEXTS-1:0][31:0] entry;
+  logic [CONTEXTS-1:0]       looking;
+  logic [CONTEXTS-1:0]       copied;
+  logic [CONTEXTS-1:0]       skip;
+  logic [CONTEXTS-1:0]       candidate;
+  logic [CONTEXTS-1:0]       step;
+  logic [CONTEXTS-1:0]       word_end;
+  logic [CONTEXTS-1:0]       tracker_end;
+  logic [CONTEXTS-1:0]       tracker_hit;
+  logic [CONTEXTS-1:0][8:0]  walk_subpage;
+  logic [CONTEXTS-1:0][27:0] entry_pfn;
+
+  for (genvar k = 0; k < CONTEXTS; k++) begin : g_walk
+    logic [9:0]  position;
+    logic [63:0] word;
+    logic [63:0] codes;
+
+    assign position = pointer[k];
+    assign word     = gather_word[k];
+    assign codes    = tracker_copy[k];
+
+    assign entry[k]        = position[0] ? word[63:32] : word[31:0];
+    assign entry_pfn[k]    = position[0] ? word[59:32] : word[27:0];
+    assign walk_subpage[k] = position[8:0];
+    assign looking[k] = active[k] && !position[9] && tracker_valid[k];
+    assign copied[k]  = (codes[2 * position[4:0] +: 2] == CODE_NEW);
+
+    // Words are fetched while a fresh start waits, subpages taken after it
+    assign gather_request[k]     = looking[k] && !copied[k] && !gather_valid[k] && !gather_loading[k];
+    assign gather_word_index[k]  = position[8:1];
+    assign tracker_request[k]    = active[k] && !position[9] && !tracker_valid[k] && !tracker_loading[k];
+    assign tracker_word_index[k] = position[8:5];
+
+    assign skip[k]      = copying[k] && looking[k] && (copied[k] || (gather_valid[k] && !entry[k][31]));
+    assign candidate[k] = copying[k] && looking[k] && !copied[k] && gather_valid[k] && entry[k][31];
+    assign walk_done[k] = position[9];
+
+    assign word_end[k]    = position[0];
+    assign tracker_end[k] = (position[4:0] == 5'd31);
+    assign tracker_hit[k] = tracker_write_valid && (tracker_write_word == {3'(k), position[8:5]});
+  end
+
+  // ---------------------------------------------------------------------------
+  // Choice of the next offer
+  // ---------------------------------------------------------------------------
+
+  logic       offer_free;
+  logic       found;
+  logic [2:0] chosen;
+
+  always_comb begin
+    found  = 1'b0;
+    chosen = last_served;
+    for (int i = 1; i <= CONTEXTS; i++) begin
+      if (!found && candidate[3'(last_served + 3'(i))]) begin
+        found  = 1'b1;
+        chosen = 3'(last_served + 3'(i));
+      end
+    end
+  end
+
+  // Recopy rounds go before new subpages so entries drain
+  assign offer_free  = ((job_valid & ~job_ready) == '0);
+  assign recopy_take = recopy_valid & offer_free;
+  assign allocate    = !recopy_valid & offer_free & free_available & found;
+
+  assign allocate_context   = chosen;
+  assign allocate_subpage   = walk_subpage[chosen];
+  assign allocate_host_base = cfg_host_base[chosen];
+  assign allocate_pfn       = entry_pfn[chosen];
+
+  always_comb begin
+    for (int k = 0; k < CONTEXTS; k++) begin
+      step[k] = skip[k] || (allocate && (chosen == 3'(k)));
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Walk update
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pointer         <= '0;
+      gather_valid    <= '0;
+      gather_loading  <= '0;
+      tracker_valid   <= '0;
+      tracker_loading <= '0;
+      last_served     <= 3'd0;
+    end else begin
+      if (allocate) begin
+        last_served <= chosen;
+      end
+      for (int k = 0; k < CONTEXTS; k++) begin
+        if (walk_restart[k]) begin
+          pointer[k]         <= '0;
+          gather_valid[k]    <= 1'b0;
+          gather_loading[k]  <= 1'b0;
+          tracker_valid[k]   <= fresh_start[k];
+          tracker_loading[k] <= 1'b0;
+        end else begin
+          if (gather_loading[k]) begin
+            gather_valid[k] <= 1'b1;
+          end
+          gather_loading[k] <= gather_grant[k];
+
+          if (tracker_loading[k]) begin
+            tracker_valid[k] <= 1'b1;
+          end
+          tracker_loading[k] <= tracker_grant[k];
+
+          if (step[k]) begin
+            pointer[k] <= pointer[k] + 10'd1;
+            if (word_end[k]) begin
+              gather_valid[k]   <= 1'b0;
+              gather_loading[k] <= 1'b0;
+            end
+            if (tracker_end[k]) begin
+              tracker_valid[k]   <= 1'b0;
+              tracker_loading[k] <= 1'b0;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // Copies of the current tracker word follow every tracker write. A fresh
+  // start is known to clear its words, so its first word needs no read.
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < CONTEXTS; k++) begin
+      if (walk_restart[k]) begin
+        tracker_copy[k] <= '0;
+      end else if (tracker_loading[k]) begin
+        tracker_copy[k] <= tracker_data;
+      end else if (tracker_hit[k]) begin
+        tracker_copy[k] <= (tracker_copy[k] & ~tracker_write_mask) | (tracker_write_data & tracker_write_mask);
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Job offer
+  // ---------------------------------------------------------------------------
+
+  logic [2:0]              offer_context;
+  logic [8:0]              offer_subpage;
+  logic [27:0]             offer_pfn;
+  logic [27:0]             frame_page;
+  logic [27:0]             source_page;
+  logic [27:0]             destination_page;
+  logic [MOVERS-1:0][15:0] recopy_masks;
+  logic [MOVERS-1:0]       recopy_quarters;
+  logic [27:0]             source_q;
+  logic [27:0]             destination_q;
+
+  always_comb begin
+    offer_context = recopy_take ? recopy_context : chosen;
+    offer_subpage = recopy_take ? recopy_subpage : allocate_subpage;
+    offer_pfn     = recopy_take ? recopy_pfn : allocate_pfn;
+    frame_page    = {cfg_frame_base[offer_context], offer_subpage};
+
+    if (cfg_split[offer_context]) begin
+      source_page      = frame_page;
+      destination_page = offer_pfn;
+    end else begin
+      source_page      = offer_pfn;
+      destination_page = frame_page;
+    end
+
+    for (int m = 0; m < MOVERS; m++) begin
+      recopy_masks[m]    = recopy_lines[16 * m +: 16];
+      recopy_quarters[m] = |recopy_masks[m];
+    end
+
+    if (recopy_take) begin
+      job_valid_next = recopy_quarters;
+    end else if (allocate) begin
+      job_valid_next = '1;
+    end else begin
+      job_valid_next = job_valid & ~job_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      job_valid <= '0;
+    end else begin
+      job_valid <= job_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (recopy_take) begin
+      job_entry <= recopy_entry;
+      job_mask  <= recopy_masks;
+    end else if (allocate) begin
+      job_entry <= free_entry;
+      job_mask  <= '1;
+    end
+    if (recopy_take || allocate) begin
+      source_q      <= source_page;
+      destination_q <= destination_page;
+    end
+  end
+
+  // Mover m takes lines 16m to 16m+15, so its quarter is address bits 11:10
+  always_comb begin
+    for (int m = 0; m < MOVERS; m++) begin
+      job_src[m] = {source_q, 2'(m)};
+      job_dst[m] = {destination_q, 2'(m)};
+    end
+  end
+
+  assign busy = |job_valid;
+
+endmodule

@@ -1,0 +1,132 @@
+// =============================================================================
+// hpe_gather_port.sv  Gather table of one context and its port
+// =============================================================================
+
+module hpe_gather_port (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // Redirect
+  input  logic        advance,
+  input  logic        redirect_read,
+  input  logic [7:0]  redirect_word,
+  input  logic        redirect_hold,
+  input  logic        redirect_half,
+  output logic [28:0] captured_entry,
+
+  // Dispatcher
+  input  logic        dispatch_request,
+  input  logic [7:0]  dispatch_word,
+  output logic        dispatch_grant,
+
+  // Register access
+  input  logic        access_read,
+  input  logic        access_write,
+  input  logic [7:0]  access_word,
+  input  logic        access_half,
+  input  logic [31:0] access_data,
+  output logic        access_grant,
+
+  // Word of the last dispatcher or register read
+  output logic [63:0] word,
+  output logic        bubble_request
+);
+
+  // ---------------------------------------------------------------------------
+  // Arbitration
+  // ---------------------------------------------------------------------------
+
+  // The redirect always goes first. Another user may read only where the
+  // macro output is not still owed to a request held in R3 by a stall.
+  logic        redirect_now;
+  logic        port_free;
+  logic        ram_enable;
+  logic        ram_write;
+  logic [7:0]  ram_address;
+  logic [63:0] ram_write_data;
+  logic [63:0] ram_read_data;
+
+  assign redirect_now   = redirect_read & advance;
+  assign port_free      = !redirect_now & (advance | !redirect_hold);
+  assign access_grant   = port_free & (access_read | access_write);
+  assign dispatch_grant = port_free & dispatch_request & !(access_read | access_write);
+
+  assign ram_enable  = redirect_now | access_grant | dispatch_grant;
+  assign ram_write   = access_grant & access_write;
+
+  always_comb begin
+    if (redirect_now) begin
+      ram_address = redirect_word;
+    end else if (access_grant) begin
+      ram_address = access_word;
+    end else begin
+      ram_address = dispatch_word;
+    end
+  end
+
+  // Read-modify-write of one 32-bit entry
+  assign ram_write_data = access_half ? {access_data, word[31:0]} : {word[63:32], access_data};
+
+  hpe_gather_ram u_ram (
+    .clk        (clk),
+    .enable     (ram_enable),
+    .write      (ram_write),
+    .address    (ram_address),
+    .write_data (ram_write_data),
+    .read_data  (ram_read_data)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Read registers
+  // ---------------------------------------------------------------------------
+
+  logic word_load;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      word_load <= 1'b0;
+    end else begin
+      word_load <= dispatch_grant | (access_grant & access_read);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (word_load) begin
+      word <= ram_read_data;
+    end
+    // VALID and PFN are all that steering needs
+    if (advance && redirect_hold) begin
+      if (redirect_half) begin
+        captured_entry <= {ram_read_data[63], ram_read_data[59:32]};
+      end else begin
+        captured_entry <= {ram_read_data[31], ram_read_data[27:0]};
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Bubble request
+  // ---------------------------------------------------------------------------
+
+  logic       waiting;
+  logic [3:0] wait_count;
+  logic       bubble_sent;
+
+  assign waiting        = (dispatch_request | access_read | access_write) & !(dispatch_grant | access_grant);
+  assign bubble_request = waiting & (wait_count == 4'd15) & !bubble_sent;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !waiting) begin
+      wait_count  <= 4'd0;
+      bubble_sent <= 1'b0;
+    end else begin
+      if (wait_count != 4'd15) begin
+        wait_count <= wait_count + 4'd1;
+      end
+      if (bubble_request) begin
+        bubble_sent <= 1'b1;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,335 @@
+// =============================================================================
+// hpe_redirect.sv  Host request steering pipeline, R1 to R5
+// =============================================================================
+
+module hpe_redirect
+  import hpe_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      gated_clk,
+  input  logic                      rst_n,
+
+  // Host request port
+  input  logic                      host_req_valid,
+  output logic                      host_req_ready,
+  input  logic [39:0]               host_req_addr,
+  input  logic [3:0]                host_req_opcode,
+  input  logic [15:0]               host_req_tag,
+  output logic                      host_fwd_valid,
+  input  logic                      host_fwd_ready,
+  output logic [39:0]               host_fwd_addr,
+  output logic [3:0]                host_fwd_opcode,
+  output logic [15:0]               host_fwd_tag,
+
+  // Context configuration
+  input  logic [CONTEXTS-1:0]       steering,
+  input  logic [CONTEXTS-1:0]       cfg_split,
+  input  logic [CONTEXTS-1:0][18:0] cfg_host_base,
+  input  logic [CONTEXTS-1:0][18:0] cfg_frame_base,
+  input  logic [CONTEXTS-1:0]       clearing,
+  input  logic                      fence_set,
+  input  logic                      bubble_request,
+
+  // Recopy hold
+  output logic                      r1_write,
+  output logic [27:0]               r1_page,
+  input  logic                      r1_hold,
+
+  // Table reads
+  output logic                      advance,
+  output logic                      r2_hit,
+  output logic [2:0]                r2_context,
+  output logic [7:0]                r2_word,
+  output logic                      r3_hit,
+  output logic [2:0]                r3_context,
+  output logic [8:0]                r3_subpage,
+  input  logic [CONTEXTS-1:0][28:0] gather_entry,
+  input  logic [1:0]                tracker_code,
+
+  // In-flight table
+  output logic                      r4_hit,
+  output logic                      r4_write,
+  output logic [2:0]                r4_context,
+  output logic [8:0]                r4_subpage,
+  output logic [5:0]                r4_line,
+  input  logic                      r4_in_flight,
+  input  logic                      r4_committed,
+  input  logic [1:0]                r4_committed_code,
+
+  // Forwarded writes
+  output logic                      r5_write_hit,
+  output logic                      r5_unmatched,
+  output logic                      r5_fence,
+  output logic [2:0]                r5_context,
+  output logic [8:0]                r5_subpage,
+  output logic [5:0]                r5_line,
+  output logic                      transfer,
+
+  // Activity
+  output logic                      busy,
+  output logic                      fence_pending
+);
+
+  // ---------------------------------------------------------------------------
+  // R1 port register and skid buffer
+  // ---------------------------------------------------------------------------
+
+  // Entry 0 is the port register, entries 1 and 2 the skid buffer. Ready
+  // follows the occupancy of the previous cycle, so it depends on no input
+  // and returns only once the skid has drained, which restores latency 5.
+  logic [39:0] queue_address [3];
+  logic [3:0]  queue_opcode [3];
+  logic [15:0] queue_tag [3];
+  logic [1:0]  count;
+  logic [1:0]  count_after_pop;
+  logic        ready;
+  logic        accept;
+  logic        head_valid;
+  logic        pop;
+
+  assign host_req_ready  = ready & rst_n;
+  assign accept          = host_req_valid & host_req_ready;
+  assign head_valid      = (count != 2'd0);
+  assign pop             = head_valid & advance & !r1_hold;
+  assign count_after_pop = count - 2'(pop);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count <= 2'd0;
+      ready <= 1'b0;
+    end else begin
+      count <= count_after_pop + 2'(accept);
+      ready <= (count <= 2'd1) & !bubble_request;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 3; i++) begin
+      if (accept && (count_after_pop == 2'(i))) begin
+        queue_address[i] <= host_req_addr;
+        queue_opcode[i]  <= host_req_opcode;
+        queue_tag[i]     <= host_req_tag;
+      end else if (pop && (i < 2)) begin
+        queue_address[i] <= queue_address[(i + 1) % 3];
+        queue_opcode[i]  <= queue_opcode[(i + 1) % 3];
+        queue_tag[i]     <= queue_tag[(i + 1) % 3];
+      end
+    end
+  end
+
+  assign r1_write = head_valid & queue_opcode[0][3];
+  assign r1_page  = queue_address[0][39:12];
+
+  // ---------------------------------------------------------------------------
+  // Context match
+  // ---------------------------------------------------------------------------
+
+  logic [CONTEXTS-1:0] match;
+  logic                hit;
+  logic [2:0]          hit_context;
+
+  always_comb begin
+    hit         = 1'b0;
+    hit_context = 3'd0;
+    for (int k = CONTEXTS - 1; k >= 0; k--) begin
+      match[k] = steering[k] && (queue_address[0][39:21] == cfg_host_base[k]);
+      if (match[k]) begin
+        hit         = 1'b1;
+        hit_context = 3'(k);
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Pipeline registers R2 to R5
+  // ---------------------------------------------------------------------------
+
+  logic        r2_valid;
+  logic [39:0] r2_address;
+  logic [3:0]  r2_opcode;
+  logic [15:0] r2_tag;
+  logic        r2_hit_flag;
+  logic [2:0]  r2_context_q;
+  logic        r2_fence;
+
+  logic        r3_valid;
+  logic [39:0] r3_address;
+  logic [3:0]  r3_opcode;
+  logic [15:0] r3_tag;
+  logic        r3_hit_flag;
+  logic [2:0]  r3_context_q;
+  logic        r3_fence;
+  logic        r3_force_old;
+
+  logic        r4_valid;
+  logic [39:0] r4_address;
+  logic [3:0]  r4_opcode;
+  logic [15:0] r4_tag;
+  logic        r4_hit_flag;
+  logic [2:0]  r4_context_q;
+  logic        r4_fence;
+  logic        r4_force_old;
+
+  logic        r5_valid;
+  logic [39:0] r5_address;
+  logic [3:0]  r5_opcode;
+  logic [15:0] r5_tag;
+  logic        r5_hit_flag;
+  logic [2:0]  r5_context_q;
+  logic [8:0]  r5_subpage_q;
+  logic        r5_fence_q;
+
+  logic [39:0] steered_address;
+
+  // Fences mark writes that passed the context match without a context
+  // before a fresh start took effect.
+  logic r2_fence_now;
+  logic r3_fence_now;
+  logic r4_fence_now;
+  logic r5_fence_now;
+
+  assign r2_fence_now = r2_fence | (fence_set & r2_valid & !r2_hit_flag & r2_opcode[3]);
+  assign r3_fence_now = r3_fence | (fence_set & r3_valid & !r3_hit_flag & r3_opcode[3]);
+  assign r4_fence_now = r4_fence | (fence_set & r4_valid & !r4_hit_flag & r4_opcode[3]);
+  assign r5_fence_now = r5_fence_q | (fence_set & r5_unmatched);
+
+  assign advance = !r5_valid | host_fwd_ready;
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      r2_valid   <= 1'b0;
+      r3_valid   <= 1'b0;
+      r4_valid   <= 1'b0;
+      r5_valid   <= 1'b0;
+      r2_fence   <= 1'b0;
+      r3_fence   <= 1'b0;
+      r4_fence   <= 1'b0;
+      r5_fence_q <= 1'b0;
+    end else if (advance) begin
+      r2_valid   <= head_valid & !r1_hold;
+      r3_valid   <= r2_valid;
+      r4_valid   <= r3_valid;
+      r5_valid   <= r4_valid;
+      r2_fence   <= 1'b0;
+      r3_fence   <= r2_fence_now;
+      r4_fence   <= r3_fence_now;
+      r5_fence_q <= r4_fence_now;
+    end else begin
+      r2_fence   <= r2_fence_now;
+      r3_fence   <= r3_fence_now;
+      r4_fence   <= r4_fence_now;
+      r5_fence_q <= r5_fence_now;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (advance) begin
+      r2_address   <= queue_address[0];
+      r2_opcode    <= queue_opcode[0];
+      r2_tag       <= queue_tag[0];
+      r2_hit_flag  <= hit;
+      r2_context_q <= hit_context;
+
+      r3_address   <= r2_address;
+      r3_opcode    <= r2_opcode;
+      r3_tag       <= r2_tag;
+      r3_hit_flag  <= r2_hit_flag;
+      r3_context_q <= r2_context_q;
+      r3_force_old <= clearing[r2_context_q];
+
+      r4_address   <= r3_address;
+      r4_opcode    <= r3_opcode;
+      r4_tag       <= r3_tag;
+      r4_hit_flag  <= r3_hit_flag;
+      r4_context_q <= r3_context_q;
+      r4_force_old <= r3_force_old;
+
+      r5_address   <= steered_address;
+      r5_opcode    <= r4_opcode;
+      r5_tag       <= r4_tag;
+      r5_hit_flag  <= r4_hit_flag;
+      r5_context_q <= r4_context_q;
+      r5_subpage_q <= r4_address[20:12];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // R4 select
+  // ---------------------------------------------------------------------------
+
+  logic [28:0] entry;
+  logic [27:0] frame_page;
+  logic [27:0] old_page;
+  logic [27:0] new_page;
+  logic [1:0]  code;
+  logic        steer;
+
+  always_comb begin
+    entry      = gather_entry[r4_context_q];
+    frame_page = {cfg_frame_base[r4_context_q], r4_address[20:12]};
+
+    if (cfg_split[r4_context_q]) begin
+      old_page = frame_page;
+      new_page = entry[27:0];
+    end else begin
+      old_page = entry[27:0];
+      new_page = frame_page;
+    end
+
+    // In flight first, then a kept commit, then the tracker word
+    if (r4_in_flight) begin
+      code = CODE_OLD;
+    end else if (r4_committed) begin
+      code = r4_committed_code;
+    end else if (r4_force_old) begin
+      code = CODE_OLD;
+    end else begin
+      code = tracker_code;
+    end
+
+    steer = r4_hit_flag & entry[28];
+
+    if (!steer) begin
+      steered_address = r4_address;
+    end else if (code == CODE_NEW) begin
+      steered_address = {new_page, r4_address[11:0]};
+    end else begin
+      steered_address = {old_page, r4_address[11:0]};
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Outputs
+  // ---------------------------------------------------------------------------
+
+  assign host_fwd_valid  = r5_valid & rst_n;
+  assign host_fwd_addr   = r5_address;
+  assign host_fwd_opcode = r5_opcode;
+  assign host_fwd_tag    = r5_tag;
+  assign transfer        = host_fwd_valid & host_fwd_ready;
+
+  assign r2_hit     = r2_valid & r2_hit_flag;
+  assign r2_context = r2_context_q;
+  assign r2_word    = r2_address[20:13];
+
+  assign r3_hit     = r3_valid & r3_hit_flag;
+  assign r3_context = r3_context_q;
+  assign r3_subpage = r3_address[20:12];
+
+  assign r4_hit     = r4_valid & r4_hit_flag;
+  assign r4_write   = r4_opcode[3];
+  assign r4_context = r4_context_q;
+  assign r4_subpage = r4_address[20:12];
+  assign r4_line    = r4_address[11:6];
+
+  assign r5_write_hit = r5_valid & r5_hit_flag & r5_opcode[3];
+  assign r5_unmatched = r5_valid & !r5_hit_flag & r5_opcode[3];
+  assign r5_fence     = r5_fence_now;
+  assign r5_context   = r5_context_q;
+  assign r5_subpage   = r5_subpage_q;
+  assign r5_line      = r5_address[11:6];
+
+  assign busy          = accept | head_valid | r2_valid | r3_valid | r4_valid | r5_valid;
+  assign fence_pending = r2_fence | r3_fence | r4_fence | r5_fence_q;
+
+endmodule
