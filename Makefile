@@ -1,0 +1,151 @@
+# ==============================================================================
+# Makefile  Flow and checks of the huge-page engine
+# ==============================================================================
+
+LEVEL       ?= hpe_mover
+REV         ?= base
+NUM_THREADS ?= 4
+
+export LEVEL REV NUM_THREADS
+
+BUILD  := build/$(LEVEL)-$(REV)
+STAMPS := $(BUILD)/stamps
+LOGS   := $(BUILD)/logs
+
+PYTHON     ?= python3
+YOSYS      := yosys
+OPENROAD   := openroad -no_init -no_splash -exit
+ODB_PYTHON := openroad -no_init -no_splash -python -exit
+
+.PHONY: synth floorplan pdn place bench early clean-level FORCE
+.DELETE_ON_ERROR:
+FORCE:
+
+# ------------------------------------------------------------------------------
+# Stage inputs
+# ------------------------------------------------------------------------------
+
+# Settings that change a stage's result go into its hash, beside its files
+CORE_PERIOD_PS := 1000
+export CORE_PERIOD_PS
+
+TOOL_VERSIONS = "$$($(YOSYS) -V)" "$$(openroad -version 2>&1 | tail -n 1)"
+
+PLATFORM_FILES = flow/platform.tcl
+SDC_FILES      = constraints/$(LEVEL).sdc constraints/common.tcl
+
+# The top reads the mover's abstract and timing views from the mover's run
+BLOCK_VIEWS = $$(ls build/hpe_mover-$(REV)/hpe_mover*.lef build/hpe_mover-$(REV)/hpe_mover_*.lib 2>/dev/null)
+ifneq ($(LEVEL),hpe)
+BLOCK_VIEWS =
+endif
+
+# ------------------------------------------------------------------------------
+# Revision sources
+# ------------------------------------------------------------------------------
+
+ifeq ($(REV),final)
+RTL_DIR := build/rtl-final/rtl
+RTL_READY := build/rtl-final/patched
+else
+RTL_DIR := rtl
+RTL_READY :=
+endif
+export RTL_DIR
+
+# The final revision is the base RTL with the ECO patch applied to a copy
+build/rtl-final/patched: build/rtl-final/stamp
+	rm -rf build/rtl-final/rtl build/rtl-final/tb
+	mkdir -p build/rtl-final
+	cp -r rtl tb build/rtl-final/
+	test -f eco/final.patch || { echo "eco/final.patch is missing: the final revision cannot be built"; exit 1; }
+	patch -d build/rtl-final -p1 --batch --forward < eco/final.patch
+	touch $@
+
+build/rtl-final/stamp: FORCE
+	$(PYTHON) flow/stamp.py $@ --files rtl/*.sv tb/*.sv $$(ls eco/final.patch 2>/dev/null)
+
+# ------------------------------------------------------------------------------
+# 1 Synthesis
+# ------------------------------------------------------------------------------
+
+synth: $(BUILD)/1_synth.v
+
+$(STAMPS)/synth: $(RTL_READY) FORCE
+	$(PYTHON) flow/stamp.py $@ \
+	  --files flow/synth.tcl $(PLATFORM_FILES) $(RTL_DIR)/*.sv $(BLOCK_VIEWS) \
+	  --settings LEVEL=$(LEVEL) REV=$(REV) CORE_PERIOD_PS=$(CORE_PERIOD_PS) $(TOOL_VERSIONS)
+
+$(BUILD)/1_synth.v: $(STAMPS)/synth
+	mkdir -p $(LOGS)
+	$(YOSYS) -q -l $(LOGS)/1_synth.log -c flow/synth.tcl
+	cat $(BUILD)/reports/synth_summary.txt
+
+# ------------------------------------------------------------------------------
+# 2 Floorplan, scan flops, macros and pins
+# ------------------------------------------------------------------------------
+
+floorplan: $(BUILD)/2_floorplan.odb
+
+FLOORPLAN_FILES = flow/floorplan.tcl flow/$(LEVEL).cfg flow/level_settings.py \
+                  flow/scan_replace.py flow/place_macros.py flow/place_pins.py
+
+$(STAMPS)/floorplan: $(BUILD)/1_synth.v FORCE
+	$(PYTHON) flow/stamp.py $@ \
+	  --files $(BUILD)/1_synth.v $(FLOORPLAN_FILES) $(PLATFORM_FILES) $(SDC_FILES) $(BLOCK_VIEWS) \
+	  --settings NUM_THREADS=$(NUM_THREADS) $(TOOL_VERSIONS)
+
+$(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan
+	mkdir -p $(LOGS)
+	$(OPENROAD) -log $(LOGS)/2_1_floorplan.log flow/floorplan.tcl
+	$(ODB_PYTHON) flow/scan_replace.py $(BUILD)/2_1_floorplan.odb $(BUILD)/2_2_scan.odb > $(LOGS)/2_2_scan.log
+	$(ODB_PYTHON) flow/place_macros.py $(BUILD)/2_2_scan.odb $(BUILD)/2_3_macros.odb > $(LOGS)/2_3_macros.log
+	$(ODB_PYTHON) flow/place_pins.py $(BUILD)/2_3_macros.odb $@ > $(LOGS)/2_4_pins.log
+
+# ------------------------------------------------------------------------------
+# 3 Power grid
+# ------------------------------------------------------------------------------
+
+pdn: $(BUILD)/3_pdn.odb
+
+$(STAMPS)/pdn: $(BUILD)/2_floorplan.odb FORCE
+	$(PYTHON) flow/stamp.py $@ \
+	  --files $(BUILD)/2_floorplan.odb flow/pdn.tcl flow/$(LEVEL).cfg $(PLATFORM_FILES) \
+	  --settings NUM_THREADS=$(NUM_THREADS) $(TOOL_VERSIONS)
+
+$(BUILD)/3_pdn.odb: $(STAMPS)/pdn
+	mkdir -p $(LOGS)
+	$(OPENROAD) -log $(LOGS)/3_pdn.log flow/pdn.tcl
+
+# ------------------------------------------------------------------------------
+# 4 Placement
+# ------------------------------------------------------------------------------
+
+place: $(BUILD)/4_place.odb
+
+$(STAMPS)/place: $(BUILD)/3_pdn.odb FORCE
+	$(PYTHON) flow/stamp.py $@ \
+	  --files $(BUILD)/3_pdn.odb flow/place.tcl flow/check_stage.tcl flow/$(LEVEL).cfg \
+	          $(PLATFORM_FILES) $(SDC_FILES) $(BLOCK_VIEWS) \
+	  --settings NUM_THREADS=$(NUM_THREADS) $(TOOL_VERSIONS)
+
+$(BUILD)/4_place.odb: $(STAMPS)/place
+	mkdir -p $(LOGS)
+	$(OPENROAD) -log $(LOGS)/4_place.log flow/place.tcl
+	$(OPENROAD) -log $(LOGS)/4_check.log flow/check_stage.tcl || { mv $@ $(BUILD)/4_place_failed.odb; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+bench:
+	signoff run signoff/hpe.toml --only design,bench --out build/signoff-bench
+
+early: $(BUILD)/4_place.odb
+	signoff run signoff/$(LEVEL).toml -D rev=$(REV) --early $(BUILD)/4_place.odb --out build/signoff-early-$(LEVEL)-$(REV)
+
+# The protocol models define their own target, model
+-include proto/model.mk
+
+clean-level:
+	rm -rf $(BUILD)
