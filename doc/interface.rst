@@ -344,7 +344,8 @@ write traffic can wait up to about T_VIS + 8 cycles longer than it must.
 
 A request hits context k when k is not IDLE and ``addr[39:21]`` equals its
 host base. Subpage i is ``addr[20:12]``. A request that hits no context passes
-through unchanged. For a hit, the old and new pages are:
+through unchanged. When two contexts that are not IDLE have the same host
+base, the lowest-numbered one steers. For a hit, the old and new pages are:
 
 =========  ===========================  =======================================
 Mode       Old page                     New page
@@ -398,7 +399,7 @@ is visible to mover reads T_VIS cycles after it leaves host_fwd. The engine
 therefore holds the last T_VIS forwarded writes, and:
 
 - a newly allocated entry starts with every line dirty that is among those
-  writes or in R4 or R5, so a second round copies those lines again;
+  writes or in R3, R4 or R5, so a second round copies those lines again;
 - a recopy round starts only once none of its lines is among those writes or
   in R4 or R5.
 
@@ -461,7 +462,10 @@ ZERO_EN at 0 the final revision behaves exactly as the base revision.
 
 In a collapse context, a subpage whose gather entry has ZERO set is copied in
 round 1 by writing zero to its 64 lines without reading the old page, provided
-its tracker code is OLD and none of its lines starts dirty. Recopy rounds
+its tracker code is OLD and none of its lines starts dirty. ZERO states that
+the old page is all zero at the START: host writes accepted before the START
+are not seen by the engine, so the driver must not set ZERO on a page that
+such a write can reach. Recopy rounds
 always read. A host write that hits such a subpage before it commits writes
 code 3 (WRITTEN) to the tracker from R4. WRITTEN steers like OLD and reads back
 as 3. The dispatcher reads the code just before it issues the subpage, and a

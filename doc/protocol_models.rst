@@ -140,10 +140,11 @@ No   Decision
      accepted before the START, including those still in R3 to R5 at the
      START, are not seen by the engine and must not reach a zero-flagged
      page. Without this rule the message model loses such a write.
-8    FINISHED counts every commit. An ERROR subpage that commits again after a
-     resume counts twice, so FINISHED can pass 512, and the 10-bit field
-     wraps at 1024.
-9    CTX_STATUS.ERROR is cleared by every START, a resume included.
+8    FINISHED counts commits of NEW or ZERO since the last fresh START. An
+     ERROR commit does not count, so a subpage retried after a resume counts
+     once and FINISHED stays within 512.
+9    CTX_STATUS.ERROR is cleared by a fresh START only, so a resume keeps the
+     record of an earlier ERROR commit.
 10   A write to ACTIVE or CTX_STATUS ends with ERROR, as a write to the
      tracker does. Offsets 0x14 to 0x1C of a context block answer with ERROR.
 11   When two non-IDLE contexts have the same host base, the lowest-numbered

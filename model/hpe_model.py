@@ -325,7 +325,6 @@ class Engine:
             return OKAY
 
         if command == CMD_START and context.state in (STATE_STOPPED, STATE_DONE):
-            context.error = False
             context.walk = 0
             context.state = STATE_ACTIVE
             self._update_states()
@@ -503,7 +502,8 @@ class Engine:
         else:
             code = CODE_NEW
         context.tracker[entry.subpage] = code
-        context.finished = (context.finished + 1) & FINISHED_MASK
+        if code != CODE_ERROR:
+            context.finished = (context.finished + 1) & FINISHED_MASK
         self.entries[slot] = None
 
     def _next_subpage(self, context: Context) -> int | None:

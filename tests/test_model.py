@@ -345,7 +345,7 @@ def test_error_commit_steers_to_old_page_and_resume_recopies():
     command(engine, hpe.CMD_START)
     engine.run()
 
-    assert status(engine) == (hpe.STATE_DONE, 1, 4)
+    assert status(engine) == (hpe.STATE_DONE, 1, 3)
     assert code(engine, 2) == hpe.CODE_ERROR
     address = host_address(2, 40, 4)
     assert engine.steer(address) == (scattered_page(2) << 12) | (40 << 6) | 4
@@ -354,7 +354,7 @@ def test_error_commit_steers_to_old_page_and_resume_recopies():
     engine.error_lines.clear()
     command(engine, hpe.CMD_START)
     engine.run()
-    assert status(engine) == (hpe.STATE_DONE, 0, 5)
+    assert status(engine) == (hpe.STATE_DONE, 1, 4)
     assert code(engine, 2) == hpe.CODE_NEW
     assert engine.host_view(host_address(2, 41)) == 0x77
 
