@@ -1,0 +1,170 @@
+// =============================================================================
+// hpe_ahb_master.sv  AHB-Lite master and response checker
+// =============================================================================
+
+`timescale 1ns/1ps
+
+module hpe_ahb_master (
+  input  logic        fabric_clk,
+  input  logic        fabric_rst_n,
+
+  output logic        ahb_hsel,
+  output logic [15:0] ahb_haddr,
+  output logic [1:0]  ahb_htrans,
+  output logic        ahb_hwrite,
+  output logic [2:0]  ahb_hsize,
+  output logic [31:0] ahb_hwdata,
+  input  logic        ahb_hreadyout,
+  input  logic        ahb_hresp,
+  input  logic [31:0] ahb_hrdata
+);
+
+  import hpe_tb_pkg::*;
+
+  localparam logic [1:0] TRANS_IDLE   = 2'b00;
+  localparam logic [1:0] TRANS_NONSEQ = 2'b10;
+  localparam int         ACCESS_LIMIT = 400;
+
+  bit     error_first_seen;
+  longint accesses;
+  longint access_cycles;
+
+  // ---------------------------------------------------------------------------
+  // One word access, address phase then data phase
+  // ---------------------------------------------------------------------------
+
+  // Called just after a rising edge, so the address phase starts at once
+  task automatic access(input bit write, input logic [15:0] address, input logic [2:0] size,
+                        input logic [31:0] write_data, output logic [31:0] read_data, output int result);
+    int waited = 0;
+    result    = RESULT_DROPPED;
+    read_data = '0;
+    ahb_hsel   <= 1'b1;
+    ahb_htrans <= TRANS_NONSEQ;
+    ahb_haddr  <= address;
+    ahb_hwrite <= write;
+    ahb_hsize  <= size;
+
+    // address phase
+    do begin
+      @(posedge fabric_clk);
+      waited++;
+      if (!fabric_rst_n || waited > ACCESS_LIMIT) begin
+        if (waited > ACCESS_LIMIT) begin
+          fail($sformatf("AHB-Lite address phase at %h never taken", address));
+        end
+        idle();
+        return;
+      end
+    end while (!ahb_hreadyout);
+    ahb_hsel   <= 1'b0;
+    ahb_htrans <= TRANS_IDLE;
+    ahb_hwdata <= write_data;
+
+    // data phase
+    do begin
+      @(posedge fabric_clk);
+      waited++;
+      if (!fabric_rst_n || waited > ACCESS_LIMIT) begin
+        if (waited > ACCESS_LIMIT) begin
+          fail($sformatf("AHB-Lite access at %h never completed", address));
+        end
+        idle();
+        return;
+      end
+    end while (!ahb_hreadyout);
+    result    = ahb_hresp ? RESULT_ERROR : RESULT_OKAY;
+    read_data = ahb_hrdata;
+    accesses++;
+    access_cycles += longint'(waited);
+  endtask
+
+  // Commands from the tests, one at a time
+  initial begin
+    ahb_command_t command;
+    logic [31:0]  data;
+    int           result;
+    forever begin
+      @(posedge fabric_clk);
+      if (ahb_commands.size() != 0) begin
+        command = ahb_commands.pop_front();
+        if (!fabric_rst_n) begin
+          data   = '0;
+          result = RESULT_DROPPED;
+        end else begin
+          access(command.write, command.address, command.size, command.data, data, result);
+        end
+        ahb_read_data = data;
+        ahb_result    = result;
+        ahb_completed++;
+      end
+    end
+  end
+
+  function automatic void idle();
+    ahb_hsel   <= 1'b0;
+    ahb_htrans <= TRANS_IDLE;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Response rules
+  // ---------------------------------------------------------------------------
+
+  // The checker follows the bus on its own, so it needs no word from the task
+  bit data_phase_open;
+
+  always @(posedge fabric_clk) begin
+    if (!fabric_rst_n) begin
+      error_first_seen = 0;
+      data_phase_open  = 0;
+      if (check_reset_outputs && ahb_hreadyout !== 1'b0) begin
+        fail("ahb_hreadyout is not 0 while fabric_rst_n is asserted");
+      end
+    end else if (fabric_reset_seen) begin
+      if ($isunknown({ahb_hreadyout, ahb_hresp})) begin
+        fail("AHB-Lite slave drives an unknown hreadyout or hresp");
+      end
+      if (error_first_seen && !(ahb_hresp && ahb_hreadyout)) begin
+        fail("ERROR response did not finish in its second cycle");
+      end
+      if (ahb_hresp && ahb_hreadyout && !error_first_seen) begin
+        fail("ERROR response without its first cycle");
+      end
+      error_first_seen = ahb_hresp && !ahb_hreadyout;
+
+      // idle slave
+      if (data_phase_open) begin
+        if (ahb_hreadyout) begin
+          data_phase_open = 0;
+        end
+      end else if (fabric_cycle > fabric_reset_release + 16 && !(ahb_hreadyout && !ahb_hresp)) begin
+        fail($sformatf("idle AHB-Lite slave answers hreadyout %b hresp %b", ahb_hreadyout, ahb_hresp));
+      end
+      if (ahb_hsel && ahb_htrans[1] && ahb_hreadyout) begin
+        data_phase_open = 1;
+      end
+    end
+  end
+
+  // Outputs fall with the reset, which may come anywhere in a cycle
+  always @(negedge fabric_rst_n) begin
+    #0.001;
+    if (check_reset_outputs && ahb_hreadyout !== 1'b0) begin
+      fail("ahb_hreadyout did not fall with fabric_rst_n");
+    end
+  end
+
+  initial begin
+    ahb_hsel      = 1'b0;
+    ahb_haddr     = '0;
+    ahb_htrans    = TRANS_IDLE;
+    ahb_hwrite    = 1'b0;
+    ahb_hsize     = 3'd2;
+    ahb_hwdata    = '0;
+    accesses      = 0;
+    access_cycles = 0;
+    data_phase_open  = 0;
+    error_first_seen = 0;
+  end
+
+endmodule

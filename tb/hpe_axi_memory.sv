@@ -1,0 +1,353 @@
+// =============================================================================
+// hpe_axi_memory.sv  AXI4 memory model and checker for one mover
+// =============================================================================
+
+`timescale 1ns/1ps
+
+module hpe_axi_memory #(
+  parameter int MOVER = 0
+) (
+  input  logic         core_clk,
+  input  logic         core_rst_n,
+
+  input  logic         arvalid,
+  output logic         arready,
+  input  logic [39:0]  araddr,
+  input  logic [6:0]   arid,
+  output logic         rvalid,
+  input  logic         rready,
+  output logic [511:0] rdata,
+  output logic [6:0]   rid,
+  output logic [1:0]   rresp,
+
+  input  logic         awvalid,
+  output logic         awready,
+  input  logic [39:0]  awaddr,
+  input  logic [2:0]   awid,
+  input  logic         wvalid,
+  output logic         wready,
+  input  logic [511:0] wdata,
+  input  logic         wlast,
+  output logic         bvalid,
+  input  logic         bready,
+  output logic [2:0]   bid,
+  output logic [1:0]   bresp
+);
+
+  import hpe_tb_pkg::*;
+
+  // ---------------------------------------------------------------------------
+  // Outstanding transfers
+  // ---------------------------------------------------------------------------
+
+  typedef struct {
+    logic [6:0]   id;
+    logic [39:0]  address;
+    logic [511:0] data;
+    logic [1:0]   response;
+    longint       due;
+  } read_t;
+
+  typedef struct {
+    logic [39:0] address;
+    logic [2:0]  id;
+  } write_address_t;
+
+  typedef struct {
+    logic [2:0]  id;
+    logic [39:0] address;
+    logic [1:0]  response;
+    longint      due;
+  } response_t;
+
+  read_t          reads[$];
+  write_address_t write_addresses[$];
+  logic [511:0]   write_beats[$];
+  response_t      responses[$];
+
+  bit             slot_busy    [128];
+  logic [39:0]    slot_address [128];
+  int             last_arid;
+  int             entry_pending [8];
+  logic [39:0]    entry_page    [8];
+  longint         aw_total;
+  longint         w_total;
+  longint         read_total;
+  longint         write_total;
+
+  // Held requests, for the stability rule
+  bit             ar_waiting;
+  logic [39:0]    ar_held_address;
+  logic [6:0]     ar_held_id;
+  bit             aw_waiting;
+  logic [39:0]    aw_held_address;
+  logic [2:0]     aw_held_id;
+  bit             w_waiting;
+  logic [511:0]   w_held_data;
+  int             r_index;
+
+  // ---------------------------------------------------------------------------
+  // Helpers
+  // ---------------------------------------------------------------------------
+
+  function automatic bit chance(int percent);
+    return int'($urandom_range(99)) < percent;
+  endfunction
+
+  function automatic int random_latency(int low, int high);
+    return int'($urandom_range(high, low));
+  endfunction
+
+  function automatic logic [39:0] mapped_old_line(logic [39:0] address);
+    int k;
+    int i;
+    bit is_new;
+    if (!owner_of(address, k, i, is_new)) begin
+      return '1;
+    end
+    return {old_page(k, i), address[11:6], 6'd0};
+  endfunction
+
+  // Free the read slot whose line has now left on W
+  function automatic void release_slot(logic [39:0] address);
+    logic [39:0] source;
+    source = mapped_old_line(address);
+    for (int slot = 0; slot < 128; slot++) begin
+      if (slot_busy[slot] && slot_address[slot] == source) begin
+        slot_busy[slot] = 0;
+        return;
+      end
+    end
+  endfunction
+
+  function automatic void clear_state();
+    reads.delete();
+    write_addresses.delete();
+    write_beats.delete();
+    responses.delete();
+    for (int slot = 0; slot < 128; slot++) begin
+      slot_busy[slot] = 0;
+    end
+    for (int entry = 0; entry < 8; entry++) begin
+      entry_pending[entry] = 0;
+    end
+    last_arid  = -1;
+    ar_waiting = 0;
+    aw_waiting = 0;
+    w_waiting  = 0;
+    aw_total   = 0;
+    w_total    = 0;
+  endfunction
+
+  function automatic bit outstanding();
+    return reads.size() != 0 || write_addresses.size() != 0 || write_beats.size() != 0
+        || responses.size() != 0;
+  endfunction
+
+  initial begin
+    read_total  = 0;
+    write_total = 0;
+    r_index     = 0;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Channel model
+  // ---------------------------------------------------------------------------
+
+  always @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      clear_state();
+      rvalid  <= 1'b0;
+      bvalid  <= 1'b0;
+      rdata   <= '0;
+      rid     <= '0;
+      rresp   <= '0;
+      bid     <= '0;
+      bresp   <= '0;
+
+      // Ready stays high in reset, so an ungated valid would complete
+      arready <= 1'b1;
+      awready <= 1'b1;
+      wready  <= 1'b1;
+    end else if (core_reset_seen) begin
+
+      // unknown values
+      if ($isunknown({arvalid, rready, awvalid, wvalid, bready, wlast})) begin
+        fail($sformatf("mover %0d drives an unknown AXI4 valid or ready", MOVER));
+      end
+
+      // held requests
+      if (ar_waiting && (!arvalid || araddr != ar_held_address || arid != ar_held_id)) begin
+        fail($sformatf("mover %0d changed or dropped AR before it was taken", MOVER));
+      end
+      if (aw_waiting && (!awvalid || awaddr != aw_held_address || awid != aw_held_id)) begin
+        fail($sformatf("mover %0d changed or dropped AW before it was taken", MOVER));
+      end
+      if (w_waiting && (!wvalid || wdata != w_held_data)) begin
+        fail($sformatf("mover %0d changed or dropped W before it was taken", MOVER));
+      end
+      if (wlast != wvalid) begin
+        fail($sformatf("mover %0d wlast %b differs from wvalid %b", MOVER, wlast, wvalid));
+      end
+      if (wvalid && !awvalid && aw_total <= w_total) begin
+        fail($sformatf("mover %0d offers W without its AW", MOVER));
+      end
+
+      // AR
+      if (arvalid && arready) begin
+        read_t read;
+        if (araddr[5:0] != 6'd0) begin
+          fail($sformatf("mover %0d read address %h is not line aligned", MOVER, araddr));
+        end
+        if (araddr[11:10] != 2'(MOVER)) begin
+          fail($sformatf("mover %0d reads line %0d of a subpage (address %h)", MOVER, araddr[11:6], araddr));
+        end
+        if (slot_busy[arid]) begin
+          fail($sformatf("mover %0d reuses read slot %0d before its line left on W", MOVER, arid));
+        end
+        if (last_arid >= 0 && int'(arid) != last_arid + 1 && !(arid == 7'd0 && last_arid + 1 >= MIN_SLOTS)) begin
+          fail($sformatf("mover %0d read slot %0d follows slot %0d, out of ring order", MOVER, arid, last_arid));
+        end
+        last_arid          = int'(arid);
+        slot_busy[arid]    = 1;
+        slot_address[arid] = araddr;
+        axi_read_address(araddr);
+        apply_visible(core_cycle);
+        read.id       = arid;
+        read.address  = araddr;
+        read.data     = mover_view(araddr[39:6]);
+        read.response = OKAY;
+        if (read_error.exists(araddr[39:6])) begin
+          read.response = read_error[araddr[39:6]];
+          read.data     = {16{32'hBAD0_0000 | 32'(MOVER)}};
+          read_error.delete(araddr[39:6]);
+        end
+        read.due = core_cycle + longint'(random_latency(read_latency_min, read_latency_max)) - 1;
+        reads.push_back(read);
+        read_total++;
+      end
+
+      // R
+      if (rvalid && rready) begin
+        axi_read_data(reads[r_index].address, reads[r_index].response);
+        reads.delete(r_index);
+      end
+
+      // AW
+      if (awvalid && awready) begin
+        write_address_t write_address;
+        if (awaddr[5:0] != 6'd0) begin
+          fail($sformatf("mover %0d write address %h is not line aligned", MOVER, awaddr));
+        end
+        if (awaddr[11:10] != 2'(MOVER)) begin
+          fail($sformatf("mover %0d writes line %0d of a subpage (address %h)", MOVER, awaddr[11:6], awaddr));
+        end
+        if (entry_pending[awid] > 0 && entry_page[awid] != {awaddr[39:12], 12'd0}) begin
+          fail($sformatf("mover %0d entry %0d writes page %h while writes to page %h are open", MOVER, awid,
+                         awaddr[39:12], entry_page[awid][39:12]));
+        end
+        entry_pending[awid]++;
+        entry_page[awid] = {awaddr[39:12], 12'd0};
+        axi_write_address(awaddr);
+        write_address.address = awaddr;
+        write_address.id      = awid;
+        write_addresses.push_back(write_address);
+        aw_total++;
+      end
+
+      // W
+      if (wvalid && wready) begin
+        write_beats.push_back(wdata);
+        w_total++;
+      end
+
+      // B
+      if (bvalid && bready) begin
+        axi_write_response(responses[0].address, responses[0].response);
+        entry_pending[responses[0].id]--;
+        responses.delete(0);
+      end
+
+      // AW and W pairs
+      while (write_addresses.size() != 0 && write_beats.size() != 0) begin
+        response_t response;
+        logic [33:0] line;
+        line = write_addresses[0].address[39:6];
+        axi_write_data(write_addresses[0].address, write_beats[0]);
+        memory_data[line] = write_beats[0];
+        memory_time[line] = core_cycle;
+        release_slot(write_addresses[0].address);
+        response.id       = write_addresses[0].id;
+        response.address  = write_addresses[0].address;
+        response.response = OKAY;
+        if (write_error.exists(line)) begin
+          response.response = write_error[line];
+          write_error.delete(line);
+        end
+        response.due = core_cycle + longint'(random_latency(write_latency_min, write_latency_max)) - 1;
+        responses.push_back(response);
+        write_addresses.delete(0);
+        write_beats.delete(0);
+        write_total++;
+      end
+
+      // held requests for the next edge
+      ar_waiting      = arvalid && !arready;
+      ar_held_address = araddr;
+      ar_held_id      = arid;
+      aw_waiting      = awvalid && !awready;
+      aw_held_address = awaddr;
+      aw_held_id      = awid;
+      w_waiting       = wvalid && !wready;
+      w_held_data     = wdata;
+
+      // next R
+      if (!(rvalid && !rready)) begin
+        int candidates[$];
+        rvalid <= 1'b0;
+        foreach (reads[index]) begin
+          if (reads[index].due <= core_cycle) begin
+            candidates.push_back(index);
+            if (!random_order) begin
+              break;
+            end
+          end
+        end
+        if (candidates.size() != 0 && chance(r_valid_percent)) begin
+          r_index = candidates[$urandom_range(candidates.size() - 1)];
+          rvalid <= 1'b1;
+          rdata  <= reads[r_index].data;
+          rid    <= reads[r_index].id;
+          rresp  <= reads[r_index].response;
+        end
+      end
+
+      // next B, held lines wait
+      if (!(bvalid && !bready)) begin
+        int candidates[$];
+        bvalid <= 1'b0;
+        foreach (responses[index]) begin
+          if (responses[index].due <= core_cycle && !b_hold.exists(responses[index].address[39:6])) begin
+            candidates.push_back(index);
+          end
+        end
+        if (candidates.size() != 0 && chance(b_valid_percent)) begin
+          response_t picked;
+          int        chosen;
+          chosen = random_order ? candidates[$urandom_range(candidates.size() - 1)] : candidates[0];
+          picked = responses[chosen];
+          responses.delete(chosen);
+          responses.push_front(picked);
+          bvalid <= 1'b1;
+          bid    <= picked.id;
+          bresp  <= picked.response;
+        end
+      end
+
+      arready <= chance(ar_ready_percent);
+      awready <= chance(aw_ready_percent);
+      wready  <= chance(w_ready_percent);
+    end
+  end
+
+endmodule

@@ -1,0 +1,1543 @@
+// =============================================================================
+// hpe_tb.sv  Self-checking top-level testbench of the engine
+// =============================================================================
+
+`timescale 1ns/1ps
+
+module hpe_tb;
+
+  import hpe_tb_pkg::*;
+
+  // ===========================================================================
+  // Clocks and resets
+  // ===========================================================================
+
+  localparam real FABRIC_PERIOD = 2.5;
+
+  real  core_period = 1.0;
+  logic core_clk    = 1'b0;
+  logic fabric_clk  = 1'b0;
+  logic core_rst_n  = 1'b1;
+  logic fabric_rst_n = 1'b1;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    forever begin
+      #(core_period / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  // The fabric clock starts at a random phase against the core clock
+  initial begin
+    #(real'($urandom_range(999)) / 1000.0 * FABRIC_PERIOD);
+    forever begin
+      #(FABRIC_PERIOD / 2.0);
+      fabric_clk = ~fabric_clk;
+    end
+  end
+
+  // Edge counts change on falling edges, so every rising-edge process reads one value
+  always @(negedge core_clk) begin
+    core_cycle++;
+  end
+
+  always @(negedge fabric_clk) begin
+    fabric_cycle++;
+  end
+
+  // ===========================================================================
+  // Design and models
+  // ===========================================================================
+
+  logic         host_req_valid;
+  logic         host_req_ready;
+  logic [39:0]  host_req_addr;
+  logic [3:0]   host_req_opcode;
+  logic [15:0]  host_req_tag;
+  logic         host_fwd_valid;
+  logic         host_fwd_ready;
+  logic [39:0]  host_fwd_addr;
+  logic [3:0]   host_fwd_opcode;
+  logic [15:0]  host_fwd_tag;
+
+  logic [3:0]   arvalid;
+  logic [3:0]   arready;
+  logic [39:0]  araddr  [4];
+  logic [6:0]   arid    [4];
+  logic [3:0]   rvalid;
+  logic [3:0]   rready;
+  logic [511:0] rdata   [4];
+  logic [6:0]   rid     [4];
+  logic [1:0]   rresp   [4];
+  logic [3:0]   awvalid;
+  logic [3:0]   awready;
+  logic [39:0]  awaddr  [4];
+  logic [2:0]   awid    [4];
+  logic [3:0]   wvalid;
+  logic [3:0]   wready;
+  logic [511:0] wdata   [4];
+  logic [3:0]   wlast;
+  logic [3:0]   bvalid;
+  logic [3:0]   bready;
+  logic [2:0]   bid     [4];
+  logic [1:0]   bresp   [4];
+
+  logic         ahb_hsel;
+  logic [15:0]  ahb_haddr;
+  logic [1:0]   ahb_htrans;
+  logic         ahb_hwrite;
+  logic [2:0]   ahb_hsize;
+  logic [31:0]  ahb_hwdata;
+  logic         ahb_hreadyout;
+  logic         ahb_hresp;
+  logic [31:0]  ahb_hrdata;
+  logic         irq;
+  logic [20:0]  scan_out;
+
+  hpe dut (
+    .core_clk        (core_clk),
+    .fabric_clk      (fabric_clk),
+    .core_rst_n      (core_rst_n),
+    .fabric_rst_n    (fabric_rst_n),
+    .host_req_valid  (host_req_valid),
+    .host_req_ready  (host_req_ready),
+    .host_req_addr   (host_req_addr),
+    .host_req_opcode (host_req_opcode),
+    .host_req_tag    (host_req_tag),
+    .host_fwd_valid  (host_fwd_valid),
+    .host_fwd_ready  (host_fwd_ready),
+    .host_fwd_addr   (host_fwd_addr),
+    .host_fwd_opcode (host_fwd_opcode),
+    .host_fwd_tag    (host_fwd_tag),
+    .axi0_arvalid    (arvalid[0]),
+    .axi0_arready    (arready[0]),
+    .axi0_araddr     (araddr[0]),
+    .axi0_arid       (arid[0]),
+    .axi0_rvalid     (rvalid[0]),
+    .axi0_rready     (rready[0]),
+    .axi0_rdata      (rdata[0]),
+    .axi0_rid        (rid[0]),
+    .axi0_rresp      (rresp[0]),
+    .axi0_awvalid    (awvalid[0]),
+    .axi0_awready    (awready[0]),
+    .axi0_awaddr     (awaddr[0]),
+    .axi0_awid       (awid[0]),
+    .axi0_wvalid     (wvalid[0]),
+    .axi0_wready     (wready[0]),
+    .axi0_wdata      (wdata[0]),
+    .axi0_wlast      (wlast[0]),
+    .axi0_bvalid     (bvalid[0]),
+    .axi0_bready     (bready[0]),
+    .axi0_bid        (bid[0]),
+    .axi0_bresp      (bresp[0]),
+    .axi1_arvalid    (arvalid[1]),
+    .axi1_arready    (arready[1]),
+    .axi1_araddr     (araddr[1]),
+    .axi1_arid       (arid[1]),
+    .axi1_rvalid     (rvalid[1]),
+    .axi1_rready     (rready[1]),
+    .axi1_rdata      (rdata[1]),
+    .axi1_rid        (rid[1]),
+    .axi1_rresp      (rresp[1]),
+    .axi1_awvalid    (awvalid[1]),
+    .axi1_awready    (awready[1]),
+    .axi1_awaddr     (awaddr[1]),
+    .axi1_awid       (awid[1]),
+    .axi1_wvalid     (wvalid[1]),
+    .axi1_wready     (wready[1]),
+    .axi1_wdata      (wdata[1]),
+    .axi1_wlast      (wlast[1]),
+    .axi1_bvalid     (bvalid[1]),
+    .axi1_bready     (bready[1]),
+    .axi1_bid        (bid[1]),
+    .axi1_bresp      (bresp[1]),
+    .axi2_arvalid    (arvalid[2]),
+    .axi2_arready    (arready[2]),
+    .axi2_araddr     (araddr[2]),
+    .axi2_arid       (arid[2]),
+    .axi2_rvalid     (rvalid[2]),
+    .axi2_rready     (rready[2]),
+    .axi2_rdata      (rdata[2]),
+    .axi2_rid        (rid[2]),
+    .axi2_rresp      (rresp[2]),
+    .axi2_awvalid    (awvalid[2]),
+    .axi2_awready    (awready[2]),
+    .axi2_awaddr     (awaddr[2]),
+    .axi2_awid       (awid[2]),
+    .axi2_wvalid     (wvalid[2]),
+    .axi2_wready     (wready[2]),
+    .axi2_wdata      (wdata[2]),
+    .axi2_wlast      (wlast[2]),
+    .axi2_bvalid     (bvalid[2]),
+    .axi2_bready     (bready[2]),
+    .axi2_bid        (bid[2]),
+    .axi2_bresp      (bresp[2]),
+    .axi3_arvalid    (arvalid[3]),
+    .axi3_arready    (arready[3]),
+    .axi3_araddr     (araddr[3]),
+    .axi3_arid       (arid[3]),
+    .axi3_rvalid     (rvalid[3]),
+    .axi3_rready     (rready[3]),
+    .axi3_rdata      (rdata[3]),
+    .axi3_rid        (rid[3]),
+    .axi3_rresp      (rresp[3]),
+    .axi3_awvalid    (awvalid[3]),
+    .axi3_awready    (awready[3]),
+    .axi3_awaddr     (awaddr[3]),
+    .axi3_awid       (awid[3]),
+    .axi3_wvalid     (wvalid[3]),
+    .axi3_wready     (wready[3]),
+    .axi3_wdata      (wdata[3]),
+    .axi3_wlast      (wlast[3]),
+    .axi3_bvalid     (bvalid[3]),
+    .axi3_bready     (bready[3]),
+    .axi3_bid        (bid[3]),
+    .axi3_bresp      (bresp[3]),
+    .ahb_hsel        (ahb_hsel),
+    .ahb_haddr       (ahb_haddr),
+    .ahb_htrans      (ahb_htrans),
+    .ahb_hwrite      (ahb_hwrite),
+    .ahb_hsize       (ahb_hsize),
+    .ahb_hwdata      (ahb_hwdata),
+    .ahb_hready      (ahb_hreadyout),
+    .ahb_hreadyout   (ahb_hreadyout),
+    .ahb_hresp       (ahb_hresp),
+    .ahb_hrdata      (ahb_hrdata),
+    .irq             (irq),
+    .scan_en         (1'b0),
+    .scan_in         (21'd0),
+    .scan_out        (scan_out)
+  );
+
+  for (genvar mover = 0; mover < MOVERS; mover++) begin : g_memory
+    hpe_axi_memory #(
+      .MOVER (mover)
+    ) u_memory (
+      .core_clk   (core_clk),
+      .core_rst_n (core_rst_n),
+      .arvalid    (arvalid[mover]),
+      .arready    (arready[mover]),
+      .araddr     (araddr[mover]),
+      .arid       (arid[mover]),
+      .rvalid     (rvalid[mover]),
+      .rready     (rready[mover]),
+      .rdata      (rdata[mover]),
+      .rid        (rid[mover]),
+      .rresp      (rresp[mover]),
+      .awvalid    (awvalid[mover]),
+      .awready    (awready[mover]),
+      .awaddr     (awaddr[mover]),
+      .awid       (awid[mover]),
+      .wvalid     (wvalid[mover]),
+      .wready     (wready[mover]),
+      .wdata      (wdata[mover]),
+      .wlast      (wlast[mover]),
+      .bvalid     (bvalid[mover]),
+      .bready     (bready[mover]),
+      .bid        (bid[mover]),
+      .bresp      (bresp[mover])
+    );
+  end
+
+  hpe_host_driver host (
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
+    .host_req_valid  (host_req_valid),
+    .host_req_ready  (host_req_ready),
+    .host_req_addr   (host_req_addr),
+    .host_req_opcode (host_req_opcode),
+    .host_req_tag    (host_req_tag),
+    .host_fwd_valid  (host_fwd_valid),
+    .host_fwd_ready  (host_fwd_ready),
+    .host_fwd_addr   (host_fwd_addr),
+    .host_fwd_opcode (host_fwd_opcode),
+    .host_fwd_tag    (host_fwd_tag)
+  );
+
+  hpe_ahb_master ahb (
+    .fabric_clk    (fabric_clk),
+    .fabric_rst_n  (fabric_rst_n),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .ahb_hrdata    (ahb_hrdata)
+  );
+
+  hpe_scoreboard scoreboard (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .fabric_clk     (fabric_clk),
+    .fabric_rst_n   (fabric_rst_n),
+    .host_req_ready (host_req_ready),
+    .host_fwd_valid (host_fwd_valid),
+    .arvalid        (arvalid),
+    .rready         (rready),
+    .awvalid        (awvalid),
+    .wvalid         (wvalid),
+    .bready         (bready),
+    .irq            (irq)
+  );
+
+  // ===========================================================================
+  // Register access
+  // ===========================================================================
+
+  task automatic ahb_transfer(input bit write, input logic [15:0] address, input logic [2:0] size,
+                              input logic [31:0] write_data, output logic [31:0] read_data, output int result);
+    longint id;
+    id = ahb_submit(write, address, size, write_data);
+    while (ahb_completed < id) begin
+      @(posedge fabric_clk);
+    end
+    read_data = ahb_read_data;
+    result    = ahb_result;
+  endtask
+
+  function automatic string result_name(int result);
+    case (result)
+      RESULT_OKAY:  return "OKAY";
+      RESULT_ERROR: return "ERROR";
+      default:      return "dropped";
+    endcase
+  endfunction
+
+  task automatic ahb_write(input logic [15:0] address, input logic [31:0] data, input int expected = RESULT_OKAY);
+    logic [31:0] unused;
+    int          result;
+    ahb_transfer(1'b1, address, 3'd2, data, unused, result);
+    if (result != expected) begin
+      fail($sformatf("AHB-Lite write of %h to %h answered %s, expected %s", data, address,
+                     result_name(result), result_name(expected)));
+    end
+  endtask
+
+  task automatic ahb_read(input logic [15:0] address, output logic [31:0] data, input int expected = RESULT_OKAY);
+    int result;
+    ahb_transfer(1'b0, address, 3'd2, 32'd0, data, result);
+    if (result != expected) begin
+      fail($sformatf("AHB-Lite read of %h answered %s, expected %s", address, result_name(result),
+                     result_name(expected)));
+    end
+  endtask
+
+  task automatic ahb_check(input logic [15:0] address, input logic [31:0] expected, input logic [31:0] mask = '1);
+    logic [31:0] data;
+    ahb_read(address, data);
+    if ((data & mask) != (expected & mask)) begin
+      fail($sformatf("register %h reads %h, expected %h (mask %h)", address, data, expected, mask));
+    end
+  endtask
+
+  task automatic write_irq_enable(input logic [7:0] enable);
+    set_irq_enable(enable);
+    ahb_write(REG_IRQ_ENABLE, 32'(enable));
+  endtask
+
+  task automatic read_state(input int k, output logic [2:0] state, output logic [31:0] status);
+    ahb_read(ctx_status(k), status);
+    state = status[2:0];
+  endtask
+
+  // ===========================================================================
+  // Address plan
+  // ===========================================================================
+
+  // Host bases, frames and gathered pages sit in separate quarters of the
+  // address space, so a request that lands in the wrong place is never
+  // mistaken for a right one.
+  bit          used_page  [logic [27:0]];
+  bit          used_frame [logic [18:0]];
+  bit          used_host  [logic [18:0]];
+  bit          table_known [CONTEXTS];
+  int          valid_list  [CONTEXTS][$];
+
+  function automatic logic [27:0] fresh_page();
+    logic [27:0] page;
+    do begin
+      page = {2'b10, 26'($urandom())};
+    end while (used_page.exists(page));
+    used_page[page] = 1;
+    return page;
+  endfunction
+
+  function automatic logic [18:0] fresh_frame();
+    logic [18:0] frame;
+    do begin
+      frame = {2'b01, 17'($urandom())};
+    end while (used_frame.exists(frame));
+    used_frame[frame] = 1;
+    return frame;
+  endfunction
+
+  function automatic logic [18:0] fresh_host_base();
+    logic [18:0] base;
+    do begin
+      base = {2'b00, 17'($urandom())};
+    end while (used_host.exists(base));
+    used_host[base] = 1;
+    return base;
+  endfunction
+
+  function automatic logic [511:0] random_subpages(int count);
+    logic [511:0] chosen = '0;
+    int           picked = 0;
+    while (picked < count) begin
+      int i = int'($urandom_range(511));
+      if (!chosen[i]) begin
+        chosen[i] = 1'b1;
+        picked++;
+      end
+    end
+    return chosen;
+  endfunction
+
+  function automatic logic [511:0] first_subpages(int count);
+    logic [511:0] chosen = '0;
+    for (int i = 0; i < count; i++) begin
+      chosen[i] = 1'b1;
+    end
+    return chosen;
+  endfunction
+
+  // ===========================================================================
+  // Context control
+  // ===========================================================================
+
+  // Writes the context registers and every gather entry that differs from
+  // what the table is known to hold.
+  task automatic load_context(input int k, input bit split, input logic [18:0] host_base,
+                              input logic [18:0] frame_base, input logic [511:0] valid,
+                              input logic [511:0] zero = '0);
+    forget_context(k);
+    context_split[k]      = split;
+    context_host_base[k]  = host_base;
+    context_frame_base[k] = frame_base;
+    ahb_write(ctx_mode(k), {31'($urandom()), split});
+    ahb_write(ctx_host_base(k), {13'($urandom()), host_base});
+    ahb_write(ctx_frame_base(k), {13'($urandom()), frame_base});
+    valid_list[k].delete();
+    for (int i = 0; i < SUBPAGES; i++) begin
+      logic [31:0] entry;
+      if (valid[i]) begin
+        entry = {1'b1, zero[i], 2'($urandom()), fresh_page()};
+        valid_list[k].push_back(i);
+      end else if (table_known[k] && !gather[k][i][31]) begin
+        entry = gather[k][i];
+      end else begin
+        entry = {1'b0, 31'($urandom())};
+      end
+      if (!table_known[k] || entry != gather[k][i]) begin
+        ahb_write(gather_address(k, i), entry);
+      end
+      gather[k][i] = entry;
+    end
+    table_known[k] = 1;
+  endtask
+
+  task automatic start_context(input int k, input bit fresh);
+    start_context_model(k, fresh);
+    ahb_write(ctx_cmd(k), CMD_START);
+    if (fresh) begin
+      confirm_state(k, STEER);
+    end
+  endtask
+
+  function automatic void start_context_model(int k, bit fresh);
+    hpe_tb_pkg::start_context(k, fresh);
+  endfunction
+
+  task automatic release_context(input int k);
+    steer_state[k] = EITHER;
+    ahb_write(ctx_cmd(k), CMD_RELEASE);
+    confirm_state(k, PASS);
+    copying[k] = 0;
+  endtask
+
+  // Waits until every context in the mask has raised its status bit. Each
+  // bit is cleared once seen, so irq falls between contexts.
+  task automatic wait_contexts(input logic [7:0] mask, input longint limit);
+    logic [7:0]  seen = '0;
+    logic [31:0] status;
+    longint      deadline = core_cycle + limit;
+    while ((seen & mask) != mask) begin
+      while (!irq && core_cycle < deadline) begin
+        @(posedge fabric_clk);
+      end
+      if (core_cycle >= deadline) begin
+        fail($sformatf("contexts %b did not finish within %0d cycles (seen %b)", mask, limit, seen));
+        return;
+      end
+      ahb_read(REG_IRQ_STATUS, status);
+      if (status[31:8] != '0) begin
+        fail($sformatf("IRQ_STATUS reserved bits read %h", status));
+      end
+      seen = seen | status[7:0];
+      if (status[7:0] != '0) begin
+        ahb_write(REG_IRQ_STATUS, status);
+      end else begin
+        fail("irq was high with IRQ_STATUS reading 0");
+        repeat (8) @(posedge fabric_clk);
+      end
+    end
+    repeat (4) @(posedge fabric_clk);
+    if (irq && (irq_allowed & ~mask) == '0) begin
+      fail("irq stayed high after IRQ_STATUS was cleared");
+    end
+  endtask
+
+  task automatic read_tracker(input int k, output logic [1:0] codes [SUBPAGES]);
+    logic [31:0] word;
+    for (int j = 0; j < 32; j++) begin
+      ahb_read(tracker_address(k, j), word);
+      for (int n = 0; n < 16; n++) begin
+        codes[16 * j + n] = word[2 * n +: 2];
+      end
+    end
+  endtask
+
+  // Checks a context that reached DONE or STOPPED: its status, tracker,
+  // mover traffic and the data behind its final steering.
+  task automatic finish_context(input int k, input logic [2:0] expected_state, input bit exact_counts = 0,
+                                input bit fresh_run = 1);
+    logic [31:0] status;
+    logic [2:0]  state;
+    logic [1:0]  codes [SUBPAGES];
+    read_state(k, state, status);
+    copying[k] = 0;
+    read_tracker(k, codes);
+    context_checks::finished(k, expected_state, status, codes, exact_counts, fresh_run);
+  endtask
+
+  // ===========================================================================
+  // Host traffic
+  // ===========================================================================
+
+  bit         traffic_on;
+  int         traffic_percent;
+  int         traffic_write_percent;
+  int         traffic_target_percent;
+  logic [7:0] traffic_contexts;
+
+  function automatic bit chance(int percent);
+    return int'($urandom_range(99)) < percent;
+  endfunction
+
+  function automatic void push_request(logic [39:0] address, bit write);
+    host_request_t request;
+    request.address = address;
+    request.opcode  = write ? 4'(8 + $urandom_range(7)) : 4'($urandom_range(7));
+    host_requests.push_back(request);
+  endfunction
+
+  function automatic logic [39:0] subpage_address(int k, int i, int line);
+    return {context_host_base[k], 9'(i), 6'(line), 6'($urandom())};
+  endfunction
+
+  function automatic logic [39:0] traffic_address();
+    int k;
+    int tries = 0;
+    int roll = int'($urandom_range(99));
+    do begin
+      k = int'($urandom_range(CONTEXTS - 1));
+      tries++;
+    end while (!traffic_contexts[k] && tries < 64);
+    if (roll < 6 || valid_list[k].size() == 0) begin
+      return {2'b11, 38'($urandom())} & ~40'h3F | 40'($urandom_range(63));
+    end
+    if (roll < 12) begin
+      int i = int'($urandom_range(511));
+      return subpage_address(k, i, int'($urandom_range(63)));
+    end
+    if (roll < 12 + traffic_target_percent) begin
+      int active[$];
+      foreach (valid_list[k][index]) begin
+        if (subpage_active(k, valid_list[k][index])) begin
+          active.push_back(valid_list[k][index]);
+        end
+      end
+      if (active.size() != 0) begin
+        return subpage_address(k, active[$urandom_range(active.size() - 1)], int'($urandom_range(63)));
+      end
+    end
+    return subpage_address(k, valid_list[k][$urandom_range(valid_list[k].size() - 1)], int'($urandom_range(63)));
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (traffic_on && host_requests.size() < 2 && chance(traffic_percent)) begin
+      push_request(traffic_address(), chance(traffic_write_percent));
+    end
+  end
+
+  task automatic start_traffic(input logic [7:0] contexts, input int percent, input int write_percent,
+                               input int target_percent = 40);
+    traffic_contexts       = contexts;
+    traffic_percent        = percent;
+    traffic_write_percent  = write_percent;
+    traffic_target_percent = target_percent;
+    traffic_on             = 1;
+  endtask
+
+  task automatic stop_traffic();
+    traffic_on = 0;
+    drain_host(4000);
+  endtask
+
+  task automatic drain_host(input int limit);
+    int waited = 0;
+    while ((host_requests.size() != 0 || host_req_valid || host.pending() != 0) && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (waited >= limit) begin
+      fail($sformatf("host requests still outstanding after %0d cycles", limit));
+    end
+  endtask
+
+  // ===========================================================================
+  // Memory settings
+  // ===========================================================================
+
+  task automatic memory_settings(input int read_min, input int read_max, input int write_min, input int write_max,
+                                 input int ready_percent, input int valid_percent, input bit shuffle);
+    read_latency_min  = read_min;
+    read_latency_max  = read_max;
+    write_latency_min = write_min;
+    write_latency_max = write_max;
+    ar_ready_percent  = ready_percent;
+    aw_ready_percent  = ready_percent;
+    w_ready_percent   = ready_percent;
+    r_valid_percent   = valid_percent;
+    b_valid_percent   = valid_percent;
+    random_order      = shuffle;
+  endtask
+
+  function automatic bit movers_idle();
+    for (int mover = 0; mover < MOVERS; mover++) begin
+      if (arvalid[mover] || awvalid[mover] || wvalid[mover]) begin
+        return 0;
+      end
+    end
+    return !g_memory[0].u_memory.outstanding() && !g_memory[1].u_memory.outstanding()
+        && !g_memory[2].u_memory.outstanding() && !g_memory[3].u_memory.outstanding();
+  endfunction
+
+  task automatic wait_cycles(input int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  task automatic wait_until_accessed(input int k, input int i, input int limit);
+    int waited = 0;
+    while (first_access[k][i] < 0 && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (waited >= limit) begin
+      fail($sformatf("context %0d subpage %0d was not copied within %0d cycles", k, i, limit));
+    end
+  endtask
+
+  // ===========================================================================
+  // Resets
+  // ===========================================================================
+
+  function automatic real random_phase(real period);
+    return real'($urandom_range(999)) / 1000.0 * period;
+  endfunction
+
+  longint core_reset_asserted;
+
+  task automatic assert_core_reset();
+    core_rst_n          = 1'b0;
+    core_reset_asserted = fabric_cycle;
+    reset_model();
+    for (int k = 0; k < CONTEXTS; k++) begin
+      table_known[k] = 0;
+      valid_list[k].delete();
+    end
+    fabric_reset();
+    set_irq_enable('0);
+  endtask
+
+  task automatic release_core_reset();
+    core_rst_n         = 1'b1;
+    core_reset_seen    = 1;
+    core_reset_release = core_cycle;
+  endtask
+
+  task automatic assert_fabric_reset();
+    fabric_rst_n = 1'b0;
+  endtask
+
+  task automatic release_fabric_reset();
+    fabric_rst_n         = 1'b1;
+    fabric_reset_seen    = 1;
+    fabric_reset_release = fabric_cycle;
+  endtask
+
+  // Minimum lengths: core 16 core and 4 fabric cycles, fabric 8 of each
+  task automatic core_reset_pulse();
+    #(random_phase(core_period));
+    assert_core_reset();
+    #(16.0 * core_period + random_phase(core_period));
+    release_core_reset();
+  endtask
+
+  task automatic fabric_reset_pulse();
+    #(random_phase(FABRIC_PERIOD));
+    assert_fabric_reset();
+    #(8.0 * FABRIC_PERIOD + random_phase(1.0));
+    release_fabric_reset();
+  endtask
+
+  task automatic both_reset_pulse();
+    fork
+      core_reset_pulse();
+      fabric_reset_pulse();
+    join
+  endtask
+
+  // ===========================================================================
+  // Tests
+  // ===========================================================================
+
+  // ---------------------------------------------------------------------------
+  // workload
+  // ---------------------------------------------------------------------------
+
+  longint irq_rise_cycle;
+  logic   irq_seen;
+
+  always @(posedge core_clk) begin
+    if (irq && !irq_seen) begin
+      irq_rise_cycle = core_cycle;
+    end
+    irq_seen <= irq;
+  end
+
+  task automatic test_workload();
+    longint start_cycle;
+    load_context(0, 0, fresh_host_base(), fresh_frame(), '1);
+    write_irq_enable(8'h01);
+
+    // The START has taken effect by the time its write completes, so the count
+    // runs from that fabric edge to the first core edge with irq high. The
+    // irq synchronizer adds up to 3 fabric cycles at the end, which roughly
+    // offsets the acknowledge crossing left out at the start.
+    start_context(0, 1);
+    start_cycle    = core_cycle;
+    irq_rise_cycle = -1;
+    wait_contexts(8'h01, 40000);
+    if (irq_rise_cycle < 0) begin
+      fail("irq never rose");
+    end
+    $display("FIGURE collapse_cycles %0d", irq_rise_cycle - start_cycle);
+    $display("collapse of 512 subpages: %0d cycles, %0.3f lines per cycle", irq_rise_cycle - start_cycle,
+             real'(SUBPAGES * LINES) / real'(irq_rise_cycle - start_cycle));
+    finish_context(0, STATE_DONE, 1);
+    release_context(0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // split
+  // ---------------------------------------------------------------------------
+
+  task automatic test_split();
+    longint start_cycle;
+    memory_settings(30, 50, 1, 20, 70, 80, 1);
+    fwd_ready_percent = 90;
+    load_context(3, 1, fresh_host_base(), fresh_frame(), random_subpages(40));
+    write_irq_enable(8'h08);
+    start_context(3, 1);
+    start_cycle = core_cycle;
+    start_traffic(8'h08, 20, 40);
+    wait_contexts(8'h08, 20000);
+    stop_traffic();
+    $display("split of 40 subpages at read latency 30 to 50: %0d cycles", core_cycle - start_cycle);
+    finish_context(3, STATE_DONE);
+    release_context(3);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // contexts
+  // ---------------------------------------------------------------------------
+
+  task automatic test_contexts();
+    memory_settings(5, 20, 1, 8, 90, 90, 1);
+    fwd_ready_percent = 95;
+    for (int k = 0; k < CONTEXTS; k++) begin
+      load_context(k, k[0], fresh_host_base(), fresh_frame(), random_subpages(24));
+    end
+    write_irq_enable(8'hFF);
+    for (int k = 0; k < CONTEXTS; k++) begin
+      start_context_model(k, 1);
+    end
+    for (int k = 0; k < CONTEXTS; k++) begin
+      ahb_write(ctx_cmd(k), CMD_START);
+      confirm_state(k, STEER);
+    end
+    start_traffic(8'hFF, 35, 40);
+    wait_contexts(8'hFF, 30000);
+    stop_traffic();
+    for (int k = 0; k < CONTEXTS; k++) begin
+      finish_context(k, STATE_DONE);
+    end
+    ahb_check(REG_ACTIVE, 32'hFF);
+    for (int k = 0; k < CONTEXTS; k++) begin
+      release_context(k);
+    end
+    ahb_check(REG_ACTIVE, 32'h00);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // host_traffic
+  // ---------------------------------------------------------------------------
+
+  task automatic test_host_traffic();
+    int latencies[4] = '{10, 30, 60, 90};
+    logic [18:0] host_base = fresh_host_base();
+    write_irq_enable(8'h02);
+    foreach (latencies[phase]) begin
+      longint start_cycle;
+      longint cycles;
+      memory_settings(latencies[phase], latencies[phase], 2, 6, 100, 100, 1);
+      visibility_min    = 1;
+      visibility_max    = T_VIS;
+      fwd_ready_percent = 90;
+      load_context(1, 0, host_base, fresh_frame(), random_subpages(32));
+      start_context(1, 1);
+      start_cycle = core_cycle;
+      start_traffic(8'h02, 40, 60, 60);
+      wait_contexts(8'h02, 20000);
+      cycles = core_cycle - start_cycle;
+      stop_traffic();
+      $display("copy rate at read latency %0d: %0.3f lines per cycle over %0d cycles", latencies[phase],
+               real'(32 * LINES) / real'(cycles), cycles);
+      finish_context(1, STATE_DONE);
+      release_context(1);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // races
+  // ---------------------------------------------------------------------------
+
+  // A write to each held subpage lands at a different offset from its last
+  // write response, so one of them meets the response in the same cycle.
+  task automatic race_last_response();
+    logic [18:0] frame = fresh_frame();
+    memory_settings(1, 1, 1, 1, 100, 100, 0);
+    load_context(0, 0, fresh_host_base(), frame, first_subpages(8));
+    for (int i = 0; i < 8; i++) begin
+      b_hold[{frame, 9'(i), 6'd63}] = 1;
+    end
+    start_context(0, 1);
+    for (int i = 0; i < 8; i++) begin
+      int     waited = 0;
+      longint accepted_before;
+      longint accept_cycle;
+      while (response_count[0][i] < LINES - 1 && waited < 4000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (waited >= 4000) begin
+        fail($sformatf("subpage %0d never reached its last write response", i));
+      end
+      fwd_ready_low   = 1;
+      accepted_before = accepted_total;
+      push_request(subpage_address(0, i, (7 * i) % LINES), 1);
+      waited = 0;
+      while (accepted_total == accepted_before && waited < 200) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (waited >= 200) begin
+        fail($sformatf("write to held subpage %0d was not accepted", i));
+      end
+      accept_cycle = core_cycle;
+      while (core_cycle < accept_cycle + longint'(i)) begin
+        @(posedge core_clk);
+      end
+      b_hold.delete({frame, 9'(i), 6'd63});
+      wait_cycles(12);
+      fwd_ready_low = 0;
+    end
+    wait_contexts(8'h01, 8000);
+    finish_context(0, STATE_DONE);
+    release_context(0);
+  endtask
+
+  // A write every cycle to one subpage, then a write every 20 cycles to
+  // one line. Each subpage must still commit, and its held writes go on.
+  task automatic race_write_stream();
+    logic [1:0] codes [SUBPAGES];
+    logic [31:0] word;
+    memory_settings(4, 12, 1, 4, 100, 100, 1);
+    load_context(0, 0, fresh_host_base(), fresh_frame(), first_subpages(16));
+    start_context(0, 1);
+    wait_until_accessed(0, 4, 4000);
+    for (int cycle = 0; cycle < 400; cycle++) begin
+      push_request(subpage_address(0, 4, int'($urandom_range(63))), 1);
+      @(posedge core_clk);
+    end
+    drain_host(4000);
+    wait_contexts(8'h01, 8000);
+    finish_context(0, STATE_DONE);
+    release_context(0);
+
+    load_context(0, 0, fresh_host_base(), fresh_frame(), first_subpages(16));
+    start_context(0, 1);
+    wait_until_accessed(0, 6, 4000);
+    for (int count = 0; count < 40; count++) begin
+      push_request(subpage_address(0, 6, 0), 1);
+      wait_cycles(20);
+      if (count == 30) begin
+        ahb_read(tracker_address(0, 0), word);
+        if (word[13:12] != CODE_NEW) begin
+          fail($sformatf("subpage 6 under a write every 20 cycles has code %0d after 600 cycles", word[13:12]));
+        end
+      end
+    end
+    drain_host(4000);
+    wait_contexts(8'h01, 8000);
+    finish_context(0, STATE_DONE);
+    release_context(0);
+  endtask
+
+  // Split with the host base on the frame: writes that pass through just
+  // before the START land on the old page, and reach the movers late.
+  task automatic race_write_before_start();
+    logic [18:0] frame = fresh_frame();
+    memory_settings(1, 1, 1, 1, 100, 100, 0);
+    load_context(0, 1, frame, frame, first_subpages(4));
+    visibility_min = T_VIS;
+    visibility_max = T_VIS;
+    fork
+      begin
+        for (int line = 0; line < 24; line++) begin
+          push_request(subpage_address(0, line % 2, line), 1);
+          @(posedge core_clk);
+        end
+      end
+      begin
+        wait_cycles(6);
+        start_context(0, 1);
+      end
+    join
+    drain_host(4000);
+    wait_contexts(8'h01, 8000);
+    visibility_min = 1;
+    visibility_max = T_VIS;
+    finish_context(0, STATE_DONE);
+    release_context(0);
+  endtask
+
+  // Host reads around a subpage that commits ERROR must stay on its old page
+  task automatic race_error_commit();
+    logic [18:0] frame = fresh_frame();
+    int          waited = 0;
+    memory_settings(2, 6, 1, 3, 100, 100, 0);
+    load_context(0, 0, fresh_host_base(), frame, first_subpages(4));
+    read_error[{gather[0][2][27:0], 6'd10}] = SLVERR;
+    start_context(0, 1);
+    while (waited < 6000 && !irq) begin
+      if (host_requests.size() < 2) begin
+        push_request(subpage_address(0, 2, int'($urandom_range(63))), 0);
+      end
+      @(posedge core_clk);
+      waited++;
+    end
+    for (int count = 0; count < 40; count++) begin
+      push_request(subpage_address(0, 2, int'($urandom_range(63))), 0);
+      @(posedge core_clk);
+    end
+    drain_host(4000);
+    wait_contexts(8'h01, 8000);
+    finish_context(0, STATE_DONE);
+    release_context(0);
+  endtask
+
+  task automatic test_races();
+    write_irq_enable(8'h01);
+    race_last_response();
+    race_write_stream();
+    race_write_before_start();
+    race_error_commit();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // errors
+  // ---------------------------------------------------------------------------
+
+  task automatic test_errors();
+    memory_settings(5, 15, 1, 6, 80, 90, 1);
+    load_context(0, 0, fresh_host_base(), fresh_frame(), first_subpages(12));
+    load_context(1, 1, fresh_host_base(), fresh_frame(), first_subpages(8));
+    read_error[{old_page(0, 2), 6'd5}]   = SLVERR;
+    read_error[{old_page(0, 5), 6'd20}]  = DECERR;
+    read_error[{old_page(0, 10), 6'd1}]  = EXOKAY;
+    write_error[{new_page(0, 7), 6'd40}] = SLVERR;
+    write_error[{new_page(0, 9), 6'd63}] = DECERR;
+    read_error[{old_page(1, 1), 6'd33}]  = SLVERR;
+    write_error[{new_page(1, 4), 6'd17}] = DECERR;
+    write_irq_enable(8'h03);
+    start_context(0, 1);
+    start_context(1, 1);
+    start_traffic(8'h03, 25, 40);
+    wait_contexts(8'h03, 12000);
+    stop_traffic();
+    finish_context(0, STATE_DONE);
+    finish_context(1, STATE_DONE);
+
+    // every subpage once more, through the final steering
+    for (int k = 0; k < 2; k++) begin
+      foreach (valid_list[k][index]) begin
+        push_request(subpage_address(k, valid_list[k][index], int'($urandom_range(63))), 0);
+      end
+    end
+    drain_host(4000);
+
+    // resume: only the failed subpages are copied again
+    start_context(0, 0);
+    start_context(1, 0);
+    wait_contexts(8'h03, 12000);
+    finish_context(0, STATE_DONE, 0, 0);
+    finish_context(1, STATE_DONE, 0, 0);
+    release_context(0);
+    release_context(1);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // resets
+  // ---------------------------------------------------------------------------
+
+  // An access that meets a core reset must end, with ERROR unless it
+  // finished before the fabric side could see the reset.
+  task automatic access_across_reset(input int kind);
+    logic [31:0] data;
+    int          result;
+    longint      ended_at;
+    fork
+      begin
+        ahb_transfer(1'b0, ctx_host_base(1), 3'd2, 32'd0, data, result);
+        ended_at = fabric_cycle;
+      end
+      begin
+        #(real'($urandom_range(15000)) / 1000.0);
+        case (kind)
+          0:       core_reset_pulse();
+          1:       fabric_reset_pulse();
+          default: both_reset_pulse();
+        endcase
+      end
+    join
+    if (kind == 0 && result == RESULT_OKAY && ended_at > core_reset_asserted + 3) begin
+      fail("an AHB-Lite access in flight at a core reset ended OKAY");
+    end
+    if (kind != 0 && result != RESULT_DROPPED && ended_at > fabric_reset_release) begin
+      fail("an AHB-Lite access across a fabric reset completed");
+    end
+
+    // first cycle after the reset
+    ahb_transfer(1'b0, REG_ACTIVE, 3'd2, 32'd0, data, result);
+    if (result == RESULT_DROPPED || (result == RESULT_OKAY && kind != 1 && data != 32'd0)) begin
+      fail($sformatf("access right after reset answered %s with %h", result_name(result), data));
+    end
+    if (kind == 1 && result != RESULT_OKAY) begin
+      fail("access right after a fabric reset alone answered ERROR");
+    end
+  endtask
+
+  task automatic check_idle_after_core_reset();
+    wait_cycles(40);
+    ahb_check(REG_ACTIVE, 32'd0);
+    ahb_check(REG_IRQ_STATUS, 32'd0);
+    for (int k = 0; k < CONTEXTS; k++) begin
+      ahb_check(ctx_status(k), {29'd0, STATE_IDLE}, 32'h7);
+    end
+    if (!movers_idle()) begin
+      fail("mover traffic after a core reset with every context IDLE");
+    end
+  endtask
+
+  task automatic test_resets();
+    logic [18:0] base_one;
+    logic [31:0] data;
+    int          result;
+
+    // power-up from the bench's random start, first-cycle access
+    ahb_transfer(1'b0, REG_ACTIVE, 3'd2, 32'd0, data, result);
+    if (result == RESULT_DROPPED) begin
+      fail("first access after power-up was dropped");
+    end
+    push_request({2'b11, 38'h12_3456_7800}, 0);
+    drain_host(200);
+
+    // core reset alone in mid-copy, with host traffic and an access in flight
+    memory_settings(10, 30, 1, 6, 90, 90, 1);
+    load_context(0, 0, fresh_host_base(), fresh_frame(), random_subpages(24));
+    write_irq_enable(8'h01);
+    start_context(0, 1);
+    start_traffic(8'h01, 30, 40);
+    wait_cycles(300);
+    access_across_reset(0);
+    traffic_on = 0;
+    push_request({2'b11, 38'h00_0000_1000}, 1);
+    drain_host(400);
+    check_idle_after_core_reset();
+
+    // fabric reset alone, while a copy runs
+    base_one = fresh_host_base();
+    ahb_write(ctx_host_base(1), 32'(base_one));
+    load_context(0, 0, fresh_host_base(), fresh_frame(), random_subpages(24));
+    write_irq_enable(8'h01);
+    start_context(0, 1);
+    start_traffic(8'h01, 30, 40);
+    for (int round = 0; round < 4; round++) begin
+      logic [18:0] written = fresh_host_base();
+      access_across_reset(1);
+      fork
+        begin
+          ahb_transfer(1'b1, ctx_host_base(1), 3'd2, 32'(written), data, result);
+        end
+        begin
+          #(real'($urandom_range(12000)) / 1000.0);
+          fabric_reset_pulse();
+        end
+      join
+      @(posedge fabric_clk);
+      ahb_read(ctx_host_base(1), data);
+      if (data[18:0] != base_one && data[18:0] != written) begin
+        fail($sformatf("CTX_HOST_BASE reads %h after a write cut by a fabric reset", data));
+      end
+      base_one = data[18:0];
+    end
+    wait_contexts(8'h01, 20000);
+    stop_traffic();
+    finish_context(0, STATE_DONE);
+    release_context(0);
+
+    // both together at the minimum lengths, at random points of a crossing
+    for (int round = 0; round < 3; round++) begin
+      access_across_reset(2);
+      check_idle_after_core_reset();
+    end
+    for (int round = 0; round < 2; round++) begin
+      access_across_reset(0);
+      check_idle_after_core_reset();
+    end
+
+    // the engine still works
+    push_request({2'b11, 38'h00_0000_2040}, 0);
+    drain_host(200);
+    ahb_write(ctx_frame_base(2), 32'h0001_2345);
+    ahb_check(ctx_frame_base(2), 32'h0001_2345);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // registers
+  // ---------------------------------------------------------------------------
+
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [2:0]  state;
+    logic [18:0] frame;
+    int          result;
+
+    // reset values
+    ahb_check(REG_CTRL, 32'd0);
+    ahb_check(REG_IRQ_STATUS, 32'd0);
+    ahb_check(REG_IRQ_ENABLE, 32'd0);
+    ahb_check(REG_ACTIVE, 32'd0);
+    for (int k = 0; k < CONTEXTS; k++) begin
+      ahb_check(ctx_status(k), 32'd0, 32'h7);
+      ahb_check(ctx_cmd(k), 32'd0);
+    end
+
+    // read and write registers, reserved bits
+    ahb_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
+    ahb_check(REG_IRQ_ENABLE, 32'h0000_00FF);
+    ahb_write(REG_IRQ_ENABLE, 32'h0000_005A);
+    ahb_check(REG_IRQ_ENABLE, 32'h0000_005A);
+    ahb_write(REG_IRQ_ENABLE, 32'h0);
+    for (int k = 0; k < CONTEXTS; k++) begin
+      logic [31:0] value = $urandom();
+      ahb_write(ctx_mode(k), 32'hFFFF_FFFF);
+      ahb_check(ctx_mode(k), 32'h1);
+      ahb_write(ctx_mode(k), 32'hFFFF_FFFE);
+      ahb_check(ctx_mode(k), 32'h0);
+      ahb_write(ctx_host_base(k), value);
+      ahb_check(ctx_host_base(k), value & 32'h7FFFF);
+      ahb_write(ctx_frame_base(k), ~value);
+      ahb_check(ctx_frame_base(k), ~value & 32'h7FFFF);
+      for (int sample = 0; sample < 4; sample++) begin
+        int          i     = int'($urandom_range(511));
+        logic [31:0] entry = $urandom();
+        ahb_write(gather_address(k, i), entry);
+        ahb_check(gather_address(k, i), entry);
+      end
+    end
+    ahb_write(REG_CTRL, 32'hFFFF_FFFE);
+    ahb_check(REG_CTRL, 32'd0);
+
+    // legality
+    ahb_read(16'h0010, data, RESULT_ERROR);
+    ahb_read(16'h0114, data, RESULT_ERROR);
+    ahb_read(16'h0200, data, RESULT_ERROR);
+    ahb_read(16'h5400, data, RESULT_ERROR);
+    ahb_read(16'hF000, data, RESULT_ERROR);
+    ahb_write(tracker_address(3, 5), 32'h5555_5555, RESULT_ERROR);
+    ahb_transfer(1'b0, REG_IRQ_ENABLE, 3'd0, 32'd0, data, result);
+    if (result != RESULT_ERROR) begin
+      fail("byte read of IRQ_ENABLE was not answered ERROR");
+    end
+    ahb_transfer(1'b1, REG_IRQ_ENABLE, 3'd1, 32'h0000_00FF, data, result);
+    if (result != RESULT_ERROR) begin
+      fail("halfword write of IRQ_ENABLE was not answered ERROR");
+    end
+    ahb_transfer(1'b1, REG_IRQ_ENABLE + 16'd2, 3'd2, 32'h0000_00FF, data, result);
+    if (result != RESULT_ERROR) begin
+      fail("unaligned word write was not answered ERROR");
+    end
+    ahb_check(REG_IRQ_ENABLE, 32'd0);
+    ahb_write(ctx_cmd(2), CMD_STOP, RESULT_ERROR);
+    ahb_write(ctx_cmd(2), CMD_RELEASE, RESULT_ERROR);
+    ahb_write(ctx_cmd(2), 32'd0, RESULT_ERROR);
+    ahb_check(ctx_status(2), {29'd0, STATE_IDLE}, 32'h7);
+    ahb_check(REG_ACTIVE, 32'd0);
+
+    // a context held ACTIVE by one outstanding write response
+    memory_settings(1, 3, 1, 2, 100, 100, 0);
+    frame = fresh_frame();
+    load_context(2, 0, fresh_host_base(), frame, first_subpages(4));
+    b_hold[{frame, 9'd1, 6'd48}] = 1;
+    start_context(2, 1);
+    ahb_check(REG_ACTIVE, 32'h04);
+    wait_until_accessed(2, 3, 4000);
+    ahb_check(ctx_status(2), {29'd0, STATE_ACTIVE}, 32'h7);
+    ahb_write(ctx_mode(2), 32'h1, RESULT_ERROR);
+    ahb_write(ctx_host_base(2), 32'h1, RESULT_ERROR);
+    ahb_write(ctx_frame_base(2), 32'h1, RESULT_ERROR);
+    ahb_check(ctx_mode(2), 32'h0);
+    ahb_check(ctx_frame_base(2), 32'(frame));
+    ahb_read(gather_address(2, 0), data, RESULT_ERROR);
+    ahb_write(gather_address(2, 0), 32'h0, RESULT_ERROR);
+    ahb_write(ctx_cmd(2), CMD_START, RESULT_ERROR);
+    ahb_write(ctx_cmd(2), CMD_RELEASE, RESULT_ERROR);
+    ahb_write(ctx_cmd(2), CMD_STOP);
+    ahb_check(ctx_status(2), {29'd0, STATE_STOPPING}, 32'h7);
+    ahb_write(ctx_cmd(2), CMD_STOP, RESULT_ERROR);
+    b_hold.delete({frame, 9'd1, 6'd48});
+
+    // status without and with its enable
+    do begin
+      read_state(2, state, status);
+    end while (state == STATE_STOPPING);
+    wait_cycles(20);
+    ahb_check(REG_IRQ_STATUS, 32'h04);
+    if (irq) begin
+      fail("irq is high with IRQ_ENABLE clear");
+    end
+    set_irq_enable(8'h04);
+    ahb_write(REG_IRQ_ENABLE, 32'h04);
+    repeat (3) @(posedge fabric_clk);
+    #0.1;
+    if (!irq) begin
+      fail("irq not high 3 fabric cycles after its enable was set");
+    end
+    ahb_write(REG_IRQ_STATUS, 32'hFB);
+    ahb_check(REG_IRQ_STATUS, 32'h04);
+    ahb_write(REG_IRQ_STATUS, 32'h04);
+    repeat (3) @(posedge fabric_clk);
+    #0.1;
+    if (irq) begin
+      fail("irq still high 3 fabric cycles after IRQ_STATUS was cleared");
+    end
+    ahb_check(REG_IRQ_STATUS, 32'h00);
+    finish_context(2, STATE_STOPPED);
+    ahb_check(REG_ACTIVE, 32'h04);
+    release_context(2);
+    ahb_check(REG_ACTIVE, 32'h00);
+    ahb_check(ctx_status(2), {29'd0, STATE_IDLE}, 32'h7);
+    ahb_check(gather_address(2, 0), gather[2][0]);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // latency
+  // ---------------------------------------------------------------------------
+
+  task automatic test_latency();
+    longint start_cycle;
+    longint cycles;
+    longint bubbles;
+    bit     finished = 0;
+    load_context(0, 0, fresh_host_base(), fresh_frame(), first_subpages(96));
+    write_irq_enable(8'h01);
+    start_context(0, 1);
+    start_cycle   = core_cycle;
+    bubble_cycles = 0;
+
+    // Saturate while the valid subpages are copied. The walk over the
+    // invalid entries after them is left out of the rate.
+    while (first_access[0][95] < 0 && core_cycle < start_cycle + 6000) begin
+      while (host_requests.size() < 3) begin
+        int  i     = valid_list[0][$urandom_range(valid_list[0].size() - 1)];
+        bit  write = chance(25) && new_used[0][i];
+        push_request(subpage_address(0, i, int'($urandom_range(63))), write);
+      end
+      @(posedge core_clk);
+    end
+    cycles  = core_cycle - start_cycle;
+    bubbles = bubble_cycles;
+    host_requests.delete();
+    drain_host(400);
+    $display("bubble rate under saturating host traffic while copying: %0d in %0d cycles (1 in %0.1f)", bubbles, cycles,
+             bubbles == 0 ? real'(cycles) : real'(cycles) / real'(bubbles));
+    if (bubbles * 32 > cycles + 32) begin
+      fail($sformatf("%0d bubbles in %0d cycles, more than one in 32", bubbles, cycles));
+    end
+    wait_contexts(8'h01, 8000);
+    finish_context(0, STATE_DONE);
+    release_context(0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // stop_resume
+  // ---------------------------------------------------------------------------
+
+  task automatic test_stop_resume();
+    int copied = 0;
+    memory_settings(5, 10, 1, 4, 100, 100, 1);
+    load_context(0, 0, fresh_host_base(), fresh_frame(), first_subpages(64));
+    write_irq_enable(8'h01);
+    start_context(0, 1);
+    while (copied < 20) begin
+      @(posedge core_clk);
+      copied = 0;
+      for (int i = 0; i < 64; i++) begin
+        if (written_lines[0][i] == '1) begin
+          copied++;
+        end
+      end
+    end
+    ahb_write(ctx_cmd(0), CMD_STOP);
+    wait_contexts(8'h01, 4000);
+    finish_context(0, STATE_STOPPED);
+
+    // writes to copied and to uncopied subpages
+    for (int i = 0; i < 64; i += 3) begin
+      push_request(subpage_address(0, i, int'($urandom_range(63))), 1);
+      push_request(subpage_address(0, i, int'($urandom_range(63))), 0);
+    end
+    drain_host(2000);
+    wait_cycles(40);
+
+    start_context(0, 0);
+    wait_contexts(8'h01, 8000);
+    finish_context(0, STATE_DONE, 0, 0);
+    release_context(0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // zero
+  // ---------------------------------------------------------------------------
+
+  task automatic test_zero();
+    logic [31:0]  data;
+    logic [511:0] flagged = '0;
+    logic [18:0]  frame;
+    logic [1:0]   codes [SUBPAGES];
+
+    ahb_write(REG_CTRL, 32'h1);
+    ahb_read(REG_CTRL, data);
+    final_revision = data[0];
+    zero_enable    = data[0];
+    $display("revision: %s", final_revision ? "final, CTRL.ZERO_EN present" : "base, CTRL reads 0");
+    if (data[31:1] != '0) begin
+      fail($sformatf("CTRL reserved bits read %h", data));
+    end
+    memory_settings(2, 6, 8, 12, 100, 100, 0);
+    write_irq_enable(8'h03);
+    flagged[2] = 1;
+    flagged[3] = 1;
+    flagged[5] = 1;
+    flagged[8] = 1;
+    flagged[12] = 1;
+
+    if (!final_revision) begin
+
+      // ZERO flags on old pages that hold data must change nothing
+      load_context(0, 0, fresh_host_base(), fresh_frame(), first_subpages(16), flagged);
+      frame = fresh_frame();
+      load_context(1, 1, fresh_host_base(), frame, first_subpages(8));
+      fill_page_zero({frame, 9'd1});
+      fill_page_zero({frame, 9'd3});
+      start_context(0, 1);
+      start_context(1, 1);
+      wait_contexts(8'h03, 8000);
+      finish_context(0, STATE_DONE, 1);
+      finish_context(1, STATE_DONE, 1);
+      release_context(0);
+      release_context(1);
+      return;
+    end
+
+    // zero collapse: flagged subpages are written without a read
+    load_context(0, 0, fresh_host_base(), fresh_frame(), first_subpages(16), flagged);
+    for (int i = 0; i < SUBPAGES; i++) begin
+      if (flagged[i]) begin
+        fill_page_zero(old_page(0, i));
+      end
+    end
+    frame = fresh_frame();
+    load_context(1, 1, fresh_host_base(), frame, first_subpages(8));
+    fill_page_zero({frame, 9'd1});
+    fill_page_zero({frame, 9'd3});
+    fill_page_zero({frame, 9'd5});
+    fill_page_zero({frame, 9'd7});
+    memory_data[{frame, 9'd7, 6'd33}] = line_pattern(KIND_ORIGINAL, {frame, 9'd7, 6'd33}, 19'd0);
+
+    start_context(0, 1);
+    wait_cycles(24);
+
+    // a host write before allocation marks WRITTEN
+    push_request(subpage_address(0, 12, 9), 1);
+    drain_host(200);
+    wait_cycles(4);
+    ahb_read(tracker_address(0, 0), data);
+    if (written_lines[0][12] != '1 && data[25:24] != CODE_SPARE) begin
+      fail($sformatf("subpage 12 written before allocation reads code %0d, expected WRITTEN", data[25:24]));
+    end
+
+    // a host write during the zero job
+    wait_until_accessed(0, 8, 4000);
+    push_request(subpage_address(0, 8, 50), 1);
+    drain_host(200);
+    wait_contexts(8'h01, 8000);
+    finish_context(0, STATE_DONE);
+    for (int i = 0; i < SUBPAGES; i++) begin
+      if (flagged[i] && i != 8 && i != 12 && read_count[0][i] != 0) begin
+        fail($sformatf("zero subpage %0d was read %0d times", i, read_count[0][i]));
+      end
+    end
+    if (read_count[0][12] == 0) begin
+      fail("subpage 12, written before allocation, was copied without reads");
+    end
+
+    // split of zero subpages, then a host write turns one into NEW
+    start_context(1, 1);
+    wait_contexts(8'h02, 8000);
+    finish_context(1, STATE_DONE);
+    push_request(subpage_address(1, 3, 4), 1);
+    push_request(subpage_address(1, 5, 0), 0);
+    drain_host(200);
+    wait_cycles(8);
+    read_tracker(1, codes);
+    if (codes[3] != CODE_NEW) begin
+      fail($sformatf("split subpage 3 reads code %0d after a host write, expected NEW", codes[3]));
+    end
+    if (codes[5] != CODE_SPARE || codes[1] != CODE_SPARE) begin
+      fail($sformatf("split zero subpages 1 and 5 read codes %0d and %0d, expected ZERO", codes[1], codes[5]));
+    end
+    finish_context(1, STATE_DONE);
+    release_context(0);
+    release_context(1);
+    ahb_write(REG_CTRL, 32'h0);
+    zero_enable = 0;
+  endtask
+
+  // ===========================================================================
+  // Run
+  // ===========================================================================
+
+  string  test_name;
+  longint watchdog_cycles;
+
+  initial begin
+    int seed;
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    watchdog_cycles = 200000;
+    traffic_on      = 0;
+    irq_seen        = 0;
+    irq_rise_cycle  = -1;
+    initialize();
+    for (int k = 0; k < CONTEXTS; k++) begin
+      table_known[k] = 0;
+    end
+    reset_model();
+
+    // The AHB-Lite ready in reset is judged where resets are the subject
+    check_reset_outputs = test_name == "resets";
+
+    // power-up: both resets from the first instant, at their minimum lengths
+    #0.2;
+    assert_core_reset();
+    assert_fabric_reset();
+    fork
+      begin
+        #(16.0 * core_period + random_phase(core_period));
+        release_core_reset();
+      end
+      begin
+        #(8.0 * FABRIC_PERIOD + random_phase(FABRIC_PERIOD));
+        release_fabric_reset();
+      end
+    join
+    repeat (4) @(posedge fabric_clk);
+
+    case (test_name)
+      "workload":     test_workload();
+      "split":        test_split();
+      "contexts":     test_contexts();
+      "host_traffic": test_host_traffic();
+      "races":        test_races();
+      "errors":       test_errors();
+      "resets":       test_resets();
+      "registers":    test_registers();
+      "latency":      test_latency();
+      "stop_resume":  test_stop_resume();
+      "zero":         test_zero();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    // end of run
+    traffic_on = 0;
+    drain_host(1000);
+    wait_cycles(20);
+    if (!movers_idle()) begin
+      fail("mover traffic outstanding at the end of the run");
+    end
+    $display("run %s: %0d core cycles, %0d host requests forwarded, %0d AHB-Lite accesses", test_name,
+             core_cycle, forwarded_total, ahb.accesses);
+    foreach (failure_kinds[kind]) begin
+      $display("failed %0d times: %s", failure_kinds[kind], kind);
+    end
+    if (failures != 0) begin
+      $display("BENCH FAIL (%0d checks failed)", failures);
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+  // watchdog
+  always @(posedge core_clk) begin
+    if (core_cycle > watchdog_cycles) begin
+      $display("CHECK FAILED: watchdog expired at core cycle %0d", core_cycle);
+      $display("BENCH FAIL (watchdog)");
+      $finish;
+    end
+  end
+
+endmodule
