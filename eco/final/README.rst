@@ -1,0 +1,20 @@
+================================================================================
+Final Revision Patches
+================================================================================
+
+The final revision adds zero-subpage handling to the base RTL behind the
+ZERO_EN bit of CTRL. It is delivered as the patches in this folder, which make
+applies in name order with ``patch -p1`` to a copy of ``rtl/``, so the base
+RTL is never edited for it. With the enable held off, the patched RTL must be
+sequentially equivalent to the base, which ``scripts/equiv_final.sh`` proves
+level by level.
+
+The patches are listed below in the order they are applied.
+
+=========================  =================  =================================
+Patch                      Files              Change
+=========================  =================  =================================
+``10-mover-zero.patch``    ``hpe_mover*.sv``  zero jobs write zero lines without
+                                              a read, and ``done_zero`` reports
+                                              a job whose lines all read zero
+=========================  =================  =================================
