@@ -6,6 +6,7 @@
 
 module hpe_ahb_master (
   input  logic        fabric_clk,
+  input  logic        fabric_tick,
   input  logic        fabric_rst_n,
 
   output logic        ahb_hsel,
@@ -33,7 +34,8 @@ module hpe_ahb_master (
   // One word access, address phase then data phase
   // ---------------------------------------------------------------------------
 
-  // Called just after a rising edge, so the address phase starts at once
+  // Called at a tick, so the address phase starts at the next edge. The
+  // response inputs hold what the slave showed before the last edge.
   task automatic access(input bit write, input logic [15:0] address, input logic [2:0] size,
                         input logic [31:0] write_data, output logic [31:0] read_data, output int result);
     int waited = 0;
@@ -47,7 +49,7 @@ module hpe_ahb_master (
 
     // address phase
     do begin
-      @(posedge fabric_clk);
+      @(posedge fabric_tick);
       waited++;
       if (!fabric_rst_n || waited > ACCESS_LIMIT) begin
         if (waited > ACCESS_LIMIT) begin
@@ -63,7 +65,7 @@ module hpe_ahb_master (
 
     // data phase
     do begin
-      @(posedge fabric_clk);
+      @(posedge fabric_tick);
       waited++;
       if (!fabric_rst_n || waited > ACCESS_LIMIT) begin
         if (waited > ACCESS_LIMIT) begin
@@ -85,7 +87,7 @@ module hpe_ahb_master (
     logic [31:0]  data;
     int           result;
     forever begin
-      @(posedge fabric_clk);
+      @(posedge fabric_tick);
       if (ahb_commands.size() != 0) begin
         command = ahb_commands.pop_front();
         if (!fabric_rst_n) begin
@@ -94,8 +96,9 @@ module hpe_ahb_master (
         end else begin
           access(command.write, command.address, command.size, command.data, data, result);
         end
-        ahb_read_data = data;
-        ahb_result    = result;
+        ahb_read_data       = data;
+        ahb_result          = result;
+        ahb_completed_cycle = fabric_cycle;
         ahb_completed++;
       end
     end
@@ -110,16 +113,19 @@ module hpe_ahb_master (
   // Response rules
   // ---------------------------------------------------------------------------
 
-  // The checker follows the bus on its own, so it needs no word from the task
+  // The checker follows the bus on its own, so it needs no word from the task.
+  // The transfer it sees is the one that the slave saw at the last edge.
   bit data_phase_open;
+  bit transfer_sampled;
 
-  always @(posedge fabric_clk) begin
+  always @(negedge fabric_clk) begin
+    transfer_sampled = ahb_hsel && ahb_htrans[1];
+  end
+
+  always @(posedge fabric_tick) begin
     if (!fabric_rst_n) begin
       error_first_seen = 0;
       data_phase_open  = 0;
-      if (check_reset_outputs && ahb_hreadyout !== 1'b0) begin
-        fail("ahb_hreadyout is not 0 while fabric_rst_n is asserted");
-      end
     end else if (fabric_reset_seen) begin
       if ($isunknown({ahb_hreadyout, ahb_hresp})) begin
         fail("AHB-Lite slave drives an unknown hreadyout or hresp");
@@ -140,17 +146,9 @@ module hpe_ahb_master (
       end else if (fabric_cycle > fabric_reset_release + 16 && !(ahb_hreadyout && !ahb_hresp)) begin
         fail($sformatf("idle AHB-Lite slave answers hreadyout %b hresp %b", ahb_hreadyout, ahb_hresp));
       end
-      if (ahb_hsel && ahb_htrans[1] && ahb_hreadyout) begin
+      if (transfer_sampled && ahb_hreadyout) begin
         data_phase_open = 1;
       end
-    end
-  end
-
-  // Outputs fall with the reset, which may come anywhere in a cycle
-  always @(negedge fabric_rst_n) begin
-    #0.001;
-    if (check_reset_outputs && ahb_hreadyout !== 1'b0) begin
-      fail("ahb_hreadyout did not fall with fabric_rst_n");
     end
   end
 
@@ -164,6 +162,7 @@ module hpe_ahb_master (
     accesses      = 0;
     access_cycles = 0;
     data_phase_open  = 0;
+    transfer_sampled = 0;
     error_first_seen = 0;
   end
 

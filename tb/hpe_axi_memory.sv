@@ -7,7 +7,7 @@
 module hpe_axi_memory #(
   parameter int MOVER = 0
 ) (
-  input  logic         core_clk,
+  input  logic         core_tick,
   input  logic         core_rst_n,
 
   input  logic         arvalid,
@@ -154,7 +154,9 @@ module hpe_axi_memory #(
   // Channel model
   // ---------------------------------------------------------------------------
 
-  always @(posedge core_clk or negedge core_rst_n) begin
+  // Runs at the tick after each edge. The design outputs hold what the
+  // design showed before that edge.
+  always @(posedge core_tick or negedge core_rst_n) begin
     if (!core_rst_n) begin
       clear_state();
       rvalid  <= 1'b0;
@@ -301,9 +303,11 @@ module hpe_axi_memory #(
       w_waiting       = wvalid && !wready;
       w_held_data     = wdata;
 
-      // next R
+      // next R. Locals of a block in an always are static, so the list is
+      // emptied here: left alone, it replayed stale reads as zero beats.
       if (!(rvalid && !rready)) begin
         int candidates[$];
+        candidates.delete();
         rvalid <= 1'b0;
         foreach (reads[index]) begin
           if (reads[index].due <= core_cycle) begin
@@ -325,6 +329,7 @@ module hpe_axi_memory #(
       // next B, held lines wait
       if (!(bvalid && !bready)) begin
         int candidates[$];
+        candidates.delete();
         bvalid <= 1'b0;
         foreach (responses[index]) begin
           if (responses[index].due <= core_cycle && !b_hold.exists(responses[index].address[39:6])) begin

@@ -5,7 +5,7 @@
 `timescale 1ns/1ps
 
 module hpe_host_driver (
-  input  logic        core_clk,
+  input  logic        core_tick,
   input  logic        core_rst_n,
 
   output logic        host_req_valid,
@@ -60,7 +60,9 @@ module hpe_host_driver (
   // Request side
   // ---------------------------------------------------------------------------
 
-  always @(posedge core_clk or negedge core_rst_n) begin
+  // Runs at the tick after each edge. The design outputs hold what the
+  // design showed before that edge.
+  always @(posedge core_tick or negedge core_rst_n) begin
     if (!core_rst_n) begin
 
       // Accepted requests are dropped with the core. A presented one stays
@@ -76,7 +78,11 @@ module hpe_host_driver (
 
       // ready low while offered
       if (host_req_valid && !host_req_ready) begin
+        if (bubble_cycles != 0 && core_cycle - last_bubble < bubble_gap_min) begin
+          bubble_gap_min = core_cycle - last_bubble;
+        end
         bubble_cycles++;
+        last_bubble = core_cycle;
       end
 
       // acceptance

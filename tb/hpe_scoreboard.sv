@@ -5,9 +5,9 @@
 `timescale 1ns/1ps
 
 module hpe_scoreboard (
-  input  logic       core_clk,
+  input  logic       core_tick,
   input  logic       core_rst_n,
-  input  logic       fabric_clk,
+  input  logic       fabric_tick,
   input  logic       fabric_rst_n,
 
   input  logic       host_req_ready,
@@ -17,6 +17,8 @@ module hpe_scoreboard (
   input  logic [3:0] awvalid,
   input  logic [3:0] wvalid,
   input  logic [3:0] bready,
+  input  logic       ahb_hreadyout,
+  input  logic       ahb_hresp,
   input  logic       irq
 );
 
@@ -32,7 +34,7 @@ module hpe_scoreboard (
   // No handshake while the core is in reset
   // ---------------------------------------------------------------------------
 
-  always @(posedge core_clk) begin
+  always @(posedge core_tick) begin
     if (!core_rst_n) begin
       reset_edges++;
       if (core_handshakes() !== '0) begin
@@ -49,12 +51,30 @@ module hpe_scoreboard (
   end
 
   // ---------------------------------------------------------------------------
+  // AHB-Lite slave in reset: ready with OKAY
+  // ---------------------------------------------------------------------------
+
+  always @(posedge fabric_tick) begin
+    if (!fabric_rst_n && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)) begin
+      fail($sformatf("ahb_hreadyout %b hresp %b while fabric_rst_n is asserted", ahb_hreadyout, ahb_hresp));
+    end
+  end
+
+  always @(negedge fabric_rst_n) begin
+    #0.001;
+    if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) begin
+      fail($sformatf("ahb_hreadyout %b hresp %b did not turn to ready with fabric_rst_n", ahb_hreadyout,
+                     ahb_hresp));
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Interrupt
   // ---------------------------------------------------------------------------
 
   // irq may only be high while some enable bit is set. The status side is
   // checked by the tests, which know when a context can finish.
-  always @(posedge fabric_clk) begin
+  always @(posedge fabric_tick) begin
     if (fabric_rst_n && fabric_reset_seen && core_reset_seen) begin
       if ($isunknown(irq)) begin
         fail("irq is unknown");

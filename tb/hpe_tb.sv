@@ -13,27 +13,38 @@ module hpe_tb;
   // ===========================================================================
 
   localparam real FABRIC_PERIOD = 2.5;
+  localparam real TICK_DELAY    = 0.1;
 
-  real  core_period = 1.0;
-  logic core_clk    = 1'b0;
-  logic fabric_clk  = 1'b0;
-  logic core_rst_n  = 1'b1;
+  real  core_period  = 1.0;
+  logic core_clk     = 1'b0;
+  logic core_tick    = 1'b0;
+  logic fabric_clk   = 1'b0;
+  logic fabric_tick  = 1'b0;
+  logic core_rst_n   = 1'b1;
   logic fabric_rst_n = 1'b1;
 
+  // The models run on a tick that follows each clock by TICK_DELAY, so every
+  // input of the design changes away from the edges that sample it. Driving
+  // on the edge itself let the simulator show a new input to the same edge.
   initial begin
     void'($value$plusargs("period_ns=%f", core_period));
+    #(core_period / 2.0);
     forever begin
-      #(core_period / 2.0);
       core_clk = ~core_clk;
+      #(TICK_DELAY);
+      core_tick = core_clk;
+      #(core_period / 2.0 - TICK_DELAY);
     end
   end
 
   // The fabric clock starts at a random phase against the core clock
   initial begin
-    #(real'($urandom_range(999)) / 1000.0 * FABRIC_PERIOD);
+    #(real'($urandom_range(999)) / 1000.0 * FABRIC_PERIOD + FABRIC_PERIOD / 2.0);
     forever begin
-      #(FABRIC_PERIOD / 2.0);
       fabric_clk = ~fabric_clk;
+      #(TICK_DELAY);
+      fabric_tick = fabric_clk;
+      #(FABRIC_PERIOD / 2.0 - TICK_DELAY);
     end
   end
 
@@ -94,6 +105,28 @@ module hpe_tb;
   logic [31:0]  ahb_hrdata;
   logic         irq;
   logic [20:0]  scan_out;
+
+  // Outputs of the design as they stood before the last rising edge
+  logic         host_req_ready_sampled;
+  logic         host_fwd_valid_sampled;
+  logic [39:0]  host_fwd_addr_sampled;
+  logic [3:0]   host_fwd_opcode_sampled;
+  logic [15:0]  host_fwd_tag_sampled;
+  logic [3:0]   arvalid_sampled;
+  logic [39:0]  araddr_sampled  [4];
+  logic [6:0]   arid_sampled    [4];
+  logic [3:0]   rready_sampled;
+  logic [3:0]   awvalid_sampled;
+  logic [39:0]  awaddr_sampled  [4];
+  logic [2:0]   awid_sampled    [4];
+  logic [3:0]   wvalid_sampled;
+  logic [511:0] wdata_sampled   [4];
+  logic [3:0]   wlast_sampled;
+  logic [3:0]   bready_sampled;
+  logic         ahb_hreadyout_sampled;
+  logic         ahb_hresp_sampled;
+  logic [31:0]  ahb_hrdata_sampled;
+  logic         irq_sampled;
 
   hpe dut (
     .core_clk        (core_clk),
@@ -210,53 +243,93 @@ module hpe_tb;
     .scan_out        (scan_out)
   );
 
+  // ===========================================================================
+  // Sampling
+  // ===========================================================================
+
+  // Outputs change only on rising edges and with a reset, so they are taken
+  // at the falling edge and read by the models at the next tick. Checks of
+  // outputs in reset read the ports themselves.
+  always @(negedge core_clk) begin
+    host_req_ready_sampled  = host_req_ready;
+    host_fwd_valid_sampled  = host_fwd_valid;
+    host_fwd_addr_sampled   = host_fwd_addr;
+    host_fwd_opcode_sampled = host_fwd_opcode;
+    host_fwd_tag_sampled    = host_fwd_tag;
+    arvalid_sampled         = arvalid;
+    rready_sampled          = rready;
+    awvalid_sampled         = awvalid;
+    wvalid_sampled          = wvalid;
+    wlast_sampled           = wlast;
+    bready_sampled          = bready;
+    for (int mover = 0; mover < MOVERS; mover++) begin
+      araddr_sampled[mover] = araddr[mover];
+      arid_sampled[mover]   = arid[mover];
+      awaddr_sampled[mover] = awaddr[mover];
+      awid_sampled[mover]   = awid[mover];
+      wdata_sampled[mover]  = wdata[mover];
+    end
+  end
+
+  always @(negedge fabric_clk) begin
+    ahb_hreadyout_sampled = ahb_hreadyout;
+    ahb_hresp_sampled     = ahb_hresp;
+    ahb_hrdata_sampled    = ahb_hrdata;
+    irq_sampled           = irq;
+  end
+
+  // ===========================================================================
+  // Models
+  // ===========================================================================
+
   for (genvar mover = 0; mover < MOVERS; mover++) begin : g_memory
     hpe_axi_memory #(
       .MOVER (mover)
     ) u_memory (
-      .core_clk   (core_clk),
+      .core_tick  (core_tick),
       .core_rst_n (core_rst_n),
-      .arvalid    (arvalid[mover]),
+      .arvalid    (arvalid_sampled[mover]),
       .arready    (arready[mover]),
-      .araddr     (araddr[mover]),
-      .arid       (arid[mover]),
+      .araddr     (araddr_sampled[mover]),
+      .arid       (arid_sampled[mover]),
       .rvalid     (rvalid[mover]),
-      .rready     (rready[mover]),
+      .rready     (rready_sampled[mover]),
       .rdata      (rdata[mover]),
       .rid        (rid[mover]),
       .rresp      (rresp[mover]),
-      .awvalid    (awvalid[mover]),
+      .awvalid    (awvalid_sampled[mover]),
       .awready    (awready[mover]),
-      .awaddr     (awaddr[mover]),
-      .awid       (awid[mover]),
-      .wvalid     (wvalid[mover]),
+      .awaddr     (awaddr_sampled[mover]),
+      .awid       (awid_sampled[mover]),
+      .wvalid     (wvalid_sampled[mover]),
       .wready     (wready[mover]),
-      .wdata      (wdata[mover]),
-      .wlast      (wlast[mover]),
+      .wdata      (wdata_sampled[mover]),
+      .wlast      (wlast_sampled[mover]),
       .bvalid     (bvalid[mover]),
-      .bready     (bready[mover]),
+      .bready     (bready_sampled[mover]),
       .bid        (bid[mover]),
       .bresp      (bresp[mover])
     );
   end
 
   hpe_host_driver host (
-    .core_clk        (core_clk),
+    .core_tick       (core_tick),
     .core_rst_n      (core_rst_n),
     .host_req_valid  (host_req_valid),
-    .host_req_ready  (host_req_ready),
+    .host_req_ready  (host_req_ready_sampled),
     .host_req_addr   (host_req_addr),
     .host_req_opcode (host_req_opcode),
     .host_req_tag    (host_req_tag),
-    .host_fwd_valid  (host_fwd_valid),
+    .host_fwd_valid  (host_fwd_valid_sampled),
     .host_fwd_ready  (host_fwd_ready),
-    .host_fwd_addr   (host_fwd_addr),
-    .host_fwd_opcode (host_fwd_opcode),
-    .host_fwd_tag    (host_fwd_tag)
+    .host_fwd_addr   (host_fwd_addr_sampled),
+    .host_fwd_opcode (host_fwd_opcode_sampled),
+    .host_fwd_tag    (host_fwd_tag_sampled)
   );
 
   hpe_ahb_master ahb (
     .fabric_clk    (fabric_clk),
+    .fabric_tick   (fabric_tick),
     .fabric_rst_n  (fabric_rst_n),
     .ahb_hsel      (ahb_hsel),
     .ahb_haddr     (ahb_haddr),
@@ -264,15 +337,15 @@ module hpe_tb;
     .ahb_hwrite    (ahb_hwrite),
     .ahb_hsize     (ahb_hsize),
     .ahb_hwdata    (ahb_hwdata),
-    .ahb_hreadyout (ahb_hreadyout),
-    .ahb_hresp     (ahb_hresp),
-    .ahb_hrdata    (ahb_hrdata)
+    .ahb_hreadyout (ahb_hreadyout_sampled),
+    .ahb_hresp     (ahb_hresp_sampled),
+    .ahb_hrdata    (ahb_hrdata_sampled)
   );
 
   hpe_scoreboard scoreboard (
-    .core_clk       (core_clk),
+    .core_tick      (core_tick),
     .core_rst_n     (core_rst_n),
-    .fabric_clk     (fabric_clk),
+    .fabric_tick    (fabric_tick),
     .fabric_rst_n   (fabric_rst_n),
     .host_req_ready (host_req_ready),
     .host_fwd_valid (host_fwd_valid),
@@ -281,7 +354,9 @@ module hpe_tb;
     .awvalid        (awvalid),
     .wvalid         (wvalid),
     .bready         (bready),
-    .irq            (irq)
+    .ahb_hreadyout  (ahb_hreadyout),
+    .ahb_hresp      (ahb_hresp),
+    .irq            (irq_sampled)
   );
 
   // ===========================================================================
@@ -568,7 +643,7 @@ module hpe_tb;
     return subpage_address(k, valid_list[k][$urandom_range(valid_list[k].size() - 1)], int'($urandom_range(63)));
   endfunction
 
-  always @(posedge core_clk) begin
+  always @(posedge core_tick) begin
     if (traffic_on && host_requests.size() < 2 && chance(traffic_percent)) begin
       push_request(traffic_address(), chance(traffic_write_percent));
     end
@@ -713,7 +788,7 @@ module hpe_tb;
   longint irq_rise_cycle;
   logic   irq_seen;
 
-  always @(posedge core_clk) begin
+  always @(posedge core_tick) begin
     if (irq && !irq_seen) begin
       irq_rise_cycle = core_cycle;
     end
@@ -865,7 +940,11 @@ module hpe_tb;
       end
       b_hold.delete({frame, 9'(i), 6'd63});
       wait_cycles(12);
+
+      // The next subpage is already waiting, so the write must leave before
+      // host_fwd_ready is held low again.
       fwd_ready_low = 0;
+      drain_host(400);
     end
     wait_contexts(8'h01, 8000);
     finish_context(0, STATE_DONE);
@@ -1025,7 +1104,7 @@ module hpe_tb;
     fork
       begin
         ahb_transfer(1'b0, ctx_host_base(1), 3'd2, 32'd0, data, result);
-        ended_at = fabric_cycle;
+        ended_at = ahb_completed_cycle;
       end
       begin
         #(real'($urandom_range(15000)) / 1000.0);
@@ -1280,8 +1359,9 @@ module hpe_tb;
     load_context(0, 0, fresh_host_base(), fresh_frame(), first_subpages(96));
     write_irq_enable(8'h01);
     start_context(0, 1);
-    start_cycle   = core_cycle;
-    bubble_cycles = 0;
+    start_cycle    = core_cycle;
+    bubble_cycles  = 0;
+    bubble_gap_min = 1 << 30;
 
     // Saturate while the valid subpages are copied. The walk over the
     // invalid entries after them is left out of the rate.
@@ -1297,8 +1377,8 @@ module hpe_tb;
     bubbles = bubble_cycles;
     host_requests.delete();
     drain_host(400);
-    $display("bubble rate under saturating host traffic while copying: %0d in %0d cycles (1 in %0.1f)", bubbles, cycles,
-             bubbles == 0 ? real'(cycles) : real'(cycles) / real'(bubbles));
+    $display("bubble rate under saturating host traffic while copying: %0d in %0d cycles (1 in %0.1f), closest %0d apart",
+             bubbles, cycles, bubbles == 0 ? real'(cycles) : real'(cycles) / real'(bubbles), bubble_gap_min);
     if (bubbles * 32 > cycles + 32) begin
       fail($sformatf("%0d bubbles in %0d cycles, more than one in 32", bubbles, cycles));
     end
@@ -1476,9 +1556,6 @@ module hpe_tb;
       table_known[k] = 0;
     end
     reset_model();
-
-    // The AHB-Lite ready in reset is judged where resets are the subject
-    check_reset_outputs = test_name == "resets";
 
     // power-up: both resets from the first instant, at their minimum lengths
     #0.2;

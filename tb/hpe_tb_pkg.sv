@@ -97,7 +97,6 @@ package hpe_tb_pkg;
   int     failures;
   bit     final_revision;
   bit     zero_enable;
-  bit     check_reset_outputs;
   bit     core_reset_seen;
   bit     fabric_reset_seen;
   longint core_reset_release;
@@ -118,7 +117,6 @@ package hpe_tb_pkg;
     failure_kinds.delete();
     final_revision       = 0;
     zero_enable          = 0;
-    check_reset_outputs  = 0;
     core_reset_seen      = 0;
     fabric_reset_seen    = 0;
     core_reset_release   = 0;
@@ -126,6 +124,8 @@ package hpe_tb_pkg;
     accepted_total       = 0;
     forwarded_total      = 0;
     bubble_cycles        = 0;
+    last_bubble          = 0;
+    bubble_gap_min       = 1 << 30;
     host_version         = 0;
     ahb_issued           = 0;
     ahb_completed        = 0;
@@ -194,6 +194,7 @@ package hpe_tb_pkg;
   ahb_command_t ahb_commands[$];
   longint       ahb_issued;
   longint       ahb_completed;
+  longint       ahb_completed_cycle;
   logic [31:0]  ahb_read_data;
   int           ahb_result;
 
@@ -220,6 +221,8 @@ package hpe_tb_pkg;
   longint accepted_total;
   longint forwarded_total;
   longint bubble_cycles;
+  longint last_bubble;
+  longint bubble_gap_min;
 
   // ---------------------------------------------------------------------------
   // Line data
@@ -927,15 +930,25 @@ package hpe_tb_pkg;
   // the body, because an initializer in a class method ran only once here.
   class context_checks;
 
+    // FINISHED counts NEW and ZERO commits only, never ERROR
     static function int commits(int k, logic [1:0] codes [SUBPAGES]);
       int total;
       total = 0;
       for (int i = 0; i < SUBPAGES; i++) begin
-        if (codes[i] == CODE_NEW || codes[i] == CODE_ERROR || (codes[i] == CODE_SPARE && context_split[k])) begin
+        if (code_to_new(k, codes[i])) begin
           total++;
         end
       end
       return total;
+    endfunction
+
+    static function bit error_expected(int k);
+      for (int i = 0; i < SUBPAGES; i++) begin
+        if (entry_valid(k, i) && attempt_error[k][i]) begin
+          return 1;
+        end
+      end
+      return 0;
     endfunction
 
     static function void finished(int k, logic [2:0] expected_state, logic [31:0] status,
@@ -944,7 +957,6 @@ package hpe_tb_pkg;
       bit         any_error;
       int         finished_count;
       state     = status[2:0];
-      any_error = 0;
 
       if (state != expected_state) begin
         fail($sformatf("context %0d state %0d, expected %0d", k, state, expected_state));
@@ -961,7 +973,6 @@ package hpe_tb_pkg;
           end
         end else if (attempt_error[k][i]) begin
           expected = CODE_ERROR;
-          any_error = 1;
         end else if (written_lines[k][i] == '1 || known_new[k][i]) begin
           expected = CODE_NEW;
           if (context_split[k] && zero_enable && !host_written[k][i]) begin
@@ -1001,6 +1012,9 @@ package hpe_tb_pkg;
         end
       end
 
+      // Taken from a helper: a flag set inside the loop above compared as 0
+      // here under Verilator, though it printed as 1.
+      any_error = error_expected(k);
       if (status[8] != any_error) begin
         fail($sformatf("context %0d CTX_STATUS.ERROR is %b, expected %b", k, status[8], any_error));
       end
