@@ -116,9 +116,16 @@ set_input_delay  {*}$fabric -min 0                             [ports {scan_in[2
 set_output_delay {*}$fabric -max [expr {0.4 * $fabric_period}] [ports {scan_out[20]}]
 set_output_delay {*}$fabric -min 0                             [ports {scan_out[20]}]
 
+# The flow leaves scan_en free so that shift paths are timed and repaired. It
+# is a static test signal that changes only between shift and capture, with
+# the clocks at 100 MHz, and neither signed-off mode times it. The flow
+# bounds its net to its 4,800 scan and clock gate pins, in either domain, to
+# a fifth of the 10 ns shift period, so that repair does not take its buffer
+# chain for a functional path.
 if {$mode eq "flow"} {
-  set_input_delay {*}$core -max 400 [ports scan_en]
-  set_input_delay {*}$core -min   0 [ports scan_en]
+  set_input_delay {*}$core -max 0 [ports scan_en]
+  set_input_delay {*}$core -min 0 [ports scan_en]
+  set_max_delay 2000 -from [ports scan_en]
 }
 
 # ------------------------------------------------------------------------------

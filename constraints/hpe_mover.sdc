@@ -76,9 +76,12 @@ set_output_delay {*}$core -min   0 $axi_outputs
 # Reset
 # ------------------------------------------------------------------------------
 
-# The top's synchronizer releases the reset on a core_clk edge, and its tree
-# across the four movers takes up to 30% of the period
-set_input_delay {*}$core -max 300 [ports core_rst_n]
+# Each mover's reset comes from a release flop of its own beside its pin, on
+# the mover's own gated clock. The flop's clock to output with its inverter
+# (about 120 ps at the slow corner) and the short wire (about 30 ps) leave
+# 50 ps for skew: 200 ps. The reset-gated valid and ready outputs then keep
+# 1000 - 200 - 600 - 30 = 170 ps.
+set_input_delay {*}$core -max 200 [ports core_rst_n]
 set_input_delay {*}$core -min   0 [ports core_rst_n]
 
 # ------------------------------------------------------------------------------
@@ -90,7 +93,10 @@ set_input_delay  {*}$core -min 0                          [ports scan_in*]
 set_output_delay {*}$core -max [expr {0.4 * $core_period}] [ports scan_out*]
 set_output_delay {*}$core -min 0                          [ports scan_out*]
 
+# As at the top, scan_en is free in the flow but static, and its net is
+# bounded to a fifth of the 10 ns shift period
 if {$mode eq "flow"} {
-  set_input_delay {*}$core -max 400 [ports scan_en]
-  set_input_delay {*}$core -min   0 [ports scan_en]
+  set_input_delay {*}$core -max 0 [ports scan_en]
+  set_input_delay {*}$core -min 0 [ports scan_en]
+  set_max_delay 2000 -from [ports scan_en]
 }

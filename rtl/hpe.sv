@@ -216,6 +216,7 @@ module hpe (
   // ---------------------------------------------------------------------------
 
   logic [MOVERS-1:0]       mover_clk;
+  logic [MOVERS-1:0]       mover_rst_n;
   logic [MOVERS-1:0]       job_valid;
   logic [MOVERS-1:0]       job_ready;
   logic [2:0]              job_entry;
@@ -260,6 +261,7 @@ module hpe (
     .ctx_finished    (ctx_finished),
     .ctx_event       (ctx_event),
     .mover_clk       (mover_clk),
+    .mover_rst_n     (mover_rst_n),
     .job_valid       (job_valid),
     .job_ready       (job_ready),
     .job_entry       (job_entry),
@@ -280,7 +282,7 @@ module hpe (
 
   hpe_mover u_mover0 (
     .core_clk    (mover_clk[0]),
-    .core_rst_n  (core_reset_n),
+    .core_rst_n  (mover_rst_n[0]),
     .scan_en     (scan_en),
     .scan_in     (scan_in[3:0]),
     .scan_out    (scan_out[3:0]),
@@ -325,7 +327,7 @@ module hpe (
 
   hpe_mover u_mover1 (
     .core_clk    (mover_clk[1]),
-    .core_rst_n  (core_reset_n),
+    .core_rst_n  (mover_rst_n[1]),
     .scan_en     (scan_en),
     .scan_in     (scan_in[7:4]),
     .scan_out    (scan_out[7:4]),
@@ -370,7 +372,7 @@ module hpe (
 
   hpe_mover u_mover2 (
     .core_clk    (mover_clk[2]),
-    .core_rst_n  (core_reset_n),
+    .core_rst_n  (mover_rst_n[2]),
     .scan_en     (scan_en),
     .scan_in     (scan_in[11:8]),
     .scan_out    (scan_out[11:8]),
@@ -415,7 +417,7 @@ module hpe (
 
   hpe_mover u_mover3 (
     .core_clk    (mover_clk[3]),
-    .core_rst_n  (core_reset_n),
+    .core_rst_n  (mover_rst_n[3]),
     .scan_en     (scan_en),
     .scan_in     (scan_in[15:12]),
     .scan_out    (scan_out[15:12]),

@@ -82,7 +82,9 @@ module hpe_dispatcher
   logic [CONTEXTS-1:0]       looking;
   logic [CONTEXTS-1:0]       copied;
   logic [CONTEXTS-1:0]       skip;
+  logic [CONTEXTS-1:0]       skip_next;
   logic [CONTEXTS-1:0]       candidate;
+  logic [CONTEXTS-1:0]       candidate_next;
   logic [CONTEXTS-1:0]       step;
   logic [CONTEXTS-1:0]       word_end;
   logic [CONTEXTS-1:0]       tracker_end;
@@ -111,8 +113,8 @@ module hpe_dispatcher
     assign tracker_request[k]    = active[k] && !position[9] && !tracker_valid[k] && !tracker_loading[k];
     assign tracker_word_index[k] = position[8:5];
 
-    assign skip[k]      = copying[k] && looking[k] && (copied[k] || (gather_valid[k] && !entry[k][31]));
-    assign candidate[k] = copying[k] && looking[k] && !copied[k] && gather_valid[k] && entry[k][31];
+    assign skip_next[k] = copying[k] && looking[k] && (copied[k] || (gather_valid[k] && !entry[k][31]));
+    assign candidate_next[k] = copying[k] && looking[k] && !copied[k] && gather_valid[k] && entry[k][31];
     assign walk_done[k] = position[9];
 
     assign word_end[k]    = position[0];
@@ -121,7 +123,7 @@ module hpe_dispatcher
   end
 
   // ---------------------------------------------------------------------------
-  // Choice of the next offer
+  // Choice of the next subpage
   // ---------------------------------------------------------------------------
 
   logic       offer_free;
@@ -139,19 +141,79 @@ module hpe_dispatcher
     end
   end
 
+  // ---------------------------------------------------------------------------
+  // Candidate register
+  // ---------------------------------------------------------------------------
+
+  // The next subpage is chosen ahead and held until it is allocated, so that
+  // the allocation starts from registers and the window has a cycle to look
+  // up its slots for it. Its walk pointer steps only on the allocation. A
+  // candidate whose context stops is dropped, and a resume walks again from
+  // subpage 0.
+  logic                candidate_valid;
+  logic                candidate_ready;
+  logic                candidate_load;
+  logic                candidate_keep;
+  logic                candidate_copying;
+  logic [CONTEXTS-1:0] candidate_select;
+  logic [2:0]          candidate_context;
+  logic [8:0]          candidate_subpage;
+  logic [27:0]         candidate_pfn;
+
+  assign candidate_copying = |(candidate_select & copying);
+  assign candidate_load    = !candidate_valid & found;
+  assign candidate_keep    = candidate_valid & candidate_copying & !allocate;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      candidate_valid <= 1'b0;
+      candidate_ready <= 1'b0;
+    end else begin
+      candidate_valid <= candidate_load | candidate_keep;
+      candidate_ready <= candidate_keep;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (candidate_load) begin
+      candidate_select  <= CONTEXTS'(1) << chosen;
+      candidate_context <= chosen;
+      candidate_subpage <= walk_subpage[chosen];
+      candidate_pfn     <= entry_pfn[chosen];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Allocation
+  // ---------------------------------------------------------------------------
+
   // Recopy rounds go before new subpages so entries drain
   assign offer_free  = ((job_valid & ~job_ready) == '0);
   assign recopy_take = recopy_valid & offer_free;
-  assign allocate    = !recopy_valid & offer_free & free_available & found;
+  assign allocate    = !recopy_valid & offer_free & free_available & candidate_ready & candidate_copying;
 
-  assign allocate_context   = chosen;
-  assign allocate_subpage   = walk_subpage[chosen];
-  assign allocate_host_base = cfg_host_base[chosen];
-  assign allocate_pfn       = entry_pfn[chosen];
+  assign allocate_context   = candidate_context;
+  assign allocate_subpage   = candidate_subpage;
+  assign allocate_host_base = cfg_host_base[candidate_context];
+  assign allocate_pfn       = candidate_pfn;
 
   always_comb begin
     for (int k = 0; k < CONTEXTS; k++) begin
-      step[k] = skip[k] || (allocate && (chosen == 3'(k)));
+      step[k] = skip[k] || (allocate && candidate_select[k]);
+    end
+  end
+
+  // A skip, and whether a context offers its subpage, are decided a cycle
+  // ahead, because the pointer, the gather word and the tracker copy of a
+  // context lie apart. Each still holds a cycle later, since only a step or
+  // a restart changes what it was decided on.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skip      <= '0;
+      candidate <= '0;
+    end else begin
+      skip      <= skip_next & ~step & ~walk_restart;
+      candidate <= candidate_next & ~step & ~walk_restart;
     end
   end
 
@@ -169,7 +231,7 @@ module hpe_dispatcher
       last_served     <= 3'd0;
     end else begin
       if (allocate) begin
-        last_served <= chosen;
+        last_served <= candidate_context;
       end
       for (int k = 0; k < CONTEXTS; k++) begin
         if (walk_restart[k]) begin
@@ -235,7 +297,7 @@ module hpe_dispatcher
   logic [27:0]             destination_q;
 
   always_comb begin
-    offer_context = recopy_take ? recopy_context : chosen;
+    offer_context = recopy_take ? recopy_context : candidate_context;
     offer_subpage = recopy_take ? recopy_subpage : allocate_subpage;
     offer_pfn     = recopy_take ? recopy_pfn : allocate_pfn;
     frame_page    = {cfg_frame_base[offer_context], offer_subpage};

@@ -42,6 +42,7 @@ module hpe_engine
 
   // Movers
   output logic [MOVERS-1:0]         mover_clk,
+  output logic [MOVERS-1:0]         mover_rst_n,
   output logic [MOVERS-1:0]         job_valid,
   input  logic [MOVERS-1:0]         job_ready,
   output logic [2:0]                job_entry,
@@ -82,9 +83,11 @@ module hpe_engine
   logic                      r2_hit;
   logic [2:0]                r2_context;
   logic [7:0]                r2_word;
+  logic [CONTEXTS-1:0]       r2_select;
   logic                      r3_hit;
   logic [2:0]                r3_context;
   logic [8:0]                r3_subpage;
+  logic [CONTEXTS-1:0]       r3_select;
   logic                      r4_hit;
   logic                      r4_write;
   logic [2:0]                r4_context;
@@ -94,12 +97,19 @@ module hpe_engine
   logic                      r4_committed;
   logic [1:0]                r4_committed_code;
   logic                      r5_write_hit;
-  logic                      r5_unmatched;
-  logic                      r5_fence;
   logic [2:0]                r5_context;
   logic [8:0]                r5_subpage;
   logic [5:0]                r5_line;
-  logic                      transfer;
+  logic                      skid_write_hit;
+  logic [2:0]                skid_context;
+  logic [8:0]                skid_subpage;
+  logic [5:0]                skid_line;
+  logic                      forwarded_write_hit;
+  logic                      forwarded_unmatched;
+  logic                      forwarded_fence;
+  logic [2:0]                forwarded_context;
+  logic [8:0]                forwarded_subpage;
+  logic [5:0]                forwarded_line;
   logic                      redirect_busy;
   logic                      redirect_fence;
   logic                      bubble_request;
@@ -156,6 +166,9 @@ module hpe_engine
   logic [8:0]                commit_subpage;
   logic [1:0]                commit_code;
   logic                      commit_grant;
+  logic                      committed_valid;
+  logic [2:0]                committed_context;
+  logic                      committed_error;
   logic                      inflight_busy;
   logic                      window_fence;
   logic                      window_busy;
@@ -163,6 +176,24 @@ module hpe_engine
   // Dispatcher
   logic [MOVERS-1:0]         job_valid_next;
   logic                      dispatch_busy;
+
+  // ---------------------------------------------------------------------------
+  // Mover resets
+  // ---------------------------------------------------------------------------
+
+  // Each mover takes its reset from a release stage of its own, so that the
+  // reset reaches its pin from a flop beside it rather than across the top.
+  // Assertion stays asynchronous, and release comes two edges after the
+  // engine's. The stage runs on the mover's own gated clock, which keeps the
+  // four stages apart in synthesis, and that gate is held open until the
+  // release.
+  for (genvar m = 0; m < MOVERS; m++) begin : g_mover_reset
+    hpe_reset_sync u_mover_reset (
+      .clk       (mover_clk[m]),
+      .rst_n_in  (rst_n),
+      .rst_n_out (mover_rst_n[m])
+    );
+  end
 
   // ---------------------------------------------------------------------------
   // Clock gates
@@ -175,7 +206,7 @@ module hpe_engine
   assign redirect_activity = redirect_busy | window_busy | (|steering) | cmd_valid | mem_valid
                            | access_busy | inflight_busy | tracker_busy;
   assign dispatch_activity = (|active) | cmd_valid | dispatch_busy | inflight_busy;
-  assign mover_activity    = mover_busy | job_valid | job_valid_next | done_valid;
+  assign mover_activity    = mover_busy | job_valid | job_valid_next | done_valid | ~mover_rst_n;
 
   hpe_clock_control u_clock_control (
     .clk               (clk),
@@ -202,9 +233,9 @@ module hpe_engine
     .cmd_valid      (cmd_valid),
     .cmd_context    (cmd_context),
     .cmd_code       (cmd_code),
-    .commit_valid   (commit_grant),
-    .commit_context (commit_context),
-    .commit_error   (commit_code == CODE_ERROR),
+    .commit_valid   (committed_valid),
+    .commit_context (committed_context),
+    .commit_error   (committed_error),
     .entries_busy   (context_busy),
     .walk_done      (walk_done),
     .clearing       (clearing),
@@ -227,55 +258,64 @@ module hpe_engine
   assign bubble_request = (|gather_bubble) | tracker_bubble;
 
   hpe_redirect u_redirect (
-    .clk               (clk),
-    .gated_clk         (redirect_clk),
-    .rst_n             (rst_n),
-    .host_req_valid    (host_req_valid),
-    .host_req_ready    (host_req_ready),
-    .host_req_addr     (host_req_addr),
-    .host_req_opcode   (host_req_opcode),
-    .host_req_tag      (host_req_tag),
-    .host_fwd_valid    (host_fwd_valid),
-    .host_fwd_ready    (host_fwd_ready),
-    .host_fwd_addr     (host_fwd_addr),
-    .host_fwd_opcode   (host_fwd_opcode),
-    .host_fwd_tag      (host_fwd_tag),
-    .steering          (steering),
-    .cfg_split         (cfg_split),
-    .cfg_host_base     (cfg_host_base),
-    .cfg_frame_base    (cfg_frame_base),
-    .clearing          (clearing),
-    .fence_set         (fence_set),
-    .bubble_request    (bubble_request),
-    .r1_write          (r1_write),
-    .r1_page           (r1_page),
-    .r1_hold           (r1_hold),
-    .advance           (advance),
-    .r2_hit            (r2_hit),
-    .r2_context        (r2_context),
-    .r2_word           (r2_word),
-    .r3_hit            (r3_hit),
-    .r3_context        (r3_context),
-    .r3_subpage        (r3_subpage),
-    .gather_entry      (gather_entry),
-    .tracker_code      (tracker_code),
-    .r4_hit            (r4_hit),
-    .r4_write          (r4_write),
-    .r4_context        (r4_context),
-    .r4_subpage        (r4_subpage),
-    .r4_line           (r4_line),
-    .r4_in_flight      (r4_in_flight),
-    .r4_committed      (r4_committed),
-    .r4_committed_code (r4_committed_code),
-    .r5_write_hit      (r5_write_hit),
-    .r5_unmatched      (r5_unmatched),
-    .r5_fence          (r5_fence),
-    .r5_context        (r5_context),
-    .r5_subpage        (r5_subpage),
-    .r5_line           (r5_line),
-    .transfer          (transfer),
-    .busy              (redirect_busy),
-    .fence_pending     (redirect_fence)
+    .clk                 (clk),
+    .gated_clk           (redirect_clk),
+    .rst_n               (rst_n),
+    .host_req_valid      (host_req_valid),
+    .host_req_ready      (host_req_ready),
+    .host_req_addr       (host_req_addr),
+    .host_req_opcode     (host_req_opcode),
+    .host_req_tag        (host_req_tag),
+    .host_fwd_valid      (host_fwd_valid),
+    .host_fwd_ready      (host_fwd_ready),
+    .host_fwd_addr       (host_fwd_addr),
+    .host_fwd_opcode     (host_fwd_opcode),
+    .host_fwd_tag        (host_fwd_tag),
+    .steering            (steering),
+    .cfg_split           (cfg_split),
+    .cfg_host_base       (cfg_host_base),
+    .cfg_frame_base      (cfg_frame_base),
+    .clearing            (clearing),
+    .fence_set           (fence_set),
+    .bubble_request      (bubble_request),
+    .r1_write            (r1_write),
+    .r1_page             (r1_page),
+    .r1_hold             (r1_hold),
+    .advance             (advance),
+    .r2_hit              (r2_hit),
+    .r2_context          (r2_context),
+    .r2_word             (r2_word),
+    .r2_select           (r2_select),
+    .r3_hit              (r3_hit),
+    .r3_context          (r3_context),
+    .r3_subpage          (r3_subpage),
+    .r3_select           (r3_select),
+    .gather_entry        (gather_entry),
+    .tracker_code        (tracker_code),
+    .r4_hit              (r4_hit),
+    .r4_write            (r4_write),
+    .r4_context          (r4_context),
+    .r4_subpage          (r4_subpage),
+    .r4_line             (r4_line),
+    .r4_in_flight        (r4_in_flight),
+    .r4_committed        (r4_committed),
+    .r4_committed_code   (r4_committed_code),
+    .r5_write_hit        (r5_write_hit),
+    .r5_context          (r5_context),
+    .r5_subpage          (r5_subpage),
+    .r5_line             (r5_line),
+    .skid_write_hit      (skid_write_hit),
+    .skid_context        (skid_context),
+    .skid_subpage        (skid_subpage),
+    .skid_line           (skid_line),
+    .forwarded_write_hit (forwarded_write_hit),
+    .forwarded_unmatched (forwarded_unmatched),
+    .forwarded_fence     (forwarded_fence),
+    .forwarded_context   (forwarded_context),
+    .forwarded_subpage   (forwarded_subpage),
+    .forwarded_line      (forwarded_line),
+    .busy                (redirect_busy),
+    .fence_pending       (redirect_fence)
   );
 
   // ---------------------------------------------------------------------------
@@ -287,9 +327,9 @@ module hpe_engine
       .clk              (redirect_clk),
       .rst_n            (rst_n),
       .advance          (advance),
-      .redirect_read    (r2_hit && (r2_context == 3'(k))),
+      .redirect_read    (r2_select[k]),
       .redirect_word    (r2_word),
-      .redirect_hold    (r3_hit && (r3_context == 3'(k))),
+      .redirect_hold    (r3_select[k]),
       .redirect_half    (r3_subpage[0]),
       .captured_entry   (gather_entry[k]),
       .dispatch_request (gather_dispatch_request[k]),
@@ -311,35 +351,38 @@ module hpe_engine
   // ---------------------------------------------------------------------------
 
   hpe_tracker_port u_tracker_port (
-    .clk              (redirect_clk),
-    .rst_n            (rst_n),
-    .advance          (advance),
-    .redirect_read    (r2_hit),
-    .redirect_word    ({r2_context, r2_word[7:4]}),
-    .redirect_hold    (r3_hit),
-    .redirect_field   (r3_subpage[4:0]),
-    .captured_code    (tracker_code),
-    .dispatch_request (tracker_dispatch_request),
-    .dispatch_word    (tracker_dispatch_word),
-    .dispatch_grant   (tracker_dispatch_grant),
-    .dispatch_data    (tracker_dispatch_data),
-    .access_request   (tracker_access_request),
-    .access_word      (tracker_access_word),
-    .access_grant     (tracker_access_grant),
-    .read_data        (tracker_read_data),
-    .fresh_start      (fresh_start),
-    .clearing         (clearing),
-    .commit_request   (commit_request),
-    .commit_context   (commit_context),
-    .commit_subpage   (commit_subpage),
-    .commit_code      (commit_code),
-    .commit_grant     (commit_grant),
-    .write_valid      (tracker_write_valid),
-    .write_word       (tracker_write_word),
-    .write_mask       (tracker_write_mask),
-    .write_data       (tracker_write_data),
-    .busy             (tracker_busy),
-    .bubble_request   (tracker_bubble)
+    .clk               (redirect_clk),
+    .rst_n             (rst_n),
+    .advance           (advance),
+    .redirect_read     (r2_hit),
+    .redirect_word     ({r2_context, r2_word[7:4]}),
+    .redirect_hold     (r3_hit),
+    .redirect_field    (r3_subpage[4:0]),
+    .captured_code     (tracker_code),
+    .dispatch_request  (tracker_dispatch_request),
+    .dispatch_word     (tracker_dispatch_word),
+    .dispatch_grant    (tracker_dispatch_grant),
+    .dispatch_data     (tracker_dispatch_data),
+    .access_request    (tracker_access_request),
+    .access_word       (tracker_access_word),
+    .access_grant      (tracker_access_grant),
+    .read_data         (tracker_read_data),
+    .fresh_start       (fresh_start),
+    .clearing          (clearing),
+    .commit_request    (commit_request),
+    .commit_context    (commit_context),
+    .commit_subpage    (commit_subpage),
+    .commit_code       (commit_code),
+    .commit_grant      (commit_grant),
+    .committed_valid   (committed_valid),
+    .committed_context (committed_context),
+    .committed_error   (committed_error),
+    .write_valid       (tracker_write_valid),
+    .write_word        (tracker_write_word),
+    .write_mask        (tracker_write_mask),
+    .write_data        (tracker_write_data),
+    .busy              (tracker_busy),
+    .bubble_request    (tracker_bubble)
   );
 
   // ---------------------------------------------------------------------------
@@ -376,77 +419,89 @@ module hpe_engine
   // ---------------------------------------------------------------------------
 
   hpe_inflight u_inflight (
-    .clk                (redirect_clk),
-    .rst_n              (rst_n),
-    .advance            (advance),
-    .r1_write           (r1_write),
-    .r1_page            (r1_page),
-    .r1_hold            (r1_hold),
-    .r3_hit             (r3_hit),
-    .r3_context         (r3_context),
-    .r3_subpage         (r3_subpage),
-    .r4_hit             (r4_hit),
-    .r4_write           (r4_write),
-    .r4_context         (r4_context),
-    .r4_subpage         (r4_subpage),
-    .r4_line            (r4_line),
-    .r4_in_flight       (r4_in_flight),
-    .r4_committed       (r4_committed),
-    .r4_committed_code  (r4_committed_code),
-    .r5_write_hit       (r5_write_hit),
-    .r5_context         (r5_context),
-    .r5_subpage         (r5_subpage),
-    .transfer           (transfer),
-    .free_available     (free_available),
-    .free_entry         (free_entry),
-    .allocate           (allocate),
-    .allocate_context   (allocate_context),
-    .allocate_subpage   (allocate_subpage),
-    .allocate_host_base (allocate_host_base),
-    .allocate_pfn       (allocate_pfn),
-    .allocate_dirty     (allocate_dirty),
-    .allocate_recent    (allocate_recent),
-    .recopy_valid       (recopy_valid),
-    .recopy_entry       (recopy_entry),
-    .recopy_context     (recopy_context),
-    .recopy_subpage     (recopy_subpage),
-    .recopy_pfn         (recopy_pfn),
-    .recopy_lines       (recopy_lines),
-    .recopy_take        (recopy_take),
-    .done_valid         (done_valid),
-    .done_entry         (done_entry),
-    .done_error         (done_error),
-    .commit_request     (commit_request),
-    .commit_context     (commit_context),
-    .commit_subpage     (commit_subpage),
-    .commit_code        (commit_code),
-    .commit_grant       (commit_grant),
-    .context_busy       (context_busy),
-    .busy               (inflight_busy)
+    .clk                 (redirect_clk),
+    .rst_n               (rst_n),
+    .advance             (advance),
+    .r1_write            (r1_write),
+    .r1_page             (r1_page),
+    .r1_hold             (r1_hold),
+    .r3_hit              (r3_hit),
+    .r3_context          (r3_context),
+    .r3_subpage          (r3_subpage),
+    .r4_hit              (r4_hit),
+    .r4_write            (r4_write),
+    .r4_context          (r4_context),
+    .r4_subpage          (r4_subpage),
+    .r4_line             (r4_line),
+    .r4_in_flight        (r4_in_flight),
+    .r4_committed        (r4_committed),
+    .r4_committed_code   (r4_committed_code),
+    .r5_write_hit        (r5_write_hit),
+    .r5_context          (r5_context),
+    .r5_subpage          (r5_subpage),
+    .skid_write_hit      (skid_write_hit),
+    .skid_context        (skid_context),
+    .skid_subpage        (skid_subpage),
+    .forwarded_write_hit (forwarded_write_hit),
+    .forwarded_context   (forwarded_context),
+    .forwarded_subpage   (forwarded_subpage),
+    .free_available      (free_available),
+    .free_entry          (free_entry),
+    .allocate            (allocate),
+    .allocate_context    (allocate_context),
+    .allocate_subpage    (allocate_subpage),
+    .allocate_host_base  (allocate_host_base),
+    .allocate_pfn        (allocate_pfn),
+    .allocate_dirty      (allocate_dirty),
+    .allocate_recent     (allocate_recent),
+    .recopy_valid        (recopy_valid),
+    .recopy_entry        (recopy_entry),
+    .recopy_context      (recopy_context),
+    .recopy_subpage      (recopy_subpage),
+    .recopy_pfn          (recopy_pfn),
+    .recopy_lines        (recopy_lines),
+    .recopy_take         (recopy_take),
+    .done_valid          (done_valid),
+    .done_entry          (done_entry),
+    .done_error          (done_error),
+    .commit_request      (commit_request),
+    .commit_context      (commit_context),
+    .commit_subpage      (commit_subpage),
+    .commit_code         (commit_code),
+    .commit_grant        (commit_grant),
+    .context_busy        (context_busy),
+    .busy                (inflight_busy)
   );
 
   hpe_window u_window (
-    .clk            (redirect_clk),
-    .rst_n          (rst_n),
-    .r4_hit         (r4_hit),
-    .r4_write       (r4_write),
-    .r4_context     (r4_context),
-    .r4_subpage     (r4_subpage),
-    .r4_line        (r4_line),
-    .r5_write_hit   (r5_write_hit),
-    .r5_unmatched   (r5_unmatched),
-    .r5_fence       (r5_fence),
-    .r5_context     (r5_context),
-    .r5_subpage     (r5_subpage),
-    .r5_line        (r5_line),
-    .transfer       (transfer),
-    .fence_set      (fence_set),
-    .lookup_context (allocate_context),
-    .lookup_subpage (allocate_subpage),
-    .lookup_lines   (allocate_dirty),
-    .lookup_recent  (allocate_recent),
-    .fence_pending  (window_fence),
-    .busy           (window_busy)
+    .clk                 (redirect_clk),
+    .rst_n               (rst_n),
+    .r4_hit              (r4_hit),
+    .r4_write            (r4_write),
+    .r4_context          (r4_context),
+    .r4_subpage          (r4_subpage),
+    .r4_line             (r4_line),
+    .r5_write_hit        (r5_write_hit),
+    .r5_context          (r5_context),
+    .r5_subpage          (r5_subpage),
+    .r5_line             (r5_line),
+    .skid_write_hit      (skid_write_hit),
+    .skid_context        (skid_context),
+    .skid_subpage        (skid_subpage),
+    .skid_line           (skid_line),
+    .forwarded_write_hit (forwarded_write_hit),
+    .forwarded_unmatched (forwarded_unmatched),
+    .forwarded_fence     (forwarded_fence),
+    .forwarded_context   (forwarded_context),
+    .forwarded_subpage   (forwarded_subpage),
+    .forwarded_line      (forwarded_line),
+    .fence_set           (fence_set),
+    .lookup_context      (allocate_context),
+    .lookup_subpage      (allocate_subpage),
+    .lookup_lines        (allocate_dirty),
+    .lookup_recent       (allocate_recent),
+    .fence_pending       (window_fence),
+    .busy                (window_busy)
   );
 
   // ---------------------------------------------------------------------------

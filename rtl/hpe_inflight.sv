@@ -33,7 +33,12 @@ module hpe_inflight
   input  logic                      r5_write_hit,
   input  logic [2:0]                r5_context,
   input  logic [8:0]                r5_subpage,
-  input  logic                      transfer,
+  input  logic                      skid_write_hit,
+  input  logic [2:0]                skid_context,
+  input  logic [8:0]                skid_subpage,
+  input  logic                      forwarded_write_hit,
+  input  logic [2:0]                forwarded_context,
+  input  logic [8:0]                forwarded_subpage,
 
   // Allocation
   output logic                      free_available,
@@ -89,11 +94,13 @@ module hpe_inflight
   logic [ENTRIES-1:0][63:0]       dirty;
   logic [ENTRIES-1:0]             error;
   logic [ENTRIES-1:0]             hold;
+  logic [ENTRIES-1:0][27:0]       hold_page;
   logic [ENTRIES-1:0][7:0]        wait_count;
   logic [ENTRIES-1:0][5:0]        recent;
   logic [ENTRIES-1:0][1:0]        code;
   logic [ENTRIES-1:0][1:0]        retain;
   logic [ENTRIES-1:0]             r4_match;
+  logic [ENTRIES-1:0]             recopy_chosen;
 
   // ---------------------------------------------------------------------------
   // Per-entry decisions
@@ -104,6 +111,8 @@ module hpe_inflight
   logic [ENTRIES-1:0]             committed;
   logic [ENTRIES-1:0]             r3_compare;
   logic [ENTRIES-1:0]             r5_compare;
+  logic [ENTRIES-1:0]             skid_compare;
+  logic [ENTRIES-1:0]             forwarded_compare;
   logic [ENTRIES-1:0]             freeing;
   logic [ENTRIES-1:0]             allocate_select;
   logic [ENTRIES-1:0]             r4_match_next;
@@ -144,9 +153,14 @@ module hpe_inflight
       copying[e]   = (state[e] == ENTRY_COPY);
       committed[e] = (state[e] == ENTRY_COMMITTED);
 
-      r3_compare[e] = r3_hit && in_use[e] && (context_id[e] == r3_context) && (subpage[e] == r3_subpage);
-      r5_compare[e] = r5_write_hit && copying[e] && (context_id[e] == r5_context) && (subpage[e] == r5_subpage);
-      hold_match[e] = r1_write && copying[e] && hold[e] && ({host_base[e], subpage[e]} == r1_page);
+      r3_compare[e]        = r3_hit && in_use[e] && (context_id[e] == r3_context) && (subpage[e] == r3_subpage);
+      r5_compare[e]        = r5_write_hit && copying[e] && (context_id[e] == r5_context)
+                             && (subpage[e] == r5_subpage);
+      skid_compare[e]      = skid_write_hit && copying[e] && (context_id[e] == skid_context)
+                             && (subpage[e] == skid_subpage);
+      forwarded_compare[e] = forwarded_write_hit && copying[e] && (context_id[e] == forwarded_context)
+                             && (subpage[e] == forwarded_subpage);
+      hold_match[e]        = r1_write && copying[e] && hold[e] && (hold_page[e] == r1_page);
 
       freeing[e]         = committed[e] && (retain[e] == 2'd1) && advance;
       allocate_select[e] = allocate && (free_entry == 3'(e));
@@ -168,7 +182,8 @@ module hpe_inflight
       // A write marking the entry in the cycle of its last completion wins
       scheduled[e]    = copying[e] && (pending[e] == '0) && dirty_any[e];
       commit_ready[e] = copying[e] && (pending_next[e] == '0) && !dirty_any[e] && !mark[e];
-      recopy_ready[e] = scheduled[e] && (recent[e] == 6'd0) && !mark[e] && !r5_compare[e];
+      recopy_ready[e] = scheduled[e] && (recent[e] == 6'd0) && !forwarded_compare[e] && !mark[e] && !r5_compare[e]
+                        && !skid_compare[e];
     end
   end
 
@@ -196,7 +211,7 @@ module hpe_inflight
         commit_request = 1'b1;
         commit_entry   = 3'(e);
       end
-      if (recopy_ready[e]) begin
+      if (recopy_chosen[e] && !mark[e]) begin
         recopy_valid = 1'b1;
         recopy_entry = 3'(e);
       end
@@ -216,6 +231,22 @@ module hpe_inflight
     for (int e = 0; e < ENTRIES; e++) begin
       commit_now[e]   = commit_grant && (commit_entry == 3'(e));
       recopy_start[e] = recopy_take && (recopy_entry == 3'(e));
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Recopy decision
+  // ---------------------------------------------------------------------------
+
+  // A recopy is offered one cycle after its checks, and only if no write
+  // has reached R4 in that cycle. Every write past R4 was already seen by
+  // the checks, so a round still starts with no write of its subpage in R4,
+  // R5, the skid register or the window.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      recopy_chosen <= '0;
+    end else begin
+      recopy_chosen <= recopy_ready & ~recopy_start;
     end
   end
 
@@ -284,12 +315,14 @@ module hpe_inflight
         if (commit_now[e]) begin
           hold[e] <= 1'b0;
         end else if (scheduled[e] && ((round[e] > 3'(RECOPY_LIMIT)) || (wait_count[e] == 8'(RECOPY_WAIT)))) begin
-          hold[e] <= 1'b1;
+          hold[e]      <= 1'b1;
+          hold_page[e] <= {host_base[e], subpage[e]};
         end
 
-        // Forwarded writes still inside the visibility window
-        if (r5_compare[e] && transfer) begin
-          recent[e] <= 6'(T_VIS);
+        // Forwarded writes still inside the visibility window. A write that
+        // left host_fwd on the last edge has T_VIS - 1 cycles to go.
+        if (forwarded_compare[e]) begin
+          recent[e] <= 6'(T_VIS - 1);
         end else if (recent[e] != 6'd0) begin
           recent[e] <= recent[e] - 6'd1;
         end

@@ -40,9 +40,11 @@ module hpe_redirect
   output logic                      r2_hit,
   output logic [2:0]                r2_context,
   output logic [7:0]                r2_word,
+  output logic [CONTEXTS-1:0]       r2_select,
   output logic                      r3_hit,
   output logic [2:0]                r3_context,
   output logic [8:0]                r3_subpage,
+  output logic [CONTEXTS-1:0]       r3_select,
   input  logic [CONTEXTS-1:0][28:0] gather_entry,
   input  logic [1:0]                tracker_code,
 
@@ -56,14 +58,21 @@ module hpe_redirect
   input  logic                      r4_committed,
   input  logic [1:0]                r4_committed_code,
 
-  // Forwarded writes
+  // Writes past R4
   output logic                      r5_write_hit,
-  output logic                      r5_unmatched,
-  output logic                      r5_fence,
   output logic [2:0]                r5_context,
   output logic [8:0]                r5_subpage,
   output logic [5:0]                r5_line,
-  output logic                      transfer,
+  output logic                      skid_write_hit,
+  output logic [2:0]                skid_context,
+  output logic [8:0]                skid_subpage,
+  output logic [5:0]                skid_line,
+  output logic                      forwarded_write_hit,
+  output logic                      forwarded_unmatched,
+  output logic                      forwarded_fence,
+  output logic [2:0]                forwarded_context,
+  output logic [8:0]                forwarded_subpage,
+  output logic [5:0]                forwarded_line,
 
   // Activity
   output logic                      busy,
@@ -141,7 +150,7 @@ module hpe_redirect
   end
 
   // ---------------------------------------------------------------------------
-  // Pipeline registers R2 to R5
+  // Pipeline registers R2 to R4
   // ---------------------------------------------------------------------------
 
   logic        r2_valid;
@@ -179,6 +188,15 @@ module hpe_redirect
   logic [8:0]  r5_subpage_q;
   logic        r5_fence_q;
 
+  logic        skid_valid;
+  logic [39:0] skid_address;
+  logic [3:0]  skid_opcode;
+  logic [15:0] skid_tag;
+  logic        skid_hit_flag;
+  logic [2:0]  skid_context_q;
+  logic [8:0]  skid_subpage_q;
+  logic        skid_fence;
+
   logic [39:0] steered_address;
 
   // Fences mark writes that passed the context match without a context
@@ -187,38 +205,53 @@ module hpe_redirect
   logic r3_fence_now;
   logic r4_fence_now;
   logic r5_fence_now;
+  logic r5_unmatched;
+  logic skid_fence_now;
+  logic skid_unmatched;
 
-  assign r2_fence_now = r2_fence | (fence_set & r2_valid & !r2_hit_flag & r2_opcode[3]);
-  assign r3_fence_now = r3_fence | (fence_set & r3_valid & !r3_hit_flag & r3_opcode[3]);
-  assign r4_fence_now = r4_fence | (fence_set & r4_valid & !r4_hit_flag & r4_opcode[3]);
-  assign r5_fence_now = r5_fence_q | (fence_set & r5_unmatched);
+  assign r2_fence_now   = r2_fence | (fence_set & r2_valid & !r2_hit_flag & r2_opcode[3]);
+  assign r3_fence_now   = r3_fence | (fence_set & r3_valid & !r3_hit_flag & r3_opcode[3]);
+  assign r4_fence_now   = r4_fence | (fence_set & r4_valid & !r4_hit_flag & r4_opcode[3]);
+  assign r5_unmatched   = r5_valid & !r5_hit_flag & r5_opcode[3];
+  assign r5_fence_now   = r5_fence_q | (fence_set & r5_unmatched);
+  assign skid_unmatched = skid_valid & !skid_hit_flag & skid_opcode[3];
+  assign skid_fence_now = skid_valid & (skid_fence | (fence_set & skid_unmatched));
 
-  assign advance = !r5_valid | host_fwd_ready;
+  // R1 to R4 and the table ports move on registered state only. The skid
+  // register takes the request leaving R4 when host_fwd_ready was low, so
+  // host_fwd_ready reaches no further than R5 and the skid.
+  assign advance = !skid_valid;
+
+  // Each gather port reads its own bit of the hit context, decoded here
+  logic [CONTEXTS-1:0] r2_select_q;
+  logic [CONTEXTS-1:0] r3_select_q;
+  logic [CONTEXTS-1:0] hit_select;
+
+  assign hit_select = (head_valid & !r1_hold & hit) ? (CONTEXTS'(1) << hit_context) : '0;
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
-      r2_valid   <= 1'b0;
-      r3_valid   <= 1'b0;
-      r4_valid   <= 1'b0;
-      r5_valid   <= 1'b0;
-      r2_fence   <= 1'b0;
-      r3_fence   <= 1'b0;
-      r4_fence   <= 1'b0;
-      r5_fence_q <= 1'b0;
+      r2_valid    <= 1'b0;
+      r3_valid    <= 1'b0;
+      r4_valid    <= 1'b0;
+      r2_fence    <= 1'b0;
+      r3_fence    <= 1'b0;
+      r4_fence    <= 1'b0;
+      r2_select_q <= '0;
+      r3_select_q <= '0;
     end else if (advance) begin
-      r2_valid   <= head_valid & !r1_hold;
-      r3_valid   <= r2_valid;
-      r4_valid   <= r3_valid;
-      r5_valid   <= r4_valid;
-      r2_fence   <= 1'b0;
-      r3_fence   <= r2_fence_now;
-      r4_fence   <= r3_fence_now;
-      r5_fence_q <= r4_fence_now;
+      r2_valid    <= head_valid & !r1_hold;
+      r3_valid    <= r2_valid;
+      r4_valid    <= r3_valid;
+      r2_fence    <= 1'b0;
+      r3_fence    <= r2_fence_now;
+      r4_fence    <= r3_fence_now;
+      r2_select_q <= hit_select;
+      r3_select_q <= r2_select_q;
     end else begin
-      r2_fence   <= r2_fence_now;
-      r3_fence   <= r3_fence_now;
-      r4_fence   <= r4_fence_now;
-      r5_fence_q <= r5_fence_now;
+      r2_fence <= r2_fence_now;
+      r3_fence <= r3_fence_now;
+      r4_fence <= r4_fence_now;
     end
   end
 
@@ -243,14 +276,94 @@ module hpe_redirect
       r4_hit_flag  <= r3_hit_flag;
       r4_context_q <= r3_context_q;
       r4_force_old <= r3_force_old;
-
-      r5_address   <= steered_address;
-      r5_opcode    <= r4_opcode;
-      r5_tag       <= r4_tag;
-      r5_hit_flag  <= r4_hit_flag;
-      r5_context_q <= r4_context_q;
-      r5_subpage_q <= r4_address[20:12];
     end
+  end
+
+  // ---------------------------------------------------------------------------
+  // R5 and its skid register
+  // ---------------------------------------------------------------------------
+
+  logic r5_free;
+
+  assign r5_free = !r5_valid | host_fwd_ready;
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      r5_valid   <= 1'b0;
+      r5_fence_q <= 1'b0;
+      skid_valid <= 1'b0;
+      skid_fence <= 1'b0;
+    end else begin
+      if (r5_free) begin
+        r5_valid   <= skid_valid | r4_valid;
+        r5_fence_q <= skid_valid ? skid_fence_now : r4_fence_now;
+      end else begin
+        r5_fence_q <= r5_fence_now;
+      end
+
+      skid_valid <= !r5_free & (skid_valid | r4_valid);
+      if (skid_valid) begin
+        skid_fence <= skid_fence_now;
+      end else begin
+        skid_fence <= r4_fence_now;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (!skid_valid) begin
+      skid_address   <= steered_address;
+      skid_opcode    <= r4_opcode;
+      skid_tag       <= r4_tag;
+      skid_hit_flag  <= r4_hit_flag;
+      skid_context_q <= r4_context_q;
+      skid_subpage_q <= r4_address[20:12];
+    end
+    if (r5_free) begin
+      if (skid_valid) begin
+        r5_address   <= skid_address;
+        r5_opcode    <= skid_opcode;
+        r5_tag       <= skid_tag;
+        r5_hit_flag  <= skid_hit_flag;
+        r5_context_q <= skid_context_q;
+        r5_subpage_q <= skid_subpage_q;
+      end else begin
+        r5_address   <= steered_address;
+        r5_opcode    <= r4_opcode;
+        r5_tag       <= r4_tag;
+        r5_hit_flag  <= r4_hit_flag;
+        r5_context_q <= r4_context_q;
+        r5_subpage_q <= r4_address[20:12];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Forwarded write
+  // ---------------------------------------------------------------------------
+
+  // The write that left host_fwd on the last edge, for the visibility window
+  // and the in-flight entries, so that host_fwd_ready reaches no further
+  logic transfer;
+
+  assign transfer = host_fwd_valid & host_fwd_ready;
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      forwarded_write_hit <= 1'b0;
+      forwarded_unmatched <= 1'b0;
+      forwarded_fence     <= 1'b0;
+    end else begin
+      forwarded_write_hit <= transfer & r5_write_hit;
+      forwarded_unmatched <= transfer & r5_unmatched;
+      forwarded_fence     <= transfer & r5_fence_now;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    forwarded_context <= r5_context_q;
+    forwarded_subpage <= r5_subpage_q;
+    forwarded_line    <= r5_address[11:6];
   end
 
   // ---------------------------------------------------------------------------
@@ -261,8 +374,10 @@ module hpe_redirect
   logic [27:0] frame_page;
   logic [27:0] old_page;
   logic [27:0] new_page;
-  logic [1:0]  code;
   logic        steer;
+  logic        tracker_new;
+  logic        committed_new;
+  logic        steer_new;
 
   always_comb begin
     entry      = gather_entry[r4_context_q];
@@ -276,25 +391,19 @@ module hpe_redirect
       new_page = frame_page;
     end
 
-    // In flight first, then a kept commit, then the tracker word
-    if (r4_in_flight) begin
-      code = CODE_OLD;
-    end else if (r4_committed) begin
-      code = r4_committed_code;
-    end else if (r4_force_old) begin
-      code = CODE_OLD;
-    end else begin
-      code = tracker_code;
-    end
+    // In flight first, then a kept commit, then the tracker word. The
+    // in-flight results come from across the top, so they select last.
+    steer         = r4_hit_flag & entry[28];
+    tracker_new   = !r4_force_old & (tracker_code == CODE_NEW);
+    committed_new = (r4_committed_code == CODE_NEW);
+    steer_new     = steer & !r4_in_flight & (r4_committed ? committed_new : tracker_new);
 
-    steer = r4_hit_flag & entry[28];
-
-    if (!steer) begin
-      steered_address = r4_address;
-    end else if (code == CODE_NEW) begin
+    if (steer_new) begin
       steered_address = {new_page, r4_address[11:0]};
-    end else begin
+    end else if (steer) begin
       steered_address = {old_page, r4_address[11:0]};
+    end else begin
+      steered_address = r4_address;
     end
   end
 
@@ -306,15 +415,16 @@ module hpe_redirect
   assign host_fwd_addr   = r5_address;
   assign host_fwd_opcode = r5_opcode;
   assign host_fwd_tag    = r5_tag;
-  assign transfer        = host_fwd_valid & host_fwd_ready;
 
   assign r2_hit     = r2_valid & r2_hit_flag;
   assign r2_context = r2_context_q;
   assign r2_word    = r2_address[20:13];
+  assign r2_select  = r2_select_q;
 
   assign r3_hit     = r3_valid & r3_hit_flag;
   assign r3_context = r3_context_q;
   assign r3_subpage = r3_address[20:12];
+  assign r3_select  = r3_select_q;
 
   assign r4_hit     = r4_valid & r4_hit_flag;
   assign r4_write   = r4_opcode[3];
@@ -323,13 +433,16 @@ module hpe_redirect
   assign r4_line    = r4_address[11:6];
 
   assign r5_write_hit = r5_valid & r5_hit_flag & r5_opcode[3];
-  assign r5_unmatched = r5_valid & !r5_hit_flag & r5_opcode[3];
-  assign r5_fence     = r5_fence_now;
   assign r5_context   = r5_context_q;
   assign r5_subpage   = r5_subpage_q;
   assign r5_line      = r5_address[11:6];
 
-  assign busy          = accept | head_valid | r2_valid | r3_valid | r4_valid | r5_valid;
-  assign fence_pending = r2_fence | r3_fence | r4_fence | r5_fence_q;
+  assign skid_write_hit = skid_valid & skid_hit_flag & skid_opcode[3];
+  assign skid_context   = skid_context_q;
+  assign skid_subpage   = skid_subpage_q;
+  assign skid_line      = skid_address[11:6];
+
+  assign busy          = accept | head_valid | r2_valid | r3_valid | r4_valid | r5_valid | skid_valid;
+  assign fence_pending = r2_fence | r3_fence | r4_fence | r5_fence_q | skid_fence_now;
 
 endmodule

@@ -38,6 +38,9 @@ module hpe_tracker_port
   input  logic [8:0]               commit_subpage,
   input  logic [1:0]               commit_code,
   output logic                     commit_grant,
+  output logic                     committed_valid,
+  output logic [2:0]               committed_context,
+  output logic                     committed_error,
 
   // Write that lands on the next edge
   output logic                     write_valid,
@@ -122,6 +125,7 @@ module hpe_tracker_port
   // The clear of a fresh start goes before commits. A commit that is not
   // granted stays in its entry and is offered again.
   logic       write_clear;
+  logic       write_commit;
   logic       write_last;
   logic [4:0] write_field;
   logic [1:0] write_code;
@@ -132,14 +136,16 @@ module hpe_tracker_port
     if (!rst_n) begin
       write_valid  <= 1'b0;
       write_clear  <= 1'b0;
+      write_commit <= 1'b0;
       write_last   <= 1'b0;
       clear_queued <= '0;
       clearing_q   <= '0;
       clear_active <= 1'b0;
     end else begin
-      write_valid <= clear_issue | commit_grant;
-      write_clear <= clear_issue;
-      write_last  <= clear_issue & (issue_index == 4'd15);
+      write_valid  <= clear_issue | commit_grant;
+      write_clear  <= clear_issue;
+      write_commit <= commit_grant;
+      write_last   <= clear_issue & (issue_index == 4'd15);
 
       clear_queued <= clear_waiting;
       if (clear_issue && !clear_active) begin
@@ -183,6 +189,12 @@ module hpe_tracker_port
   end
 
   assign clearing = clearing_q | fresh_start;
+
+  // Commits as issued to the write port, a cycle after the grant, for the
+  // context counters
+  assign committed_valid   = write_commit;
+  assign committed_context = write_word[6:4];
+  assign committed_error   = (write_code == CODE_ERROR);
 
   // ---------------------------------------------------------------------------
   // Macro

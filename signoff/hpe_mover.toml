@@ -52,10 +52,12 @@ modes     = ["func"]
 input_ns  = [0.0, 0.525]
 output_ns = [0.0, 0.525]
 
+# The reset comes from a release flop beside each mover (clock to output and
+# a short wire, 150 ps, plus 50 ps of skew)
 [[timing.port]]
 name     = ["core_rst_n"]
 modes    = ["func"]
-input_ns = [0.0, 0.300]
+input_ns = [0.0, 0.200]
 
 # Shift keeps the functional budgets, which the 10 ns clock meets easily
 [[timing.port]]
