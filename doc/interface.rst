@@ -57,6 +57,12 @@ completes on any edge while the reset is asserted. The one exception is
 ``ahb_hreadyout``, which is 1 (with ``ahb_hresp`` 0) while the fabric reset is
 asserted, as AHB-Lite requires of a slave in reset.
 
+A reset ends on the second rising edge of its own clock after the reset input
+rises, when the synchronizer releases the logic. The first transfer on a port
+of that domain may start on the next edge (the third after the input rises).
+An AHB-Lite transfer that starts earlier is not seen by the slave, which
+holds ``ahb_hreadyout`` at 1 until its logic leaves reset.
+
 The minimum reset lengths follow from what each reset must clear.
 
 ================  ==========================  ================================
@@ -83,7 +89,9 @@ returns to IDLE, every table entry and tracker word is undefined until it is
 loaded again, and every interrupt status bit clears.
 
 An AHB-Lite access in progress when the core reset is asserted ends with an
-ERROR response. Any access started while the core domain is in reset, or
+ERROR response, unless it completes within the 3 fabric_clk cycles that the
+fabric side needs to see the core reset through its synchronizer, in which
+case it can still end with OKAY. Any access started while the core domain is in reset, or
 within the synchronizer delay after release, also ends with ERROR. The core
 side acts on a crossing request only after it has seen the request low once
 after its own reset.

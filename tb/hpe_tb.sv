@@ -1122,7 +1122,10 @@ module hpe_tb;
       fail("an AHB-Lite access across a fabric reset completed");
     end
 
-    // first cycle after the reset
+    // first cycle after the reset, which ends two fabric edges after release
+    if (kind != 0) begin
+      repeat (2) @(posedge fabric_clk);
+    end
     ahb_transfer(1'b0, REG_ACTIVE, 3'd2, 32'd0, data, result);
     if (result == RESULT_DROPPED || (result == RESULT_OKAY && kind != 1 && data != 32'd0)) begin
       fail($sformatf("access right after reset answered %s with %h", result_name(result), data));
@@ -1189,7 +1192,7 @@ module hpe_tb;
           fabric_reset_pulse();
         end
       join
-      @(posedge fabric_clk);
+      repeat (2) @(posedge fabric_clk);
       ahb_read(ctx_host_base(1), data);
       if (data[18:0] != base_one && data[18:0] != written) begin
         fail($sformatf("CTX_HOST_BASE reads %h after a write cut by a fabric reset", data));
