@@ -452,9 +452,11 @@ with a delay of up to 3 fabric cycles.
 
 Each gather table and the tracker have one read port. The redirect has
 priority on them. The dispatcher's prefetch and AHB-Lite reads of the tracker
-take a cycle in which the redirect does not need the port. A user that has
-waited 16 cycles gets a bubble: host_req_ready is 0 for one cycle, and the port
-is free when that empty slot reaches R2. Under host traffic that hits one
+take a cycle in which the redirect does not need the port. A gather table user
+that has waited 16 cycles, or a tracker user that has waited 32, gets a bubble:
+host_req_ready is 0 for one cycle, and every port is free when that empty slot
+reaches R2. The longer wait of the tracker lets it share the empty slot of a
+gather bubble. Under host traffic that hits one
 migrating context every cycle, the host sees at most one bubble in 32 cycles.
 
 The tracker has one write port, which takes one write a cycle. Marks from R4

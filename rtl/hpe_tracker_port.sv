@@ -262,20 +262,23 @@ module hpe_tracker_port
   // Bubble request
   // ---------------------------------------------------------------------------
 
+  // The tracker waits twice as long as a gather table before it asks for a
+  // bubble, so under migrating traffic it takes the empty slot of a gather
+  // bubble and the host sees no extra one.
   logic       waiting;
-  logic [3:0] wait_count;
+  logic [4:0] wait_count;
   logic       bubble_sent;
 
   assign waiting        = (access_request | (|dispatch_request)) & !other_grant;
-  assign bubble_request = waiting & (wait_count == 4'd15) & !bubble_sent;
+  assign bubble_request = waiting & (wait_count == 5'd31) & !bubble_sent;
 
   always_ff @(posedge clk) begin
     if (!rst_n || !waiting) begin
-      wait_count  <= 4'd0;
+      wait_count  <= 5'd0;
       bubble_sent <= 1'b0;
     end else begin
-      if (wait_count != 4'd15) begin
-        wait_count <= wait_count + 4'd1;
+      if (wait_count != 5'd31) begin
+        wait_count <= wait_count + 5'd1;
       end
       if (bubble_request) begin
         bubble_sent <= 1'b1;
