@@ -17,7 +17,7 @@ YOSYS      := yosys
 OPENROAD   := openroad -no_init -no_splash -exit
 ODB_PYTHON := openroad -no_init -no_splash -python -exit
 
-.PHONY: synth floorplan pdn place bench early clean-level FORCE
+.PHONY: synth floorplan pdn place stitch cts route eco final views bench early clean-level FORCE
 .DELETE_ON_ERROR:
 FORCE:
 
@@ -133,6 +133,111 @@ $(BUILD)/4_place.odb: $(STAMPS)/place
 	mkdir -p $(LOGS)
 	$(OPENROAD) -log $(LOGS)/4_place.log flow/place.tcl
 	$(OPENROAD) -log $(LOGS)/4_check.log flow/check_stage.tcl || { mv $@ $(BUILD)/4_place_failed.odb; exit 1; }
+
+# ------------------------------------------------------------------------------
+# 4 Scan chains
+# ------------------------------------------------------------------------------
+
+# The chains are stitched on the placed database. The stitch adds no cell and
+# moves none, and the clock tree stage legalizes again after its repair.
+stitch: $(BUILD)/4_stitch.odb
+
+$(STAMPS)/stitch: $(BUILD)/4_place.odb FORCE
+	$(PYTHON) flow/stamp.py $@ \
+	  --files $(BUILD)/4_place.odb flow/scan_stitch.py \
+	  --settings $(TOOL_VERSIONS)
+
+$(BUILD)/4_stitch.odb: $(STAMPS)/stitch
+	mkdir -p $(LOGS)
+	$(ODB_PYTHON) flow/scan_stitch.py $(BUILD)/4_place.odb $@ $(BUILD)/scan_chains.json > $(LOGS)/4_stitch.log
+
+# ------------------------------------------------------------------------------
+# 5 Clock tree
+# ------------------------------------------------------------------------------
+
+cts: $(BUILD)/5_cts.odb
+
+$(STAMPS)/cts: $(BUILD)/4_stitch.odb FORCE
+	$(PYTHON) flow/stamp.py $@ \
+	  --files $(BUILD)/4_stitch.odb flow/cts.tcl flow/$(LEVEL).cfg \
+	          $(PLATFORM_FILES) $(SDC_FILES) $(BLOCK_VIEWS) \
+	  --settings NUM_THREADS=$(NUM_THREADS) $(TOOL_VERSIONS)
+
+$(BUILD)/5_cts.odb: $(STAMPS)/cts
+	mkdir -p $(LOGS)
+	$(OPENROAD) -log $(LOGS)/5_cts.log flow/cts.tcl
+
+# ------------------------------------------------------------------------------
+# 6 Routing and the last repairs
+# ------------------------------------------------------------------------------
+
+route: $(BUILD)/6_route.odb
+
+$(STAMPS)/route: $(BUILD)/5_cts.odb FORCE
+	$(PYTHON) flow/stamp.py $@ \
+	  --files $(BUILD)/5_cts.odb flow/route.tcl flow/$(LEVEL).cfg \
+	          $(PLATFORM_FILES) $(SDC_FILES) $(BLOCK_VIEWS) \
+	  --settings NUM_THREADS=$(NUM_THREADS) $(TOOL_VERSIONS)
+
+$(BUILD)/6_route.odb: $(STAMPS)/route
+	mkdir -p $(LOGS)
+	$(OPENROAD) -log $(LOGS)/6_route.log flow/route.tcl
+
+eco: $(BUILD)/6_eco.odb
+
+$(STAMPS)/eco: $(BUILD)/6_route.odb FORCE
+	$(PYTHON) flow/stamp.py $@ \
+	  --files $(BUILD)/6_route.odb flow/eco.tcl flow/$(LEVEL).cfg \
+	          $(PLATFORM_FILES) $(SDC_FILES) $(BLOCK_VIEWS) \
+	  --settings NUM_THREADS=$(NUM_THREADS) $(TOOL_VERSIONS)
+
+$(BUILD)/6_eco.odb: $(STAMPS)/eco
+	mkdir -p $(LOGS)
+	$(OPENROAD) -log $(LOGS)/6_eco.log flow/eco.tcl
+
+# ------------------------------------------------------------------------------
+# 7 Fill, database, netlist and GDS
+# ------------------------------------------------------------------------------
+
+final: $(BUILD)/7_final.gds
+
+# The top's GDS takes in the mover's own
+BLOCK_GDS = $$(ls build/hpe_mover-$(REV)/7_final.gds 2>/dev/null)
+ifneq ($(LEVEL),hpe)
+BLOCK_GDS =
+endif
+
+$(STAMPS)/final: $(BUILD)/6_eco.odb FORCE
+	$(PYTHON) flow/stamp.py $@ \
+	  --files $(BUILD)/6_eco.odb flow/final.tcl flow/stream_gds.py flow/$(LEVEL).cfg \
+	          $(PLATFORM_FILES) $(SDC_FILES) $(BLOCK_VIEWS) $(BLOCK_GDS) \
+	  --settings NUM_THREADS=$(NUM_THREADS) $(TOOL_VERSIONS) "$$(klayout -v)"
+
+$(BUILD)/7_final.gds: $(STAMPS)/final
+	mkdir -p $(LOGS)
+	$(OPENROAD) -log $(LOGS)/7_final.log flow/final.tcl
+	klayout -zz -rd level=$(LEVEL) -rd build=$(BUILD) -rd blocks="$(BLOCK_GDS)" \
+	  -r flow/stream_gds.py > $(LOGS)/7_stream.log 2>&1 || { cat $(LOGS)/7_stream.log; exit 1; }
+
+# ------------------------------------------------------------------------------
+# 8 Hand-off views
+# ------------------------------------------------------------------------------
+
+# Each timing view is written in a session of its own, because with several
+# corners loaded every view takes the slow corner's clock to output
+views: $(BUILD)/$(LEVEL)_fast.lib
+
+$(STAMPS)/views: $(BUILD)/7_final.gds FORCE
+	$(PYTHON) flow/stamp.py $@ \
+	  --files $(BUILD)/7_final.odb $(BUILD)/7_final.gds flow/views.tcl \
+	          $(PLATFORM_FILES) $(SDC_FILES) \
+	  --settings NUM_THREADS=$(NUM_THREADS) $(TOOL_VERSIONS)
+
+$(BUILD)/$(LEVEL)_fast.lib: $(STAMPS)/views
+	mkdir -p $(LOGS)
+	CORNER=slow    $(OPENROAD) -log $(LOGS)/8_views_slow.log    flow/views.tcl
+	CORNER=typical $(OPENROAD) -log $(LOGS)/8_views_typical.log flow/views.tcl
+	CORNER=fast    $(OPENROAD) -log $(LOGS)/8_views_fast.log    flow/views.tcl
 
 # ------------------------------------------------------------------------------
 # Checks
