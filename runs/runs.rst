@@ -1,0 +1,89 @@
+================================================================================
+Run Record
+================================================================================
+
+1. Table of runs
+================================================================================
+
+Every run below was made with ``make`` from the commit named in its row, at
+NUM_THREADS as stated, on ASAP7 at the slow corner (SS, 0.63 V, 100 C) with
+5% OCV, the project's SDC and estimated parasitics. Figures that rest on the
+typical-only SRAM views are estimates. Hold, overflow and DRC have no figure
+before the clock tree and routing stages.
+
+=====  ==========  ====  =========  ========  ===========  =====  ========  =====  ==========
+Run    Level       Rev   Stage      WNS (ps)  TNS (ps)     Hold   Overflow  DRC    Area (um2)
+=====  ==========  ====  =========  ========  ===========  =====  ========  =====  ==========
+P1     hpe_mover   base  placement  -57.2     -785.9       n/a    n/a       n/a    4,428
+P2     hpe         base  placement  -612.9    -2,317,500   n/a    n/a       n/a    40,873
+P3     hpe_mover   base  placement  -2.2      -3.2         n/a    n/a       n/a    4,428
+P4     hpe         base  placement  -45.9     -16,365      n/a    n/a       n/a    41,114
+=====  ==========  ====  =========  ========  ===========  =====  ========  =====  ==========
+
+2. P1 and P3: mover placement and its port budgets
+================================================================================
+
+P1 placed the mover (12,361 synthesized cells, 8 staging macros, 116.2 x
+65.1 um, 50.6% utilization at the start of placement) from commit 259f45b.
+Register-to-register paths met timing. The worst paths were port paths from
+``core_rst_n`` through the reset gate of the valid and ready outputs:
+
+.. code-block:: text
+
+   300.0  300.0 v input external delay
+    21.0  321.0 v core_rst_n (in)
+    22.4  425.7 v _19868_/Y (AND2x4_ASAP7_75t_SL)
+   -600.0  370.0   output external delay
+   worst slack max -57.2
+
+The input budget of 300 ps assumed one reset synchronizer at the top,
+across the die. The top now releases each mover's reset through a release
+stage of its own placed beside the mover, so the mover's ``core_rst_n`` input
+budget is lowered to the flop's clock to output plus a short wire. P3 is the
+same placement with that budget: WNS -2.2 ps, TNS -3.2 ps.
+
+3. P2 and P4: top placement and RTL pipelining
+================================================================================
+
+P2 placed the top (29,921 synthesized cells of its own, 4,813 flops, four
+mover abstracts, 9 macros, 479.5 x 136.9 um) from a copy of commit 259f45b
+with the mover's parameter stripped from the netlist. It missed by 613 ps.
+The worst paths showed two structural causes in the RTL:
+
+- ``host_fwd_ready`` drove the pipeline advance unregistered, reaching the
+  enables of nine macros, about 600 flops and the table-access state.
+- The allocation ran from the round-robin choice through the window lookup
+  into the new entry's dirty vector in one cycle.
+
+The fix registers ``host_fwd_ready`` at the port, absorbed by the skid
+buffer, and splits the allocation over two cycles with the allocation bypass
+extended to the added cycle. Two intermediate runs read -247 ps and -333 ps,
+because repair stopped on the single worst path (the walk pointer loop, then
+the scan enable buffer chain) and left every other group unrepaired. The
+walk pointer's skip and candidate flags were then registered, and scan_en
+got a written bound in the flow's mode (a static test signal, bounded to a
+fifth of the 10 ns shift period) in place of the functional 400 ps budget.
+P4 is the result at commit 7f7cc00:
+
+.. code-block:: text
+
+   worst slack max -45.9
+   tns max -16365.2
+   Startpoint: u_engine.r4_write
+   Endpoint:   job_src[3] of a mover job register
+
+The top's stage check still stops P4 with 2,448 unconstrained endpoints,
+the axi ports driven by the movers, because the mover has no Liberty view
+before its clock tree. The area column is the placed standard-cell area
+with the four mover abstracts counted as macros.
+
+The area figures include the macros. Areas and slacks rest on the
+typical-only SRAM views and are estimates.
+
+4. What was not run
+================================================================================
+
+No clock tree, routing or parasitic extraction of the top has been run yet,
+so the top has no hold, overflow or DRC figure. The mover's clock tree and
+routing stages were started and are recorded in the next entries when they
+complete.
