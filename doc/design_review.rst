@@ -20,7 +20,7 @@ listed below with their fixes and the runs that cover them.
 ===  ==================  ================================  ========  ================================  ================  ======
 No.  Finding             Failing case                      Severity  Fix, or reason for none           Covered by        Status
 ===  ==================  ================================  ========  ================================  ================  ======
-1    Eight in-flight     With one subpage per mover and a  serious   Each subpage is striped over the  host_traffic,     open
+1    Eight in-flight     With one subpage per mover and a  serious   Each subpage is striped over the  host_traffic,     passed
      entries capped the  T_VIS wait before the first                 four movers, 16 lines each, and   workload
      copy rate           read, an entry lived 32 + 64 +              T_VIS is met by a window of
                          L_read + L_write + 10 cycles. At            recent writes instead of a wait.
@@ -29,14 +29,14 @@ No.  Finding             Failing case                      Severity  Fix, or rea
                          collapse took about 13,000                  rate holds to about 100 cycles
                          cycles.                                     (Specification 3.6).
 
-2    T_VIS counted from  A write marked in R4 at cycle c   serious   T_VIS counts from the cycle the   make model        open
+2    T_VIS counted from  A write marked in R4 at cycle c   serious   T_VIS counts from the cycle the   make model        passed
      R4 instead of       can leave host_fwd several                  write leaves host_fwd. A line in  (pipeline
      host_fwd            cycles later under backpressure.            the window or in R4 or R5 stays   model), races
                          A recopy read at c + 32 can then            dirty at allocation and at every
                          miss it, and the subpage commits            round start.
                          without it.
 
-3    Recopy rounds       A host write to one line of an    serious   The dirty vector is taken as a    make model        open
+3    Recopy rounds       A host write to one line of an    serious   The dirty vector is taken as a    make model        passed
      postponed forever   in-flight subpage every 20                  snapshot at each round start.     (message model),
                          cycles restarted the wait each              After RECOPY_LIMIT recopy         races
                          time. No round started, the                 rounds, host writes to the
@@ -58,7 +58,7 @@ No.  Finding             Failing case                      Severity  Fix, or rea
                          their AXI4 valid flops keep
                          random values.
 
-6    Core reset left     core_rst_n asserts with reads     serious   core_rst_n is the reset of both   resets            open
+6    Core reset left     core_rst_n asserts with reads     serious   core_rst_n is the reset of both   resets            passed
      AXI4 transactions   and an AW outstanding. After                sides of every AXI4 and host
      in the fabric       release an old R lands in a new             request interface, as AXI
                          slot and an old B counts against            requires of ARESETn. Accepted
@@ -66,20 +66,20 @@ No.  Finding             Failing case                      Severity  Fix, or rea
                          page that was never copied.                 dropped, and the integration
                                                                      notes say so.
 
-7    Handshake           core_rst_n falls just after an    moderate  Every valid and ready output is   resets            open
+7    Handshake           core_rst_n falls just after an    moderate  Every valid and ready output is   resets            passed
      completed after     edge. host_req_ready and                    gated by the asynchronously
      reset asserted      axi0_arvalid stay 1 until the               asserted reset of its domain.
                          next edge, so a request is
                          accepted and an AR issued while
                          the logic behind them resets.
 
-8    A commit wrote NEW  Line 9 returns SLVERR, and the    moderate  Each entry has a sticky error     errors            open
+8    A commit wrote NEW  Line 9 returns SLVERR, and the    moderate  Each entry has a sticky error     errors            passed
      over an error       last write response arrives with            bit, and a commit with the bit
                          no dirty line. The commit writes            set writes ERROR.
                          NEW, so host reads go to a bad
                          copy.
 
-9    A stolen table      With every request hitting the    moderate  host_req_ready drops one cycle    latency           open
+9    A stolen table      With every request hitting the    moderate  host_req_ready drops one cycle    latency           failed
      cycle made a        migrating context, the                      before a stolen cycle, so the
      request late        dispatcher took the gather port             bubble comes before acceptance.
                          and R1 stalled, so an accepted              Word reads and a prefetch need
@@ -104,7 +104,7 @@ No.  Finding             Failing case                      Severity  Fix, or rea
                          thousands of cells after                    added later are reported beside
                          synthesis.                                  them.
 
-13   Write before START  In a split with host base equal   serious   Steering starts at the START. A   races             open
+13   Write before START  In a split with host base equal   serious   Steering starts at the START. A   races             passed
      missed by the copy  to frame base, a host write                 fresh start allocates its first
                          forwarded just before the START             subpage only after every write
                          matched no context. It was not              past the match at the START has
@@ -112,7 +112,7 @@ No.  Finding             Failing case                      Severity  Fix, or rea
                          could read the line before the              passed (Interface 5.1).
                          write was visible and lose it.
 
-14   Periodic writes     A line written every 20 cycles    serious   Host writes are also held once a  races, make       open
+14   Periodic writes     A line written every 20 cycles    serious   Host writes are also held once a  races, make       passed
      hung the engine     is always in the 32-cycle                   scheduled recopy has waited       model (message
                          window, so its recopy never                 RECOPY_WAIT cycles (Interface     model)
                          starts. The round count never               5.4).
@@ -133,19 +133,26 @@ No.  Finding             Failing case                      Severity  Fix, or rea
                          page as all zero when it was
                          not.
 
-17   Request over an     A request that read the tracker   serious   A retained entry steers by the    races             open
+17   Request over an     A request that read the tracker   serious   A retained entry steers by the    races             passed
      ERROR commit went   before an ERROR commit landed               code it committed (Interface
      to the new page     was steered by the retained                 5.4).
                          entry as if the subpage were
                          NEW, and reached the failed
                          copy.
 
-18   Restart discarded   START on a stopped context        serious   START from STOPPED or DONE        stop_resume       open
+18   Restart discarded   START on a stopped context        serious   START from STOPPED or DONE        stop_resume       passed
      host writes         cleared the tracker. Subpages               resumes the context and keeps
                          already copied were copied again            the tracker (Interface 4.1 and
                          from the old pages, over host               5.5).
                          writes made to the new pages.
 ===  ==================  ================================  ========  ================================  ================  ======
+
+The status is that of the testbench run at commit 696ffd1 and of ``make
+model``. A row stays open while any run that covers it has not been made:
+rows 4, 15 and 16 wait for the final revision's top-level patch, row 5 for
+gate-level simulation, rows 10 and 11 for the sign-off grid, macros and ir
+checks, and row 12 for the sizes after the clock tree. Row 9 fails: the
+latency run counts one bubble in 31.3 cycles against the bound of one in 32.
 
 
 2. Covering runs
