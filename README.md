@@ -64,10 +64,10 @@ Open, each with its reason in `signoff/pending`:
   cycles against at most one in 32). The other ten runs pass.
 - The final revision's patches for the top level (zero jobs, tracker marks,
   ZERO commits) and the top-level equivalence proof.
-- Scan stitching (`flow/scan_stitch.py`) leaves 337 of the mover's 3,532
-  flops out of its chains, which the floorplan check reports; the clock
-  tree, routing, fill, GDS, view and ECO stages are written and not yet
-  run to completion on either level; every sign-off check after placement; the project's own
+- The clock tree, routing, fill, GDS, view and ECO stages are written and
+  not yet run to completion on either level. Scan stitching puts all 3,532
+  mover flops in four chains of 883 (CI's floorplan check from a clean
+  build); the top's chains are not yet stitched in a passing run; every sign-off check after placement; the project's own
   checks of flat timing, skew, SLVT share, idle power and the scan shift
   simulation.
 - Mutants and coverage are not yet run in CI.
