@@ -471,13 +471,22 @@ first placement, before the clock tree and hold repair, and the clock and hold
 buffers that follow are reported beside them.
 
 =================================  ===========  ===========  ====================
-Item                               Base         Final        Measured
+Item                               Base         Final        Measured, base
 =================================  ===========  ===========  ====================
-``hpe_mover``, each                19,300       21,000       to be measured
-``hpe_mover``, four placed         77,200       84,000       to be measured
-``hpe`` own logic                  16,000       16,600       to be measured
-placed total                       93,200       100,600      to be measured
+``hpe_mover``, each                19,300       21,000       12,557
+``hpe_mover``, four placed         77,200       84,000       50,228
+``hpe`` own logic                  16,000       16,600       34,178
+placed total                       93,200       100,600      84,406
 =================================  ===========  ===========  ====================
+
+The measured column counts placed cells, taps included, at the end of
+placement in runs P3 and P4 of the run record. The design stays off the
+plan at READ_SLOTS of 128, the largest allowed value. The mover keeps a
+7-bit record for each read slot and no address, so it is smaller than
+planned. The top's own storage is about 4,800 flops, each about two cells
+with its enable, so it is about twice the plan. These measured counts are
+the corrected sizes. The final revision's mover synthesizes to 14,001 cells
+against 12,361 for the base (13% more); it has not been placed.
 
 The totals round to the 93,000 and 101,000 of the requirements. The final
 revision adds 100,600 / 93,200 = 1.08, about 8% of placed cells, mostly in the

@@ -16,7 +16,7 @@ Run    Level       Rev   Stage      WNS (ps)  TNS (ps)     Hold   Overflow  DRC 
 =====  ==========  ====  =========  ========  ===========  =====  ========  =====  ==========
 P1     hpe_mover   base  placement  -57.2     -785.9       n/a    n/a       n/a    4,428
 P2     hpe         base  placement  -612.9    -2,317,500   n/a    n/a       n/a    40,873
-P3     hpe_mover   base  placement  -2.2      -3.2         n/a    n/a       n/a    4,428
+P3     hpe_mover   base  placement  -30.0     -77.6        n/a    n/a       n/a    4,429
 P4     hpe         base  placement  -45.9     -16,365      n/a    n/a       n/a    41,114
 =====  ==========  ====  =========  ========  ===========  =====  ========  =====  ==========
 
@@ -39,8 +39,23 @@ Register-to-register paths met timing. The worst paths were port paths from
 The input budget of 300 ps assumed one reset synchronizer at the top,
 across the die. The top now releases each mover's reset through a release
 stage of its own placed beside the mover, so the mover's ``core_rst_n`` input
-budget is lowered to the flop's clock to output plus a short wire. P3 is the
-same placement with that budget: WNS -2.2 ps, TNS -3.2 ps.
+budget is lowered to 200 ps, the flop's clock to output plus the wire. P3 is
+the placement with that budget, rebuilt by CI from a clean clone of commit
+ba10254: WNS -30.0 ps, TNS -77.6 ps. The same path still binds, now
+through four synthesis buffers on the high-fanout reset ahead of the AND
+gate (about 140 ps), which placement repair does not rebuild:
+
+.. code-block:: text
+
+   200.0  200.0 ^ input external delay
+    33.7  251.1 ^ _14138_/Y (BUFx2_ASAP7_75t_SL)
+    38.5  360.1 ^ _14197_/Y (BUFx4f_ASAP7_75t_SL)
+    38.3  398.4 ^ _19868_/Y (AND2x2_ASAP7_75t_SL)
+   -600.0  370.0   output external delay
+   slack -30.0
+
+The next fix is a separate reset net for the seven output gates, so that
+they do not share the buffered tree of the synchronous resets.
 
 3. P2 and P4: top placement and RTL pipelining
 ================================================================================
@@ -63,7 +78,7 @@ the scan enable buffer chain) and left every other group unrepaired. The
 walk pointer's skip and candidate flags were then registered, and scan_en
 got a written bound in the flow's mode (a static test signal, bounded to a
 fifth of the 10 ns shift period) in place of the functional 400 ps budget.
-P4 is the result at commit 7f7cc00:
+P4 is the result at commit 7f7cc00, unchanged at ba10254:
 
 .. code-block:: text
 

@@ -19,13 +19,13 @@ next work. What is closed and what is open is listed below.
 
 ## Targets and measured results
 
-Figures come from commit `7f7cc00` and the runs named in
+Figures come from commit `ba10254` and the runs named in
 `runs/runs.rst`. Timing figures are at placement with estimated parasitics
 and rest on the typical-only SRAM views, so they are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 ns at SS | mover WNS -2.2 ps, top WNS -45.9 ps (placement) | P3, P4 |
+| Core clock | 1.0 ns at SS | mover WNS -30.0 ps, top WNS -45.9 ps (placement) | P3, P4 |
 | Collapse of one 2 MiB frame, zero-wait memory | at most 8,300 cycles | 8,225 cycles | bench workload |
 | Host request latency | 5 cycles | 5 cycles, checked on every request | bench latency |
 | Host bubbles under migrating traffic | at most 1 in 32 cycles | 1 in 31.3 (miss) | bench latency |
