@@ -70,7 +70,12 @@ Open, each with its reason in `signoff/pending`:
   build); the top's chains are not yet stitched in a passing run; every sign-off check after placement; the project's own
   checks of flat timing, skew, SLVT share, idle power and the scan shift
   simulation.
-- Mutants and coverage are not yet run in CI.
+- Mutants and coverage are not yet run in CI. A first mutant run stopped
+  before drawing any mutant: with no mutant on, the workload run fails on
+  the RTL as Yosys reads it (a subpage reads tracker code OLD where NEW is
+  expected), although it passes under Verilator. Some construct is read
+  differently by Yosys, which synthesis shares, so gate-level simulation
+  is expected to show it too. It is not yet found.
 
 ## Building and testing
 
