@@ -18,6 +18,7 @@ P1     hpe_mover   base  placement  -57.2     -785.9       n/a    n/a       n/a 
 P2     hpe         base  placement  -612.9    -2,317,500   n/a    n/a       n/a    40,873
 P3     hpe_mover   base  placement  -30.0     -77.6        n/a    n/a       n/a    4,429
 P4     hpe         base  placement  -45.9     -16,365      n/a    n/a       n/a    41,114
+R1     hpe_mover   base  global rt  +1.3      0            met    0         409    n/a
 =====  ==========  ====  =========  ========  ===========  =====  ========  =====  ==========
 
 2. P1 and P3: mover placement and its port budgets
@@ -95,10 +96,29 @@ with the four mover abstracts counted as macros.
 The area figures include the macros. Areas and slacks rest on the
 typical-only SRAM views and are estimates.
 
-4. What was not run
+4. R1: first routing of the mover
+================================================================================
+
+R1 took the stitched mover (commit d125c57 stages, NUM_THREADS 6) through the
+clock tree and global routing, with repair at global route, and into
+detailed routing. Global routing had no overflow (30.5% of the routing
+resource used, 147,519 um of wire), and repair closed setup at global route:
+
+.. code-block:: text
+
+   Iter | ... |  WNS    | Viol | Worst
+      0 | ... | -21.883 |  16  | u_reader.slots_used[5]/D
+  final | ... |   1.324 |   0  | u_jobs.count[1]/D
+
+Ten hold violations were found and repaired there. Detailed routing was
+still converging when this record was written: 4,880, then 746, then 409
+violations after its first three iterations. The DRC column holds that
+last count, not a final one. The run had not finished, so it has no routed
+database, parasitics, GDS or sign-off figure yet.
+
+5. What was not run
 ================================================================================
 
 No clock tree, routing or parasitic extraction of the top has been run yet,
-so the top has no hold, overflow or DRC figure. The mover's clock tree and
-routing stages were started and are recorded in the next entries when they
-complete.
+so the top has no hold, overflow or DRC figure. No full sign-off run of
+either level has been made.
