@@ -284,6 +284,44 @@ puts "cts: $shortened output gates take their input from the port net"
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------------------
+
+# A port that meets logic other than a flop, a buffer, a delay cell or an
+# inverter gets a buffer beside its pin, so that the level outside sees one
+# known pin
+set port_buffer BUFx4_ASAP7_75t_R
+set buffered 0
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+    continue
+  }
+  if {[llength [get_clocks -quiet [$port getName]]]} {
+    continue
+  }
+  set bare 0
+  foreach pin [$net getITerms] {
+    set master [[$pin getInst] getMaster]
+    if {![$master isSequential] && ![regexp {^(BUF|HB|INV)} [$master getName]]} {
+      set bare 1
+    }
+  }
+  if {!$bare} {
+    continue
+  }
+  set box [$port getBBox]
+  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  regsub -all {[^A-Za-z0-9_]} [$port getName] _ name
+  insert_buffer -net [get_nets [$net getName]] -buffer_cell $port_buffer \
+    -location [list $x $y] -buffer_name port_buffer_$name
+  incr buffered
+}
+puts "cts: $buffered port buffers"
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
 # Setup and hold
 # ------------------------------------------------------------------------------
 

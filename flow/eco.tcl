@@ -9,13 +9,12 @@ source flow/platform.tcl
 source flow/$level.cfg
 load_design $build/6_route.odb {slow fast}
 
+# The ECO works in the functional mode, where sign-off found the last hold
+# misses. Shift paths were repaired in the flow's own mode, and the ECO only
+# adds delay on them.
+set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 read_sdc constraints/$level.sdc
-
-# scan_en is held at 0 in the functional mode and at 1 in shift, so its
-# setup paths at the functional period bind in no sign-off mode. The ECO
-# leaves them out and keeps their hold checks.
-set_false_path -setup -from [get_ports scan_en]
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 
@@ -23,7 +22,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 # Settings
 # ------------------------------------------------------------------------------
 
-set hold_margin      5
+set hold_margin      15   ;# sign-off's extraction read 8 ps less hold than the flow's
 set fill_cells       {}
 set route_iterations 64
 
@@ -46,9 +45,11 @@ write_spef $build/6_eco_before.spef
 read_spef -corner slow $build/6_eco_before.spef
 read_spef -corner fast $build/6_eco_before.spef
 
-set setup_slack [sta::worst_slack_cmd max]
-set hold_slack  [sta::worst_slack_cmd min]
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_slack  [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "eco: extracted worst slack %.1f ps setup, %.1f ps hold" $setup_slack $hold_slack]
+
+set block [ord::get_db_block]
 
 if {$setup_slack >= 0 && $hold_slack >= 0} {
   puts "eco: nothing to repair, the routed database is kept"
@@ -57,26 +58,8 @@ if {$setup_slack >= 0 && $hold_slack >= 0} {
 }
 
 # ------------------------------------------------------------------------------
-# Cells and nets before the repair
+# Cells before the repair
 # ------------------------------------------------------------------------------
-
-set block [ord::get_db_block]
-
-proc net_signature {net} {
-  set pins {}
-  foreach pin [$net getITerms] {
-    set instance [$pin getInst]
-    lappend pins "[$instance getName]/[[$pin getMTerm] getName]@[$instance getLocation]/[$instance getOrient]/[[$instance getMaster] getName]"
-  }
-  return [lsort $pins]
-}
-
-set before_nets [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND}} {
-    dict set before_nets [$net getName] [net_signature $net]
-  }
-}
 
 set before_cells [dict create]
 foreach instance [$block getInsts] {
@@ -93,7 +76,7 @@ global_route -start_incremental
 repair_timing -setup -repair_tns 100 -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 
-# Only new and resized cells move, so that routed neighbours stay in place
+# Only new and resized cells move, so that the rest keeps its routed place
 set unchanged {}
 foreach instance [$block getInsts] {
   set name [$instance getName]
@@ -109,20 +92,19 @@ foreach instance $unchanged {
   $instance setPlacementStatus PLACED
 }
 
-# Wires of every net whose pins changed or moved are routed again
+# The router met the kept wires of untouched nets as broken (2,500 nets with
+# pins not visited) once the guides were new, so every signal wire is routed
+# again along the new guides
 set rerouted 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
-  set name [$net getName]
-  if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_signature $net]} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    incr rerouted
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
   }
+  incr rerouted
 }
 puts "eco: $rerouted nets to route again"
 

@@ -18,7 +18,7 @@ file mkdir $build/reports
 # Settings
 # ------------------------------------------------------------------------------
 
-set hold_margin      5
+set hold_margin      15   ;# sign-off's extraction read 8 ps less hold than global route
 set fill_cells       {}
 set route_iterations 64
 

@@ -18,7 +18,7 @@ P1     hpe_mover   base  placement  -57.2     -785.9       n/a    n/a       n/a 
 P2     hpe         base  placement  -612.9    -2,317,500   n/a    n/a       n/a    40,873
 P3     hpe_mover   base  placement  -30.0     -77.6        n/a    n/a       n/a    4,429
 P4     hpe         base  placement  -45.9     -16,365      n/a    n/a       n/a    41,114
-R1     hpe_mover   base  global rt  +1.3      0            met    0         409    n/a
+R1     hpe_mover   base  routed     +8.5      0            +8.9   0         0      n/a
 =====  ==========  ====  =========  ========  ===========  =====  ========  =====  ==========
 
 2. P1 and P3: mover placement and its port budgets
@@ -110,11 +110,17 @@ resource used, 147,519 um of wire), and repair closed setup at global route:
       0 | ... | -21.883 |  16  | u_reader.slots_used[5]/D
   final | ... |   1.324 |   0  | u_jobs.count[1]/D
 
-Ten hold violations were found and repaired there. Detailed routing was
-still converging when this record was written: 4,880, then 746, then 409
-violations after its first three iterations. The DRC column holds that
-last count, not a final one. The run had not finished, so it has no routed
-database, parasitics, GDS or sign-off figure yet.
+Ten hold violations were found and repaired there. Detailed routing went
+from 4,880 to 0 violations in 7 passes (38 minutes). A full sign-off run on
+the final database (configuration pointed at 7_final) gave, with extracted
+parasitics: setup slack +8.5 ps (SS), +43.6 (TT), +62.2 (FF); hold slack
++22.7 (SS), +8.9 (FF) in func and +8.9 (FF) in shift; clock skew 65 ps;
+15,118 placed cells at 65.7%; router violations 0; DRC and LVS with no
+violation; equiv, rtl, crossings, clocks and electrical passing their
+items. The run's verdict was FAIL only through stale pending rows, now
+removed, and it stays open on bench-dependent checks (the mover's bench
+configuration lacks the fakeram_256x64 model), structure (12 constant
+address outputs not yet listed) and record.
 
 5. What was not run
 ================================================================================

@@ -29,7 +29,7 @@ model = ["macros/fakeregfile_128x64.sv"]
 [[macro]]
 name = "hpe_mover"
 lef  = "build/hpe_mover-$rev/hpe_mover.lef"
-gds  = "build/hpe_mover-$rev/6_final.gds"
+gds  = "build/hpe_mover-$rev/7_final.gds"
 lib  = { slow = "build/hpe_mover-$rev/hpe_mover_slow.lib", typical = "build/hpe_mover-$rev/hpe_mover_typical.lib", fast = "build/hpe_mover-$rev/hpe_mover_fast.lib" }
 
 # ------------------------------------------------------------------------------

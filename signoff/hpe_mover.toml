@@ -10,8 +10,8 @@ rev = "base"
 
 [files]
 synth = "build/hpe_mover-$rev/1_synth.v"
-odb   = "build/hpe_mover-$rev/6_final.odb"
-gds   = "build/hpe_mover-$rev/6_final.gds"
+odb   = "build/hpe_mover-$rev/7_final.odb"
+gds   = "build/hpe_mover-$rev/7_final.gds"
 
 # ------------------------------------------------------------------------------
 # Macros
