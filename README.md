@@ -64,8 +64,10 @@ Open, each with its reason in `signoff/pending`:
   cycles against at most one in 32). The other ten runs pass.
 - The final revision's patches for the top level (zero jobs, tracker marks,
   ZERO commits) and the top-level equivalence proof.
-- The clock tree, routing, fill, GDS, view and ECO stages are written and
-  not yet run to completion on either level. Scan stitching puts all 3,532
+- The mover is routed to zero violations with GDS and views (run R1 in
+  `runs/runs.rst`: setup +8.5 ps and hold +8.9 ps at the worst corners, DRC
+  and LVS clean), but its sign-off stays open on the bench-dependent checks,
+  structure and record. The top's clock tree and routing are not run. Scan stitching puts all 3,532
   mover flops in four chains of 883 (CI's floorplan check from a clean
   build); the top's chains are not yet stitched in a passing run; every sign-off check after placement; the project's own
   checks of flat timing, skew, SLVT share, idle power and the scan shift
