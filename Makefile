@@ -53,17 +53,23 @@ RTL_READY :=
 endif
 export RTL_DIR
 
-# The final revision is the base RTL with the ECO patch applied to a copy
+# The final revision is the base RTL with the ECO patches of eco/final applied
+# to a copy, in the order of their names
+FINAL_PATCHES = $$(ls eco/final/*.patch 2>/dev/null | sort)
+
 build/rtl-final/patched: build/rtl-final/stamp
 	rm -rf build/rtl-final/rtl build/rtl-final/tb
 	mkdir -p build/rtl-final
 	cp -r rtl tb build/rtl-final/
-	test -f eco/final.patch || { echo "eco/final.patch is missing: the final revision cannot be built"; exit 1; }
-	patch -d build/rtl-final -p1 --batch --forward < eco/final.patch
+	test -n "$(FINAL_PATCHES)" || { echo "eco/final holds no patch: the final revision cannot be built"; exit 1; }
+	for patch in $(FINAL_PATCHES); do \
+	  echo "applying $$patch"; \
+	  patch -d build/rtl-final -p1 --batch --forward < $$patch || exit 1; \
+	done
 	touch $@
 
 build/rtl-final/stamp: FORCE
-	$(PYTHON) flow/stamp.py $@ --files rtl/*.sv tb/*.sv $$(ls eco/final.patch 2>/dev/null)
+	$(PYTHON) flow/stamp.py $@ --files rtl/*.sv tb/*.sv $(FINAL_PATCHES)
 
 # ------------------------------------------------------------------------------
 # 1 Synthesis

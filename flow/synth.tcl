@@ -21,15 +21,18 @@ set flop_liberty  [lindex [liberty_files slow RVT] end]
 set logic_liberty [liberty_files slow {LVT RVT}]
 set all_liberty   [concat [liberty_files slow] [macro_liberty_files]]
 
+foreach file $all_liberty {
+  read_liberty -overwrite -setattr liberty_cell -lib $file
+}
+
+# A block's timing view counts only in the area report: read ahead of
+# elaboration, its cell would replace the parameterised black box
+set stat_only_liberty {}
 foreach block $blocks {
   set view [block_view $block _slow.lib]
   if {[file exists $view]} {
-    lappend all_liberty $view
+    lappend stat_only_liberty $view
   }
-}
-
-foreach file $all_liberty {
-  read_liberty -overwrite -setattr liberty_cell -lib $file
 }
 
 set dont_use {}
@@ -112,7 +115,7 @@ insbuf -buf BUFx2_ASAP7_75t_R A Y
 tee -o $build/reports/synth_check.txt check -assert -mapped
 
 set stat_liberty {}
-foreach file $all_liberty {
+foreach file [concat $all_liberty $stat_only_liberty] {
   lappend stat_liberty -liberty $file
 }
 set statistics [tee -s result.string -o $build/reports/synth_stat.txt stat {*}$stat_liberty]

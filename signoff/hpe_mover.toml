@@ -21,6 +21,11 @@ gds   = "build/hpe_mover-$rev/7_final.gds"
 name  = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.sv"]
 
+# The mover is tested inside the top's bench, whose gather tables need this
+[[macro]]
+name  = "fakeram_256x64"
+model = ["macros/fakeram_256x64.sv"]
+
 # ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------
@@ -113,3 +118,9 @@ reason = "zero jobs come with the final revision; the base revision keeps the pi
 what   = "constant_output"
 names  = ["done_zero"]
 reason = "the base revision reports no all-zero subpage; the pin is fixed for the final revision"
+
+[[allow]]
+what   = "constant_output"
+names  = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_araddr[5]",
+          "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]", "axi_awaddr[5]"]
+reason = "every burst starts on a 64-byte line, so the low six address bits are always zero, as AXI4 allows for an aligned full-width burst"
