@@ -107,8 +107,11 @@ module hpe_dispatcher
     assign looking[k] = active[k] && !position[9] && tracker_valid[k];
     assign copied[k]  = (codes[2 * position[4:0] +: 2] == CODE_NEW);
 
-    // Words are fetched while a fresh start waits, subpages taken after it
-    assign gather_request[k]     = looking[k] && !copied[k] && !gather_valid[k] && !gather_loading[k];
+    // Words are fetched while a fresh start waits, subpages taken after it.
+    // A gather word is asked for together with its tracker word, not after
+    // it, so that under host traffic both take the empty slot of one bubble.
+    assign gather_request[k]     = active[k] && !position[9] && !(tracker_valid[k] && copied[k])
+                                 && !gather_valid[k] && !gather_loading[k];
     assign gather_word_index[k]  = position[8:1];
     assign tracker_request[k]    = active[k] && !position[9] && !tracker_valid[k] && !tracker_loading[k];
     assign tracker_word_index[k] = position[8:5];

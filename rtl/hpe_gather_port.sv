@@ -40,18 +40,26 @@ module hpe_gather_port (
   // macro output is not still owed to a request held in R3 by a stall.
   logic        redirect_now;
   logic        port_free;
+  logic        dispatch_read;
+  logic        dispatch_shared;
   logic        ram_enable;
   logic        ram_write;
   logic [7:0]  ram_address;
   logic [63:0] ram_write_data;
   logic [63:0] ram_read_data;
 
-  assign redirect_now   = redirect_read & advance;
-  assign port_free      = !redirect_now & (advance | !redirect_hold);
-  assign access_grant   = port_free & (access_read | access_write);
-  assign dispatch_grant = port_free & dispatch_request & !(access_read | access_write);
+  assign redirect_now  = redirect_read & advance;
+  assign port_free     = !redirect_now & (advance | !redirect_hold);
+  assign access_grant  = port_free & (access_read | access_write);
+  assign dispatch_read = port_free & dispatch_request & !(access_read | access_write);
 
-  assign ram_enable  = redirect_now | access_grant | dispatch_grant;
+  // A redirect read of the word that the dispatcher waits for serves the
+  // dispatcher too, so that word needs no bubble of its own.
+  assign dispatch_shared = redirect_now & dispatch_request & !(access_read | access_write)
+                         & (redirect_word == dispatch_word);
+  assign dispatch_grant  = dispatch_read | dispatch_shared;
+
+  assign ram_enable  = redirect_now | access_grant | dispatch_read;
   assign ram_write   = access_grant & access_write;
 
   always_comb begin

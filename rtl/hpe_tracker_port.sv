@@ -178,12 +178,14 @@ module hpe_tracker_port
     end
   end
 
+  // Build the field mask with a shift, not a part-select write. Yosys writes
+  // the latter out as a select at a negative offset, which Verilator reads
+  // wrongly.
   always_comb begin
-    write_mask = '0;
     if (write_clear) begin
       write_mask = '1;
     end else begin
-      write_mask[2 * write_field +: 2] = 2'b11;
+      write_mask = 64'd3 << (2 * write_field);
     end
     write_data = {32{write_code}};
   end
