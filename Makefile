@@ -165,7 +165,7 @@ cts: $(BUILD)/5_cts.odb
 
 $(STAMPS)/cts: $(BUILD)/4_stitch.odb FORCE
 	$(PYTHON) flow/stamp.py $@ \
-	  --files $(BUILD)/4_stitch.odb flow/cts.tcl flow/$(LEVEL).cfg \
+	  --files $(BUILD)/4_stitch.odb flow/cts.tcl $(wildcard flow/cts_$(LEVEL).tcl) flow/$(LEVEL).cfg \
 	          $(PLATFORM_FILES) $(SDC_FILES) $(BLOCK_VIEWS) \
 	  --settings NUM_THREADS=$(NUM_THREADS) $(TOOL_VERSIONS)
 

@@ -15,6 +15,16 @@ create_clock -name core_clk -period $core_period [ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold   8 [get_clocks core_clk]
 
+# The mover's registers follow its clock pin by its own tree, 142 to 187 ps
+# in its slow view. The top's tree is built so that the mover pins lead the
+# top's registers by the mean of the two, and until the tree exists the flow
+# gives the pins that lead as ideal latency.
+set block_clock_latency 165
+
+if {$mode eq "flow" && ![info exists ::clock_tree_built]} {
+  set_clock_latency -$block_clock_latency [get_pins {u_mover0/core_clk u_mover1/core_clk u_mover2/core_clk u_mover3/core_clk}]
+}
+
 # ------------------------------------------------------------------------------
 # fabric_clk
 # ------------------------------------------------------------------------------
@@ -82,6 +92,16 @@ set_input_delay  {*}$core -min   0 $axi_inputs
 set_output_delay {*}$core -max 500 $axi_outputs
 set_output_delay {*}$core -min   0 $axi_outputs
 
+# Every burst starts on a 64-byte line, so each mover ties the six low address
+# bits to zero, and its timing view has no arc to them. They are declared
+# constant at the mover pins, where the top's ports take them.
+foreach mover {u_mover0 u_mover1 u_mover2 u_mover3} {
+  for {set bit 0} {$bit < 6} {incr bit} {
+    set_case_analysis 0 [get_pins "$mover/axi_araddr\[$bit\]"]
+    set_case_analysis 0 [get_pins "$mover/axi_awaddr\[$bit\]"]
+  }
+}
+
 # ------------------------------------------------------------------------------
 # AHB-Lite and interrupt (north edge, fabric_clk)
 # ------------------------------------------------------------------------------
@@ -115,6 +135,23 @@ set_input_delay  {*}$fabric -max [expr {0.4 * $fabric_period}] [ports {scan_in[2
 set_input_delay  {*}$fabric -min 0                             [ports {scan_in[20]}]
 set_output_delay {*}$fabric -max [expr {0.4 * $fabric_period}] [ports {scan_out[20]}]
 set_output_delay {*}$fabric -min 0                             [ports {scan_out[20]}]
+
+# Chains 0 to 15 run from the east pins straight to the movers' own scan
+# pins, up to 400 um away, and serve in shift alone. The movers' timing views
+# cannot show that scan_en deselects their scan inputs, so outside shift the
+# inputs are held at 0, and the outputs, which the tester reads only while
+# shifting, are not timed. Shift times both at its 10 ns period.
+set mover_scan_inputs  {}
+set mover_scan_outputs {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  lappend mover_scan_inputs  {*}[ports "scan_in\[$chain\]"]
+  lappend mover_scan_outputs {*}[ports "scan_out\[$chain\]"]
+}
+
+if {$mode ne "shift"} {
+  set_case_analysis 0 $mover_scan_inputs
+  set_false_path -to $mover_scan_outputs
+}
 
 # The flow leaves scan_en free so that shift paths are timed and repaired. It
 # is a static test signal that changes only between shift and capture, with

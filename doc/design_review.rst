@@ -79,7 +79,7 @@ No.  Finding             Failing case                      Severity  Fix, or rea
                          NEW, so host reads go to a bad
                          copy.
 
-9    A stolen table      With every request hitting the    moderate  host_req_ready drops one cycle    latency           failed
+9    A stolen table      With every request hitting the    moderate  host_req_ready drops one cycle    latency           passed
      cycle made a        migrating context, the                      before a stolen cycle, so the
      request late        dispatcher took the gather port             bubble comes before acceptance.
                          and R1 stalled, so an accepted              Word reads and a prefetch need

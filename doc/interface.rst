@@ -456,8 +456,11 @@ take a cycle in which the redirect does not need the port. A gather table user
 that has waited 16 cycles, or a tracker user that has waited 32, gets a bubble:
 host_req_ready is 0 for one cycle, and every port is free when that empty slot
 reaches R2. The longer wait of the tracker lets it share the empty slot of a
-gather bubble. Under host traffic that hits one
-migrating context every cycle, the host sees at most one bubble in 32 cycles.
+gather bubble. The dispatcher asks for a gather word together with its
+tracker word, so both can take the empty slot of one bubble, and a redirect
+read of the very word that the dispatcher waits for serves the dispatcher as
+well. Under host traffic that hits one migrating context every cycle, the
+host sees at most one bubble in 32 cycles.
 
 The tracker has one write port, which takes one write a cycle. Marks from R4
 (5.8) go first, then the clear of a fresh start, then commits. A commit that

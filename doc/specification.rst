@@ -247,8 +247,10 @@ entry format is given in Interface 4.2. The tables are written over AHB-Lite
 only while their context is IDLE.
 
 Each table has one port, and the redirect has priority on it. The dispatcher
-reads a whole word (two entries) in a free cycle and keeps the next word
-prefetched. A user that has waited 16 cycles gets a bubble, in which
+reads a whole word (two entries) in a free cycle, asking for it together with
+the tracker word of the same subpages, and a redirect read of the word that
+the dispatcher waits for serves the dispatcher as well. A user that has
+waited 16 cycles gets a bubble, in which
 ``host_req_ready`` is 0 for one cycle, so the port is free when the empty slot
 reaches R2 (Interface 5.7). At full rate the dispatcher takes one subpage every
 16 cycles (section 3.6). One word serves two subpages, so a context needs one

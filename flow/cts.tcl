@@ -31,8 +31,9 @@ set_wire_rc -clock -layer M5
 # ------------------------------------------------------------------------------
 
 # The tree builder gives macros a tree of their own, which clocked them about
-# 150 ps before the flops. Their clock pins leave the clock nets here and join
-# the register tree afterwards.
+# 150 ps before the flops. Their clock pins leave the clock nets, the gated
+# ones too, and join the register tree afterwards. A hardened block keeps its
+# place, since its own tree follows its pin.
 set block [ord::get_db_block]
 
 set clock_nets {}
@@ -45,20 +46,51 @@ foreach clock [all_clocks] {
   }
 }
 
-set macro_clock_pins {}
+set gated_nets {}
 foreach instance [$block getInsts] {
-  if {![[$instance getMaster] isBlock]} {
+  if {[string match ICG* [[$instance getMaster] getName]]} {
+    set net [[$instance findITerm GCLK] getNet]
+    if {$net ne "NULL"} {
+      lappend gated_nets $net
+    }
+  }
+}
+
+set macro_clock_pins {}
+set block_clock_pins {}
+foreach instance [$block getInsts] {
+  set master [$instance getMaster]
+  if {![$master isBlock]} {
     continue
   }
   foreach pin [$instance getITerms] {
     set net [$pin getNet]
-    if {$net ne "NULL" && $net in $clock_nets} {
+    if {$net eq "NULL" || ($net ni $clock_nets && $net ni $gated_nets)} {
+      continue
+    }
+    if {[$master getName] in $macros} {
       lappend macro_clock_pins [list $pin $net]
       $pin disconnect
+    } else {
+      lappend block_clock_pins [list $pin $net]
     }
   }
 }
 puts "cts: [llength $macro_clock_pins] macro clock pins held off the tree"
+
+# ------------------------------------------------------------------------------
+# Steps of the level's own
+# ------------------------------------------------------------------------------
+
+# A level's own steps around the tree stand in flow/cts_LEVEL.tcl, which
+# defines the procs before_tree and after_tree
+proc before_tree {} {}
+proc after_tree {} {}
+if {[file exists flow/cts_$level.tcl]} {
+  source flow/cts_$level.tcl
+}
+
+before_tree
 
 # ------------------------------------------------------------------------------
 # Clock tree
@@ -152,7 +184,7 @@ foreach instance [$block getInsts] {
 # Register tree of each root, and the mean arrival of its registers
 set candidates [dict create]
 set targets [dict create]
-foreach root $clock_nets {
+foreach root [concat $clock_nets $gated_nets] {
   if {![dict exists $register_pins $root]} {
     continue
   }
@@ -183,6 +215,21 @@ foreach instance [$block getInsts] {
       set sum [expr {$sum + [pin_arrival $pin]}]
     }
     set below [expr {$sum / [llength [dict get $register_pins $gated]] - [pin_arrival $clock_pin]}]
+  } else {
+    # A hardened block's registers follow its pin by the latency that the
+    # level's SDC gives as block_clock_latency
+    set sum 0.0
+    set count 0
+    foreach entry $block_clock_pins {
+      lassign $entry pin net
+      if {$net eq $gated} {
+        set sum [expr {$sum + [pin_arrival $pin] + $::block_clock_latency}]
+        incr count
+      }
+    }
+    if {$count} {
+      set below [expr {$sum / $count - [pin_arrival $clock_pin]}]
+    }
   }
   lappend movers [list $clock_pin [tree_root [$clock_pin getNet]] $below]
 }
@@ -197,6 +244,13 @@ set moved_from {}
 foreach entry $movers {
   lassign $entry pin root below
   lassign [$pin getAvgXY] found pin_x pin_y
+  if {![dict exists $targets $root]} {
+    if {[$pin getNet] eq "NULL"} {
+      $pin connect $root
+    }
+    puts "cts: [[$pin getInst] getName]/[[$pin getMTerm] getName] stays on [$root getName], which clocks no register"
+    continue
+  }
   set target [dict get $targets $root]
   set best ""
   set best_cost 1e30
@@ -225,6 +279,8 @@ foreach entry $movers {
     "[[$pin getInst] getName]/[[$pin getMTerm] getName]" [$best getName] $below $best_cost]
 }
 
+
+after_tree
 
 estimate_parasitics -placement
 puts "cts: tree with clock gates and macros moved"
@@ -265,7 +321,7 @@ foreach port [$block getBTerms] {
     continue
   }
   set driver [[$port getNet] getFirstOutput]
-  if {$driver eq "NULL"} {
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
     continue
   }
   foreach pin [[$driver getInst] getITerms] {

@@ -37,11 +37,89 @@ global_placement -timing_driven -density $place_density -keep_resize_below_overf
 write_db $build/4_2_global.odb
 
 # ------------------------------------------------------------------------------
+# Scan enable tree
+# ------------------------------------------------------------------------------
+
+# repair_design buffers scan_en as a chain along its wire, 870 ps through 15
+# buffers in the mover, which the top then times through the mover's view.
+# The net gets a tree by tiles instead, kept from later repair.
+proc pin_location {pin} {
+  lassign [$pin getAvgXY] found x y
+  if {!$found} {
+    lassign [[$pin getInst] getLocation] x y
+  }
+  return [list $x $y]
+}
+
+proc tile_groups {pins tile} {
+  set groups [dict create]
+  set tile_dbu [ord::microns_to_dbu $tile]
+  foreach pin $pins {
+    lassign [pin_location $pin] x y
+    dict lappend groups [expr {$x / $tile_dbu}],[expr {$y / $tile_dbu}] $pin
+  }
+  return $groups
+}
+
+proc buffer_loads {net pins cell name x y} {
+  set block [ord::get_db_block]
+  set instance [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  set output [odb::dbNet_create $block $name]
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $output
+  }
+  [$instance findITerm A] connect $net
+  [$instance findITerm Y] connect $output
+  $instance setLocation $x $y
+  $instance setPlacementStatus PLACED
+  return $output
+}
+
+proc buffer_groups {net groups cell prefix} {
+  set index 0
+  set outputs {}
+  dict for {key pins} $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach pin $pins {
+      lassign [pin_location $pin] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set count [llength $pins]
+    lappend outputs [buffer_loads $net $pins $cell ${prefix}_$index \
+      [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    incr index
+  }
+  return $outputs
+}
+
+set block [ord::get_db_block]
+set scan_port [$block findBTerm scan_en]
+set scan_enable [$scan_port getNet]
+set scan_loads [$scan_enable getITerms]
+
+set leaf_nets [buffer_groups $scan_enable [tile_groups $scan_loads $scan_leaf_tile] \
+  BUFx4_ASAP7_75t_R scan_en_leaf]
+set trunk_nets [buffer_groups $scan_enable [tile_groups [$scan_enable getITerms] $scan_trunk_tile] \
+  BUFx12_ASAP7_75t_R scan_en_trunk]
+set port_box [$scan_port getBBox]
+set root_net [buffer_loads $scan_enable [$scan_enable getITerms] BUFx16f_ASAP7_75t_R scan_en_root \
+  [$port_box xMin] [$port_box yMin]]
+
+# The root net spans the die and is left to repair_design for repeaters
+set tree_nets {}
+foreach net [concat $trunk_nets $leaf_nets] {
+  lappend tree_nets [get_nets [$net getName]]
+}
+set_dont_touch $tree_nets
+puts "place: scan_en tree of 1 root, [llength $trunk_nets] trunk and [llength $leaf_nets] leaf buffers for [llength $scan_loads] pins"
+
+# ------------------------------------------------------------------------------
 # Electrical repair
 # ------------------------------------------------------------------------------
 
-# repair_design still buffers scan_en as a chain along its wire, and
-# repair_timing then splits the chain where it is critical
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_pin_swap -repair_tns 0

@@ -11,8 +11,8 @@ rev = "base"
 
 [files]
 synth = "build/hpe-$rev/1_synth.v"
-odb   = "build/hpe-$rev/6_final.odb"
-gds   = "build/hpe-$rev/6_final.gds"
+odb   = "build/hpe-$rev/7_final.odb"
+gds   = "build/hpe-$rev/7_final.gds"
 
 # ------------------------------------------------------------------------------
 # Macros and the hardened mover
