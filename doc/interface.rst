@@ -489,6 +489,13 @@ it read was zero. A host write that is steered to a ZERO subpage, including
 one steered by a committed entry that is still kept for R4, changes the code
 to NEW from R4, because the subpage is no longer all zero.
 
+Marks from R4 are only made while ZERO_EN is 1, so the driver must set
+ZERO_EN before the fresh START of a context that uses ZERO. A mark that
+reaches a tracker word before the fresh start's clear has reached it writes
+the whole word, and the clear then skips that word. A stream of marking
+writes that keeps the write port from the clear and the commits for 32
+cycles gets one host bubble, as for the read ports (5.7).
+
 6. Outcomes where requests meet
 ================================================================================
 

@@ -18,7 +18,8 @@ patch_dir=${2:-eco/final}
 # Boxes are cut: their inputs are compared and their outputs are shared inputs
 # of both sides. Held signals are tied to 0 in the final revision. Ignored
 # outputs are new in the final revision and are left out of the comparison.
-# EQUIV_HOLD names the held signals where a level has no default.
+# EQUIV_HOLD replaces a level's held signals. The top holds the ZERO_EN flop,
+# named by the wire on its output, which every zero-subpage path follows.
 case $level in
   hpe_mover)
     boxes="fakeregfile_128x64"
@@ -27,7 +28,7 @@ case $level in
     ;;
   hpe)
     boxes="fakeram_256x64 fakeregfile_128x64 hpe_mover"
-    hold=${EQUIV_HOLD:-}
+    hold=${EQUIV_HOLD:-u_control.u_regs.zero_enable}
     ignore=""
     ;;
   *)
@@ -45,7 +46,7 @@ fi
 # Sources of both revisions
 # ------------------------------------------------------------------------------
 
-work=$root/build/equiv-final/$level
+work=$root/${EQUIV_BUILD:-build/equiv-final}/$level
 rm -rf "$work"
 mkdir -p "$work/final"
 
@@ -100,7 +101,9 @@ done
 # ------------------------------------------------------------------------------
 
 # Each side is flattened, cut at the boxes, simplified and turned into
-# single-clock logic. Flops start at zero, as with sat -set-init-zero.
+# single-clock logic. Flops start at zero, as with sat -set-init-zero, and
+# so do the flops that clk2fflogic makes of the clock-gate latches, or each
+# side would start them from a free value of its own.
 prepare() {
   local name=$1
   local directory=$2
@@ -120,10 +123,12 @@ prepare() {
     echo "delete -port %"
     echo "select -clear"
   done
+  # A held wire is cut from its own driver only. Without -nomap the cut
+  # reaches every alias of the net and can leave the driver in place.
   if [[ $tie == yes ]]; then
     for signal in $hold; do
-      echo "connect -unset $signal"
-      echo "connect -set $signal 1'b0"
+      echo "connect -nomap -unset $signal"
+      echo "connect -nomap -set $signal 1'b0"
     done
   fi
 
@@ -135,6 +140,7 @@ prepare() {
   echo "opt_dff -sat"
   echo "opt -full"
   echo "clk2fflogic"
+  echo "setundef -zero -init"
   echo "opt -fast"
   echo "rename $level $name"
   echo "design -stash $name"

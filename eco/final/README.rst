@@ -17,4 +17,10 @@ Patch                      Files              Change
 ``10-mover-zero.patch``    ``hpe_mover*.sv``  zero jobs write zero lines without
                                               a read, and ``done_zero`` reports
                                               a job whose lines all read zero
+``20-top-zero.patch``      ``hpe.sv`` and     the CTRL.ZERO_EN register, zero
+                           the top's units    jobs for OLD collapse subpages
+                                              flagged ZERO, WRITTEN and NEW
+                                              marks from R4 ahead of the clear
+                                              and commits, and ZERO commits of
+                                              split subpages that read all zero
 =========================  =================  =================================
