@@ -17,7 +17,7 @@ YOSYS      := yosys
 OPENROAD   := openroad -no_init -no_splash -exit
 ODB_PYTHON := openroad -no_init -no_splash -python -exit
 
-.PHONY: synth floorplan pdn place stitch cts route eco final views bench early clean-level FORCE
+.PHONY: synth floorplan pdn place stitch cts route eco final views bench early own own-hpe_mover own-hpe reset-check own-selftests clean-level FORCE
 .DELETE_ON_ERROR:
 FORCE:
 
@@ -254,6 +254,46 @@ bench:
 
 early: $(BUILD)/4_place.odb
 	signoff run signoff/$(LEVEL).toml -D rev=$(REV) --early $(BUILD)/4_place.odb --out build/signoff-early-$(LEVEL)-$(REV)
+
+# ------------------------------------------------------------------------------
+# The project's own sign-off scripts
+# ------------------------------------------------------------------------------
+
+# What the sign-off command does not measure: flat timing and skew across the
+# hierarchy, utilization and SLVT share, scan shift, idle power, and outputs
+# known after reset
+RESET_OUTPUTS = host_req_ready host_fwd_valid ahb_hreadyout ahb_hresp irq \
+  $(foreach k,0 1 2 3,axi$(k)_arvalid axi$(k)_rready axi$(k)_awvalid axi$(k)_wvalid axi$(k)_wlast axi$(k)_bready)
+
+own: own-$(LEVEL)
+
+own-hpe_mover:
+	$(PYTHON) scripts/flat_sta.py hpe_mover --rev $(REV)
+	$(ODB_PYTHON) scripts/level_targets.py hpe_mover --rev $(REV)
+	$(PYTHON) scripts/scan_shift.py hpe_mover --rev $(REV)
+	$(PYTHON) scripts/idle_power.py hpe_mover --rev $(REV)
+
+own-hpe: reset-check
+	$(PYTHON) scripts/flat_sta.py hpe --rev $(REV)
+	$(ODB_PYTHON) scripts/level_targets.py hpe --rev $(REV)
+	$(PYTHON) scripts/scan_shift.py hpe --rev $(REV)
+	$(PYTHON) scripts/idle_power.py hpe --rev $(REV)
+
+reset-check:
+	$(PYTHON) scripts/reset_xcheck.py rtl/hpe_pkg.sv $(filter-out rtl/hpe_pkg.sv,$(wildcard rtl/*.sv)) \
+	  macros/fakeram_256x64.sv macros/fakeregfile_128x64.sv tests/models/icg_model.sv --top hpe \
+	  --clock core_clk:1.0 --clock fabric_clk:2.5 \
+	  --reset core_rst_n:core_clk=16,fabric_clk=4 --reset fabric_rst_n:fabric_clk=8,core_clk=8 \
+	  --set "ahb_hready=1'b1" --check $(RESET_OUTPUTS)
+
+own-selftests:
+	$(PYTHON) scripts/flat_sta.py --selftest
+	$(ODB_PYTHON) scripts/level_targets.py --selftest
+	$(PYTHON) scripts/scan_shift.py hpe_mover --selftest
+	$(PYTHON) scripts/idle_power.py hpe_mover --selftest
+	$(ODB_PYTHON) scripts/floorplan_check.py build/hpe_mover-$(REV)/7_final.odb --selftest
+	! $(PYTHON) scripts/reset_xcheck.py tests/cases/unreset_output.sv --top unreset_output \
+	  --clock clk:1.0 --reset rst_n:clk=4 --check valid --build build/reset-check-bad
 
 # The protocol models define their own target, model
 -include proto/model.mk

@@ -20,6 +20,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("database")
 parser.add_argument("--rev", default=os.environ.get("REV", "base"))
 parser.add_argument("--start", help="database at the start of placement, by default 4_1_taps.odb beside it")
+parser.add_argument("--selftest", action="store_true", help="break the loaded chains in memory and expect the trace to see it")
 arguments = parser.parse_args()
 
 tech = Tech()
@@ -262,42 +263,113 @@ scan_in = [bterm for bterm in signal_bterms if re.match(r"scan_in(\[\d+\])?$", b
 scan_out = [bterm for bterm in signal_bterms if re.match(r"scan_out(\[\d+\])?$", bterm.getName())]
 
 
-def next_scan_inputs(net, seen):
-    """SI pins reached from a net, through buffers and inverters."""
+def is_buffer(inst):
+    inputs = [term for term in inst.getITerms() if term.isInputSignal()]
+    outputs = [term for term in inst.getITerms() if term.isOutputSignal()]
+    return (not inst.getMaster().isSequential() and not inst.getMaster().isBlock()
+            and len(inputs) == 1 and len(outputs) == 1 and outputs[0].getNet() is not None)
+
+
+def chain_successors(net, visited):
+    """SI pins and block scan inputs reached from a net, through buffers and inverters."""
     found = []
     for iterm in net.getITerms():
-        if not iterm.isInputSignal() or iterm.getInst().getName() in seen:
+        if not iterm.isInputSignal():
             continue
         inst = iterm.getInst()
-        seen.add(inst.getName())
-        if iterm.getMTerm().getName() == "SI":
-            found.append(inst)
-        elif len([term for term in inst.getITerms() if term.isOutputSignal()]) == 1 and not inst.getMaster().isSequential():
+        pin = iterm.getMTerm().getName()
+        if pin == "SI" or (inst.getMaster().isBlock() and pin.startswith("scan_in")):
+            found.append(iterm)
+        elif is_buffer(inst) and inst.getName() not in visited:
+            visited.add(inst.getName())
             output = next(term for term in inst.getITerms() if term.isOutputSignal())
-            if output.getNet() is not None and len([term for term in inst.getITerms() if term.isInputSignal()]) == 1:
-                found += next_scan_inputs(output.getNet(), seen)
+            found += chain_successors(output.getNet(), visited)
     return found
 
 
-# Follow each chain from its input port, flop by flop, to an output port
-stitched = 0
-lengths = []
-for bterm in scan_in:
-    net = bterm.getNet()
-    length = 0
-    seen = set()
+def reaches_port(net, name, visited):
+    if any(bterm.getName() == name for bterm in net.getBTerms()):
+        return True
+    for iterm in net.getITerms():
+        inst = iterm.getInst()
+        if iterm.isInputSignal() and is_buffer(inst) and inst.getName() not in visited:
+            visited.add(inst.getName())
+            output = next(term for term in inst.getITerms() if term.isOutputSignal())
+            if reaches_port(output.getNet(), name, visited):
+                return True
+    return False
+
+
+# Each chain is followed from its input port by SI pins alone, flop by flop
+# and through the blocks' own chains, to the output port of the same index.
+# A flop whose D pin shares a net with the chain is passed over, not taken.
+def trace_chain(index):
+    port = block.findBTerm(f"scan_in[{index}]")
+    net = port.getNet() if port else None
+    members = []
+    crossings = 0
     while net is not None:
-        following = next_scan_inputs(net, seen)
+        following = chain_successors(net, set())
         if len(following) != 1:
             break
-        length += 1
-        output = next((term for term in following[0].getITerms() if term.isOutputSignal()), None)
+        iterm = following[0]
+        inst = iterm.getInst()
+        if inst.getMaster().isBlock():
+            crossings += 1
+            net = inst.findITerm(iterm.getMTerm().getName().replace("scan_in", "scan_out")).getNet()
+            continue
+        if inst.getName() in members:
+            break
+        members.append(inst.getName())
+        output = next((term for term in inst.getITerms() if term.isOutputSignal()), None)
         net = output.getNet() if output else None
-    lengths.append(length)
-    stitched += length
-report(len(scan_in) == chains and len(scan_out) == chains and stitched == len(flops), "scan chains",
-       f"{len(scan_in)} chains (want {chains}), {stitched} of {len(flops)} flops stitched, "
-       f"lengths {min(lengths, default=0)} to {max(lengths, default=0)}")
+    ended = net is not None and reaches_port(net, f"scan_out[{index}]", set())
+    return members, crossings, ended
+
+
+def check_chains():
+    traced = [trace_chain(index) for index in range(len(scan_in))]
+    stitched = {name for members, _, _ in traced for name in members}
+    open_chains = [index for index, (_, _, ended) in enumerate(traced) if not ended]
+    lengths = [len(members) for members, _, _ in traced]
+    crossings = sum(crossing for _, crossing, _ in traced)
+    report(len(scan_in) == chains and len(scan_out) == chains and not open_chains
+           and len(stitched) == sum(lengths) == len(flops), "scan chains",
+           f"{len(scan_in)} chains (want {chains}), {len(stitched)} of {len(flops)} flops stitched, "
+           f"lengths {min(lengths, default=0)} to {max(lengths, default=0)}, {crossings} through blocks, "
+           f"{len(open_chains)} not reaching their scan_out" + (f" {open_chains[:4]}" if open_chains else ""))
+
+
+check_chains()
+
+# ------------------------------------------------------------------------------
+# Self-test
+# ------------------------------------------------------------------------------
+
+# On the loaded database only: the second flop of chain 0 also takes the
+# first one's output on its D pin, which the trace must pass over, and then
+# the SI pin of a flop in the middle of the last chain is cut, which it must
+# report
+if arguments.selftest:
+    first_members, _, _ = trace_chain(0)
+    first = block.findInst(first_members[0])
+    second = block.findInst(first_members[1])
+    shared = next(term for term in first.getITerms() if term.isOutputSignal()).getNet()
+    second.findITerm("D").disconnect()
+    second.findITerm("D").connect(shared)
+    failures_before = failures
+    check_chains()
+    shared_passed = failures == failures_before
+
+    last_members, _, _ = trace_chain(len(scan_in) - 1)
+    block.findInst(last_members[len(last_members) // 2]).findITerm("SI").disconnect()
+    check_chains()
+    cut_caught = failures == failures_before + 1
+
+    print(f"selftest: chain sharing a D net {'passed' if shared_passed else 'FAILED'}, "
+          f"cut chain {'caught' if cut_caught else 'NOT CAUGHT'}")
+    print(f"floorplan_check selftest: {'PASS' if shared_passed and cut_caught else 'FAIL'}")
+    sys.exit(0 if shared_passed and cut_caught else 1)
 
 print(f"{level}-{arguments.rev}: {'FAIL' if failures else 'PASS'} ({failures} failed)")
 sys.exit(1 if failures else 0)
