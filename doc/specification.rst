@@ -89,6 +89,11 @@ Three choices keep the proof tractable:
 - Both clocks are free inputs of the miter (``clk2fflogic``), so no relation
   between their edges is assumed.
 
+The base RTL is frozen from the first full pass of both levels. A later
+change to ``rtl/`` needs a reason from a report, a review or a failing test,
+and the commit that makes it names that reason. The final revision changes
+only through the patches in ``eco/final``.
+
 2. Clocks, modes and resets
 ================================================================================
 

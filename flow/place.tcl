@@ -61,10 +61,12 @@ proc tile_groups {pins tile} {
   return $groups
 }
 
+# A net never takes its buffer's name: the written netlist would declare one
+# name twice, which Yosys refuses
 proc buffer_loads {net pins cell name x y} {
   set block [ord::get_db_block]
   set instance [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_net]
   foreach pin $pins {
     $pin disconnect
     $pin connect $output

@@ -122,7 +122,80 @@ removed, and it stays open on bench-dependent checks (the mover's bench
 configuration lacks the fakeram_256x64 model), structure (12 constant
 address outputs not yet listed) and record.
 
-5. What was not run
+5. P5: top placement against the mover's views
+================================================================================
+
+Once the mover had Liberty views, the top's placement timed every path
+through the movers, and three causes showed in turn:
+
+- ``repair_design`` had buffered ``scan_en`` as a chain along its wire, 870
+  ps through 15 buffers inside the mover, which the mover's view carries as
+  a setup arc of 713 ps at its ``scan_en`` pin (WNS -806 ps). Placement now
+  builds a tree by tiles (a leaf buffer per 12 or 14 um tile, a trunk buffer
+  per four tiles, repeaters on the root net from repair): the top's
+  ``scan_en`` then reached the movers in 742 ps against its 2 ns flow bound.
+- The movers' six line-offset address bits are constant and have no arc in
+  the view, which left 48 AXI4 address ports unconstrained at the stage
+  check. The top's SDC declares them constant at the mover pins.
+- Chains 0 to 15 run from the east scan pins straight to the mover pins,
+  up to 400 um away (WNS -254 ps at ``scan_out[3]``, -208 ps at
+  ``u_mover0/scan_in[3]``). They serve in shift alone, so outside shift the
+  SDC holds those inputs at 0 and leaves those outputs untimed.
+
+Before the tree the flow gives each mover pin its 165 ps lead as ideal
+latency. P5 (commit be03e30) then placed with a clean stage check:
+
+.. code-block:: text
+
+   worst slack max -87.2
+   tns max -21440.1
+   Endpoint: ctx_finished[59]    (tracker write data through five OR3 levels)
+   Endpoint: u_tracker_port.u_ram/raddr_in[1]   (-84 ps)
+
+6. C1 to C3: the top's clock tree
+================================================================================
+
+The top's tree starts at six root clock gates (redirect, dispatcher and one
+per mover) under the core_clk pin, with 811 free-running flops beside them.
+The first trial (C1) showed three faults of the flow, each fixed in the
+top's own clock-tree steps (``flow/cts_hpe.tcl``):
+
+- The tree builder starts each gated branch at the middle of its sinks and
+  left the wire from the gate there unbuffered, up to 130 um. The later
+  repair buffered it as a signal net. The trunks now get tree buffers
+  every 40 um (20 repeaters).
+- The SDC's pre-tree latency of the mover pins stayed in the session after
+  the SDC was read again with the tree built, so the session timed the
+  mover pins as ideal. It reported WNS -472 ps at ``u_mover0/axi_wready``
+  and TNS -1,070 ns where a fresh session on the same database read
+  -194 ps and -130 ns. On that view the hold repair inserted 7,892 hold
+  buffers and setup repair changed nothing. The latency is now removed
+  before the tree is built, and C3 repairs from WNS -186 ps and TNS
+  -146 ns.
+- Global routing of the C1 database (with its 7,892 hold buffers) had not
+  removed its overflow after 10 of 50 extra iterations (20 minutes) and was
+  stopped.
+
+On a fresh reading of the C2 database the branches met as follows at the
+slow corner, before repair: free flops 590 ps, redirect branch 586 ps,
+dispatcher branch 585 ps, gather and tracker macros 619 to 622 ps, and the
+mover pins 369 to 382 ps. With the mover's own 142 to 187 ps, the movers'
+flops come about 50 ps ahead of the top's, and the spread across the
+hierarchy is about 145 ps against the 100 ps target.
+
+7. R2: the mover with the new scan enable tree
+================================================================================
+
+R2 rebuilt the mover from placement (commit be03e30 stages, NUM_THREADS 4):
+placement WNS -30.1 ps, TNS -77.8 ps (the same reset path as P3), routed to
+0 router violations, and the ECO stage's extraction read +21.8 ps setup and
++7.0 ps hold, so it kept the routed database. The sign-off run on it
+stopped in rtl, structure, crossings, equiv, power and ir: the scan enable
+tree had named each net after its buffer, and Yosys refuses a netlist that
+declares one name as both a cell and a wire. The nets now take a ``_net``
+suffix, and the mover is being rebuilt from placement.
+
+8. What was not run
 ================================================================================
 
 No clock tree, routing or parasitic extraction of the top has been run yet,
