@@ -35,33 +35,41 @@ module hpe_ahb_master (
   // ---------------------------------------------------------------------------
 
   // Called at a tick, so the address phase starts at the next edge. The
-  // response inputs hold what the slave showed before the last edge.
+  // response inputs hold what the slave showed before the last edge. With
+  // ahb_back_to_back set, the next queued command is put on the bus during
+  // the data phase, so its address phase ends with this data phase, and
+  // address_taken tells the next call that it starts in its data phase.
   task automatic access(input bit write, input logic [15:0] address, input logic [2:0] size,
-                        input logic [31:0] write_data, output logic [31:0] read_data, output int result);
+                        input logic [31:0] write_data, inout bit address_taken,
+                        output logic [31:0] read_data, output int result);
     int waited = 0;
+    bit overlap;
     result    = RESULT_DROPPED;
     read_data = '0;
-    ahb_hsel   <= 1'b1;
-    ahb_htrans <= TRANS_NONSEQ;
-    ahb_haddr  <= address;
-    ahb_hwrite <= write;
-    ahb_hsize  <= size;
 
     // address phase
-    do begin
-      @(posedge fabric_tick);
-      waited++;
-      if (!fabric_rst_n || waited > ACCESS_LIMIT) begin
-        if (waited > ACCESS_LIMIT) begin
-          fail($sformatf("AHB-Lite address phase at %h never taken", address));
+    if (!address_taken) begin
+      drive_address(write, address, size);
+      do begin
+        @(posedge fabric_tick);
+        waited++;
+        if (!fabric_rst_n || waited > ACCESS_LIMIT) begin
+          if (waited > ACCESS_LIMIT) begin
+            fail($sformatf("AHB-Lite address phase at %h never taken", address));
+          end
+          idle();
+          return;
         end
-        idle();
-        return;
-      end
-    end while (!ahb_hreadyout);
-    ahb_hsel   <= 1'b0;
-    ahb_htrans <= TRANS_IDLE;
+      end while (!ahb_hreadyout);
+    end
+    address_taken = 0;
     ahb_hwdata <= write_data;
+    overlap = ahb_back_to_back && ahb_commands.size() != 0;
+    if (overlap) begin
+      drive_address(ahb_commands[0].write, ahb_commands[0].address, ahb_commands[0].size);
+    end else begin
+      idle();
+    end
 
     // data phase
     do begin
@@ -75,34 +83,52 @@ module hpe_ahb_master (
         return;
       end
     end while (!ahb_hreadyout);
-    result    = ahb_hresp ? RESULT_ERROR : RESULT_OKAY;
-    read_data = ahb_hrdata;
+    result        = ahb_hresp ? RESULT_ERROR : RESULT_OKAY;
+    read_data     = ahb_hrdata;
+    address_taken = overlap;
     accesses++;
     access_cycles += longint'(waited);
   endtask
 
-  // Commands from the tests, one at a time
+  // Commands from the tests, in order
   initial begin
     ahb_command_t command;
     logic [31:0]  data;
     int           result;
+    bit           address_taken;
+    address_taken = 0;
     forever begin
-      @(posedge fabric_tick);
+      if (!address_taken) begin
+        @(posedge fabric_tick);
+      end
       if (ahb_commands.size() != 0) begin
         command = ahb_commands.pop_front();
         if (!fabric_rst_n) begin
-          data   = '0;
-          result = RESULT_DROPPED;
+          data          = '0;
+          result        = RESULT_DROPPED;
+          address_taken = 0;
         end else begin
-          access(command.write, command.address, command.size, command.data, data, result);
+          access(command.write, command.address, command.size, command.data, address_taken, data, result);
         end
         ahb_read_data       = data;
         ahb_result          = result;
         ahb_completed_cycle = fabric_cycle;
         ahb_completed++;
+        if (ahb_back_to_back) begin
+          ahb_data_log[ahb_completed]   = data;
+          ahb_result_log[ahb_completed] = result;
+        end
       end
     end
   end
+
+  function automatic void drive_address(bit write, logic [15:0] address, logic [2:0] size);
+    ahb_hsel   <= 1'b1;
+    ahb_htrans <= TRANS_NONSEQ;
+    ahb_haddr  <= address;
+    ahb_hwrite <= write;
+    ahb_hsize  <= size;
+  endfunction
 
   function automatic void idle();
     ahb_hsel   <= 1'b0;

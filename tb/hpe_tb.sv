@@ -409,6 +409,57 @@ module hpe_tb;
     end
   endtask
 
+  // One access of a back-to-back sequence and its expected outcome
+  typedef struct {
+    ahb_command_t command;
+    int           expected;
+    logic [31:0]  data;
+    logic [31:0]  mask;
+  } burst_step_t;
+
+  function automatic burst_step_t burst_write(logic [15:0] address, logic [31:0] data,
+                                              int expected = RESULT_OKAY);
+    return '{command: '{write: 1'b1, address: address, size: 3'd2, data: data}, expected: expected,
+             data: 32'd0, mask: 32'd0};
+  endfunction
+
+  function automatic burst_step_t burst_read(logic [15:0] address, logic [31:0] data, logic [31:0] mask = '1,
+                                             int expected = RESULT_OKAY);
+    return '{command: '{write: 1'b0, address: address, size: 3'd2, data: 32'd0}, expected: expected,
+             data: data, mask: mask};
+  endfunction
+
+  // Each address phase overlaps the data phase of the access before it
+  task automatic ahb_burst(input burst_step_t steps[$]);
+    longint      first;
+    longint      last;
+    int          result;
+    logic [31:0] data;
+    ahb_back_to_back = 1;
+    foreach (steps[index]) begin
+      last = ahb_submit(steps[index].command.write, steps[index].command.address, steps[index].command.size,
+                        steps[index].command.data);
+    end
+    first = last - longint'(steps.size()) + 1;
+    while (ahb_completed < last) begin
+      @(posedge fabric_clk);
+    end
+    ahb_back_to_back = 0;
+    foreach (steps[index]) begin
+      result = ahb_result_log[first + longint'(index)];
+      data   = ahb_data_log[first + longint'(index)];
+      if (result != steps[index].expected
+          || (result == RESULT_OKAY && (data & steps[index].mask) != (steps[index].data & steps[index].mask))) begin
+        fail($sformatf("back-to-back %s of %h answered %s with %h, expected %s with %h (mask %h)",
+                       steps[index].command.write ? "write" : "read", steps[index].command.address,
+                       result_name(result), data, result_name(steps[index].expected), steps[index].data,
+                       steps[index].mask));
+      end
+    end
+    ahb_data_log.delete();
+    ahb_result_log.delete();
+  endtask
+
   task automatic write_irq_enable(input logic [7:0] enable);
     set_irq_enable(enable);
     ahb_write(REG_IRQ_ENABLE, 32'(enable));
@@ -515,11 +566,20 @@ module hpe_tb;
     table_known[k] = 1;
   endtask
 
+  // A fresh start allocates its first subpage 19 cycles after the START at
+  // the earliest, which is later than the write's response can cross back,
+  // so no subpage may have been read when the write completes.
   task automatic start_context(input int k, input bit fresh);
     start_context_model(k, fresh);
     ahb_write(ctx_cmd(k), CMD_START);
     if (fresh) begin
       confirm_state(k, STEER);
+      for (int i = 0; i < SUBPAGES; i++) begin
+        if (first_access[k][i] >= 0) begin
+          fail($sformatf("context %0d subpage %0d was read before the fresh START completed", k, i));
+          break;
+        end
+      end
     end
   endtask
 
@@ -553,6 +613,11 @@ module hpe_tb;
         fail($sformatf("IRQ_STATUS reserved bits read %h", status));
       end
       seen = seen | status[7:0];
+      for (int k = 0; k < CONTEXTS; k++) begin
+        if (status[k] && mask[k]) begin
+          check_drained(k, "its IRQ_STATUS bit is seen");
+        end
+      end
       if (status[7:0] != '0) begin
         ahb_write(REG_IRQ_STATUS, status);
       end else begin
@@ -565,6 +630,17 @@ module hpe_tb;
       fail("irq stayed high after IRQ_STATUS was cleared");
     end
   endtask
+
+  // A context reaches DONE or STOPPED only once none of its subpages is in
+  // flight, so the movers must be done with it by the time the bench sees it
+  function automatic void check_drained(int k, string seen_by);
+    for (int i = 0; i < SUBPAGES; i++) begin
+      if (subpage_busy(k, i)) begin
+        fail($sformatf("context %0d subpage %0d still has mover traffic when %s", k, i, seen_by));
+        return;
+      end
+    end
+  endfunction
 
   task automatic read_tracker(input int k, output logic [1:0] codes [SUBPAGES]);
     logic [31:0] word;
@@ -584,6 +660,9 @@ module hpe_tb;
     logic [2:0]  state;
     logic [1:0]  codes [SUBPAGES];
     read_state(k, state, status);
+    if (state == STATE_DONE || state == STATE_STOPPED) begin
+      check_drained(k, "CTX_STATUS shows it finished");
+    end
     copying[k] = 0;
     read_tracker(k, codes);
     context_checks::finished(k, expected_state, status, codes, exact_counts, fresh_run);
@@ -728,6 +807,7 @@ module hpe_tb;
   longint core_reset_asserted;
 
   task automatic assert_core_reset();
+    core_reset_time     = $realtime;
     core_rst_n          = 1'b0;
     core_reset_asserted = fabric_cycle;
     reset_model();
@@ -746,7 +826,8 @@ module hpe_tb;
   endtask
 
   task automatic assert_fabric_reset();
-    fabric_rst_n = 1'b0;
+    fabric_reset_time = $realtime;
+    fabric_rst_n      = 1'b0;
   endtask
 
   task automatic release_fabric_reset();
@@ -1041,12 +1122,93 @@ module hpe_tb;
     release_context(0);
   endtask
 
+  // Fresh start with the first subpages held by their last write response,
+  // returning once the eight in-flight entries wait for nothing else
+  task automatic hold_first_entries(input logic [18:0] frame, input int valid, input int held);
+    int waited;
+    load_context(0, 0, fresh_host_base(), frame, first_subpages(valid));
+    for (int i = 0; i < held; i++) begin
+      b_hold[{frame, 9'(i), 6'd63}] = 1;
+    end
+    start_context(0, 1);
+    for (int i = 0; i < ENTRIES; i++) begin
+      waited = 0;
+      while (response_count[0][i] < LINES - 1 && waited < 4000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+    end
+  endtask
+
+  // Each host write here reaches the mover reads exactly T_VIS cycles after
+  // it leaves host_fwd, the latest that is allowed. Subpages 0 to 7 fill the
+  // eight in-flight entries and are held, so subpage 8 + j is allocated to
+  // entry j only when the hold on subpage j is let go, at a fixed delay.
+  // Line 12 of subpage 8 + j is written some cycles before that, and the copy
+  // must read line 12 again once the write is visible.
+  task automatic race_window_at_allocation();
+    logic [18:0] frame;
+    memory_settings(1, 2, 1, 2, 100, 100, 0);
+    visibility_min = T_VIS;
+    visibility_max = T_VIS;
+
+    // Every subpage stays held, so each allocation comes at the same delay
+    // after its release, and over the rounds the writes sit in the window
+    // at every age when their subpages are allocated.
+    for (int round = 0; round < T_VIS / ENTRIES; round++) begin
+      frame = fresh_frame();
+      hold_first_entries(frame, 2 * ENTRIES, 2 * ENTRIES);
+      for (int j = 0; j < ENTRIES; j++) begin
+        push_request(subpage_address(0, ENTRIES + j, 12), 1);
+        drain_host(200);
+        wait_cycles(ENTRIES * round + j);
+        b_hold.delete({frame, 9'(j), 6'd63});
+        wait_until_accessed(0, ENTRIES + j, 400);
+      end
+      for (int i = ENTRIES; i < 2 * ENTRIES; i++) begin
+        b_hold.delete({frame, 9'(i), 6'd63});
+      end
+      wait_contexts(8'h01, 8000);
+      finish_context(0, STATE_DONE);
+
+      // A write well inside the window makes exactly its own line dirty
+      for (int j = 0; j < ENTRIES; j++) begin
+        if (ENTRIES * round + j <= T_VIS - 12 && read_count[0][ENTRIES + j] != LINES + 1) begin
+          fail($sformatf("subpage %0d, written %0d cycles before its allocation was let go, took %0d reads, expected %0d",
+                         ENTRIES + j, ENTRIES * round + j, read_count[0][ENTRIES + j], LINES + 1));
+        end
+      end
+      release_context(0);
+    end
+
+    // Subpage 8, written just before it takes entry e, is not held. Its first
+    // round ends before the write has left the window, so its recopy round
+    // must wait for the write to become visible.
+    for (int e = 0; e < ENTRIES; e++) begin
+      frame = fresh_frame();
+      hold_first_entries(frame, ENTRIES + 1, ENTRIES);
+      push_request(subpage_address(0, ENTRIES, 12), 1);
+      drain_host(200);
+      b_hold.delete({frame, 9'(e), 6'd63});
+      wait_until_accessed(0, ENTRIES, 400);
+      for (int i = 0; i < ENTRIES; i++) begin
+        b_hold.delete({frame, 9'(i), 6'd63});
+      end
+      wait_contexts(8'h01, 8000);
+      finish_context(0, STATE_DONE);
+      release_context(0);
+    end
+    visibility_min = 1;
+    visibility_max = T_VIS;
+  endtask
+
   task automatic test_races();
     write_irq_enable(8'h01);
     race_last_response();
     race_write_stream();
     race_write_before_start();
     race_error_commit();
+    race_window_at_allocation();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1219,6 +1381,43 @@ module hpe_tb;
     drain_host(200);
     ahb_write(ctx_frame_base(2), 32'h0001_2345);
     ahb_check(ctx_frame_base(2), 32'h0001_2345);
+
+    fabric_reset_sweep();
+  endtask
+
+  // A fabric reset at each half nanosecond of a gather table read. The table
+  // access keeps the core side busy for several cycles after it has seen
+  // the request, so some resets drop the request while the core completes
+  // the access, and the next access must still get its own answer.
+  task automatic fabric_reset_sweep();
+    logic [31:0] entry = $urandom();
+    logic [31:0] data;
+    int          result;
+    longint      ended_at;
+    ahb_write(gather_address(5, 7), entry);
+    for (int step = 0; step < 32; step++) begin
+      fork
+        begin
+          ahb_transfer(1'b0, gather_address(5, 7), 3'd2, 32'd0, data, result);
+          ended_at = ahb_completed_cycle;
+        end
+        begin
+          #(0.5 * real'(step) + random_phase(0.5));
+          assert_fabric_reset();
+          #(8.0 * FABRIC_PERIOD + random_phase(1.0));
+          release_fabric_reset();
+        end
+      join
+      if (result == RESULT_ERROR || (result == RESULT_OKAY && (data != entry || ended_at > fabric_reset_release))) begin
+        fail($sformatf("gather read cut by a fabric reset %0.1f ns after its start answered %s with %h",
+                       0.5 * real'(step), result_name(result), data));
+      end
+      repeat (2) @(posedge fabric_clk);
+      ahb_read(ctx_frame_base(2), data);
+      if (data != 32'h0001_2345) begin
+        fail($sformatf("CTX_FRAME_BASE 2 reads %h right after a fabric reset, expected 00012345", data));
+      end
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1226,11 +1425,22 @@ module hpe_tb;
   // ---------------------------------------------------------------------------
 
   task automatic test_registers();
-    logic [31:0] data;
-    logic [31:0] status;
-    logic [2:0]  state;
-    logic [18:0] frame;
-    int          result;
+    logic [31:0]  data;
+    logic [31:0]  status;
+    logic [2:0]   state;
+    logic [18:0]  frame;
+    int           result;
+    logic [31:0]  value;
+    burst_step_t  steps[$];
+    logic [1:0]   codes [SUBPAGES];
+    logic [1:0]   busy_codes [SUBPAGES];
+    longint       start_cycle;
+    longint       cycles;
+    longint       bubbles;
+    longint       bubbles_before;
+    bit           reads_done;
+    logic [511:0] spread;
+    int           loads[2] = '{100, 50};
 
     // reset values
     ahb_check(REG_CTRL, 32'd0);
@@ -1348,31 +1558,110 @@ module hpe_tb;
     ahb_check(REG_ACTIVE, 32'h00);
     ahb_check(ctx_status(2), {29'd0, STATE_IDLE}, 32'h7);
     ahb_check(gather_address(2, 0), gather[2][0]);
+
+    // back-to-back transfers, with ERROR responses among them
+    value = $urandom();
+    set_irq_enable(8'h30);
+    steps.delete();
+    steps.push_back(burst_write(REG_IRQ_ENABLE, 32'h0000_0030));
+    steps.push_back(burst_write(ctx_host_base(5), value));
+    steps.push_back(burst_read(REG_IRQ_ENABLE, 32'h0000_0030));
+    steps.push_back(burst_read(16'h0010, 32'd0, 32'd0, RESULT_ERROR));
+    steps.push_back(burst_read(ctx_host_base(5), value & 32'h7FFFF));
+    steps.push_back(burst_write(ctx_frame_base(5), ~value));
+    steps.push_back(burst_write(tracker_address(5, 0), 32'd0, RESULT_ERROR));
+    steps.push_back(burst_read(ctx_frame_base(5), ~value & 32'h7FFFF));
+    steps.push_back(burst_write(REG_IRQ_ENABLE, 32'd0));
+    steps.push_back(burst_read(REG_IRQ_ENABLE, 32'd0));
+    ahb_burst(steps);
+    set_irq_enable('0);
+
+    // A tracker read right behind a fresh START must see every code OLD,
+    // though the stopped run left subpages 0 to 3 NEW and the clear may not
+    // have landed yet. The copy then puts a NEW code in every tracker word.
+    spread = '0;
+    for (int word = 0; word < 32; word++) begin
+      spread[16 * word + word % 16] = 1'b1;
+    end
+    load_context(2, 0, fresh_host_base(), fresh_frame(), spread | first_subpages(4));
+    write_irq_enable(8'h04);
+    start_context_model(2, 1);
+    steps.delete();
+    steps.push_back(burst_write(ctx_cmd(2), CMD_START));
+    steps.push_back(burst_read(tracker_address(2, 0), 32'd0));
+    ahb_burst(steps);
+    confirm_state(2, STEER);
+    wait_contexts(8'h04, 8000);
+    finish_context(2, STATE_DONE, 1);
+
+    // Tracker reads under a host request every cycle wait for a bubble. The
+    // codes of a DONE context cannot change, so each word must match, and a
+    // word from the wrong context or index shows up.
+    // A second pass at about half load lets the reads wait for varying times.
+    read_tracker(2, codes);
+    foreach (loads[pass]) begin
+      start_cycle    = core_cycle;
+      bubbles_before = bubble_cycles;
+      reads_done     = 0;
+      fork
+        begin
+          while (!reads_done) begin
+            while (host_requests.size() < 3 && chance(loads[pass])) begin
+              push_request(subpage_address(2, valid_list[2][$urandom_range(valid_list[2].size() - 1)],
+                                           int'($urandom_range(63))), 0);
+            end
+            @(posedge core_clk);
+          end
+        end
+        begin
+          read_tracker(2, busy_codes);
+          reads_done = 1;
+        end
+      join
+      cycles  = core_cycle - start_cycle;
+      bubbles = bubble_cycles - bubbles_before;
+      host_requests.delete();
+      drain_host(400);
+      $display("tracker of a DONE context read under host requests at %0d%% load: %0d bubbles in %0d cycles",
+               loads[pass], bubbles, cycles);
+      for (int i = 0; i < SUBPAGES; i++) begin
+        if (busy_codes[i] != codes[i]) begin
+          fail($sformatf("context 2 subpage %0d reads code %0d under host traffic, %0d without", i,
+                         busy_codes[i], codes[i]));
+        end
+      end
+      if (bubbles * 32 > cycles + 32) begin
+        fail($sformatf("%0d bubbles in %0d cycles of tracker reads, more than one in 32", bubbles, cycles));
+      end
+    end
+    release_context(2);
   endtask
 
   // ---------------------------------------------------------------------------
   // latency
   // ---------------------------------------------------------------------------
 
-  task automatic test_latency();
+  // One host request a cycle into a migrating context until its last valid
+  // subpage is reached. The walk over the invalid entries after them is left
+  // out of the rate. Every context has gather and tracker ports of its own,
+  // so each one is measured. With hot set, the requests hit only the first
+  // two subpages, so no redirect read carries the gather word that the
+  // dispatcher waits for, and each of its reads needs a bubble.
+  task automatic saturate_context(input int k, input int count, input bit hot = 0);
     longint start_cycle;
     longint cycles;
     longint bubbles;
-    bit     finished = 0;
-    load_context(0, 0, fresh_host_base(), fresh_frame(), first_subpages(96));
-    write_irq_enable(8'h01);
-    start_context(0, 1);
+    load_context(k, 0, fresh_host_base(), fresh_frame(), first_subpages(count));
+    write_irq_enable(8'(1 << k));
+    start_context(k, 1);
     start_cycle    = core_cycle;
     bubble_cycles  = 0;
     bubble_gap_min = 1 << 30;
-
-    // Saturate while the valid subpages are copied. The walk over the
-    // invalid entries after them is left out of the rate.
-    while (first_access[0][95] < 0 && core_cycle < start_cycle + 6000) begin
+    while (first_access[k][count - 1] < 0 && core_cycle < start_cycle + 6000) begin
       while (host_requests.size() < 3) begin
-        int  i     = valid_list[0][$urandom_range(valid_list[0].size() - 1)];
-        bit  write = chance(25) && new_used[0][i];
-        push_request(subpage_address(0, i, int'($urandom_range(63))), write);
+        int  i     = hot ? int'($urandom_range(1)) : valid_list[k][$urandom_range(valid_list[k].size() - 1)];
+        bit  write = chance(25) && new_used[k][i];
+        push_request(subpage_address(k, i, int'($urandom_range(63))), write);
       end
       @(posedge core_clk);
     end
@@ -1380,19 +1669,91 @@ module hpe_tb;
     bubbles = bubble_cycles;
     host_requests.delete();
     drain_host(400);
-    $display("bubble rate under saturating host traffic while copying: %0d in %0d cycles (1 in %0.1f), closest %0d apart",
-             bubbles, cycles, bubbles == 0 ? real'(cycles) : real'(cycles) / real'(bubbles), bubble_gap_min);
-    if (bubbles * 32 > cycles + 32) begin
-      fail($sformatf("%0d bubbles in %0d cycles, more than one in 32", bubbles, cycles));
+    $display("context %0d bubble rate under saturating host traffic while copying: %0d in %0d cycles (1 in %0.1f), closest %0d apart",
+             k, bubbles, cycles, bubbles == 0 ? real'(cycles) : real'(cycles) / real'(bubbles), bubble_gap_min);
+    if (first_access[k][count - 1] < 0) begin
+      fail($sformatf("context %0d did not reach subpage %0d in 6000 cycles of a host request every cycle", k,
+                     count - 1));
     end
-    wait_contexts(8'h01, 8000);
-    finish_context(0, STATE_DONE);
-    release_context(0);
+    if (bubbles * 32 > cycles + 32) begin
+      fail($sformatf("context %0d: %0d bubbles in %0d cycles, more than one in 32", k, bubbles, cycles));
+    end
+    wait_contexts(8'(1 << k), 8000);
+    finish_context(k, STATE_DONE);
+    release_context(k);
+  endtask
+
+  task automatic test_latency();
+    saturate_context(0, 96);
+    for (int k = 1; k < CONTEXTS; k++) begin
+      saturate_context(k, 32, 1);
+    end
   endtask
 
   // ---------------------------------------------------------------------------
   // stop_resume
   // ---------------------------------------------------------------------------
+
+  // A STOP with each in-flight entry in turn the last one outstanding. The
+  // eight subpages fill the eight entries and are held by their last write
+  // response. All but subpage e are let go, and the context must stay
+  // STOPPING until subpage e has finished as well.
+  task automatic stop_with_last_entry(input int k);
+    logic [18:0] frame;
+    logic [31:0] status;
+    logic [2:0]  state;
+    int          waited;
+    write_irq_enable(8'(1 << k));
+    frame = fresh_frame();
+    load_context(k, 0, fresh_host_base(), frame, first_subpages(ENTRIES));
+    for (int e = 0; e < ENTRIES; e++) begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        b_hold[{frame, 9'(i), 6'd63}] = 1;
+      end
+      start_context(k, 1);
+      for (int i = 0; i < ENTRIES; i++) begin
+        waited = 0;
+        while (response_count[k][i] < LINES - 1 && waited < 4000) begin
+          @(posedge core_clk);
+          waited++;
+        end
+      end
+      ahb_write(ctx_cmd(k), CMD_STOP);
+      for (int i = 0; i < ENTRIES; i++) begin
+        if (i != e) begin
+          b_hold.delete({frame, 9'(i), 6'd63});
+        end
+      end
+      for (int i = 0; i < ENTRIES; i++) begin
+        waited = 0;
+        while (i != e && response_count[k][i] < LINES && waited < 4000) begin
+          @(posedge core_clk);
+          waited++;
+        end
+      end
+      wait_cycles(8);
+      read_state(k, state, status);
+      if (state != STATE_STOPPING) begin
+        fail($sformatf("context %0d reads state %0d after a STOP with subpage %0d in flight, expected STOPPING", k,
+                       state, e));
+      end
+      b_hold.delete({frame, 9'(e), 6'd63});
+      wait_contexts(8'(1 << k), 4000);
+
+      // The full check reads the whole tracker, so it is kept for the last round
+      if (e == ENTRIES - 1) begin
+        finish_context(k, STATE_STOPPED);
+      end else begin
+        read_state(k, state, status);
+        if (state != STATE_STOPPED) begin
+          fail($sformatf("context %0d reads state %0d after its interrupt, expected STOPPED", k, state));
+        end
+        check_drained(k, "CTX_STATUS shows it finished");
+        copying[k] = 0;
+      end
+      release_context(k);
+    end
+  endtask
 
   task automatic test_stop_resume();
     int copied = 0;
@@ -1425,6 +1786,11 @@ module hpe_tb;
     wait_contexts(8'h01, 8000);
     finish_context(0, STATE_DONE, 0, 0);
     release_context(0);
+
+    memory_settings(1, 4, 1, 4, 100, 100, 0);
+    for (int k = 0; k < CONTEXTS; k++) begin
+      stop_with_last_entry(k);
+    end
   endtask
 
   // ---------------------------------------------------------------------------

@@ -14,6 +14,7 @@ package hpe_tb_pkg;
   localparam int SUBPAGES     = 512;
   localparam int LINES        = 64;
   localparam int MOVERS       = 4;
+  localparam int ENTRIES      = 8;
   localparam int T_VIS        = 32;
   localparam int MIN_SLOTS    = 96;
   localparam int LATENCY      = 5;
@@ -101,6 +102,8 @@ package hpe_tb_pkg;
   bit     fabric_reset_seen;
   longint core_reset_release;
   longint fabric_reset_release;
+  real    core_reset_time;
+  real    fabric_reset_time;
   logic [7:0] irq_allowed;
   longint     irq_allowed_changed;
 
@@ -121,6 +124,8 @@ package hpe_tb_pkg;
     fabric_reset_seen    = 0;
     core_reset_release   = 0;
     fabric_reset_release = 0;
+    core_reset_time      = 0.0;
+    fabric_reset_time    = 0.0;
     accepted_total       = 0;
     forwarded_total      = 0;
     bubble_cycles        = 0;
@@ -129,6 +134,7 @@ package hpe_tb_pkg;
     host_version         = 0;
     ahb_issued           = 0;
     ahb_completed        = 0;
+    ahb_back_to_back     = 0;
     irq_allowed          = '0;
     irq_allowed_changed  = 0;
   endfunction
@@ -197,6 +203,11 @@ package hpe_tb_pkg;
   longint       ahb_completed_cycle;
   logic [31:0]  ahb_read_data;
   int           ahb_result;
+  bit           ahb_back_to_back;
+
+  // Outcome of each command by its number, for commands issued back to back
+  logic [31:0]  ahb_data_log   [longint];
+  int           ahb_result_log [longint];
 
   function automatic longint ahb_submit(bit write, logic [15:0] address, logic [2:0] size, logic [31:0] data);
     ahb_commands.push_back('{write: write, address: address, size: size, data: data});
