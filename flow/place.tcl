@@ -42,7 +42,9 @@ write_db $build/4_2_global.odb
 
 # repair_design buffers scan_en as a chain along its wire, 870 ps through 15
 # buffers in the mover, which the top then times through the mover's view.
-# The net gets a tree by tiles instead, kept from later repair.
+# The net gets a tree by tiles instead, kept from later repair, so its leaves
+# are sized for their tiles here: BUFx4 leaves on 12 um tiles left 2,698 scan
+# enable pins at up to 1 ns of slew, BUFx12f on 8 um tiles 147 ps at most.
 proc pin_location {pin} {
   lassign [$pin getAvgXY] found x y
   if {!$found} {
@@ -103,7 +105,7 @@ set scan_enable [$scan_port getNet]
 set scan_loads [$scan_enable getITerms]
 
 set leaf_nets [buffer_groups $scan_enable [tile_groups $scan_loads $scan_leaf_tile] \
-  BUFx4_ASAP7_75t_R scan_en_leaf]
+  BUFx12f_ASAP7_75t_R scan_en_leaf]
 set trunk_nets [buffer_groups $scan_enable [tile_groups [$scan_enable getITerms] $scan_trunk_tile] \
   BUFx12_ASAP7_75t_R scan_en_trunk]
 set port_box [$scan_port getBBox]

@@ -19,6 +19,9 @@ P2     hpe         base  placement  -612.9    -2,317,500   n/a    n/a       n/a 
 P3     hpe_mover   base  placement  -30.0     -77.6        n/a    n/a       n/a    4,429
 P4     hpe         base  placement  -45.9     -16,365      n/a    n/a       n/a    41,114
 R1     hpe_mover   base  routed     +8.5      0            +8.9   0         0      n/a
+P5     hpe         base  placement  -87.2     -21,440      n/a    n/a       n/a    41,084
+C3     hpe         base  tree       -5.8      -4.9         +10.0  n/a       n/a    41,319
+R3     hpe_mover   base  routed     +21.8     0            +7.0   0         0      4,695
 =====  ==========  ====  =========  ========  ===========  =====  ========  =====  ==========
 
 2. P1 and P3: mover placement and its port budgets
@@ -193,9 +196,35 @@ placement WNS -30.1 ps, TNS -77.8 ps (the same reset path as P3), routed to
 stopped in rtl, structure, crossings, equiv, power and ir: the scan enable
 tree had named each net after its buffer, and Yosys refuses a netlist that
 declares one name as both a cell and a wire. The nets now take a ``_net``
-suffix, and the mover is being rebuilt from placement.
+suffix.
 
-8. What was not run
+8. R3: the mover's full sign-off run
+================================================================================
+
+R3 rebuilt the mover from placement at commit c9eb188 (NUM_THREADS 6). It
+came out as R2 did (0 router violations, ECO extraction +21.8 ps setup and
++7.0 ps hold), and its Liberty and abstract views are byte for byte those of
+R2. The full sign-off run (``signoff run signoff/hpe_mover.toml --record``)
+passed 24 checks and failed one, electrical:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  gatesim      all runs on the synthesised and the routed netlist
+   PASS  mutants      caught at least 26 of 30 and 14 of 20 (three survivors noted)
+   PASS  coverage, bench, equiv, rtl, crossings, clocks, power, ir, drc, lvs
+   FAIL  electrical   slew/func/SS: 2698 pins over; worst
+         u_staging.fill_data[140]/SE 1.016 ns (at most 0.32)
+   figures: setup_slack_ns=0.02184 hold_slack_ns=0.006964 power_mw=32.003
+            cell_area_um2=2404.9 wire_length_um=1.2181e+05
+
+The scan enable tree is kept from repair, and its BUFx4 leaves on 12 um
+tiles drive about 70 scan enable pins each. BUFx12f leaves on 8 um tiles
+read 147 ps at most on the mover's placement, with no pin over the limit;
+that change is committed for the next mover run. The figures of R3 are in
+``runs/signoff.csv``.
+
+9. What was not run
 ================================================================================
 
 No clock tree, routing or parasitic extraction of the top has been run yet,
