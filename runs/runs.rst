@@ -227,6 +227,13 @@ that change is committed for the next mover run. The figures of R3 are in
 9. What was not run
 ================================================================================
 
-No clock tree, routing or parasitic extraction of the top has been run yet,
-so the top has no hold, overflow or DRC figure. No full sign-off run of
-either level has been made.
+The top has no routed database: global routing of the C3 database ended
+with 8,059 overflows, nearly all horizontal on M2, M4 and M6, between x =
+160 and 220 um and over the band's height, where the gather tables' data
+turns toward the dispatcher. The placer had left the band east of x = 320
+um empty. A rerun of the top's routing stage was stopped at its twelfth of
+fifty extra iterations, since it was not converging. So the top has no
+parasitic extraction, DRC, LVS, full sign-off run, flat timing, skew, scan
+shift or idle power figure. The mover has not been rebuilt with the
+BUFx12f scan enable leaves, and the final revision has not been taken
+through the flow.

@@ -11,35 +11,40 @@ four copies of a hardened AXI4 mover partition `hpe_mover`, and 41 SRAM
 macros. It is delivered in a base and a final RTL revision; the final one
 adds zero-subpage handling as a patch in `eco/final/`.
 
-![Mover partition after placement (run P3)](runs/hpe_mover-base-place.png)
+![Mover partition after routing (run R3)](runs/hpe_mover-base-routed.png)
 
-**The design is not signed off.** Both levels are placed at 1.0 GHz on their
-designed floorplans; clock tree, routing and the full sign-off run are the
-next work. What is closed and what is open is listed below.
+**The design is not signed off.** The mover partition is routed and its
+full sign-off run fails one check (electrical, the slew of the scan enable
+tree). The top level is placed and has a clock tree; its global routing
+does not yet converge, so it has no routed database, GDS or full sign-off
+run. The RTL is frozen (Specification 1.3). What is closed and what is open
+is listed below.
 
 ## Targets and measured results
 
-Figures come from commit `ba10254` and the runs named in
-`runs/runs.rst`. Timing figures are at placement with estimated parasitics
-and rest on the typical-only SRAM views, so they are estimates.
+Figures come from commit `c9eb188` (flow) with the bench of `a361c84`, and
+from the runs named in `runs/runs.rst`. Timing figures rest on the
+typical-only SRAM views, so they are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 ns at SS | mover WNS -30.0 ps, top WNS -45.9 ps (placement) | P3, P4 |
+| Core clock, mover | 1.0 ns at SS, every mode and corner | setup +21.8 ps, hold +7.0 ps after extraction | R3, sign-off slack |
+| Core clock, top | 1.0 ns at SS | placement -87.2 ps; after the tree -5.8 ps, hold +10.0 ps (estimated parasitics) | P5, C3 |
 | Collapse of one 2 MiB frame, zero-wait memory | at most 8,300 cycles | 8,225 cycles | bench workload |
 | Host request latency | 5 cycles | 5 cycles, checked on every request | bench latency |
-| Host bubbles under migrating traffic | at most 1 in 32 cycles | 1 in 31.3 (miss) | bench latency |
-| Mover cells, base / final | 19,300 / 21,000 planned | 12,361 / 14,001 synthesized | synthesis |
-| Top cells of its own, base | 16,000 planned | 32,239 synthesized | synthesis |
-| Mover starting utilization, final / base | 55% / near 51% | 55.0% / 50.6% | P3 |
-| Channels between movers | at most 12 um | 4.32 um | P4 floorplan |
-| Outline | about 3.5:1 | 479.5 x 136.9 um, 3.50:1 | P4 floorplan |
-| SLVT share | at most 28% of cells | 0% at synthesis | synthesis |
-| Final equals base with the enable off | proof | mover level proved (equiv_induct and ABC dprove); top level not run | `scripts/equiv_final.sh hpe_mover` |
-| Setup and hold in every mode, both corners | no negative slack | not measured: no clock tree or routing yet | |
-| Static IR drop | 1.0% mover, 2.0% top | not measured by sign-off | |
-| Idle standard-cell power | at most 15% of copy power | not measured | |
-| Core clock skew across the hierarchy | at most 100 ps | not measured | |
+| Host bubbles under migrating traffic | at most 1 in 32 cycles | 1 in 41.5 (context 0), 1 in 85 to 102 (contexts 1 to 7) | bench latency |
+| Mover cells, base / final | 19,300 / 21,000 planned | 12,361 / 14,001 synthesized, 15,118 routed (base) | synthesis, R3 |
+| Top cells of its own, base | 16,000 planned | 32,710 synthesized | synthesis |
+| Mover starting utilization, final / base | 55% / near 51% | 55.0% / 50.6% | P3, `scripts/level_targets.py` |
+| SLVT share | at most 28% of cells | mover 0.2% routed; top 0% at synthesis | R3, synthesis |
+| Channels between movers | at most 12 um | 4.32 um | P5 floorplan |
+| Outline | about 3.5:1 | 479.5 x 136.9 um, 3.50:1 | P5 floorplan |
+| Core clock skew across the hierarchy | at most 100 ps | mover alone 64.9 ps; top not measured (about 145 ps estimated from the tree, C2) | `scripts/clock_skew.tcl` on R1 |
+| Idle standard-cell power | at most 15% of copy power | mover 0.09% (7.83 mW copying) | `scripts/idle_power.py` on R1 |
+| Static IR drop | 1.0% mover, 2.0% top | mover passes sign-off's ir; top not measured | R3 |
+| Coverage | 90% of lines and branches | 99.5% lines, 98.8% branches | sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 in control | top 25 of 30 and 16 of 20 before the bench's last additions; mover passes | sign-off mutants |
+| Final equals base with the enable off | proof | proved at both levels (equiv_induct and ABC dprove) | `scripts/equiv_final.sh` |
 
 The synthesized cell counts differ from the plan's estimates: the mover
 keeps only a 7-bit record per read slot, and the top's own storage is
@@ -49,43 +54,44 @@ to reach the planned figures.
 ## Closed and open
 
 Closed:
-- Specification (`doc/specification.rst`), interface (`doc/interface.rst`),
-  integration notes and the design review table, with the six cases of the
-  second review settled in the interface.
-- Murphi models of the copy protocol and the redirect pipeline (`make model`,
-  outside CI) and a Python reference model with its tests.
-- Full RTL of both levels, the final revision's mover patch and its
-  equivalence proof at the mover level.
-- Constraints by mode, synthesis, scan replacement, floorplan, pins, power
-  grid and placement of both levels at 1.0 GHz.
+- Specification, interface, integration notes and the design review table;
+  the Murphi models (`make model`, outside CI) and the Python reference model.
+- Full RTL of both levels, frozen; the final revision's patches for both
+  levels with their equivalence proofs.
+- The testbench: eleven runs pass on the RTL, on the RTL as Yosys reads it
+  and on the mover's netlists from every start, with 99.5% line coverage.
+- The mover partition: synthesis, scan, floorplan, clock tree, routing to
+  zero violations, GDS and views, and a full sign-off run that passes 24
+  checks (slack, gatesim, mutants, equiv, crossings, DRC, LVS, power and
+  IR drop among them). Its figures are recorded in `runs/signoff.csv`.
+- The project's own scripts (flat timing, skew, level targets, scan shift,
+  idle power, the reset check), each with a bad input that it fails on
+  (`make own-selftests`). All passed on the mover of run R1, and the reset
+  check passes on the top RTL.
 
 Open, each with its reason in `signoff/pending`:
-- The testbench's latency run misses the bubble bound (one bubble in 31.3
-  cycles against at most one in 32). The other ten runs pass.
-- The final revision's patches for the top level (zero jobs, tracker marks,
-  ZERO commits) and the top-level equivalence proof.
-- The mover is routed to zero violations with GDS and views (run R1 in
-  `runs/runs.rst`: setup +8.5 ps and hold +8.9 ps at the worst corners, DRC
-  and LVS clean), but its sign-off stays open on the bench-dependent checks,
-  structure and record. The top's clock tree and routing are not run. Scan stitching puts all 3,532
-  mover flops in four chains of 883 (CI's floorplan check from a clean
-  build); the top's chains are not yet stitched in a passing run; every sign-off check after placement; the project's own
-  checks of flat timing, skew, SLVT share, idle power and the scan shift
-  simulation.
-- Mutants and coverage are not yet run in CI. A first mutant run stopped
-  before drawing any mutant: with no mutant on, the workload run fails on
-  the RTL as Yosys reads it (a subpage reads tracker code OLD where NEW is
-  expected), although it passes under Verilator. Some construct is read
-  differently by Yosys, which synthesis shares, so gate-level simulation
-  is expected to show it too. It is not yet found.
+- Mover electrical: 2,698 scan enable pins are over the slew limit in R3.
+  The leaves of the tiled scan enable tree are now BUFx12f on 8 um tiles
+  (147 ps at most at placement); the mover must be rebuilt with them.
+- Top routing: global routing of the clock-tree database (C3) ends with
+  8,059 overflows, nearly all horizontal, between x = 160 and 220 um where
+  the gather tables' data turns toward the dispatcher, while the placer
+  leaves the east third of the band empty. Routability-driven placement is
+  being tried. Every layout check of the top, its flat timing, skew, idle
+  power and scan shift wait for a routed top.
+- Top mutants: the last full draw caught 25 of 30 (bar 26), before the
+  bench gained its latest checks; it runs in CI.
+- Final revision: the zero run fails 75 checks of the bench's own rules
+  (read IDs one apart, zero data only for an all-zero old page), which the
+  final revision's zero lines legally break.
 
 ## Building and testing
 
 The test command is `bash .ci/run`. It installs what it uses, runs
-`signoff run --only lock,design,bench` on both levels, the reference model's
-tests, the mover's flow through placement with its stage checks, the
-floorplan check, and `signoff run --early` on both levels, and ends with a
-line of passed and failed steps.
+`signoff run --only lock,design,bench` on both levels, the top's mutants
+and coverage, the reference model's tests, the mover's flow through
+placement with its stage checks, the floorplan check, and `signoff run
+--early` on both levels, and ends with a line of passed and failed steps.
 
 | Command | What it does |
 |---|---|
@@ -93,6 +99,9 @@ line of passed and failed steps.
 | `make place LEVEL=hpe REV=base` | the top, which needs the mover's views |
 | `make model` | both Murphi models (rumur, a few minutes) |
 | `make bench` | the testbench through `signoff run --only design,bench` |
+| `make views LEVEL=hpe_mover` | the mover to GDS and hand-off views; `make final LEVEL=hpe` for the top |
+| `make own LEVEL=...` | the project's own sign-off scripts; `make own-selftests` feeds them bad inputs |
+| `signoff run signoff/hpe_mover.toml` | the full sign-off run of a level (minutes to an hour) |
 
 A stage is rebuilt when the content of its inputs changes. `build/` is the
 work folder and is not committed.
