@@ -776,7 +776,13 @@ had to make, is written into the sections above.
 The self-checking testbench of ``hpe`` is written from the Interface
 Specification by an author other than the RTL's. Its scoreboard checks where
 every forwarded request goes, the AXI4 rules at every mover port, and the data
-of every line at the end. Its runs are listed below.
+of every line at the end. In every run, each mover must take its read slots in
+ring order, and a write beat must carry a version of its own line (the
+original data, a host write to it, or zero where the old line was zero at the
+fresh START). While ZERO_EN is set, a read may skip the 16 slots of each zero
+job issued since the previous read.
+
+The runs are listed below with what each one covers.
 
 ================  ==============================================================
 Run               Content
@@ -792,20 +798,37 @@ Run               Content
                   visible after a random delay up to T_VIS, read latency swept
                   to 90 cycles, copy rate printed per latency
 ``races``         write on the last write response with ``host_fwd_ready`` low,
-                  steady and periodic write streams to one subpage, write
-                  forwarded just before a START, request over an ERROR commit
+                  steady and periodic write streams to one subpage, writes
+                  forwarded just before a START, reads over an ERROR commit,
+                  writes at every age of the T_VIS window when their subpage
+                  is allocated, and a recopy round that must wait for such a
+                  write to become visible
 ``errors``        SLVERR and DECERR on reads and write responses, ERROR commit
                   and steering, resume retrying OLD and ERROR subpages
 ``resets``        each reset alone in mid-traffic and both together, at the
                   minimum lengths, from a random state, in each cycle of a
-                  crossing, with an access in the first cycle after each reset
-``registers``     every register, reset values, W1C, legality, tracker
-                  readback, ``irq``
-``latency``       one request a cycle into a migrating context, 5-cycle
-                  latency asserted, bubble rate printed
-``stop_resume``   stop mid-collapse, host writes to copied subpages, resume
-``zero``          zero-subpage handling (final revision), and no effect of
-                  ZERO_EN and the ZERO flag in the base revision
+                  crossing, with an access in the first cycle after each reset,
+                  a register write cut by a fabric reset, and a fabric reset
+                  swept in 0.5 ns steps over a gather table read
+``registers``     every register, reset values, reserved bits, W1C, legality
+                  and sizes, writes refused while a context is not IDLE,
+                  ``irq`` with and without its enable, back-to-back accesses
+                  with ERROR responses among them, a tracker read right behind
+                  a fresh START, tracker readback under host requests at full
+                  and half load with at most one bubble in 32 cycles
+``latency``       one request a cycle into each of the eight contexts while it
+                  copies, also confined to two subpages so that every
+                  dispatcher read needs a bubble, 5-cycle latency asserted, at
+                  most one bubble in 32 cycles, bubble rate printed
+``stop_resume``   stop mid-collapse, host writes to copied and uncopied
+                  subpages, resume, then in every context a STOP with each
+                  in-flight entry in turn the last one outstanding, which must
+                  hold STOPPING until that entry commits
+``zero``          zero collapse jobs without reads, WRITTEN from a host write
+                  before allocation and during a zero job, split subpages that
+                  commit ZERO next to one with a single nonzero line, a host
+                  write turning ZERO into NEW, and no effect of ZERO_EN and
+                  the ZERO flag in the base revision
 ================  ==============================================================
 
 The sign-off command runs the testbench on the RTL and on the netlists, and

@@ -108,6 +108,22 @@ module hpe_axi_memory #(
     return {old_page(k, i), address[11:6], 6'd0};
   endfunction
 
+  // The ring holds MIN_SLOTS to 128 slots. With ZERO_EN set, a zero job
+  // takes the slots of its 16 lines without a read, so the next read may
+  // skip whole jobs of 16 slots.
+  function automatic bit ring_next(int slot, int last);
+    for (int size = MIN_SLOTS; size <= 128; size++) begin
+      int skipped;
+      if (size > last && size > slot) begin
+        skipped = (slot - last - 1 + size) % size;
+        if (skipped == 0 || (zero_enable && skipped % MOVER_LINES == 0)) begin
+          return 1;
+        end
+      end
+    end
+    return 0;
+  endfunction
+
   // Free the read slot whose line has now left on W
   function automatic void release_slot(logic [39:0] address);
     logic [39:0] source;
@@ -207,7 +223,7 @@ module hpe_axi_memory #(
         if (slot_busy[arid]) begin
           fail($sformatf("mover %0d reuses read slot %0d before its line left on W", MOVER, arid));
         end
-        if (last_arid >= 0 && int'(arid) != last_arid + 1 && !(arid == 7'd0 && last_arid + 1 >= MIN_SLOTS)) begin
+        if (last_arid >= 0 && !ring_next(int'(arid), last_arid)) begin
           fail($sformatf("mover %0d read slot %0d follows slot %0d, out of ring order", MOVER, arid, last_arid));
         end
         last_arid          = int'(arid);

@@ -17,6 +17,7 @@ package hpe_tb_pkg;
   localparam int ENTRIES      = 8;
   localparam int T_VIS        = 32;
   localparam int MIN_SLOTS    = 96;
+  localparam int MOVER_LINES  = LINES / MOVERS;
   localparam int LATENCY      = 5;
 
   localparam logic [7:0] KIND_ORIGINAL = 8'h0D;
@@ -279,7 +280,7 @@ package hpe_tb_pkg;
   bit          ever_error     [CONTEXTS][SUBPAGES];
   bit          new_used       [CONTEXTS][SUBPAGES];
   bit          known_new      [CONTEXTS][SUBPAGES];
-  bit          zero_allowed   [CONTEXTS][SUBPAGES];
+  logic [63:0] zero_lines     [CONTEXTS][SUBPAGES];
   bit          host_written   [CONTEXTS][SUBPAGES];
   int          read_count     [CONTEXTS][SUBPAGES];
   int          return_count   [CONTEXTS][SUBPAGES];
@@ -302,7 +303,7 @@ package hpe_tb_pkg;
   // ---------------------------------------------------------------------------
 
   // W data must be a version of the same line: its original data, a host
-  // write to it, or zero where the old page is zero.
+  // write to it, or zero where the old line was zero at the fresh START.
 
   // ---------------------------------------------------------------------------
   // Checks of forwarded host requests
@@ -457,17 +458,12 @@ package hpe_tb_pkg;
           host_written[k][i] = 0;
           clear_subpage(k, i);
           if (entry_valid(k, i)) begin
-            bit all_zero;
-            all_zero = 1;
             page_owner[old_page(k, i)] = k << 10 | i << 1;
             page_owner[new_page(k, i)] = k << 10 | i << 1 | 1;
             for (int line = 0; line < LINES; line++) begin
               logical_line[host_line(k, i, line)] = host_view({old_page(k, i), 6'(line)});
-              if (mover_view({old_page(k, i), 6'(line)}) != '0) begin
-                all_zero = 0;
-              end
+              zero_lines[k][i][line] = mover_view({old_page(k, i), 6'(line)}) == '0;
             end
-            zero_allowed[k][i] = all_zero;
           end
         end else begin
           if (written_lines[k][i] == '1 && !attempt_error[k][i]) begin
@@ -605,7 +601,7 @@ package hpe_tb_pkg;
       line     = int'(address[11:6]);
       original = line_pattern(KIND_ORIGINAL, {old_page(k, i), 6'(line)}, 19'd0);
       logical  = host_line(k, i, line);
-      good     = (data == original) || (data == '0 && zero_allowed[k][i]);
+      good     = (data == original) || (data == '0 && zero_lines[k][i][line]);
       if (!good && data[63:56] == KIND_HOST && data[52:19] == logical) begin
         good = data == line_pattern(KIND_HOST, logical, data[18:0]);
       end
