@@ -43,7 +43,7 @@ No.  Finding             Failing case                      Severity  Fix, or rea
                          entry was never freed and a STOP            subpage are held in R1 until it
                          never finished.                             commits.
 
-4    Zero job overwrote  Subpage 300 is flagged zero. A    serious   Only round 1 of a zero-flagged    zero              open
+4    Zero job overwrote  Subpage 300 is flagged zero. A    serious   Only round 1 of a zero-flagged    zero              passed
      a host write        host write reaches its old page             subpage writes zeros, and only
      (final)             before allocation, or during the            if no line starts dirty. Recopy
                          zero job, and the zero lines                rounds always read. Row 15
@@ -98,7 +98,7 @@ No.  Finding             Failing case                      Severity  Fix, or rea
                          macros draw about 55 mW, not 12             specification gives both figures
                          mW.                                         (Specification 7.5).
 
-12   Sizes were          Every SRAM input needs hold       moderate  Sizes are compared at the first   size table        open
+12   Sizes were          Every SRAM input needs hold       moderate  Sizes are compared at the first   size table        passed
      compared at         buffers at every corner, about              placement, before the clock tree  (Specification
      synthesis           640 inputs a mover, which adds              and hold repair, and the buffers  5), run records
                          thousands of cells after                    added later are reported beside
@@ -119,7 +119,7 @@ No.  Finding             Failing case                      Severity  Fix, or rea
                          reaches RECOPY_LIMIT and the
                          context never finishes.
 
-15   Zero-flag clear     The fix of row 4 cleared the      serious   A host write to a zero-flagged,   zero              open
+15   Zero-flag clear     The fix of row 4 cleared the      serious   A host write to a zero-flagged,   zero              passed
      came too late       zero flag in a single-port                  uncommitted collapse subpage
      (final)             gather table that the redirect              writes tracker code WRITTEN from
                          holds. The clear could land                 R4, and the dispatcher reads the
@@ -127,7 +127,7 @@ No.  Finding             Failing case                      Severity  Fix, or rea
                          and the job then overwrote host             subpage (Interface 5.8).
                          data.
 
-16   Split subpage       A split subpage that committed    moderate  A write steered to a ZERO         zero              open
+16   Split subpage       A split subpage that committed    moderate  A write steered to a ZERO         zero              passed
      stayed ZERO after   ZERO kept the code after a host             subpage rewrites its code as NEW
      a write (final)     write, so the tracker reported a            from R4 (Interface 5.8).
                          page as all zero when it was
@@ -147,12 +147,13 @@ No.  Finding             Failing case                      Severity  Fix, or rea
                          writes made to the new pages.
 ===  ==================  ================================  ========  ================================  ================  ======
 
-The status is that of the testbench run at commit 696ffd1 and of ``make
-model``. A row stays open while any run that covers it has not been made:
-rows 4, 15 and 16 wait for the final revision's top-level patch, row 5 for
-gate-level simulation, rows 10 and 11 for the sign-off grid, macros and ir
-checks, and row 12 for the sizes after the clock tree. Row 9 fails: the
-latency run counts one bubble in 31.3 cycles against the bound of one in 32.
+The status is that of the testbench runs at commit eb2aabb, of ``make
+model``, of the mover's full sign-off run R3 and of the top's runs up to its
+clock tree (C3). Rows 4, 15 and 16 pass in the zero run of the final
+revision. A row stays open while a run that covers it has not been made:
+row 5 waits for gate-level simulation of the top, and rows 10 and 11 for
+the top's sign-off grid, macros and ir checks, which need a routed top. The
+mover passes its own grid, macros and ir checks.
 
 
 2. Covering runs

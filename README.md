@@ -43,7 +43,7 @@ typical-only SRAM views, so they are estimates.
 | Idle standard-cell power | at most 15% of copy power | mover 0.09% (7.83 mW copying) | `scripts/idle_power.py` on R1 |
 | Static IR drop | 1.0% mover, 2.0% top | mover passes sign-off's ir; top not measured | R3 |
 | Coverage | 90% of lines and branches | 99.5% lines, 98.8% branches | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 in control | top 25 of 30 and 16 of 20 before the bench's last additions; mover passes | sign-off mutants |
+| Mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 19 of 20 (bench of `a361c84`); mover passes | sign-off mutants |
 | Final equals base with the enable off | proof | proved at both levels (equiv_induct and ABC dprove) | `scripts/equiv_final.sh` |
 
 The synthesized cell counts differ from the plan's estimates: the mover
@@ -58,8 +58,9 @@ Closed:
   the Murphi models (`make model`, outside CI) and the Python reference model.
 - Full RTL of both levels, frozen; the final revision's patches for both
   levels with their equivalence proofs.
-- The testbench: eleven runs pass on the RTL, on the RTL as Yosys reads it
-  and on the mover's netlists from every start, with 99.5% line coverage.
+- The testbench: eleven runs pass on both revisions' RTL, on the RTL as
+  Yosys reads it and on the mover's netlists from every start, with 99.5%
+  line coverage; mutants pass their bars at both levels.
 - The mover partition: synthesis, scan, floorplan, clock tree, routing to
   zero violations, GDS and views, and a full sign-off run that passes 24
   checks (slack, gatesim, mutants, equiv, crossings, DRC, LVS, power and
@@ -79,11 +80,11 @@ Open, each with its reason in `signoff/pending`:
   leaves the east third of the band empty. Routability-driven placement is
   being tried. Every layout check of the top, its flat timing, skew, idle
   power and scan shift wait for a routed top.
-- Top mutants: the last full draw caught 25 of 30 (bar 26), before the
-  bench gained its latest checks; it runs in CI.
-- Final revision: the zero run fails 75 checks of the bench's own rules
-  (read IDs one apart, zero data only for an all-zero old page), which the
-  final revision's zero lines legally break.
+- Final revision: its bench passes all eleven runs and its equivalence
+  proofs hold, but it has not been taken through the flow.
+- Four mutant survivors of the top have no test; one of them (an inverted
+  bit of an in-flight entry's visibility countdown) may start a recopy up to
+  16 cycles early and wants a directed test.
 
 ## Building and testing
 
