@@ -32,8 +32,18 @@ write_db $build/4_1_taps.odb
 # ------------------------------------------------------------------------------
 
 # The placer's own repair strings buffers along high-fanout nets (scan_en
-# reached 17 in a row), so its changes are dropped and repair follows below
-global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
+# reached 17 in a row), so its changes are dropped and repair follows below.
+# Where the level asks for it, the placer also spreads cells by its routing
+# estimate, with the capacities that global routing will have: the top's
+# gather data packed its west half and left 8,059 overflows at global route.
+set placement_options [list -timing_driven -density $place_density -keep_resize_below_overflow 0]
+if {$place_routability} {
+  set_global_routing_layer_adjustment M2 0.45
+  set_global_routing_layer_adjustment M3 0.30
+  set_global_routing_layer_adjustment M4-$max_routing_layer 0.20
+  lappend placement_options -routability_driven
+}
+global_placement {*}$placement_options
 write_db $build/4_2_global.odb
 
 # ------------------------------------------------------------------------------
