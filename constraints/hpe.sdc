@@ -149,7 +149,9 @@ for {set chain 0} {$chain < 16} {incr chain} {
 }
 
 if {$mode ne "shift"} {
+  # Mover chain scan inputs held at 0 outside shift
   set_case_analysis 0 $mover_scan_inputs
+  # Mover chain scan outputs, read only while shifting
   set_false_path -to $mover_scan_outputs
 }
 

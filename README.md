@@ -42,8 +42,8 @@ typical-only SRAM views, so they are estimates.
 | Core clock skew across the hierarchy | at most 100 ps | mover alone 64.9 ps; top not measured (about 145 ps estimated from the tree, C2) | `scripts/clock_skew.tcl` on R1 |
 | Idle standard-cell power | at most 15% of copy power | mover 0.09% (7.83 mW copying) | `scripts/idle_power.py` on R1 |
 | Static IR drop | 1.0% mover, 2.0% top | mover passes sign-off's ir; top not measured | R3 |
-| Coverage | 90% of lines and branches | 99.5% lines, 98.8% branches | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 19 of 20 (bench of `a361c84`); mover passes | sign-off mutants |
+| Coverage | 90% of lines and branches | 99.5% lines, 98.8% branches | sign-off coverage in CI at `ba572ec` |
+| Mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 19 of 20; mover passes | sign-off mutants in CI at `ba572ec`, R3 |
 | Final equals base with the enable off | proof | proved at both levels (equiv_induct and ABC dprove) | `scripts/equiv_final.sh` |
 
 The synthesized cell counts differ from the plan's estimates: the mover
