@@ -20,8 +20,9 @@ P3     hpe_mover   base  placement  -30.0     -77.6        n/a    n/a       n/a 
 P4     hpe         base  placement  -45.9     -16,365      n/a    n/a       n/a    41,114
 R1     hpe_mover   base  routed     +8.5      0            +8.9   0         0      n/a
 P5     hpe         base  placement  -87.2     -21,440      n/a    n/a       n/a    41,084
-C3     hpe         base  tree       -5.8      -4.9         +10.0  n/a       n/a    41,319
+C3     hpe         base  tree       -5.8      -4.9         +10.0  8,059     n/a    41,319
 R3     hpe_mover   base  routed     +21.8     0            +7.0   0         0      4,695
+P6     hpe         base  placement  -76.2     -52,077      n/a    51        n/a    41,205
 =====  ==========  ====  =========  ========  ===========  =====  ========  =====  ==========
 
 2. P1 and P3: mover placement and its port budgets
@@ -224,16 +225,35 @@ read 147 ps at most on the mover's placement, with no pin over the limit;
 that change is committed for the next mover run. The figures of R3 are in
 ``runs/signoff.csv``.
 
-9. What was not run
+9. P6: the top placed by its routing estimate
 ================================================================================
 
-The top has no routed database: global routing of the C3 database ended
-with 8,059 overflows, nearly all horizontal on M2, M4 and M6, between x =
-160 and 220 um and over the band's height, where the gather tables' data
-turns toward the dispatcher. The placer had left the band east of x = 320
-um empty. A rerun of the top's routing stage was stopped at its twelfth of
-fifty extra iterations, since it was not converging. So the top has no
-parasitic extraction, DRC, LVS, full sign-off run, flat timing, skew, scan
-shift or idle power figure. The mover has not been rebuilt with the
+The C3 database could not be globally routed (8,059 overflows, nearly all
+horizontal, at x = 160 to 220 um across the band's height). The placement
+had packed the logic into the band's west two thirds, around the gather
+row, whose 512 bits of read data turn east toward the dispatcher there.
+Two placements from the same floorplan were taken to global routing with
+the route stage's layer capacities:
+
+==============================  =========  ==========  ========
+Placement                       WNS (ps)   TNS (ps)    Overflow
+==============================  =========  ==========  ========
+timing-driven, density 0.45     -87.2      -21,440     8,059 (after the tree)
+routability-driven, 0.45        -109.6     -23,992     4,572
+routability-driven, 0.30        -76.2      -52,077     51
+==============================  =========  ==========  ========
+
+The last spreads the logic to x = 420 um and is the top's placement from
+commit ba572ec (P6). Its clock tree and routing are the run in progress at
+the time of writing.
+
+10. What was not run
+================================================================================
+
+The top has no routed database yet. A routing stage on the C3 database was
+stopped at its twelfth of fifty extra global-routing iterations, since it
+was not converging, and P6 is being routed. So the top has no parasitic
+extraction, DRC, LVS, full sign-off run, flat timing, skew, scan shift or
+idle power figure. The mover has not been rebuilt with the
 BUFx12f scan enable leaves, and the final revision has not been taken
 through the flow.
