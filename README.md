@@ -15,21 +15,22 @@ adds zero-subpage handling as a patch in `eco/final/`.
 
 **The design is not signed off.** The mover partition is routed and its
 full sign-off run fails one check (electrical, the slew of the scan enable
-tree). The top level is placed and has a clock tree; its global routing
-does not yet converge, so it has no routed database, GDS or full sign-off
-run. The RTL is frozen (Specification 1.3). What is closed and what is open
+tree). The top level is placed; its first placement reached -5.8 ps
+after the clock tree but could not be routed, and the placement made by
+its routing estimate (P6) is being taken through the clock tree and
+routing. The top has no routed database, GDS or full sign-off run yet. The RTL is frozen (Specification 1.3). What is closed and what is open
 is listed below.
 
 ## Targets and measured results
 
-Figures come from commit `c9eb188` (flow) with the bench of `a361c84`, and
-from the runs named in `runs/runs.rst`. Timing figures rest on the
+Figures come from the commits and runs named in the table and in
+`runs/runs.rst` (flow of `c9eb188` for R3, `ba572ec` for P6). Timing figures rest on the
 typical-only SRAM views, so they are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, mover | 1.0 ns at SS, every mode and corner | setup +21.8 ps, hold +7.0 ps after extraction | R3, sign-off slack |
-| Core clock, top | 1.0 ns at SS | placement -87.2 ps; after the tree -5.8 ps, hold +10.0 ps (estimated parasitics) | P5, C3 |
+| Core clock, top | 1.0 ns at SS | placement -76.2 ps (P6); the unroutable P5 placement reached -5.8 ps, hold +10.0 ps after the tree (estimated parasitics) | P6, C3 |
 | Collapse of one 2 MiB frame, zero-wait memory | at most 8,300 cycles | 8,225 cycles | bench workload |
 | Host request latency | 5 cycles | 5 cycles, checked on every request | bench latency |
 | Host bubbles under migrating traffic | at most 1 in 32 cycles | 1 in 41.5 (context 0), 1 in 85 to 102 (contexts 1 to 7) | bench latency |
@@ -74,12 +75,13 @@ Open, each with its reason in `signoff/pending`:
 - Mover electrical: 2,698 scan enable pins are over the slew limit in R3.
   The leaves of the tiled scan enable tree are now BUFx12f on 8 um tiles
   (147 ps at most at placement); the mover must be rebuilt with them.
-- Top routing: global routing of the clock-tree database (C3) ends with
-  8,059 overflows, nearly all horizontal, between x = 160 and 220 um where
-  the gather tables' data turns toward the dispatcher, while the placer
-  leaves the east third of the band empty. Routability-driven placement is
-  being tried. Every layout check of the top, its flat timing, skew, idle
-  power and scan shift wait for a routed top.
+- Top routing: global routing of the first clock-tree database (C3) ended
+  with 8,059 overflows, nearly all horizontal, where the gather tables'
+  data turns toward the dispatcher, while the placer had left the east
+  third of the band empty. Placement by the routing estimate at a density
+  of 0.30 (P6) leaves 51 overflows at global routing, but starts 76 ps
+  short at placement. Every layout check of the top, its flat timing, skew,
+  idle power and scan shift wait for a routed top.
 - Final revision: its bench passes all eleven runs and its equivalence
   proofs hold, but it has not been taken through the flow.
 - Four mutant survivors of the top have no test; one of them (an inverted
