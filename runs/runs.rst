@@ -23,6 +23,7 @@ P5     hpe         base  placement  -87.2     -21,440      n/a    n/a       n/a 
 C3     hpe         base  tree       -5.8      -4.9         +10.0  8,059     n/a    41,319
 R3     hpe_mover   base  routed     +21.8     0            +7.0   0         0      4,695
 P6     hpe         base  placement  -76.2     -52,077      n/a    51        n/a    41,205
+C4     hpe         base  tree       -151.8    -16,293      +1.6   n/a       n/a    41,509
 =====  ==========  ====  =========  ========  ===========  =====  ========  =====  ==========
 
 2. P1 and P3: mover placement and its port budgets
@@ -244,8 +245,22 @@ routability-driven, 0.30        -76.2      -52,077     51
 ==============================  =========  ==========  ========
 
 The last spreads the logic to x = 420 um and is the top's placement from
-commit ba572ec (P6). Its clock tree and routing are the run in progress at
-the time of writing.
+commit ba572ec (P6). Its clock tree (C4) ended at WNS -151.8 ps, TNS -16.3
+ns and hold +1.6 ps, with 823 hold buffers, worse than C3 on the packed
+placement. The worst paths are AXI4 ready inputs into the mover pins, which
+the tree reaches about 230 ps before the top's mean arrival, and on which
+hold repair placed HB4 delay cells of about 220 ps:
+
+.. code-block:: text
+
+   500.0 1116.8 v input external delay
+  218.6 1367.2 v hold18710/Y (HB4xp67_ASAP7_75t_R)
+   14.0 1381.3 v u_mover1/axi_arready (hpe_mover)
+   0.1 1383.6 ^ u_mover1/core_clk (hpe_mover)     (capture clock)
+       -151.8   slack (VIOLATED)
+
+Its global routing was still removing overflow after 21 of 50 extra
+iterations when the session's record was written.
 
 10. What was not run
 ================================================================================
