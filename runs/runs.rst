@@ -24,6 +24,7 @@ C3     hpe         base  tree       -5.8      -4.9         +10.0  8,059     n/a 
 R3     hpe_mover   base  routed     +21.8     0            +7.0   0         0      4,695
 P6     hpe         base  placement  -76.2     -52,077      n/a    51        n/a    41,205
 C4     hpe         base  tree       -151.8    -16,293      +1.6   n/a       n/a    41,509
+R4     hpe_mover   base  routed     +9.6      0            +6.8   0         0      4,711
 =====  ==========  ====  =========  ========  ===========  =====  ========  =====  ==========
 
 2. P1 and P3: mover placement and its port budgets
@@ -259,16 +260,44 @@ hold repair placed HB4 delay cells of about 220 ps:
    0.1 1383.6 ^ u_mover1/core_clk (hpe_mover)     (capture clock)
        -151.8   slack (VIOLATED)
 
-Its global routing was still removing overflow after 21 of 50 extra
-iterations when the session's record was written.
+Its global routing did not reach zero overflow in 50 extra iterations
+(about 55 minutes), then began taking the clock nets' non-default rules
+off, and was stopped. The top's next placement must leave the horizontal
+routing more room than density 0.30 alone gives, and the mover pins' lead
+must come back to the mover's own 165 ps.
 
-10. What was not run
+10. R4: the mover with sized scan enable leaves
 ================================================================================
 
-The top has no routed database yet. A routing stage on the C3 database was
-stopped at its twelfth of fifty extra global-routing iterations, since it
-was not converging, and P6 is being routed. So the top has no parasitic
-extraction, DRC, LVS, full sign-off run, flat timing, skew, scan shift or
-idle power figure. The mover has not been rebuilt with the
-BUFx12f scan enable leaves, and the final revision has not been taken
-through the flow.
+R4 rebuilt the mover from placement at commit 2cf104a (NUM_THREADS 6), with
+BUFx12f scan enable leaves on 8 um tiles. Placement read as before (WNS
+-30.1 ps), routing ended with 0 violations, and the ECO stage's extraction
+read +9.6 ps setup and +6.8 ps hold. Its sign-off run passed every check it
+judges, electrical included (2,698 scan enable pins over the slew limit in
+R3, none in R4).
+
+11. The mover's sign-off
+================================================================================
+
+The R4 database was then judged in full from the project's checkout
+(``signoff run signoff/hpe_mover.toml --record``, 27 checks):
+
+.. code-block:: text
+
+   SIGNOFF PASS hpe_mover: 27 passed; not applicable: frozen, antenna,
+   rebuilt, levels, goals, faults, record
+   figures: setup_slack_ns=0.009629 hold_slack_ns=0.006778 power_mw=32.003
+            cell_area_um2=2420.6 wire_length_um=1.2213e+05
+
+Its figures replace those of R3 in ``runs/signoff.csv``. The SRAM timing
+views are typical only, so the slack figures are estimates.
+
+12. What was not run
+================================================================================
+
+The top has no routed database: global routing failed to converge on both
+of its clock-tree databases (C3 packed, C4 spread), so the top has no
+parasitic extraction, DRC, LVS, full sign-off run, flat timing, skew, scan
+shift or idle power figure. The project's own scripts have not been run on
+R4 (they ran on R1). The final revision has not been taken through the
+flow.

@@ -11,11 +11,10 @@ four copies of a hardened AXI4 mover partition `hpe_mover`, and 41 SRAM
 macros. It is delivered in a base and a final RTL revision; the final one
 adds zero-subpage handling as a patch in `eco/final/`.
 
-![Mover partition after routing (run R3)](runs/hpe_mover-base-routed.png)
+![Mover partition after routing (run R4)](runs/hpe_mover-base-routed.png)
 
-**The design is not signed off.** The mover partition is routed and its
-full sign-off run fails one check (electrical, the slew of the scan enable
-tree). The top level is placed; its first placement reached -5.8 ps
+**The design is not signed off.** The mover partition is signed off: its
+full sign-off run on run R4 gives SIGNOFF PASS. The top level is placed; its first placement reached -5.8 ps
 after the clock tree but could not be routed, and the placement made by
 its routing estimate (P6) is being taken through the clock tree and
 routing. The top has no routed database, GDS or full sign-off run yet. The RTL is frozen (Specification 1.3). What is closed and what is open
@@ -24,12 +23,12 @@ is listed below.
 ## Targets and measured results
 
 Figures come from the commits and runs named in the table and in
-`runs/runs.rst` (flow of `c9eb188` for R3, `ba572ec` for P6). Timing figures rest on the
+`runs/runs.rst` (flow of `2cf104a` for R4, `ba572ec` for P6 and C4). Timing figures rest on the
 typical-only SRAM views, so they are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, mover | 1.0 ns at SS, every mode and corner | setup +21.8 ps, hold +7.0 ps after extraction | R3, sign-off slack |
+| Core clock, mover | 1.0 ns at SS, every mode and corner | setup +9.6 ps, hold +6.8 ps after extraction | R4, sign-off slack |
 | Core clock, top | 1.0 ns at SS | placement -76.2 ps (P6); the unroutable P5 placement reached -5.8 ps, hold +10.0 ps after the tree (estimated parasitics) | P6, C3 |
 | Collapse of one 2 MiB frame, zero-wait memory | at most 8,300 cycles | 8,225 cycles | bench workload |
 | Host request latency | 5 cycles | 5 cycles, checked on every request | bench latency |
@@ -37,14 +36,14 @@ typical-only SRAM views, so they are estimates.
 | Mover cells, base / final | 19,300 / 21,000 planned | 12,361 / 14,001 synthesized, 15,118 routed (base) | synthesis, R3 |
 | Top cells of its own, base | 16,000 planned | 32,710 synthesized | synthesis |
 | Mover starting utilization, final / base | 55% / near 51% | 55.0% / 50.6% | P3, `scripts/level_targets.py` |
-| SLVT share | at most 28% of cells | mover 0.2% routed; top 0% at synthesis | R3, synthesis |
+| SLVT share | at most 28% of cells | mover 0.2% routed (R1); top 0% at synthesis | R1, synthesis |
 | Channels between movers | at most 12 um | 4.32 um | P5 floorplan |
 | Outline | about 3.5:1 | 479.5 x 136.9 um, 3.50:1 | P5 floorplan |
 | Core clock skew across the hierarchy | at most 100 ps | mover alone 64.9 ps; top not measured (about 145 ps estimated from the tree, C2) | `scripts/clock_skew.tcl` on R1 |
 | Idle standard-cell power | at most 15% of copy power | mover 0.09% (7.83 mW copying) | `scripts/idle_power.py` on R1 |
-| Static IR drop | 1.0% mover, 2.0% top | mover passes sign-off's ir; top not measured | R3 |
+| Static IR drop | 1.0% mover, 2.0% top | mover passes sign-off's ir; top not measured | R4 |
 | Coverage | 90% of lines and branches | 99.5% lines, 98.8% branches | sign-off coverage in CI at `ba572ec` |
-| Mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 19 of 20; mover passes | sign-off mutants in CI at `ba572ec`, R3 |
+| Mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 19 of 20; mover passes | sign-off mutants in CI at `ba572ec`, R4 |
 | Final equals base with the enable off | proof | proved at both levels (equiv_induct and ABC dprove) | `scripts/equiv_final.sh` |
 
 The synthesized cell counts differ from the plan's estimates: the mover
@@ -63,24 +62,21 @@ Closed:
   Yosys reads it and on the mover's netlists from every start, with 99.5%
   line coverage; mutants pass their bars at both levels.
 - The mover partition: synthesis, scan, floorplan, clock tree, routing to
-  zero violations, GDS and views, and a full sign-off run that passes 24
-  checks (slack, gatesim, mutants, equiv, crossings, DRC, LVS, power and
-  IR drop among them). Its figures are recorded in `runs/signoff.csv`.
+  zero violations, GDS and views, and a full sign-off run with SIGNOFF PASS
+  (27 checks, run R4). Its figures are recorded in `runs/signoff.csv`.
 - The project's own scripts (flat timing, skew, level targets, scan shift,
   idle power, the reset check), each with a bad input that it fails on
   (`make own-selftests`). All passed on the mover of run R1, and the reset
   check passes on the top RTL.
 
 Open, each with its reason in `signoff/pending`:
-- Mover electrical: 2,698 scan enable pins are over the slew limit in R3.
-  The leaves of the tiled scan enable tree are now BUFx12f on 8 um tiles
-  (147 ps at most at placement); the mover must be rebuilt with them.
 - Top routing: global routing of the first clock-tree database (C3) ended
   with 8,059 overflows, nearly all horizontal, where the gather tables'
   data turns toward the dispatcher, while the placer had left the east
   third of the band empty. Placement by the routing estimate at a density
-  of 0.30 (P6) leaves 51 overflows at global routing, but starts 76 ps
-  short at placement. Every layout check of the top, its flat timing, skew,
+  of 0.30 (P6) left 51 overflows in a short global route at placement,
+  but after its clock tree (C4, -151.8 ps) global routing did not converge
+  in 50 iterations and was stopped. Every layout check of the top, its flat timing, skew,
   idle power and scan shift wait for a routed top.
 - Final revision: its bench passes all eleven runs and its equivalence
   proofs hold, but it has not been taken through the flow.
