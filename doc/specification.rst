@@ -689,10 +689,29 @@ least the gather row.
    core height      500 um / 3.5                                  = 143 um
    band             143 um - 79 um movers                         = 64 um
 
-The core is therefore about 500 um by 143 um (estimate), and the band has
-12 um to spare over the gather row. The top's own 16,600 cells take about
-2,700 um2 of the band's 25,000 um2 beside the macros, so the band is set by
-the macro row and the outline, not by its logic.
+The estimate above gave a core of about 500 um by 143 um and a band with
+12 um to spare over the gather row, for the top's own 16,600 cells. The
+built top has about 34,000 cells of its own (section 2), and the band is set
+by its wires, not by its cell area (about 4,900 um2, under a fifth of the
+band beside the macros). The gather row blocks M2 to M4 over 42 um of the
+band's height, so every horizontal wire between the redirect and tracker at
+the west end and the dispatcher, in-flight table and AHB-Lite slave at the
+east end passes under the row on M2, M4 and M6, or over it on M6 alone.
+Counted on a placed database, 1,100 to 1,225 nets cross each vertical cut
+through the row. With 26 um of rows under the row (band 69.66 um, channels
+4.32 um, 479.5 x 136.9 um) global routing of the clock-tree database
+overflowed by 8,059 there (run C3 of the run record). The built outline is
+therefore:
+
+.. code-block:: text
+
+   core width       4 x 116.208 um + 3 channels of 10.8 um       = 497.2 um
+   band             42 um row + 41.7 um of rows under it          = 83.7 um
+   core height      65.07 um mover + 83.7 um band                 = 148.8 um
+   die              499.0 x 150.9 um (core margins 0.864, 1.08)   = 3.31:1
+
+The channels stay under 12 um and the outline within about 3.5:1, and the
+rows under the gather row are 60% taller than before.
 
 7.4 Layers and power grid
 --------------------------------------------------------------------------------

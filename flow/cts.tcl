@@ -200,6 +200,12 @@ foreach root [concat $clock_nets $gated_nets] {
   dict set candidates $root [dict keys $nets]
 }
 
+# A hardened block's clock pin leads the mean arrival of the registers by the
+# block's own latency, unless the level's steps set block_pin_lead
+if {![info exists block_pin_lead] && [info exists block_clock_latency]} {
+  set block_pin_lead $block_clock_latency
+}
+
 # Delay below each clock gate, from its clock pin to its own registers
 set movers {}
 foreach instance [$block getInsts] {
@@ -216,14 +222,13 @@ foreach instance [$block getInsts] {
     }
     set below [expr {$sum / [llength [dict get $register_pins $gated]] - [pin_arrival $clock_pin]}]
   } else {
-    # A hardened block's registers follow its pin by the latency that the
-    # level's SDC gives as block_clock_latency
+    # A hardened block's registers follow its pin by block_pin_lead
     set sum 0.0
     set count 0
     foreach entry $block_clock_pins {
       lassign $entry pin net
       if {$net eq $gated} {
-        set sum [expr {$sum + [pin_arrival $pin] + $::block_clock_latency}]
+        set sum [expr {$sum + [pin_arrival $pin] + $::block_pin_lead}]
         incr count
       }
     }
@@ -386,10 +391,15 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap
 
 # About a thousand port and shift paths miss hold by up to 40 ps at the fast
 # corner, which ran plain buffers out (RSZ-0060). The HB delay cells, barred
-# from synthesis with the other small cells, serve for hold.
-unset_dont_use [get_lib_cells */HB*]
+# from synthesis with the other small cells, serve for hold. A level's
+# settings may name fewer of them in hold_cells.
+if {![info exists hold_cells]} {
+  set hold_cells {HB*}
+}
+set hold_masters [get_lib_cells [lmap cell $hold_cells {string cat */ $cell}]]
+unset_dont_use $hold_masters
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
-set_dont_use [get_lib_cells */HB*]
+set_dont_use $hold_masters
 
 detailed_placement
 optimize_mirroring

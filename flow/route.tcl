@@ -72,6 +72,10 @@ report_tns -max -digits 1
 report_tns -min -digits 1
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1
 
+# The routed guides and the repaired netlist, so that detailed routing can be
+# judged and run again from here
+write_db $build/6_1_global.odb
+
 # ------------------------------------------------------------------------------
 # Decaps and fill
 # ------------------------------------------------------------------------------

@@ -25,6 +25,9 @@ R3     hpe_mover   base  routed     +21.8     0            +7.0   0         0   
 P6     hpe         base  placement  -76.2     -52,077      n/a    51        n/a    41,205
 C4     hpe         base  tree       -151.8    -16,293      +1.6   n/a       n/a    41,509
 R4     hpe_mover   base  routed     +9.6      0            +6.8   0         0      4,711
+P7     hpe         base  placement  -40.1     -8,740       n/a    71        n/a    41,184
+C5     hpe         base  tree       -153.2    -1,158       -2.5   105,286   n/a    41,499
+C7     hpe         base  tree       -24.8     -56.3        +1.5   142       n/a    41,446
 =====  ==========  ====  =========  ========  ===========  =====  ========  =====  ==========
 
 2. P1 and P3: mover placement and its port budgets
@@ -292,12 +295,80 @@ The R4 database was then judged in full from the project's checkout
 Its figures replace those of R3 in ``runs/signoff.csv``. The SRAM timing
 views are typical only, so the slack figures are estimates.
 
-12. What was not run
+12. P7 and C5: the taller band and the mover pins' lead
 ================================================================================
 
-The top has no routed database: global routing failed to converge on both
-of its clock-tree databases (C3 packed, C4 spread), so the top has no
-parasitic extraction, DRC, LVS, full sign-off run, flat timing, skew, scan
-shift or idle power figure. The project's own scripts have not been run on
-R4 (they ran on R1). The final revision has not been taken through the
-flow.
+Counted on the P6 database, 1,100 to 1,225 nets cross each vertical cut
+through the gather row, which blocks M2 to M4 over 42 um of the band's
+69.66 um. P7 widens the channels between movers to 10.8 um and the band to
+83.7 um (die 499.0 x 150.9 um, 3.31:1), so that 41.7 um of rows lie under
+the row instead of 26 um; placement settings are those of P6. It was built
+from synthesis (NUM_THREADS 8) with the floorplan settings of the commit
+that adds this section, and placed at WNS -40.1 ps, TNS -8.7 ns, within 5%
+of the period. Global routing of the placed database alone (scratch run,
+three congestion iterations, the route stage's layer capacities) left 71
+overflows, against 51 for P6. The overflow figures of C5 and C7 in the
+table come from the same short scratch run on their databases.
+
+The clock tree on P7 (C5) read WNS -153.2 ps and TNS -1.2 ns at the slow
+corner and hold -2.5 ps at the fast one, with 1,489 hold buffers. The worst
+paths are again AXI4 ready inputs into the movers, each behind a hold cell:
+
+.. code-block:: text
+
+   500.0 1086.4 ^ input external delay
+   178.1 1298.6 ^ hold18036/Y (HB2xp67_ASAP7_75t_R)
+    14.2 1312.7 ^ u_mover1/axi_wready (hpe_mover)
+  -195.1 1159.6   library setup time
+        -153.2   slack (VIOLATED)
+
+The mover pins led the top's mean arrival by 154 to 176 ps at the slow
+corner, as aimed (the "230 ps" read from C4's path report was the capture
+path's early arrival against the launch path's late one, which the 5%
+derate sets apart). At the fast corner they led by only 48 ps: the top's
+tree is 0.48 as long at the fast corner as at the slow one, the mover's
+branch 0.54 and the mover's own tree about 0.6. The mover's fast views
+carry hold constraints up to 60 ps on ``axi_rdata`` and 69 ps on ``job_*``,
+so each AXI4 input into a mover missed hold by about 20 ps, and each delay
+cell that mends 20 ps at the fast corner costs four to five times that at
+the slow one. No delay cell can serve both corners on these paths; the
+clock must. The next tree aims the mover pins at a lead of 200 ps at the
+slow corner (about 74 ps at the fast one), which meets the mover's fast
+hold constraints without delay cells and leaves the slowest setup
+constraint (``axi_wready``, 199 ps) about 10 ps.
+
+The same short global route of C5 left 105,286 overflows, nearly all
+vertical on M3 and M5. Each ``axiK_*`` pin lies about 1 um under its mover
+pin, and there are no rows between them: the 1,489 hold cells, most of them
+on AXI4 inputs, were legalized in the band or the channels, up to 65 um
+away, and each of their nets ran up and back down.
+
+C7 is the tree with both fixes (flow/cts_hpe.tcl at the commit that adds
+this section, NUM_THREADS 8). The mover pins lead by 197.7 to 204.5 ps at
+the slow corner; mover 0's clock gate was moved one tree net up to reach
+it. The 4,556 nets between the south pins and the movers are kept out of
+repair (a do-not-touch mark that stays in the database for the later
+stages). Its figures, with estimated parasitics:
+
+=====  ========  =========  =========  ===========  ============  ==========
+Tree   WNS (ps)  TNS (ps)   Hold (ps)  Hold cells   Mover lead    Overflow
+=====  ========  =========  =========  ===========  ============  ==========
+C5     -153.2    -1,158     -2.5       1,489        154 to 176    105,286
+C7     -24.8     -56.3      +1.5       793          198 to 205    142
+=====  ========  =========  =========  ===========  ============  ==========
+
+The worst setup paths of C7 are inside the top (dispatcher and gather
+ports), no longer at the movers. C7 went on to the route stage at
+NUM_THREADS 12.
+
+13. What was not run
+================================================================================
+
+At the commit that adds section 12, the top's route stage on C7 was
+still running, so the top has no routed database, parasitic extraction,
+DRC, LVS, full sign-off run, flat timing, skew, scan shift or idle power
+figure yet. The project's own scripts on the mover were run again on R4
+(``make own-hpe_mover``): flat timing in 9 sessions, skew 64.1 ps at the
+slow corner, utilization 50.6%, SLVT 0.2%, scan shift of 4 chains and idle
+power 0.09% of copy power, all passing. The final revision has not been
+taken through the flow.

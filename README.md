@@ -14,22 +14,24 @@ adds zero-subpage handling as a patch in `eco/final/`.
 ![Mover partition after routing (run R4)](runs/hpe_mover-base-routed.png)
 
 **The design is not signed off.** The mover partition is signed off: its
-full sign-off run on run R4 gives SIGNOFF PASS. The top level is placed; its first placement reached -5.8 ps
-after the clock tree but could not be routed, and the placement made by
-its routing estimate (P6) is being taken through the clock tree and
-routing. The top has no routed database, GDS or full sign-off run yet. The RTL is frozen (Specification 1.3). What is closed and what is open
-is listed below.
+full sign-off run on run R4 gives SIGNOFF PASS. The top level is placed
+(P7, -40.1 ps) and has its clock tree (C7, -24.8 ps setup and +1.5 ps
+hold with estimated parasitics, 142 overflows in a short global route);
+its route stage is running. The top has no routed database, GDS or full
+sign-off run yet. The RTL is frozen (Specification 1.3). What is closed and
+what is open is listed below.
 
 ## Targets and measured results
 
 Figures come from the commits and runs named in the table and in
-`runs/runs.rst` (flow of `2cf104a` for R4, `ba572ec` for P6 and C4). Timing figures rest on the
+`runs/runs.rst` (flow of `2cf104a` for R4; P7 and C7 from the flow of the
+commit that records them in section 12). Timing figures rest on the
 typical-only SRAM views, so they are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, mover | 1.0 ns at SS, every mode and corner | setup +9.6 ps, hold +6.8 ps after extraction | R4, sign-off slack |
-| Core clock, top | 1.0 ns at SS | placement -76.2 ps (P6); the unroutable P5 placement reached -5.8 ps, hold +10.0 ps after the tree (estimated parasitics) | P6, C3 |
+| Core clock, top | 1.0 ns at SS | placement -40.1 ps; after the tree -24.8 ps, hold +1.5 ps (estimated parasitics); not routed | P7, C7 |
 | Collapse of one 2 MiB frame, zero-wait memory | at most 8,300 cycles | 8,225 cycles | bench workload |
 | Host request latency | 5 cycles | 5 cycles, checked on every request | bench latency |
 | Host bubbles under migrating traffic | at most 1 in 32 cycles | 1 in 41.5 (context 0), 1 in 85 to 102 (contexts 1 to 7) | bench latency |
@@ -37,13 +39,13 @@ typical-only SRAM views, so they are estimates.
 | Top cells of its own, base | 16,000 planned | 32,710 synthesized | synthesis |
 | Mover starting utilization, final / base | 55% / near 51% | 55.0% / 50.6% | P3, `scripts/level_targets.py` |
 | SLVT share | at most 28% of cells | mover 0.2% routed (R1); top 0% at synthesis | R1, synthesis |
-| Channels between movers | at most 12 um | 4.32 um | P5 floorplan |
-| Outline | about 3.5:1 | 479.5 x 136.9 um, 3.50:1 | P5 floorplan |
-| Core clock skew across the hierarchy | at most 100 ps | mover alone 64.9 ps; top not measured (about 145 ps estimated from the tree, C2) | `scripts/clock_skew.tcl` on R1 |
-| Idle standard-cell power | at most 15% of copy power | mover 0.09% (7.83 mW copying) | `scripts/idle_power.py` on R1 |
+| Channels between movers | at most 12 um | 10.8 um | P7 floorplan |
+| Outline | about 3.5:1 | 499.0 x 150.9 um, 3.31:1 (band raised for routing, Specification 7.3) | P7 floorplan |
+| Core clock skew across the hierarchy | at most 100 ps | mover alone 64.1 ps; top not measured | `scripts/clock_skew.tcl` on R4 |
+| Idle standard-cell power | at most 15% of copy power | mover 0.09% (7.85 mW copying); top not measured | `scripts/idle_power.py` on R4 |
 | Static IR drop | 1.0% mover, 2.0% top | mover passes sign-off's ir; top not measured | R4 |
 | Coverage | 90% of lines and branches | 99.5% lines, 98.8% branches | sign-off coverage in CI at `ba572ec` |
-| Mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 19 of 20; mover passes | sign-off mutants in CI at `ba572ec`, R4 |
+| Mutants | 26 of 30, 14 of 20 in control | top 28 of 30 and 19 of 20; mover passes | sign-off mutants on the bench of the commit that reports it, R4 |
 | Final equals base with the enable off | proof | proved at both levels (equiv_induct and ABC dprove) | `scripts/equiv_final.sh` |
 
 The synthesized cell counts differ from the plan's estimates: the mover
@@ -66,23 +68,37 @@ Closed:
   (27 checks, run R4). Its figures are recorded in `runs/signoff.csv`.
 - The project's own scripts (flat timing, skew, level targets, scan shift,
   idle power, the reset check), each with a bad input that it fails on
-  (`make own-selftests`). All passed on the mover of run R1, and the reset
+  (`make own-selftests`). All pass on the mover of run R4, and the reset
   check passes on the top RTL.
 
 Open, each with its reason in `signoff/pending`:
-- Top routing: global routing of the first clock-tree database (C3) ended
-  with 8,059 overflows, nearly all horizontal, where the gather tables'
-  data turns toward the dispatcher, while the placer had left the east
-  third of the band empty. Placement by the routing estimate at a density
-  of 0.30 (P6) left 51 overflows in a short global route at placement,
-  but after its clock tree (C4, -151.8 ps) global routing did not converge
-  in 50 iterations and was stopped. Every layout check of the top, its flat timing, skew,
-  idle power and scan shift wait for a routed top.
+- Top routing: the clock-tree databases C3 and C4 could not be globally
+  routed. The band is now taller (P7), the mover pins lead the top's
+  registers by 200 ps at the slow corner so that the AXI4 inputs meet the
+  mover's fast hold constraints without delay cells, and the nets from the
+  south pins to the movers stay out of repair (C7, 142 overflows in a short
+  global route against 105,286 for C5). The route stage on C7 had not
+  ended at the commit of these figures. Every layout check of the top, its
+  flat timing, skew, idle power and scan shift wait for a routed top.
 - Final revision: its bench passes all eleven runs and its equivalence
   proofs hold, but it has not been taken through the flow.
-- Four mutant survivors of the top have no test; one of them (an inverted
-  bit of an in-flight entry's visibility countdown) may start a recopy up to
-  16 cycles early and wants a directed test.
+- Three mutant survivors of the top have no test, because no port or
+  register shows them under the specification: the AHB-Lite payload clear
+  (its registers are read only after a new transfer loads them), mover 3's
+  clock gate term (idle power only, which the bench cannot see), and an
+  inverted bit of an in-flight entry's recopy countdown (it can only delay
+  a recopy by up to about 16 cycles, which section 5.4 of the interface
+  specification allows). The gather port's wait count survivor is now
+  caught by the latency run, which also drives the dispatcher's walk over
+  invalid entries.
+- Host bubbles during that walk: with every cycle's request in a migrating
+  context, the walk over invalid gather entries after the last valid
+  subpage gives about one bubble in 24 cycles (63 in 1,500), against the
+  one in 32 that the requirements and the interface specification section
+  5.7 state for migrating traffic. The latency run prints the walk's rate
+  and checks only the bubbles' spacing (at least 18 cycles) there; the
+  bound of one in 32 is met during the copy. Neither the RTL nor the
+  specification has been changed for it.
 
 ## Building and testing
 
