@@ -1647,10 +1647,27 @@ module hpe_tb;
   // so each one is measured. With hot set, the requests hit only the first
   // two subpages, so no redirect read carries the gather word that the
   // dispatcher waits for, and each of its reads needs a bubble.
+  //
+  // The traffic goes on into the walk, where the dispatcher wants a gather
+  // word every few cycles and each one waits for a bubble. The empty slot of
+  // a bubble reaches R2 two cycles later, and only then can the user that it
+  // served start its next wait of GATHER_WAIT cycles, so no two bubbles may
+  // be closer than GATHER_WAIT + 2 cycles.
+  function automatic void push_saturating(int k, bit hot);
+    while (host_requests.size() < 3) begin
+      int  i     = hot ? int'($urandom_range(1)) : valid_list[k][$urandom_range(valid_list[k].size() - 1)];
+      bit  write = chance(25) && new_used[k][i];
+      push_request(subpage_address(k, i, int'($urandom_range(63))), write);
+    end
+  endfunction
+
   task automatic saturate_context(input int k, input int count, input bit hot = 0);
     longint start_cycle;
     longint cycles;
     longint bubbles;
+    longint walk_start;
+    longint walk_cycles;
+    longint walk_bubbles;
     load_context(k, 0, fresh_host_base(), fresh_frame(), first_subpages(count));
     write_irq_enable(8'(1 << k));
     start_context(k, 1);
@@ -1658,25 +1675,40 @@ module hpe_tb;
     bubble_cycles  = 0;
     bubble_gap_min = 1 << 30;
     while (first_access[k][count - 1] < 0 && core_cycle < start_cycle + 6000) begin
-      while (host_requests.size() < 3) begin
-        int  i     = hot ? int'($urandom_range(1)) : valid_list[k][$urandom_range(valid_list[k].size() - 1)];
-        bit  write = chance(25) && new_used[k][i];
-        push_request(subpage_address(k, i, int'($urandom_range(63))), write);
-      end
+      push_saturating(k, hot);
       @(posedge core_clk);
     end
     cycles  = core_cycle - start_cycle;
     bubbles = bubble_cycles;
+
+    // walk over the invalid entries
+    walk_start = core_cycle;
+    while (!irq && core_cycle < walk_start + 1500) begin
+      push_saturating(k, hot);
+      @(posedge core_clk);
+    end
+    walk_cycles  = core_cycle - walk_start;
+    walk_bubbles = bubble_cycles - bubbles;
     host_requests.delete();
     drain_host(400);
-    $display("context %0d bubble rate under saturating host traffic while copying: %0d in %0d cycles (1 in %0.1f), closest %0d apart",
-             k, bubbles, cycles, bubbles == 0 ? real'(cycles) : real'(cycles) / real'(bubbles), bubble_gap_min);
+    $display("context %0d bubble rate under saturating host traffic while copying: %0d in %0d cycles (1 in %0.1f)",
+             k, bubbles, cycles, bubbles == 0 ? real'(cycles) : real'(cycles) / real'(bubbles));
+    $display("context %0d bubble rate in the walk after its last valid subpage: %0d in %0d cycles, closest %0d apart",
+             k, walk_bubbles, walk_cycles, bubble_gap_min);
     if (first_access[k][count - 1] < 0) begin
       fail($sformatf("context %0d did not reach subpage %0d in 6000 cycles of a host request every cycle", k,
                      count - 1));
     end
     if (bubbles * 32 > cycles + 32) begin
       fail($sformatf("context %0d: %0d bubbles in %0d cycles, more than one in 32", k, bubbles, cycles));
+    end
+    if (walk_bubbles < 8) begin
+      fail($sformatf("context %0d: %0d bubbles in %0d cycles of the walk, too few to judge their spacing", k,
+                     walk_bubbles, walk_cycles));
+    end
+    if (bubble_gap_min < GATHER_WAIT + 2) begin
+      fail($sformatf("context %0d: bubbles %0d cycles apart, sooner than a table user can wait %0d cycles again",
+                     k, bubble_gap_min, GATHER_WAIT));
     end
     wait_contexts(8'(1 << k), 8000);
     finish_context(k, STATE_DONE);

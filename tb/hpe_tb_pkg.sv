@@ -19,6 +19,7 @@ package hpe_tb_pkg;
   localparam int MIN_SLOTS    = 96;
   localparam int MOVER_LINES  = LINES / MOVERS;
   localparam int LATENCY      = 5;
+  localparam int GATHER_WAIT  = 16;
 
   localparam logic [7:0] KIND_ORIGINAL = 8'h0D;
   localparam logic [7:0] KIND_HOST     = 8'h57;
