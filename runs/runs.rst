@@ -358,8 +358,11 @@ C7     -24.8     -56.3      +1.5       793          198 to 205    142
 =====  ========  =========  =========  ===========  ============  ==========
 
 The worst setup paths of C7 are inside the top (dispatcher and gather
-ports), no longer at the movers. C7 went on to the route stage at
-NUM_THREADS 12.
+ports), no longer at the movers. Each stage's stamp holds NUM_THREADS, so
+asking for the route stage at NUM_THREADS 12 rebuilt the top from its
+floorplan at 12. Placement and the tree came out with the same figures as
+at 8 (-40.1 ps and -8,739.6 ps placed, -24.8 ps, -56.3 ps, +1.5 ps and 793
+hold cells after the tree, and the same four mover leads).
 
 13. What was not run
 ================================================================================
