@@ -24,8 +24,9 @@ what is open is listed below.
 ## Targets and measured results
 
 Figures come from the commits and runs named in the table and in
-`runs/runs.rst` (flow of `2cf104a` for R4; P7 and C7 from the flow of the
-commit that records them in section 12). Timing figures rest on the
+`runs/runs.rst` (flow of `2cf104a` for R4, `27b0a4c` for P7 and C7; the
+bench and mutant figures from `4aa8ddb`, where CI passed 14 of 14 steps
+from a clean clone). Timing figures rest on the
 typical-only SRAM views, so they are estimates.
 
 | Target | Limit | Measured | Run |
@@ -45,7 +46,7 @@ typical-only SRAM views, so they are estimates.
 | Idle standard-cell power | at most 15% of copy power | mover 0.09% (7.85 mW copying); top not measured | `scripts/idle_power.py` on R4 |
 | Static IR drop | 1.0% mover, 2.0% top | mover passes sign-off's ir; top not measured | R4 |
 | Coverage | 90% of lines and branches | 99.5% lines, 98.8% branches | sign-off coverage in CI at `ba572ec` |
-| Mutants | 26 of 30, 14 of 20 in control | top 28 of 30 and 19 of 20; mover passes | sign-off mutants on the bench of the commit that reports it, R4 |
+| Mutants | 26 of 30, 14 of 20 in control | top 28 of 30 and 19 of 20; mover passes | sign-off mutants in CI at `4aa8ddb`, R4 |
 | Final equals base with the enable off | proof | proved at both levels (equiv_induct and ABC dprove) | `scripts/equiv_final.sh` |
 
 The synthesized cell counts differ from the plan's estimates: the mover
