@@ -28,6 +28,7 @@ R4     hpe_mover   base  routed     +9.6      0            +6.8   0         0   
 P7     hpe         base  placement  -40.1     -8,740       n/a    71        n/a    41,184
 C5     hpe         base  tree       -153.2    -1,158       -2.5   105,286   n/a    41,499
 C7     hpe         base  tree       -24.8     -56.3        +1.5   142       n/a    41,446
+G7     hpe         base  global     -104.5    n/a          +4.7   0         n/a    n/a
 =====  ==========  ====  =========  ========  ===========  =====  ========  =====  ==========
 
 2. P1 and P3: mover placement and its port budgets
@@ -364,11 +365,29 @@ floorplan at 12. Placement and the tree came out with the same figures as
 at 8 (-40.1 ps and -8,739.6 ps placed, -24.8 ps, -56.3 ps, +1.5 ps and 793
 hold cells after the tree, and the same four mover leads).
 
+The route stage's global routing of C7 (G7 in the table) converged after
+five extra iterations with no overflow on any layer, the top's first
+database to do so:
+
+.. code-block:: text
+
+   Layer   Resource   Demand   Usage (%)   Total Overflow
+   M2      772262     230317   29.82%      0
+   M4      1029090    274027   26.63%      0
+   M6      808423     199182   24.64%      0
+   Total   5565379    992664   17.84%      0
+
+With global-route parasitics, before repair, the slow corner read WNS
+-104.5 ps and the fast corner hold +4.7 ps. The stage's repair on those
+parasitics, fill, antenna repair and detailed routing had not ended at the
+commit of these figures.
+
 13. What was not run
 ================================================================================
 
-At the commit that adds section 12, the top's route stage on C7 was
-still running, so the top has no routed database, parasitic extraction,
+At the commit that adds section 12, the top's route stage on C7 had
+passed global routing (no overflow) but not detailed routing, so the top
+has no routed database, parasitic extraction,
 DRC, LVS, full sign-off run, flat timing, skew, scan shift or idle power
 figure yet. The project's own scripts on the mover were run again on R4
 (``make own-hpe_mover``): flat timing in 9 sessions, skew 64.1 ps at the

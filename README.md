@@ -16,8 +16,9 @@ adds zero-subpage handling as a patch in `eco/final/`.
 **The design is not signed off.** The mover partition is signed off: its
 full sign-off run on run R4 gives SIGNOFF PASS. The top level is placed
 (P7, -40.1 ps) and has its clock tree (C7, -24.8 ps setup and +1.5 ps
-hold with estimated parasitics, 142 overflows in a short global route);
-its route stage is running. The top has no routed database, GDS or full
+hold with estimated parasitics). Its global routing converged with no
+overflow (-104.5 ps at global route before repair); detailed routing is
+running. The top has no routed database, GDS or full
 sign-off run yet. The RTL is frozen (Specification 1.3). What is closed and
 what is open is listed below.
 
@@ -78,8 +79,9 @@ Open, each with its reason in `signoff/pending`:
   registers by 200 ps at the slow corner so that the AXI4 inputs meet the
   mover's fast hold constraints without delay cells, and the nets from the
   south pins to the movers stay out of repair (C7, 142 overflows in a short
-  global route against 105,286 for C5). The route stage on C7 had not
-  ended at the commit of these figures. Every layout check of the top, its
+  global route against 105,286 for C5). The route stage's global routing
+  of C7 converged with no overflow; its detailed routing had not ended at
+  the commit of these figures. Every layout check of the top, its
   flat timing, skew, idle power and scan shift wait for a routed top.
 - Final revision: its bench passes all eleven runs and its equivalence
   proofs hold, but it has not been taken through the flow.
