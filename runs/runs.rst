@@ -378,9 +378,17 @@ database to do so:
    Total   5565379    992664   17.84%      0
 
 With global-route parasitics, before repair, the slow corner read WNS
--104.5 ps and the fast corner hold +4.7 ps. The stage's repair on those
-parasitics, fill, antenna repair and detailed routing had not ended at the
-commit of these figures.
+-104.5 ps and the fast corner hold +4.7 ps; the stage's repair on those
+parasitics brought setup to -47.4 ps (TNS -1.9 ns). Detailed routing
+(NUM_THREADS 12, about 25 GB) then went as below, and had not ended at the
+commit of these figures:
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+   [INFO DRT-0199]   Number of violations = 14305.      (16.7 minutes)
+   [INFO DRT-0195] Start 1st optimization iteration.
+   [INFO DRT-0199]   Number of violations = 2959.
 
 13. What was not run
 ================================================================================
