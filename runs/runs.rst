@@ -29,6 +29,7 @@ P7     hpe         base  placement  -40.1     -8,740       n/a    71        n/a 
 C5     hpe         base  tree       -153.2    -1,158       -2.5   105,286   n/a    41,499
 C7     hpe         base  tree       -24.8     -56.3        +1.5   142       n/a    41,446
 G7     hpe         base  global     -104.5    n/a          +4.7   0         n/a    n/a
+R5     hpe         base  routed     -119.3    -66,808      -13.6  0         0      41,538
 =====  ==========  ====  =========  ========  ===========  =====  ========  =====  ==========
 
 2. P1 and P3: mover placement and its port budgets
@@ -380,8 +381,7 @@ database to do so:
 With global-route parasitics, before repair, the slow corner read WNS
 -104.5 ps and the fast corner hold +4.7 ps; the stage's repair on those
 parasitics brought setup to -47.4 ps (TNS -1.9 ns). Detailed routing
-(NUM_THREADS 12, about 25 GB) then went as below, and had not ended at the
-commit of these figures:
+(NUM_THREADS 12, about 25 GB) then went as below:
 
 .. code-block:: text
 
@@ -389,13 +389,37 @@ commit of these figures:
    [INFO DRT-0199]   Number of violations = 14305.      (16.7 minutes)
    [INFO DRT-0195] Start 1st optimization iteration.
    [INFO DRT-0199]   Number of violations = 2959.
+   [INFO DRT-0195] Start 3rd optimization iteration.
+   [INFO DRT-0199]   Number of violations = 16.
+   [INFO DRT-0195] Start 4th guides tiles iteration.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 0 net violations.
+   route: 0 router violations
+
+The routed top (R5, about 88 minutes of detailed routing) has no router or
+antenna violation. Its parasitics were then extracted in a scratch session
+with the kit's extraction rules, both corners loaded as in the ECO stage,
+and read worse than at global route:
+
+=========  ===========  ============  ===========
+Corner     Setup (ps)   Hold (ps)     TNS (ps)
+=========  ===========  ============  ===========
+slow       -119.3       -13.6         -66,808
+fast       +143.6       -4.9          -19.8 (hold)
+=========  ===========  ============  ===========
+
+The ECO stage, ``make final``, the views and the full sign-off run of the
+top were not run in this session. The setup figure is 72 ps worse than
+the global route's after repair (-47.4 ps) and the TNS about 35 times
+larger, so the next step is to read the extracted paths before any ECO
+round.
 
 13. What was not run
 ================================================================================
 
-At the commit that adds section 12, the top's route stage on C7 had
-passed global routing (no overflow) but not detailed routing, so the top
-has no routed database, parasitic extraction,
+The top is routed (R5) without router or antenna violations, but its
+extracted timing misses (-119.3 ps setup, -13.6 ps hold), and it has no
+ECO round, final database, GDS, sign-off extraction,
 DRC, LVS, full sign-off run, flat timing, skew, scan shift or idle power
 figure yet. The project's own scripts on the mover were run again on R4
 (``make own-hpe_mover``): flat timing in 9 sessions, skew 64.1 ps at the
