@@ -11,21 +11,21 @@ four copies of a hardened AXI4 mover partition `hpe_mover`, and 41 SRAM
 macros. It is delivered in a base and a final RTL revision; the final one
 adds zero-subpage handling as a patch in `eco/final/`.
 
-![Mover partition after routing (run R4)](runs/hpe_mover-base-routed.png)
+![Top level after detailed routing, four movers on the south edge (run R5)](runs/hpe-base-routed.png)
 
 **The design is not signed off.** The mover partition is signed off: its
 full sign-off run on run R4 gives SIGNOFF PASS. The top level is placed
-(P7, -40.1 ps) and has its clock tree (C7, -24.8 ps setup and +1.5 ps
-hold with estimated parasitics). Its global routing converged with no
-overflow (-104.5 ps at global route before repair); detailed routing is
-running. The top has no routed database, GDS or full
+(P7, -40.1 ps), has its clock tree (C7, -24.8 ps setup and +1.5 ps hold
+with estimated parasitics) and is routed with no router or antenna
+violation (R5), but its extracted timing misses by 119.3 ps setup and
+13.6 ps hold, and it has no ECO round, GDS or sign-off run yet. The top has no routed database, GDS or full
 sign-off run yet. The RTL is frozen (Specification 1.3). What is closed and
 what is open is listed below.
 
 ## Targets and measured results
 
 Figures come from the commits and runs named in the table and in
-`runs/runs.rst` (flow of `2cf104a` for R4, `27b0a4c` for P7 and C7; the
+`runs/runs.rst` (flow of `2cf104a` for R4, `27b0a4c` for P7, C7 and R5; the
 bench and mutant figures from `4aa8ddb`, where CI passed 14 of 14 steps
 from a clean clone). Timing figures rest on the
 typical-only SRAM views, so they are estimates.
@@ -33,7 +33,7 @@ typical-only SRAM views, so they are estimates.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, mover | 1.0 ns at SS, every mode and corner | setup +9.6 ps, hold +6.8 ps after extraction | R4, sign-off slack |
-| Core clock, top | 1.0 ns at SS | placement -40.1 ps; after the tree -24.8 ps, hold +1.5 ps (estimated parasitics); not routed | P7, C7 |
+| Core clock, top | 1.0 ns at SS | placement -40.1 ps; after the tree -24.8 ps, hold +1.5 ps (estimated parasitics); routed and extracted -119.3 ps, hold -13.6 ps (no ECO yet) | P7, C7, R5 |
 | Collapse of one 2 MiB frame, zero-wait memory | at most 8,300 cycles | 8,225 cycles | bench workload |
 | Host request latency | 5 cycles | 5 cycles, checked on every request | bench latency |
 | Host bubbles under migrating traffic | at most 1 in 32 cycles | 1 in 41.5 (context 0), 1 in 85 to 102 (contexts 1 to 7) | bench latency |
@@ -74,15 +74,15 @@ Closed:
   check passes on the top RTL.
 
 Open, each with its reason in `signoff/pending`:
-- Top routing: the clock-tree databases C3 and C4 could not be globally
-  routed. The band is now taller (P7), the mover pins lead the top's
-  registers by 200 ps at the slow corner so that the AXI4 inputs meet the
-  mover's fast hold constraints without delay cells, and the nets from the
-  south pins to the movers stay out of repair (C7, 142 overflows in a short
-  global route against 105,286 for C5). The route stage's global routing
-  of C7 converged with no overflow; its detailed routing had not ended at
-  the commit of these figures. Every layout check of the top, its
-  flat timing, skew, idle power and scan shift wait for a routed top.
+- Top timing closure: the band is now taller (P7), the mover pins lead the
+  top's registers by 200 ps at the slow corner so that the AXI4 inputs
+  meet the mover's fast hold constraints without delay cells, and the nets
+  from the south pins to the movers stay out of repair (C7). The top then
+  routed with no overflow, router or antenna violation (R5), but its
+  extracted timing reads -119.3 ps setup (TNS -66.8 ns) and -13.6 ps hold,
+  against -47.4 ps at global route. The ECO round, GDS, views and every
+  sign-off check of the top, with its flat timing, skew, idle power and
+  scan shift, are still to come.
 - Final revision: its bench passes all eleven runs and its equivalence
   proofs hold, but it has not been taken through the flow.
 - Three mutant survivors of the top have no test, because no port or
