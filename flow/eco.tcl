@@ -58,6 +58,18 @@ if {$setup_slack >= 0 && $hold_slack >= 0} {
 }
 
 # ------------------------------------------------------------------------------
+# Steps of the level's own
+# ------------------------------------------------------------------------------
+
+# flow/eco_LEVEL.tcl may define before_repair, which runs on the extracted
+# parasitics ahead of the repair
+proc before_repair {} {}
+if {[file exists flow/eco_$level.tcl]} {
+  source flow/eco_$level.tcl
+}
+before_repair
+
+# ------------------------------------------------------------------------------
 # Cells before the repair
 # ------------------------------------------------------------------------------
 

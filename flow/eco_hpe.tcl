@@ -1,0 +1,211 @@
+# ==============================================================================
+# eco_hpe.tcl  Top level's own clock steps in the ECO round
+# ==============================================================================
+
+# flow/eco.tcl sources this file, if it exists, after extraction and calls
+# before_repair ahead of the timing repair. Both steps move clock arrivals on
+# the routed tree, where the extracted parasitics show them:
+#
+# - On the first routed top (R5) one register, ctx_state[7], launched 1,389
+#   of the 1,733 failing paths (TNS -48 ns of -66 ns). Its leaf clock came
+#   at 632.7 ps, the late end of the free-running tree, while its loads in
+#   the gated branches were clocked from 494 ps; its own D input had 232 ps
+#   of setup to spare. Such a register takes its clock from a net higher up
+#   its own tree, so that it launches earlier.
+# - The mover pins came 22 to 47 ps further ahead of the top's registers
+#   than the tree stage aimed at, and axi3_wready missed setup into mover 3.
+#   A mover pin whose inputs miss setup gets tree buffers in front of it,
+#   as many as its inputs' hold at the fast corner allows.
+
+# ------------------------------------------------------------------------------
+# Settings
+# ------------------------------------------------------------------------------
+
+set skew_min_paths     5       ;# failing paths a register must launch
+set skew_max_registers 12
+set skew_max_advance   100.0   ;# ps at the slow corner
+set skew_input_margin  25.0    ;# ps of setup kept at the register's own D
+
+set lead_buffer        BUFx8_ASAP7_75t_L
+set lead_step_slow     25.0    ;# ps a lead buffer adds at the slow corner
+set lead_step_fast     13.0    ;# and at the fast one
+set lead_hold_margin   5.0
+set lead_max_buffers   3
+
+# ------------------------------------------------------------------------------
+# Clock tree helpers
+# ------------------------------------------------------------------------------
+
+proc tree_driver_net {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  set instance [$driver getInst]
+  if {![string match clkbuf* [$instance getName]] && ![string match delaybuf* [$instance getName]]} {
+    return ""
+  }
+  foreach pin [$instance getITerms] {
+    if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+      return [$pin getNet]
+    }
+  }
+  return ""
+}
+
+proc net_driver_arrival {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  return [get_property [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] arrival_max_rise]
+}
+
+# ------------------------------------------------------------------------------
+# Earlier launch for registers that start many failing paths
+# ------------------------------------------------------------------------------
+
+proc advance_launch {} {
+  global block skew_min_paths skew_max_registers skew_max_advance skew_input_margin
+
+  set counts [dict create]
+  set worst  [dict create]
+  set total  [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0] {
+    set start [get_property $path startpoint]
+    if {[get_property $start is_port]} {
+      continue
+    }
+    set cell [get_full_name [get_cells -of_objects $start]]
+    # Names keep the netlist's escapes, as OpenSTA gives them
+    set slack [get_property $path slack]
+    dict incr counts $cell
+    if {![dict exists $total $cell]} {
+      dict set total $cell 0.0
+    }
+    dict set total $cell [expr {[dict get $total $cell] + $slack}]
+    if {![dict exists $worst $cell] || $slack < [dict get $worst $cell]} {
+      dict set worst $cell $slack
+    }
+  }
+
+  # Registers are taken by the total slack of the failing paths they launch
+  set ranked {}
+  dict for {cell count} $counts {
+    if {$count >= $skew_min_paths} {
+      lappend ranked [list $cell $count [dict get $worst $cell] [dict get $total $cell]]
+    }
+  }
+  set ranked [lrange [lsort -real -increasing -index 3 $ranked] 0 [expr {$skew_max_registers - 1}]]
+
+  set moved 0
+  foreach entry $ranked {
+    lassign $entry cell count out_slack sum
+    set instance [sta::sta_to_db_inst [get_cells $cell]]
+    set clock_pin [$instance findITerm CLK]
+    set data_pin [get_pins -quiet "$cell/D"]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL" || ![llength $data_pin]} {
+      puts "eco: $cell launches $count failing paths but has no clock and data pin to move"
+      continue
+    }
+    set in_slack [get_property $data_pin slack_max]
+    set arrival [get_property [get_pins "$cell/CLK"] arrival_max_rise]
+    set desired [expr {-$out_slack + 10.0}]
+    set limit [expr {min($in_slack - $skew_input_margin, $skew_max_advance)}]
+    if {$limit < 20.0} {
+      puts [format "eco: %s launches %d failing paths (worst %.1f ps), its D leaves %.1f ps: kept" \
+              $cell $count $out_slack $in_slack]
+      continue
+    }
+    # Of the nets above the register's own leaf net, the one whose advance
+    # comes nearest the wanted one within the limit
+    set chosen ""
+    set chosen_arrival $arrival
+    set best_error 1e30
+    for {set net [tree_driver_net [$clock_pin getNet]]} {$net ne ""} {set net [tree_driver_net $net]} {
+      set net_arrival [net_driver_arrival $net]
+      if {$net_arrival eq ""} {
+        break
+      }
+      set advance [expr {$arrival - $net_arrival}]
+      if {$advance > $limit} {
+        break
+      }
+      set error [expr {abs($advance - $desired)}]
+      if {$error < $best_error} {
+        set chosen $net
+        set chosen_arrival $net_arrival
+        set best_error $error
+      }
+    }
+    if {$chosen eq "" || $arrival - $chosen_arrival < 15.0} {
+      puts [format "eco: %s launches %d failing paths (worst %.1f ps), no tree net within %.1f ps above its own: kept" \
+              $cell $count $out_slack $limit]
+      continue
+    }
+    $clock_pin disconnect
+    $clock_pin connect $chosen
+    incr moved
+    puts [format "eco: %s launches %d failing paths (worst %.1f ps, D %.1f ps): clock %.1f ps moved to %s at %.1f ps" \
+            $cell $count $out_slack $in_slack $arrival [$chosen getName] $chosen_arrival]
+  }
+  puts "eco: $moved registers launch earlier"
+}
+
+# ------------------------------------------------------------------------------
+# Mover pins whose inputs miss setup
+# ------------------------------------------------------------------------------
+
+proc retard_movers {} {
+  global block lead_buffer lead_step_slow lead_step_fast lead_hold_margin lead_max_buffers
+
+  foreach instance [$block getInsts] {
+    if {![[$instance getMaster] isBlock] || [[$instance getMaster] getName] ne "hpe_mover"} {
+      continue
+    }
+    set name [$instance getName]
+    set setup 1e30
+    set hold 1e30
+    foreach pin [get_pins $name/*] {
+      if {[get_property $pin direction] ne "input" || [get_property $pin lib_pin_name] eq "core_clk"} {
+        continue
+      }
+      set pin_setup [get_property $pin slack_max]
+      set pin_hold  [get_property $pin slack_min]
+      if {$pin_setup ne "INF" && $pin_setup < $setup} {
+        set setup $pin_setup
+      }
+      if {$pin_hold ne "INF" && $pin_hold < $hold} {
+        set hold $pin_hold
+      }
+    }
+    if {$setup == 1e30 || $hold == 1e30} {
+      puts "eco: $name has no timed input"
+      continue
+    }
+    set wanted 0
+    if {$setup < 0} {
+      set wanted [expr {int(ceil(-$setup / $lead_step_slow))}]
+    }
+    set allowed [expr {int(floor(($hold - $lead_hold_margin) / $lead_step_fast))}]
+    set buffers [expr {max(0, min($wanted, $allowed, $lead_max_buffers))}]
+    set pin [$instance findITerm core_clk]
+    lassign [$pin getAvgXY] found x y
+    for {set stage 1} {$stage <= $buffers} {incr stage} {
+      set prefix [string map {. _ / _ [ _ ] _ \\ _} "$name/core_clk"]
+      insert_buffer -load_pins [get_pins $name/core_clk] -buffer_cell $lead_buffer \
+        -location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] + 2.0 * $stage}]] \
+        -buffer_name clkbuf_eco_lead_${prefix}_$stage -net_name clknet_eco_lead_${prefix}_$stage
+      [$pin getNet] setSigType CLOCK
+    }
+    puts [format "eco: %s inputs %.1f ps setup, %.1f ps hold: %d lead buffers" $name $setup $hold $buffers]
+  }
+}
+
+proc before_repair {} {
+  advance_launch
+  retard_movers
+  set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold_slack  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  puts [format "eco: after the clock steps %.1f ps setup, %.1f ps hold" $setup_slack $hold_slack]
+}
