@@ -531,6 +531,14 @@ module hpe_tb;
     return chosen;
   endfunction
 
+  // Line of subpage i in the read slot sweep. Each mover takes 16 slots of
+  // its ring for every subpage of a lone context with no host traffic, so
+  // line 16m + i/32 of the 128 subpages with i/8 mod 4 equal to m lands in
+  // a different slot of mover m, whatever slot the context starts from.
+  function automatic int sweep_line(int i);
+    return MOVER_LINES * ((i / 8) % MOVERS) + i / 32;
+  endfunction
+
   // ===========================================================================
   // Context control
   // ===========================================================================
@@ -1251,6 +1259,19 @@ module hpe_tb;
     finish_context(1, STATE_DONE, 0, 0);
     release_context(0);
     release_context(1);
+
+    // one read error a subpage, in every read slot of every mover. The read
+    // latency keeps enough subpages in flight to use the upper entries too.
+    memory_settings(40, 60, 1, 10, 90, 90, 1);
+    load_context(2, 0, fresh_host_base(), fresh_frame(), '1);
+    for (int i = 0; i < SUBPAGES; i++) begin
+      read_error[{old_page(2, i), 6'(sweep_line(i))}] = i[5] ? DECERR : SLVERR;
+    end
+    write_irq_enable(8'h04);
+    start_context(2, 1);
+    wait_contexts(8'h04, 30000);
+    finish_context(2, STATE_DONE, 1);
+    release_context(2);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1911,7 +1932,9 @@ module hpe_tb;
       fail("subpage 12, written before allocation, was copied without reads");
     end
 
-    // split of zero subpages, then a host write turns one into NEW
+    // split of zero subpages, then a host write turns one into NEW. AW and
+    // W stalls keep zero lines staged for more than one cycle.
+    memory_settings(2, 6, 8, 12, 60, 100, 0);
     start_context(1, 1);
     wait_contexts(8'h02, 8000);
     finish_context(1, STATE_DONE);
@@ -1929,6 +1952,22 @@ module hpe_tb;
     finish_context(1, STATE_DONE);
     release_context(0);
     release_context(1);
+
+    // one nonzero line a subpage, in every read slot of every mover
+    memory_settings(2, 6, 8, 12, 100, 100, 0);
+    frame = fresh_frame();
+    load_context(2, 1, fresh_host_base(), frame, '1);
+    for (int i = 0; i < SUBPAGES; i++) begin
+      logic [33:0] line;
+      line = {frame, 9'(i), 6'(sweep_line(i))};
+      fill_page_zero({frame, 9'(i)});
+      memory_data[line] = line_pattern(KIND_ORIGINAL, line, 19'd0);
+    end
+    write_irq_enable(8'h04);
+    start_context(2, 1);
+    wait_contexts(8'h04, 30000);
+    finish_context(2, STATE_DONE, 1);
+    release_context(2);
     ahb_write(REG_CTRL, 32'h0);
     zero_enable = 0;
   endtask

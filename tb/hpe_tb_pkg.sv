@@ -21,8 +21,10 @@ package hpe_tb_pkg;
   localparam int LATENCY      = 5;
   localparam int GATHER_WAIT  = 16;
 
-  localparam logic [7:0] KIND_ORIGINAL = 8'h0D;
-  localparam logic [7:0] KIND_HOST     = 8'h57;
+  // The two kinds are complements, so every bit of a lane's kind field
+  // carries both values in the copied data
+  localparam logic [7:0] KIND_ORIGINAL = 8'hAD;
+  localparam logic [7:0] KIND_HOST     = 8'h52;
 
   localparam logic [1:0] OKAY   = 2'd0;
   localparam logic [1:0] EXOKAY = 2'd1;
