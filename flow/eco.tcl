@@ -58,18 +58,6 @@ if {$setup_slack >= 0 && $hold_slack >= 0} {
 }
 
 # ------------------------------------------------------------------------------
-# Steps of the level's own
-# ------------------------------------------------------------------------------
-
-# flow/eco_LEVEL.tcl may define before_repair, which runs on the extracted
-# parasitics ahead of the repair
-proc before_repair {} {}
-if {[file exists flow/eco_$level.tcl]} {
-  source flow/eco_$level.tcl
-}
-before_repair
-
-# ------------------------------------------------------------------------------
 # Cells before the repair
 # ------------------------------------------------------------------------------
 
@@ -79,12 +67,28 @@ foreach instance [$block getInsts] {
 }
 
 # ------------------------------------------------------------------------------
+# Steps of the level's own
+# ------------------------------------------------------------------------------
+
+# flow/eco_LEVEL.tcl may define before_repair, which runs on the extracted
+# parasitics ahead of the repair. Cells that it adds are new, so they are
+# legalized with the repair's own.
+proc before_repair {} {}
+if {[file exists flow/eco_$level.tcl]} {
+  source flow/eco_$level.tcl
+}
+before_repair
+
+# ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 
 remove_fillers
 global_route -start_incremental
 
+# With extracted parasitics the resizer cannot rebuffer (RSZ-0075), so long
+# wires with slow edges are buffered by the design repair first
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100 -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 
