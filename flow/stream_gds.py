@@ -27,7 +27,7 @@ lefs += [os.path.join(platform_dir, "lef", f"asap7sc7p5t_28_{flavour}_1x_220121a
 lefs += [os.path.join(platform_dir, "lef", f"{memory}.lef") for memory in memories]
 for stream in block_streams:
     name = os.path.basename(os.path.dirname(stream)).rsplit("-", 1)[0]
-    lefs.append(os.path.join(os.path.dirname(stream), f"{name}.lef"))
+    lefs.append(os.path.abspath(os.path.join(os.path.dirname(stream), f"{name}.lef")))
 
 cell_streams = [os.path.join(platform_dir, "gds", f"asap7sc7p5t_28_{flavour}_220121a.gds") for flavour in flavours]
 
@@ -66,7 +66,10 @@ def copied_cell(source, index, mapping):
         return mapping[index]
     cell = source.cell(index)
     existing = layout.cell(cell.name)
-    if existing is not None and not existing.is_empty() and existing.bbox() == cell.bbox():
+    # The memories are black boxes in every stream, so the top's own serves
+    same = existing is not None and (cell.name in empty_allowed or
+                                     (not existing.is_empty() and existing.bbox() == cell.bbox()))
+    if same:
         mapping[index] = existing.cell_index()
         return mapping[index]
     name = cell.name if existing is None else f"{cell.name}_{source.top_cell().name}"

@@ -82,6 +82,9 @@ reason = "scan flops replace plain flops after the floorplan, and the chains are
 # Crossings
 # ------------------------------------------------------------------------------
 
+# Synthesis names an output register after the parent's net, so the names
+# below are those of the netlist, not of the RTL's own instances
+
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n", "fabric_rst_n"]
@@ -90,7 +93,7 @@ reason = "each reset is asserted asynchronously and released through a two-stage
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_control.u_slave.request"]
+from   = ["u_control.request"]
 reason = "four-phase request of an AHB-Lite access, fabric_clk to core_clk"
 
 [[crossing]]
@@ -100,21 +103,30 @@ reason = "four-phase acknowledge of an AHB-Lite access, core_clk to fabric_clk"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_core_reset.stage2"]
+from   = ["core_reset_n"]
 reason = "the fabric side's view of the core reset, which ends an access with ERROR"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_control.u_regs.interrupt_pending"]
+from   = ["u_control.interrupt_pending"]
 reason = "interrupt status to the irq flop, a level that is held for many fabric cycles"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_control.u_slave.request_address", "u_control.u_slave.request_size",
-          "u_control.u_slave.request_write", "u_control.u_slave.request_write_data"]
+from   = ["u_control.request_address", "u_control.request_size",
+          "u_control.request_write", "u_control.request_write_data"]
 reason = "held stable while the request is high; captured on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_control.u_crossing.response_error", "u_control.u_crossing.response_read_data"]
+from   = ["u_control.response_error", "u_control.response_read_data"]
 reason = "loaded before the acknowledge rises and held while it is high; read on the synchronized acknowledge"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "AHB-Lite SEQ and NONSEQ transfers are served alike by a single-beat slave, so only HTRANS[1] is decoded"
