@@ -823,7 +823,9 @@ Run               Content
                   is allocated, and a recopy round that must wait for such a
                   write to become visible
 ``errors``        SLVERR and DECERR on reads and write responses, ERROR commit
-                  and steering, resume retrying OLD and ERROR subpages
+                  and steering, resume retrying OLD and ERROR subpages, and a
+                  collapse with one failing read in every read slot of every
+                  mover
 ``resets``        each reset alone in mid-traffic and both together, at the
                   minimum lengths, from a random state, in each cycle of a
                   crossing, with an access in the first cycle after each reset,
@@ -846,8 +848,10 @@ Run               Content
 ``zero``          zero collapse jobs without reads, WRITTEN from a host write
                   before allocation and during a zero job, split subpages that
                   commit ZERO next to one with a single nonzero line, a host
-                  write turning ZERO into NEW, and no effect of ZERO_EN and
-                  the ZERO flag in the base revision
+                  write turning ZERO into NEW with AW and W stalls, in the
+                  final revision a split with one nonzero line in every read
+                  slot of every mover, and no effect of ZERO_EN and the ZERO
+                  flag in the base revision
 ================  ==============================================================
 
 The sign-off command runs the testbench on the RTL and on the netlists, and
