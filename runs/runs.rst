@@ -30,6 +30,7 @@ C5     hpe         base  tree       -153.2    -1,158       -2.5   105,286   n/a 
 C7     hpe         base  tree       -24.8     -56.3        +1.5   142       n/a    41,446
 G7     hpe         base  global     -104.5    n/a          +4.7   0         n/a    n/a
 R5     hpe         base  routed     -119.3    -66,808      -13.6  0         0      41,538
+R6     hpe_mover   final routed     +2.9      0            +9.4   0         0      4,917
 =====  ==========  ====  =========  ========  ===========  =====  ========  =====  ==========
 
 2. P1 and P3: mover placement and its port budgets
@@ -414,7 +415,87 @@ the global route's after repair (-47.4 ps) and the TNS about 35 times
 larger, so the next step is to read the extracted paths before any ECO
 round.
 
-13. What was not run
+13. R5 read again: one register behind most of the setup
+================================================================================
+
+The build folder was lost between sessions, so the mover (R4, NUM_THREADS 6)
+and the top (P7 to R5, NUM_THREADS 12) were rebuilt from the same commits'
+flow. Each stage came out with the figures recorded above: the mover's ECO
+stage read +9.6 ps and +6.8 ps, the top's placement -40.1 ps and TNS
+-8,739.6 ps, its tree 793 hold cells and the same four mover leads, its
+global route -47.4 ps after repair, and detailed routing ended with no
+violation. A scratch extraction of R5, one corner loaded a session, read
+-119.0 ps and TNS -66.4 ns at the slow corner, as before.
+
+Of the 1,733 failing endpoints, 1,042 are registers of the in-flight table
+reached from one register, ``ctx_state[7]`` (TNS -48.4 ns). That register
+is clocked from the late end of the free-running tree, while the gated
+branches that hold its loads start about 130 ps earlier:
+
+.. code-block:: text
+
+     632.7 ^ ctx_state[7]$_SDFFE_PN0P_/CLK (SDFHx1_ASAP7_75t_R)
+      40.2 fF  wire16134/Y (BUFx6f_ASAP7_75t_SL)   275.7 ps slew at the next pin
+    1545.5     data arrival time
+     503.0     clock network delay of u_engine.u_inflight.host_base[3] (early)
+     -83.8     slack (VIOLATED)
+
+Mean slow-corner clock arrival of the registers by branch (late delays,
+scratch sessions on the tree database with placement estimates and on R5
+with extracted parasitics) was:
+
+=====================  =========  ===============  ===============
+Branch                 Registers  C7 (ps)          R5 (ps)
+=====================  =========  ===============  ===============
+dispatch gate          820        587.1            582.2 (546 to 642)
+redirect gate          3,526      610.7            580.6 (561 to 634)
+free-running           811        613.8            600.4 (580 to 636)
+mover pins             4 pins     383 to 393       337 to 360
+=====================  =========  ===============  ===============
+
+The whole tree is about 30 ps faster once extracted, the mover pins 36 ps,
+and mover 3's pin 55 ps. The branches' own spread (56 to 96 ps) is
+already there at the tree stage. The register's own D input has 232 ps of
+setup to spare, and its shortest paths out hold by 27.7 ps at the fast
+corner (a scan path) and 84.9 ps (a functional one).
+
+14. R6: the final revision's mover
+================================================================================
+
+R6 is the final revision's mover (the base RTL with the patches of
+``eco/final``), built from synthesis with the base mover's flow and
+floorplan at NUM_THREADS 3. It synthesized to 14,001 cells and placed at
+-21.8 ps (TNS -24.9 ps); the tree added 1,615 hold buffers, detailed
+routing ended with no violation, and the ECO stage's extraction read
++2.9 ps setup and +8.5 ps hold, so no repair was made.
+
+Judged with the base mover's configuration, its rtl check compared the
+netlist with the base RTL and failed. The final revision has a
+configuration of its own (``signoff/hpe_mover_final.toml``), which reads
+the final RTL, freezes the base revision's outline, pins and pin order, and
+drops the two structure entries that only the base revision needs
+(``job_zero`` unread, ``done_zero`` constant). Its first full run caught 24
+of 30 mutants (80%, bar 85%). Two bench faults let five of them pass: both
+data kinds had bit 7 of every lane's kind field at 0, so a stuck data
+bit 63 went unseen, and no run gave a failing read or a nonzero line to
+every read slot. With both mended, 29 of 30 are caught (base mover also 29
+of 30). The survivor holds ``busy`` at 1, which only keeps the idle
+mover's root clock gate open; no port or register shows it.
+
+The run with the mended bench (``signoff run signoff/hpe_mover_final.toml
+--record``, NUM_THREADS 2 for the checks) gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS hpe_mover-final: 28 passed; not applicable: antenna,
+   rebuilt, levels, goals, faults, record
+   figures: setup_slack_ns=0.002853 hold_slack_ns=0.009446 power_mw=32.14
+            cell_area_um2=2626.4 wire_length_um=1.3199e+05
+
+Its figures are in ``runs/signoff.csv``. The SRAM timing views are typical
+only, so the slack figures are estimates.
+
+15. What was not run
 ================================================================================
 
 The top is routed (R5) without router or antenna violations, but its
