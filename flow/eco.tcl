@@ -66,18 +66,14 @@ foreach instance [$block getInsts] {
   dict set before_cells [$instance getName] [[$instance getMaster] getName]
 }
 
-# ------------------------------------------------------------------------------
-# Steps of the level's own
-# ------------------------------------------------------------------------------
-
-# flow/eco_LEVEL.tcl may define before_repair, which runs on the extracted
-# parasitics ahead of the repair. Cells that it adds are new, so they are
-# legalized with the repair's own.
-proc before_repair {} {}
-if {[file exists flow/eco_$level.tcl]} {
-  source flow/eco_$level.tcl
+# Clock nets and their pins, so that the tree's wires stay where the ECO
+# leaves a net's pins alone
+set clock_pins [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    dict set clock_pins [$net getName] [lsort [lmap pin [$net getITerms] {string cat [[$pin getInst] getName]/[[$pin getMTerm] getName]}]]
+  }
 }
-before_repair
 
 # ------------------------------------------------------------------------------
 # Repair
@@ -85,6 +81,23 @@ before_repair
 
 remove_fillers
 global_route -start_incremental
+
+# flow/eco_LEVEL.tcl may define before_repair, which runs on the extracted
+# parasitics ahead of the repair. Cells that it adds are new, so they are
+# legalized with the repair's own, and it runs inside the incremental global
+# route: two mover lead nets made ahead of it got no guide and no wire in the
+# first ECO round, with no router violation.
+proc before_repair {} {}
+if {[file exists flow/eco_$level.tcl]} {
+  source flow/eco_$level.tcl
+}
+before_repair
+
+# One tie cell of each kind drove the whole level (27 loads across the top,
+# 1.14 ns of slew on R5), so each load gets its own
+foreach tie_pin {TIEHIx1_ASAP7_75t_R/H TIELOx1_ASAP7_75t_R/L} {
+  repair_tie_fanout -separation 0.5 [lindex [get_lib_pins */$tie_pin] 0]
+}
 
 # With extracted parasitics the resizer cannot rebuffer (RSZ-0075), so long
 # wires with slow edges are buffered by the design repair first
@@ -110,10 +123,18 @@ foreach instance $unchanged {
 
 # The router met the kept wires of untouched nets as broken (2,500 nets with
 # pins not visited) once the guides were new, so every signal wire is routed
-# again along the new guides
+# again along the new guides. Routed afresh, the tree's wires moved its
+# arrivals by up to 25 ps after hold repair (-31.1 ps at the fast corner in
+# the first ECO round), so a clock net keeps its wires while its pins stay.
 set rerouted 0
+set kept_clock 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[$net getSigType] eq "CLOCK" && [dict exists $clock_pins [$net getName]] &&
+      [dict get $clock_pins [$net getName]] eq [lsort [lmap pin [$net getITerms] {string cat [[$pin getInst] getName]/[[$pin getMTerm] getName]}]]} {
+    incr kept_clock
     continue
   }
   set wire [$net getWire]
@@ -122,7 +143,7 @@ foreach net [$block getNets] {
   }
   incr rerouted
 }
-puts "eco: $rerouted nets to route again"
+puts "eco: $rerouted nets to route again, $kept_clock clock nets keep their wires"
 
 global_route -end_incremental -congestion_report_file $build/reports/6_eco_congestion.rpt
 
@@ -140,6 +161,21 @@ detailed_route \
   -verbose 1
 
 check_antennas -report_file $build/reports/6_eco_antennas.rpt
+
+# The router reports no violation for a net that it never routed
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted]} {
+  write_db $build/6_eco_unrouted.odb
+  error "eco: [llength $unrouted] nets have no wires: [lrange $unrouted 0 9]"
+}
 
 write_db $build/6_eco.odb
 

@@ -16,6 +16,10 @@
 #   than the tree stage aimed at, and axi3_wready missed setup into mover 3.
 #   A mover pin whose inputs miss setup gets tree buffers in front of it,
 #   as many as its inputs' hold at the fast corner allows.
+# - The tree builder put a few flops up to 100 um from their leaf buffer
+#   (candidate[0] of the dispatcher: 108.6 ps of clock slew, 34 ps of wire,
+#   and the worst setup path of the first ECO round). Such a flop moves to
+#   the nearest leaf of its own branch.
 
 # ------------------------------------------------------------------------------
 # Settings
@@ -25,6 +29,8 @@ set skew_min_paths     5       ;# failing paths a register must launch
 set skew_max_registers 12
 set skew_max_advance   100.0   ;# ps at the slow corner
 set skew_input_margin  25.0    ;# ps of setup kept at the register's own D
+
+set clock_pin_slew     55.0    ;# ps at the slow corner, over which a flop changes leaf
 
 set lead_buffer        BUFx8_ASAP7_75t_L
 set lead_step_slow     25.0    ;# ps a lead buffer adds at the slow corner
@@ -51,6 +57,22 @@ proc tree_driver_net {net} {
     }
   }
   return ""
+}
+
+# The clock gate above a tree net, or the tree's root net
+proc tree_branch {net} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      return [$driver getInst]
+    }
+    set above [tree_driver_net $net]
+    if {$above eq ""} {
+      return $net
+    }
+    set net $above
+  }
+  return $net
 }
 
 proc net_driver_arrival {net} {
@@ -202,7 +224,79 @@ proc retard_movers {} {
   }
 }
 
+# ------------------------------------------------------------------------------
+# Flops far from their leaf buffer
+# ------------------------------------------------------------------------------
+
+proc nearer_leaves {} {
+  global block clock_pin_slew
+
+  set leaves [dict create]
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || ![string match clkbuf_leaf* [[$driver getInst] getName]]} {
+      continue
+    }
+    dict lappend leaves [tree_branch $net] [list $net [$driver getInst] [net_driver_arrival $net]]
+  }
+
+  set moved 0
+  foreach instance [$block getInsts] {
+    set master [$instance getMaster]
+    if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    set clock_pin [$instance findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+      continue
+    }
+    set sta_pin [get_pins -quiet "[$instance getName]/CLK"]
+    if {![llength $sta_pin]} {
+      continue
+    }
+    set slew [get_property $sta_pin slew_max]
+    if {$slew eq "" || $slew <= $clock_pin_slew} {
+      continue
+    }
+    set net [$clock_pin getNet]
+    set branch [tree_branch $net]
+    if {![dict exists $leaves $branch]} {
+      continue
+    }
+    set arrival [net_driver_arrival $net]
+    lassign [$instance getLocation] x y
+    set best ""
+    set best_distance 1e30
+    foreach entry [dict get $leaves $branch] {
+      lassign $entry leaf buffer leaf_arrival
+      if {$leaf eq $net || $leaf_arrival eq "" || abs($leaf_arrival - $arrival) > 15.0} {
+        continue
+      }
+      lassign [$buffer getLocation] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    lassign [[[$net getFirstOutput] getInst] getLocation] own_x own_y
+    set own_distance [expr {abs($own_x - $x) + abs($own_y - $y)}]
+    if {$best eq "" || $best_distance >= $own_distance / 2} {
+      puts [format "eco: %s has %.1f ps clock slew, %.1f um from its leaf, no leaf of its branch within half that" \
+              [$instance getName] $slew [ord::dbu_to_microns $own_distance]]
+      continue
+    }
+    $clock_pin disconnect
+    $clock_pin connect $best
+    incr moved
+    puts [format "eco: %s has %.1f ps clock slew, %.1f um from its leaf: moved to %s, %.1f um away" \
+            [$instance getName] $slew [ord::dbu_to_microns $own_distance] [$best getName] [ord::dbu_to_microns $best_distance]]
+  }
+  puts "eco: $moved flops moved to a nearer leaf"
+}
+
 proc before_repair {} {
+  nearer_leaves
   advance_launch
   retard_movers
   set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
