@@ -7,7 +7,7 @@ hpe_mover,excepted_endpoints,0
 hpe_mover,exceptions,3
 hpe_mover,hold_slack_ns,0.006778
 hpe_mover,period_ns,1
-hpe_mover,power_mw,32.0029
+hpe_mover,power_mw,32.0016
 hpe_mover,setup_slack_ns,0.009629
 hpe_mover,synth_cells,12361
 hpe_mover,timed_endpoints,16659
