@@ -31,6 +31,7 @@ C7     hpe         base  tree       -24.8     -56.3        +1.5   142       n/a 
 G7     hpe         base  global     -104.5    n/a          +4.7   0         n/a    n/a
 R5     hpe         base  routed     -119.3    -66,808      -13.6  0         0      41,538
 R6     hpe_mover   final routed     +2.9      0            +9.4   0         0      4,917
+E1     hpe         base  ECO        -117.9    -19,250      -31.1  0         0      41,604
 =====  ==========  ====  =========  ========  ===========  =====  ========  =====  ==========
 
 2. P1 and P3: mover placement and its port budgets
@@ -495,15 +496,90 @@ The run with the mended bench (``signoff run signoff/hpe_mover_final.toml
 Its figures are in ``runs/signoff.csv``. The SRAM timing views are typical
 only, so the slack figures are estimates.
 
-15. What was not run
+15. E1: the first ECO round
 ================================================================================
 
-The top is routed (R5) without router or antenna violations, but its
-extracted timing misses (-119.3 ps setup, -13.6 ps hold), and it has no
-ECO round, final database, GDS, sign-off extraction,
-DRC, LVS, full sign-off run, flat timing, skew, scan shift or idle power
-figure yet. The project's own scripts on the mover were run again on R4
-(``make own-hpe_mover``): flat timing in 9 sessions, skew 64.1 ps at the
-slow corner, utilization 50.6%, SLVT 0.2%, scan shift of 4 chains and idle
-power 0.09% of copy power, all passing. The final revision has not been
-taken through the flow.
+The ECO stage (``flow/eco.tcl`` with the top's own clock steps in
+``flow/eco_hpe.tcl``, NUM_THREADS 12, about 50 minutes, 29 GB) works on the
+extracted parasitics of R5. Its clock steps took the clock of
+``ctx_state[7]``, ``ctx_state[6]`` and ``tracker_access_word[4]`` from a
+net higher up their own tree (86, 86 and 63 ps earlier), and put one lead
+buffer in front of each mover pin. The design repair then buffered 351
+nets with slow edges (487 buffers), the setup repair resized 1,064 cells
+and cloned 28 (on extracted parasitics it could not rebuffer, RSZ-0075),
+and the hold repair added 173 buffers. Every signal and clock wire was
+then routed again; detailed routing went from 2,034 to 0 violations in
+three passes.
+
+=====================  ===========  ===========  ===========  ===========
+Figure                 R5           E1 before    E1 after     E1 routed
+                                    repair       repair       and extracted
+=====================  ===========  ===========  ===========  ===========
+Setup, SS (ps)         -119.0       -108.3       -90.2        -117.9
+Setup TNS, SS (ns)     -66.4        n/a          n/a          -19.7
+Hold, FF (ps)          -4.9         -24.7        n/a          -31.1
+=====================  ===========  ===========  ===========  ===========
+
+The worst setup path is now launched by ``u_dispatcher.candidate[0]``, a
+flop 22.5 um from its leaf buffer whose clock pin sees 108.6 ps of slew;
+the nearer leaves of its branch arrive 37 ps later, so it keeps its leaf.
+The worst hold path is a scan path into ``u_gather_port.dispatch_word[7]``,
+whose capture branch came 25 ps later once the tree's nets were routed
+afresh after the hold repair.
+
+The sign-off run of E1 found two faults of the round itself: the lead nets
+of movers 0 and 3 had no wires (LVS opens, nets without parasitics), since
+they were made before the incremental global route and got no guide, and
+the router reported no violation for them. The single tie cell of each kind
+also drove its loads across the whole die (1.25 ns of slew at the movers'
+reset synchronizers). The next round therefore makes its own changes inside
+the incremental global route, gives each tie load its own tie cell, keeps
+the wires of every clock net whose pins it leaves alone, and stops if any
+net with two or more pins has no wire; run on the E1 database, that last
+check lists exactly the two lead nets.
+
+The full sign-off run of E1 (``signoff run signoff/hpe.toml``, NUM_THREADS
+10 for the checks, 27 minutes) ended:
+
+.. code-block:: text
+
+   SIGNOFF FAIL hpe (not signed off): 17 passed; failed: gatesim, routing,
+   power, ir, drc, lvs, parasitics, goals; open: slack, clocks, electrical,
+   levels, record
+   figures: setup_slack_ns=-0.11789 hold_slack_ns=-0.031063 power_mw=41.544
+            cell_area_um2=5318.6 wire_length_um=5.8481e+05
+
+Of the failed checks, gatesim, power, ir, drc (160 of 800 windows drawn),
+goals and the levels check (once the mover's own run had been made again)
+failed only because their pending rows were still listed, and the rows are
+dropped. Routing, lvs and parasitics fail on the two lead nets. Electrical
+also lists 4,542 AXI4 ports with no buffer between the port and the mover
+pin: the movers stand flush with the south edge, so no row lies between,
+and a port buffer needs a floorplan change. Clocks lists seven register
+clock pins over the 60 ps slew limit at the typical corner, among them the
+two ``ctx_state`` registers that the round tied to an upper tree net.
+
+The project's own scripts on E1 (``make own-hpe`` and its parts):
+
+==================  ==========================================  ========
+Script              Result                                      Verdict
+==================  ==========================================  ========
+reset_xcheck        29 outputs known for 64 cycles after reset  PASS
+flat_sta, timing    setup -124.7 ps (SS), hold -31.1 ps (FF)    FAIL
+flat_sta, skew      99.1 ps SS, 85.7 ps TT, 78.8 ps FF          FAIL
+level_targets       SLVT 10.7% of the top's cells, 4.2% of all  PASS
+scan_shift          21 chains through both levels               PASS
+==================  ==========================================  ========
+
+Both flat_sta results fail also because the two lead nets have no
+parasitics. Over all 19,293 registers of both levels the skew stays within
+100 ps at every corner.
+
+16. What was not run
+================================================================================
+
+The top has a routed database, GDS and a full sign-off run (E1), which
+fails; its timing, the AXI4 port buffers and the open lead nets are open.
+Its idle power script was still compiling the top's netlist when this
+record was written, and has no figure. The final revision's top has not
+been taken through the flow; the final mover (R6) is signed off.

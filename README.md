@@ -13,41 +13,44 @@ adds zero-subpage handling as a patch in `eco/final/`.
 
 ![Top level after detailed routing, four movers on the south edge (run R5)](runs/hpe-base-routed.png)
 
-**The design is not signed off.** The mover partition is signed off: its
-full sign-off run on run R4 gives SIGNOFF PASS. The top level is placed
-(P7, -40.1 ps), has its clock tree (C7, -24.8 ps setup and +1.5 ps hold
-with estimated parasitics) and is routed with no router or antenna
-violation (R5), but its extracted timing misses by 119.3 ps setup and
-13.6 ps hold, and it has no ECO round, GDS or sign-off run yet. The top has no routed database, GDS or full
-sign-off run yet. The RTL is frozen (Specification 1.3). What is closed and
-what is open is listed below.
+**The design is not signed off.** Both revisions of the mover partition
+are signed off: the base mover (run R4) and the final mover (run R6) each
+give SIGNOFF PASS in a full sign-off run. The base top level is placed
+(P7), has its clock tree (C7), is routed (R5) and has had one ECO round
+(E1), with GDS and a full sign-off run of both modes, which fails: setup
+misses by 117.9 ps and hold by 31.1 ps, the AXI4 ports have no port
+buffers, and two clock nets of the ECO round were left unrouted. The RTL is
+frozen (Specification 1.3). What is closed and what is open is listed
+below.
 
 ## Targets and measured results
 
-Figures come from the commits and runs named in the table and in
-`runs/runs.rst` (flow of `2cf104a` for R4, `27b0a4c` for P7, C7 and R5; the
-bench and mutant figures from `4aa8ddb`, where CI passed 14 of 14 steps
-from a clean clone). Timing figures rest on the
-typical-only SRAM views, so they are estimates.
+Figures come from the runs named in the table, described in
+`runs/runs.rst`: R4 from the flow of `2cf104a`, P7, C7 and R5 from
+`27b0a4c` (rebuilt unchanged from the same flow at `50d16c4`), R6 and E1
+from the flow of `95abda4` and its parent commits, the bench and mutant
+figures from `fad54be`. The last CI run from a clean clone passed at
+`4aa8ddb`. Timing figures rest on the typical-only SRAM views, so they are
+estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, mover | 1.0 ns at SS, every mode and corner | setup +9.6 ps, hold +6.8 ps after extraction | R4, sign-off slack |
-| Core clock, top | 1.0 ns at SS | placement -40.1 ps; after the tree -24.8 ps, hold +1.5 ps (estimated parasitics); routed and extracted -119.3 ps, hold -13.6 ps (no ECO yet) | P7, C7, R5 |
+| Core clock, mover | 1.0 ns at SS, every mode and corner | base setup +9.6 ps, hold +6.8 ps; final +2.9 ps, +9.4 ps | R4, R6 sign-off slack |
+| Core clock, top | 1.0 ns at SS | placement -40.1 ps; routed -119.0 ps; after one ECO round setup -117.9 ps (654 endpoints), hold -31.1 ps at FF | P7, R5, E1 sign-off slack |
 | Collapse of one 2 MiB frame, zero-wait memory | at most 8,300 cycles | 8,225 cycles | bench workload |
 | Host request latency | 5 cycles | 5 cycles, checked on every request | bench latency |
 | Host bubbles under migrating traffic | at most 1 in 32 cycles | 1 in 41.5 (context 0), 1 in 85 to 102 (contexts 1 to 7) | bench latency |
-| Mover cells, base / final | 19,300 / 21,000 planned | 12,361 / 14,001 synthesized, 15,118 routed (base) | synthesis, R3 |
-| Top cells of its own, base | 16,000 planned | 32,710 synthesized | synthesis |
+| Mover cells, base / final | 19,300 / 21,000 planned | 12,361 / 14,001 synthesized, 15,118 / 16,842 routed | synthesis, R3, R6 |
+| Top cells of its own, base | 16,000 planned | 32,538 synthesized, 37,921 routed; 98,149 with the four movers | synthesis, E1 |
 | Mover starting utilization, final / base | 55% / near 51% | 55.0% / 50.6% | P3, `scripts/level_targets.py` |
-| SLVT share | at most 28% of cells | mover 0.2% routed (R1); top 0% at synthesis | R1, synthesis |
+| SLVT share | at most 28% of cells | mover 0.2% (R4), 0.3% (R6); top 10.7%, both levels 4.2% | `scripts/level_targets.py` on R4, R6, E1 |
 | Channels between movers | at most 12 um | 10.8 um | P7 floorplan |
 | Outline | about 3.5:1 | 499.0 x 150.9 um, 3.31:1 (band raised for routing, Specification 7.3) | P7 floorplan |
-| Core clock skew across the hierarchy | at most 100 ps | mover alone 64.1 ps; top not measured | `scripts/clock_skew.tcl` on R4 |
+| Core clock skew across the hierarchy | at most 100 ps | 99.1 ps SS, 85.7 ps TT, 78.8 ps FF over 19,293 registers (check fails on two nets without parasitics) | `scripts/flat_sta.py` on E1 |
 | Idle standard-cell power | at most 15% of copy power | mover 0.09% (7.85 mW copying); top not measured | `scripts/idle_power.py` on R4 |
-| Static IR drop | 1.0% mover, 2.0% top | mover passes sign-off's ir; top not measured | R4 |
+| Static IR drop | 1.0% mover, 2.0% top | both levels pass sign-off's ir | R4, E1 |
 | Coverage | 90% of lines and branches | 99.5% lines, 98.8% branches | sign-off coverage in CI at `ba572ec` |
-| Mutants | 26 of 30, 14 of 20 in control | top 28 of 30 and 19 of 20; mover passes | sign-off mutants in CI at `4aa8ddb`, R4 |
+| Mutants | 26 of 30, 14 of 20 in control | top passes (E1 run); mover 29 of 30 in both revisions | sign-off mutants at `fad54be` |
 | Final equals base with the enable off | proof | proved at both levels (equiv_induct and ABC dprove) | `scripts/equiv_final.sh` |
 
 The synthesized cell counts differ from the plan's estimates: the mover
@@ -62,46 +65,58 @@ Closed:
   the Murphi models (`make model`, outside CI) and the Python reference model.
 - Full RTL of both levels, frozen; the final revision's patches for both
   levels with their equivalence proofs.
-- The testbench: eleven runs pass on both revisions' RTL, on the RTL as
-  Yosys reads it and on the mover's netlists from every start, with 99.5%
-  line coverage; mutants pass their bars at both levels.
-- The mover partition: synthesis, scan, floorplan, clock tree, routing to
-  zero violations, GDS and views, and a full sign-off run with SIGNOFF PASS
-  (27 checks, run R4). Its figures are recorded in `runs/signoff.csv`.
+- The testbench: its runs pass on both revisions' RTL, on the RTL as Yosys
+  reads it and on the netlists, with 99.5% line coverage; mutants pass
+  their bars at both levels and in both revisions of the mover.
+- The mover partition in both revisions: synthesis, scan, floorplan, clock
+  tree, routing to zero violations, GDS and views, and a full sign-off run
+  with SIGNOFF PASS (R4 base, R6 final). Figures in `runs/signoff.csv`.
 - The project's own scripts (flat timing, skew, level targets, scan shift,
   idle power, the reset check), each with a bad input that it fails on
-  (`make own-selftests`). All pass on the mover of run R4, and the reset
-  check passes on the top RTL.
+  (`make own-selftests`). All pass on both movers.
+- The top's first full pass: floorplan, scan chains (21 chains shifted
+  through both levels), clock tree, routing, one ECO round, GDS and a full
+  sign-off run of both modes (E1). Of its checks, drc (160 of 800 windows
+  drawn), grid, ir, equiv, rtl, crossings, structure, gatesim, bench,
+  coverage, mutants, power, macros, corners, placement, constraints and
+  levels pass.
 
-Open, each with its reason in `signoff/pending`:
-- Top timing closure: the band is now taller (P7), the mover pins lead the
-  top's registers by 200 ps at the slow corner so that the AXI4 inputs
-  meet the mover's fast hold constraints without delay cells, and the nets
-  from the south pins to the movers stay out of repair (C7). The top then
-  routed with no overflow, router or antenna violation (R5), but its
-  extracted timing reads -119.3 ps setup (TNS -66.8 ns) and -13.6 ps hold,
-  against -47.4 ps at global route. The ECO round, GDS, views and every
-  sign-off check of the top, with its flat timing, skew, idle power and
-  scan shift, are still to come.
-- Final revision: its bench passes all eleven runs and its equivalence
-  proofs hold, but it has not been taken through the flow.
-- Three mutant survivors of the top have no test, because no port or
-  register shows them under the specification: the AHB-Lite payload clear
-  (its registers are read only after a new transfer loads them), mover 3's
-  clock gate term (idle power only, which the bench cannot see), and an
+Open, each with its reason in `signoff/pending` where sign-off judges it:
+- Top timing: after one ECO round (E1) setup misses by 117.9 ps at SS (654
+  endpoints, TNS -19.25 ns) and hold by 31.1 ps at FF. The ECO round moves
+  the launch clock of registers that start many failing paths and re-aims
+  the mover pins, but on extracted parasitics the resizer cannot rebuffer,
+  and routing the tree's nets afresh moved a capture branch by 25 ps.
+- Two lead nets that the ECO round added in front of mover pins 0 and 3
+  were never routed (routing, lvs and parasitics fail on them). The ECO
+  stage now makes its changes inside the incremental global route and
+  stops on any unrouted net; its next round has not been judged yet.
+- Electrical: the 4,542 AXI4 ports run straight into the mover pins with
+  no port buffer, because the movers stand flush with the south edge and
+  no rows lie between them; this needs a floorplan change. Tie cells drove
+  loads across the die (17 pins over the slew limit), which the ECO stage
+  now mends. Clocks: seven register clock pins over the 60 ps slew limit
+  at TT.
+- The top's flat timing and skew scripts fail on the two unrouted nets
+  (skew itself is 99.1 ps at SS, within the 100 ps limit); its idle power
+  has no figure yet.
+- Final revision of the top: its bench passes and its equivalence proofs
+  hold, but it has not been taken through the flow.
+- One mutant survives in each mover revision (`busy` held at 1), which only
+  keeps an idle mover's clock gate open and shows at no port or register.
+  Three mutant survivors of the top have no test, for the same reason: the
+  AHB-Lite payload clear (its registers are read only after a new transfer
+  loads them), mover 3's clock gate term (idle power only), and an
   inverted bit of an in-flight entry's recopy countdown (it can only delay
   a recopy by up to about 16 cycles, which section 5.4 of the interface
-  specification allows). The gather port's wait count survivor is now
-  caught by the latency run, which also drives the dispatcher's walk over
-  invalid entries.
-- Host bubbles during that walk: with every cycle's request in a migrating
-  context, the walk over invalid gather entries after the last valid
-  subpage gives about one bubble in 24 cycles (63 in 1,500), against the
-  one in 32 that the requirements and the interface specification section
-  5.7 state for migrating traffic. The latency run prints the walk's rate
-  and checks only the bubbles' spacing (at least 18 cycles) there; the
-  bound of one in 32 is met during the copy. Neither the RTL nor the
-  specification has been changed for it.
+  specification allows).
+- Host bubbles during the dispatcher's walk over invalid gather entries:
+  with every cycle's request in a migrating context, about one bubble in
+  24 cycles (63 in 1,500), against the one in 32 that the requirements and
+  the interface specification section 5.7 state for migrating traffic.
+  The latency run prints the walk's rate and checks only the bubbles'
+  spacing (at least 18 cycles) there; the bound of one in 32 is met during
+  the copy. Neither the RTL nor the specification has been changed for it.
 
 ## Building and testing
 
@@ -117,12 +132,14 @@ placement with its stage checks, the floorplan check, and `signoff run
 | `make place LEVEL=hpe REV=base` | the top, which needs the mover's views |
 | `make model` | both Murphi models (rumur, a few minutes) |
 | `make bench` | the testbench through `signoff run --only design,bench` |
-| `make views LEVEL=hpe_mover` | the mover to GDS and hand-off views; `make final LEVEL=hpe` for the top |
+| `make views LEVEL=hpe_mover` | the mover to GDS and hand-off views; `make final LEVEL=hpe NUM_THREADS=12` for the top |
 | `make own LEVEL=...` | the project's own sign-off scripts; `make own-selftests` feeds them bad inputs |
-| `signoff run signoff/hpe_mover.toml` | the full sign-off run of a level (minutes to an hour) |
+| `signoff run signoff/hpe_mover.toml` | the full sign-off run of a level (about 25 minutes); `hpe_mover_final.toml`, `hpe.toml` and `hpe_final.toml` for the others |
 
-A stage is rebuilt when the content of its inputs changes. `build/` is the
-work folder and is not committed.
+A stage is rebuilt when the content of its inputs or its settings change,
+the thread count included: the recorded runs were made with NUM_THREADS 6
+for the base mover, 3 for the final mover and 12 for the top. `build/` is
+the work folder and is not committed.
 
 ## Tools
 
