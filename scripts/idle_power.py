@@ -89,7 +89,11 @@ module power_window_tb;
 
   hpe_tb bench ();
 
+  // Flops of a netlist start at random values, so the window opens only
+  // after the core reset has been asserted and released
   initial begin
+    wait (bench.core_rst_n === 1'b0);
+    wait (bench.core_rst_n === 1'b1);
     wait (|bench.arvalid);
     $display("WINDOW START %0.3f", $realtime);
     $dumpfile("{saif}");
@@ -178,6 +182,8 @@ def simulate(arguments, name, bench_text, top, files, plusargs):
     if "START" not in times or "END" not in times or not (build / f"{name}.saif").is_file():
         fail(f"the {name} run ended outside its window, see {build / 'simulation.log'}")
     start, end = float(times["START"]), float(times["END"])
+    if end <= start:
+        fail(f"the {name} run's window is empty ({start:.1f} to {end:.1f} ns), see {build / 'simulation.log'}")
     saif = window_saif(build / f"{name}.saif", start, end, top)
     print(f"{name:8s} window {start:.1f} to {end:.1f} ns ({(end - start) / CORE_PERIOD_NS:.0f} core cycles)")
     return saif
