@@ -22,7 +22,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 # Settings
 # ------------------------------------------------------------------------------
 
-set hold_margin      15   ;# sign-off's extraction read 8 ps less hold than the flow's
+set hold_margin      30   ;# the tree's nets, routed again, moved arrivals by up to 25 ps
 set fill_cells       {}
 set route_iterations 64
 
@@ -64,15 +64,6 @@ if {$setup_slack >= 0 && $hold_slack >= 0} {
 set before_cells [dict create]
 foreach instance [$block getInsts] {
   dict set before_cells [$instance getName] [[$instance getMaster] getName]
-}
-
-# Clock nets and their pins, so that the tree's wires stay where the ECO
-# leaves a net's pins alone
-set clock_pins [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK"} {
-    dict set clock_pins [$net getName] [lsort [lmap pin [$net getITerms] {string cat [[$pin getInst] getName]/[[$pin getMTerm] getName]}]]
-  }
 }
 
 # ------------------------------------------------------------------------------
@@ -123,18 +114,12 @@ foreach instance $unchanged {
 
 # The router met the kept wires of untouched nets as broken (2,500 nets with
 # pins not visited) once the guides were new, so every signal wire is routed
-# again along the new guides. Routed afresh, the tree's wires moved its
-# arrivals by up to 25 ps after hold repair (-31.1 ps at the fast corner in
-# the first ECO round), so a clock net keeps its wires while its pins stay.
+# again along the new guides. With the tree's wires kept, the top's router
+# ended its first pass at 73,978 violations and stopped (DRT-0206), so the
+# clock nets are routed again too.
 set rerouted 0
-set kept_clock 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  if {[$net getSigType] eq "CLOCK" && [dict exists $clock_pins [$net getName]] &&
-      [dict get $clock_pins [$net getName]] eq [lsort [lmap pin [$net getITerms] {string cat [[$pin getInst] getName]/[[$pin getMTerm] getName]}]]} {
-    incr kept_clock
     continue
   }
   set wire [$net getWire]
@@ -143,7 +128,7 @@ foreach net [$block getNets] {
   }
   incr rerouted
 }
-puts "eco: $rerouted nets to route again, $kept_clock clock nets keep their wires"
+puts "eco: $rerouted nets to route again"
 
 global_route -end_incremental -congestion_report_file $build/reports/6_eco_congestion.rpt
 
