@@ -569,17 +569,33 @@ flat_sta, timing    setup -124.7 ps (SS), hold -31.1 ps (FF)    FAIL
 flat_sta, skew      99.1 ps SS, 85.7 ps TT, 78.8 ps FF          FAIL
 level_targets       SLVT 10.7% of the top's cells, 4.2% of all  PASS
 scan_shift          21 chains through both levels               PASS
+idle_power          idle 2.29 mW, 5.11% of 44.84 mW copying     PASS
 ==================  ==========================================  ========
 
 Both flat_sta results fail also because the two lead nets have no
-parasitics. Over all 19,293 registers of both levels the skew stays within
+parasitics. The idle power script first measured a window of no cycles on
+the top, because the netlist's flops start at random values and raised
+``arvalid`` and ``irq`` at time 0; its window now opens after the core
+reset, and an empty window fails. Over all 19,293 registers of both levels the skew stays within
 100 ps at every corner.
 
-16. What was not run
+16. E2: a round that kept the tree's wires
+================================================================================
+
+The second round made its changes inside the incremental global route,
+gave each tie load its own tie cell (26 TIEHI and 12 TIELO), gave each
+register that it clocks earlier a leaf buffer of its own (six registers),
+and kept the wires of the 617 clock nets whose pins it left alone, so that
+the hold repair would hold after routing. Detailed routing then ended its
+first pass at 73,978 violations (2,034 in E1) and stopped with DRT-0206
+(checkConnectivity), so the round has no database. The next round routes
+every net again, as E1 did, with a hold margin of 30 ps for the arrivals
+that this moves.
+
+17. What was not run
 ================================================================================
 
 The top has a routed database, GDS and a full sign-off run (E1), which
 fails; its timing, the AXI4 port buffers and the open lead nets are open.
-Its idle power script was still compiling the top's netlist when this
-record was written, and has no figure. The final revision's top has not
-been taken through the flow; the final mover (R6) is signed off.
+The final revision's top has not been taken through the flow; the final
+mover (R6) is signed off.

@@ -47,7 +47,7 @@ estimates.
 | Channels between movers | at most 12 um | 10.8 um | P7 floorplan |
 | Outline | about 3.5:1 | 499.0 x 150.9 um, 3.31:1 (band raised for routing, Specification 7.3) | P7 floorplan |
 | Core clock skew across the hierarchy | at most 100 ps | 99.1 ps SS, 85.7 ps TT, 78.8 ps FF over 19,293 registers (check fails on two nets without parasitics) | `scripts/flat_sta.py` on E1 |
-| Idle standard-cell power | at most 15% of copy power | mover 0.09% (7.85 mW copying); top not measured | `scripts/idle_power.py` on R4 |
+| Idle standard-cell power | at most 15% of copy power | mover 0.09% (7.85 mW copying); top 5.11% (44.84 mW copying) | `scripts/idle_power.py` on R4, E1 |
 | Static IR drop | 1.0% mover, 2.0% top | both levels pass sign-off's ir | R4, E1 |
 | Coverage | 90% of lines and branches | 99.5% lines, 98.8% branches | sign-off coverage in CI at `ba572ec` |
 | Mutants | 26 of 30, 14 of 20 in control | top passes (E1 run); mover 29 of 30 in both revisions | sign-off mutants at `fad54be` |
@@ -98,8 +98,8 @@ Open, each with its reason in `signoff/pending` where sign-off judges it:
   now mends. Clocks: seven register clock pins over the 60 ps slew limit
   at TT.
 - The top's flat timing and skew scripts fail on the two unrouted nets
-  (skew itself is 99.1 ps at SS, within the 100 ps limit); its idle power
-  has no figure yet.
+  (skew itself is 99.1 ps at SS, within the 100 ps limit). Its idle power
+  passes (5.11% of copy power, E1).
 - Final revision of the top: its bench passes and its equivalence proofs
   hold, but it has not been taken through the flow.
 - One mutant survives in each mover revision (`busy` held at 1), which only
