@@ -32,6 +32,7 @@ G7     hpe         base  global     -104.5    n/a          +4.7   0         n/a 
 R5     hpe         base  routed     -119.3    -66,808      -13.6  0         0      41,538
 R6     hpe_mover   final routed     +2.9      0            +9.4   0         0      4,917
 E1     hpe         base  ECO        -117.9    -19,250      -31.1  0         0      41,604
+E3     hpe         base  ECO        -128.7    -53,140      -41.7  0         0      41,843
 =====  ==========  ====  =========  ========  ===========  =====  ========  =====  ==========
 
 2. P1 and P3: mover placement and its port budgets
@@ -592,7 +593,52 @@ first pass at 73,978 violations (2,034 in E1) and stopped with DRT-0206
 every net again, as E1 did, with a hold margin of 30 ps for the arrivals
 that this moves.
 
-17. What was not run
+17. E3: every wire routed again, hold margin 30 ps
+================================================================================
+
+E3 is the second round's changes with every net routed again and a hold
+margin of 30 ps in place of 15 (NUM_THREADS 12, 42 minutes). The hold
+repair added 3,415 buffers (173 in E1), detailed routing went from 15,268
+violations to none in five passes, and no net was left without wires. Its
+full sign-off run (``signoff run signoff/hpe.toml``, NUM_THREADS 13 for
+the checks) passes routing, lvs and parasitics, which E1 failed, and the
+tie cells' slew is gone. Its verdict and figures:
+
+.. code-block:: text
+
+   SIGNOFF OPEN hpe (not signed off): 26 passed; open: slack, clocks,
+   electrical, record
+   figures: setup_slack_ns=-0.12866 hold_slack_ns=-0.04167 power_mw=169.58
+            cell_area_um2=5557.2 wire_length_um=5.8823e+05
+
+The power figure now counts each mover with its own run's power (about
+32 mW each), which the E1 run could not, since the mover's own run was
+made again only after it. Clocks lists three register clock pins over the
+slew limit at TT (97.8 ps at ``u_dispatcher.candidate[0]``) and
+``u_redirect.ready``, a port register, clocked 78.6 ps after the mean of
+the port registers (at most 50). Timing is worse than E1:
+
+=====================  ===========  ===========
+Figure                 E1           E3
+=====================  ===========  ===========
+Setup, SS (ps)         -117.9       -128.7
+Setup TNS, SS (ns)     -19.25       -53.14
+Failing endpoints      654          1,762
+Hold, FF (ps)          -31.1        -41.7
+Hold cells added       173          3,415
+Slew over, SS (pins)   17           41
+=====================  ===========  ===========
+
+The worst hold path is the same scan path as in E1
+(``u_window.slot_unmatched[30]`` to ``dispatch_word[7]/SI``): the repair
+sees it within its margin on R5's parasitics, and the tree's nets, routed
+again, move its capture branch further each round. A round that keeps the
+tree's wires (E2) did not route. Closing hold at the top therefore needs
+the tree's routing held fixed across ECO rounds, or the repair done on the
+routed tree's own parasitics and the signal nets alone rerouted; neither
+has been made to work yet.
+
+18. What was not run
 ================================================================================
 
 The top has a routed database, GDS and a full sign-off run (E1), which

@@ -11,32 +11,33 @@ four copies of a hardened AXI4 mover partition `hpe_mover`, and 41 SRAM
 macros. It is delivered in a base and a final RTL revision; the final one
 adds zero-subpage handling as a patch in `eco/final/`.
 
-![Top level after detailed routing, four movers on the south edge (run R5)](runs/hpe-base-routed.png)
+![Top level after detailed routing and an ECO round, four movers on the south edge (run E3)](runs/hpe-base-routed.png)
 
 **The design is not signed off.** Both revisions of the mover partition
 are signed off: the base mover (run R4) and the final mover (run R6) each
 give SIGNOFF PASS in a full sign-off run. The base top level is placed
-(P7), has its clock tree (C7), is routed (R5) and has had one ECO round
-(E1), with GDS and a full sign-off run of both modes, which fails: setup
-misses by 117.9 ps and hold by 31.1 ps, the AXI4 ports have no port
-buffers, and two clock nets of the ECO round were left unrouted. The RTL is
-frozen (Specification 1.3). What is closed and what is open is listed
-below.
+(P7), has its clock tree (C7), is routed (R5) and has been through ECO
+rounds, with GDS and full sign-off runs of both modes. The latest (E3)
+passes drc, lvs, routing and most other checks, but misses setup by
+128.7 ps and hold by 41.7 ps, and its AXI4 ports have no port buffers. The
+RTL is frozen (Specification 1.3). What is closed and what is open is
+listed below.
 
 ## Targets and measured results
 
 Figures come from the runs named in the table, described in
 `runs/runs.rst`: R4 from the flow of `2cf104a`, P7, C7 and R5 from
 `27b0a4c` (rebuilt unchanged from the same flow at `50d16c4`), R6 and E1
-from the flow of `95abda4` and its parent commits, the bench and mutant
-figures from `fad54be`. The last CI run from a clean clone passed at
-`4aa8ddb`. Timing figures rest on the typical-only SRAM views, so they are
+from the flow of `95abda4` and its parent commits, E3 from that of the
+commit that adds its record, the bench and mutant
+figures from `fad54be`. The last CI run from a clean clone passed 14 of 14 steps at
+`16487b2`. Timing figures rest on the typical-only SRAM views, so they are
 estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, mover | 1.0 ns at SS, every mode and corner | base setup +9.6 ps, hold +6.8 ps; final +2.9 ps, +9.4 ps | R4, R6 sign-off slack |
-| Core clock, top | 1.0 ns at SS | placement -40.1 ps; routed -119.0 ps; after one ECO round setup -117.9 ps (654 endpoints), hold -31.1 ps at FF | P7, R5, E1 sign-off slack |
+| Core clock, top | 1.0 ns at SS | placement -40.1 ps; routed -119.0 ps; after ECO rounds setup -117.9 ps (E1, 654 endpoints) and -128.7 ps (E3), hold -31.1 ps and -41.7 ps at FF | P7, R5, E1, E3 sign-off slack |
 | Collapse of one 2 MiB frame, zero-wait memory | at most 8,300 cycles | 8,225 cycles | bench workload |
 | Host request latency | 5 cycles | 5 cycles, checked on every request | bench latency |
 | Host bubbles under migrating traffic | at most 1 in 32 cycles | 1 in 41.5 (context 0), 1 in 85 to 102 (contexts 1 to 7) | bench latency |
@@ -75,31 +76,28 @@ Closed:
   idle power, the reset check), each with a bad input that it fails on
   (`make own-selftests`). All pass on both movers.
 - The top's first full pass: floorplan, scan chains (21 chains shifted
-  through both levels), clock tree, routing, one ECO round, GDS and a full
-  sign-off run of both modes (E1). Of its checks, drc (160 of 800 windows
-  drawn), grid, ir, equiv, rtl, crossings, structure, gatesim, bench,
-  coverage, mutants, power, macros, corners, placement, constraints and
-  levels pass.
+  through both levels), clock tree, routing, ECO rounds, GDS and full
+  sign-off runs of both modes (E1, E3). In E3, drc (160 of 800 windows
+  drawn), lvs, routing, parasitics, grid, ir, equiv, rtl, crossings,
+  structure, gatesim, bench, coverage, mutants, power, macros, corners and
+  placement pass.
 
 Open, each with its reason in `signoff/pending` where sign-off judges it:
-- Top timing: after one ECO round (E1) setup misses by 117.9 ps at SS (654
-  endpoints, TNS -19.25 ns) and hold by 31.1 ps at FF. The ECO round moves
-  the launch clock of registers that start many failing paths and re-aims
-  the mover pins, but on extracted parasitics the resizer cannot rebuffer,
-  and routing the tree's nets afresh moved a capture branch by 25 ps.
-- Two lead nets that the ECO round added in front of mover pins 0 and 3
-  were never routed (routing, lvs and parasitics fail on them). The ECO
-  stage now makes its changes inside the incremental global route and
-  stops on any unrouted net; its next round has not been judged yet.
+- Top timing: after the ECO rounds setup misses by 117.9 ps (E1, TNS
+  -19.25 ns) to 128.7 ps (E3, TNS -53.14 ns) at SS, and hold by 31.1 to
+  41.7 ps at FF. The ECO stage moves the launch clock of registers that
+  start many failing paths and re-aims the mover pins, but on extracted
+  parasitics the resizer cannot rebuffer, and routing the tree's nets
+  afresh in each round moves capture branches by 25 ps and more, so a hold
+  repair made before the round does not hold after it. A round that kept
+  the tree's wires (E2) did not route.
 - Electrical: the 4,542 AXI4 ports run straight into the mover pins with
   no port buffer, because the movers stand flush with the south edge and
-  no rows lie between them; this needs a floorplan change. Tie cells drove
-  loads across the die (17 pins over the slew limit), which the ECO stage
-  now mends. Clocks: seven register clock pins over the 60 ps slew limit
-  at TT.
-- The top's flat timing and skew scripts fail on the two unrouted nets
-  (skew itself is 99.1 ps at SS, within the 100 ps limit). Its idle power
-  passes (5.11% of copy power, E1).
+  no rows lie between them; this needs a floorplan change. In E3, 41 pins
+  exceed the slew limit at SS (380 ps worst, limit 320 ps).
+- The top's flat timing fails with its sign-off slack (see the run
+  record). Skew across both levels is 99.1 ps at SS on E1, within the
+  100 ps limit. Idle power passes (5.11% of copy power, E1).
 - Final revision of the top: its bench passes and its equivalence proofs
   hold, but it has not been taken through the flow.
 - One mutant survives in each mover revision (`busy` held at 1), which only
