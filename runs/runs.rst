@@ -638,10 +638,28 @@ the tree's routing held fixed across ECO rounds, or the repair done on the
 routed tree's own parasitics and the signal nets alone rerouted; neither
 has been made to work yet.
 
+The project's own scripts on E3:
+
+==================  ==========================================  ========
+Script              Result                                      Verdict
+==================  ==========================================  ========
+flat_sta, timing    func setup -128.7 ps (SS), hold -41.7 ps    FAIL
+                    (FF); shift hold -5.1 ps at FF, inside a
+                    mover, which the mover alone does not show
+flat_sta, skew      120.4 ps SS, 108.7 ps TT, 101.0 ps FF       FAIL
+level_targets       SLVT 4.1% of both levels' 101,435 cells     PASS
+scan_shift          21 chains through both levels               PASS
+idle_power          idle 2.31 mW, 5.15% of 44.89 mW copying     PASS
+==================  ==========================================  ========
+
+The skew across both levels grew from 99.1 ps (E1) to 120.4 ps at SS,
+from the mover 3 reset synchronizer (513.1 ps) to ``ctx_finished[20]``
+(633.4 ps) on the free-running tree, which the rerouted tree moved.
+
 18. What was not run
 ================================================================================
 
-The top has a routed database, GDS and a full sign-off run (E1), which
-fails; its timing, the AXI4 port buffers and the open lead nets are open.
-The final revision's top has not been taken through the flow; the final
-mover (R6) is signed off.
+The top's timing, skew, AXI4 port buffers and clock slew are open (E3).
+The top's views were not written, since no level above it reads them. The
+final revision's top has not been taken through the flow; the final mover
+(R6) is signed off.

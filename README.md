@@ -42,13 +42,13 @@ estimates.
 | Host request latency | 5 cycles | 5 cycles, checked on every request | bench latency |
 | Host bubbles under migrating traffic | at most 1 in 32 cycles | 1 in 41.5 (context 0), 1 in 85 to 102 (contexts 1 to 7) | bench latency |
 | Mover cells, base / final | 19,300 / 21,000 planned | 12,361 / 14,001 synthesized, 15,118 / 16,842 routed | synthesis, R3, R6 |
-| Top cells of its own, base | 16,000 planned | 32,538 synthesized, 37,921 routed; 98,149 with the four movers | synthesis, E1 |
+| Top cells of its own, base | 16,000 planned | 32,538 synthesized, 37,921 routed (E1); 101,435 with the four movers (E3) | synthesis, E1, E3 |
 | Mover starting utilization, final / base | 55% / near 51% | 55.0% / 50.6% | P3, `scripts/level_targets.py` |
-| SLVT share | at most 28% of cells | mover 0.2% (R4), 0.3% (R6); top 10.7%, both levels 4.2% | `scripts/level_targets.py` on R4, R6, E1 |
+| SLVT share | at most 28% of cells | mover 0.2% (R4), 0.3% (R6); top 10.7% (E1), both levels 4.1% (E3) | `scripts/level_targets.py` on R4, R6, E1, E3 |
 | Channels between movers | at most 12 um | 10.8 um | P7 floorplan |
 | Outline | about 3.5:1 | 499.0 x 150.9 um, 3.31:1 (band raised for routing, Specification 7.3) | P7 floorplan |
-| Core clock skew across the hierarchy | at most 100 ps | 99.1 ps SS, 85.7 ps TT, 78.8 ps FF over 19,293 registers (check fails on two nets without parasitics) | `scripts/flat_sta.py` on E1 |
-| Idle standard-cell power | at most 15% of copy power | mover 0.09% (7.85 mW copying); top 5.11% (44.84 mW copying) | `scripts/idle_power.py` on R4, E1 |
+| Core clock skew across the hierarchy | at most 100 ps | 99.1 ps SS on E1; 120.4 ps SS, 108.7 ps TT, 101.0 ps FF over 19,293 registers on E3 | `scripts/flat_sta.py` on E1, E3 |
+| Idle standard-cell power | at most 15% of copy power | mover 0.09% (7.85 mW copying); top 5.15% (44.89 mW copying) | `scripts/idle_power.py` on R4, E3 |
 | Static IR drop | 1.0% mover, 2.0% top | both levels pass sign-off's ir | R4, E1 |
 | Coverage | 90% of lines and branches | 99.5% lines, 98.8% branches | sign-off coverage in CI at `ba572ec` |
 | Mutants | 26 of 30, 14 of 20 in control | top passes (E1 run); mover 29 of 30 in both revisions | sign-off mutants at `fad54be` |
@@ -95,9 +95,10 @@ Open, each with its reason in `signoff/pending` where sign-off judges it:
   no port buffer, because the movers stand flush with the south edge and
   no rows lie between them; this needs a floorplan change. In E3, 41 pins
   exceed the slew limit at SS (380 ps worst, limit 320 ps).
-- The top's flat timing fails with its sign-off slack (see the run
-  record). Skew across both levels is 99.1 ps at SS on E1, within the
-  100 ps limit. Idle power passes (5.11% of copy power, E1).
+- The top's flat timing fails with its sign-off slack, and the skew
+  across both levels, 99.1 ps at SS on E1, is 120.4 ps on E3 (limit
+  100 ps). Idle power passes (5.15% of copy power, E3), as do scan shift
+  and the level targets.
 - Final revision of the top: its bench passes and its equivalence proofs
   hold, but it has not been taken through the flow.
 - One mutant survives in each mover revision (`busy` held at 1), which only
