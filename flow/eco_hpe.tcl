@@ -11,7 +11,9 @@
 #   at 632.7 ps, the late end of the free-running tree, while its loads in
 #   the gated branches were clocked from 494 ps; its own D input had 232 ps
 #   of setup to spare. Such a register takes its clock from a net higher up
-#   its own tree, so that it launches earlier.
+#   its own tree, so that it launches earlier. It gets a leaf buffer of its
+#   own beside it: tied straight to a net of the upper tree in the first
+#   ECO round, ctx_state[6] saw 115 ps of clock slew at the typical corner.
 # - The mover pins came 22 to 47 ps further ahead of the top's registers
 #   than the tree stage aimed at, and axi3_wready missed setup into mover 3.
 #   A mover pin whose inputs miss setup gets tree buffers in front of it,
@@ -29,6 +31,8 @@ set skew_min_paths     5       ;# failing paths a register must launch
 set skew_max_registers 12
 set skew_max_advance   100.0   ;# ps at the slow corner
 set skew_input_margin  25.0    ;# ps of setup kept at the register's own D
+set skew_buffer        BUFx4_ASAP7_75t_L
+set skew_buffer_delay  25.0    ;# ps the register's own leaf buffer adds
 
 set clock_pin_slew     55.0    ;# ps at the slow corner, over which a flop changes leaf
 
@@ -89,6 +93,7 @@ proc net_driver_arrival {net} {
 
 proc advance_launch {} {
   global block skew_min_paths skew_max_registers skew_max_advance skew_input_margin
+  global skew_buffer skew_buffer_delay
 
   set counts [dict create]
   set worst  [dict create]
@@ -149,7 +154,7 @@ proc advance_launch {} {
       if {$net_arrival eq ""} {
         break
       }
-      set advance [expr {$arrival - $net_arrival}]
+      set advance [expr {$arrival - $net_arrival - $skew_buffer_delay}]
       if {$advance > $limit} {
         break
       }
@@ -160,15 +165,24 @@ proc advance_launch {} {
         set best_error $error
       }
     }
-    if {$chosen eq "" || $arrival - $chosen_arrival < 15.0} {
+    if {$chosen eq "" || $arrival - $chosen_arrival - $skew_buffer_delay < 15.0} {
       puts [format "eco: %s launches %d failing paths (worst %.1f ps), no tree net within %.1f ps above its own: kept" \
               $cell $count $out_slack $limit]
       continue
     }
+    lassign [$instance getLocation] x y
+    set suffix [string map {. _ / _ [ _ ] _ \\ _ $ _} [$instance getName]]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $skew_buffer] clkbuf_eco_skew_$suffix]
+    set output [odb::dbNet_create $block clknet_eco_skew_$suffix]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $chosen
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation $x [expr {$y + [ord::microns_to_dbu 1.0]}]
+    $buffer setPlacementStatus PLACED
     $clock_pin disconnect
-    $clock_pin connect $chosen
+    $clock_pin connect $output
     incr moved
-    puts [format "eco: %s launches %d failing paths (worst %.1f ps, D %.1f ps): clock %.1f ps moved to %s at %.1f ps" \
+    puts [format "eco: %s launches %d failing paths (worst %.1f ps, D %.1f ps): clock %.1f ps now behind a buffer on %s at %.1f ps" \
             $cell $count $out_slack $in_slack $arrival [$chosen getName] $chosen_arrival]
   }
   puts "eco: $moved registers launch earlier"

@@ -31,7 +31,7 @@ Figures come from the runs named in the table, described in
 from the flow of `95abda4` and its parent commits, E3 from that of the
 commit that adds its record, the bench and mutant
 figures from `fad54be`. The last CI run from a clean clone passed 14 of 14 steps at
-`16487b2`. Timing figures rest on the typical-only SRAM views, so they are
+`ad84beb`, and `make own-selftests` passed there too. Timing figures rest on the typical-only SRAM views, so they are
 estimates.
 
 | Target | Limit | Measured | Run |
