@@ -300,3 +300,6 @@ own-selftests:
 
 clean-level:
 	rm -rf $(BUILD)
+
+# Sign-off of every level and the hand-off views define their own targets
+-include flow/release.mk
