@@ -236,26 +236,116 @@ handling is wanted.
 9. Hand-off views
 ================================================================================
 
-Each level is built for each revision from a clean checkout by make, with
-``LEVEL=hpe`` or ``LEVEL=hpe_mover`` and ``REV=base`` or ``REV=final``. The
-views for chip integration are those of ``hpe``. They are listed below.
+9.1 Contents
+--------------------------------------------------------------------------------
 
-==============  ====================================  ===================
-View            Content                               Source
-==============  ====================================  ===================
-GDS             final layout                          ``make handoff``
-LEF             abstract with pins and blockages      ``make handoff``
-Liberty         timing model at the slow, typical     ``make handoff``
-                and fast corners, one session per
-                corner
-netlist         final Verilog netlist                 ``make handoff``
-SPEF            parasitics at each corner             ``make handoff``
-SDC             constraints by mode (func, shift)     ``constraints/``
-==============  ====================================  ===================
+Both levels are handed over in each revision. Chip integration places
+``hpe``. The views of ``hpe_mover`` are needed for a flat analysis of the
+top, because the top's netlist and parasitics stop at the mover's pins, and
+the top's SPEF is read with the mover's SPEF once for each of the four
+instances (``u_mover0`` to ``u_mover3``). ``make handoff REV=base`` or
+``make handoff REV=final`` collects the views of both levels in
+``build/handoff-REV/LEVEL/``, with a ``SHA256SUMS`` file over them. Each
+level's views are listed below.
 
-``make handoff LEVEL=hpe REV=base`` writes the views under
-``build/hpe-base/handoff/``, and likewise for the final revision. It builds
-the mover first, because the top reads the mover's views. ``make signoff``
-rebuilds every level of both revisions from a clean checkout and runs the
-sign-off checks. Views rest on the kit's typical-only SRAM models, so their
-timing and power around the macros are estimates.
+==========  ========================  ==============================================
+View        Files                     Content
+==========  ========================  ==============================================
+GDS         ``LEVEL.gds``             final layout with its filler cells, the
+                                      top's with the layout of the four movers
+LEF         ``LEVEL.lef``             abstract with the outline, signal and supply
+                                      pins, and every layer of the level blocked
+                                      over the whole outline
+Liberty     ``LEVEL_slow.lib``        timing model of the ports at SS, TT and FF
+            ``LEVEL_typical.lib``     (setup and hold at inputs, clock to output
+            ``LEVEL_fast.lib``        and clock tree latency, and in the mover
+                                      reset to output)
+netlist     ``LEVEL.v``               gate netlist of the final database
+SPEF        ``LEVEL_slow.spef``       parasitics of the level's own nets at SS, TT
+            ``LEVEL_typical.spef``    and FF
+            ``LEVEL_fast.spef``
+SDC         ``LEVEL_func.sdc``        constraints of the functional and the shift
+            ``LEVEL_shift.sdc``       mode
+==========  ========================  ==============================================
+
+9.2 How the views are made
+--------------------------------------------------------------------------------
+
+``make signoff`` builds every level of both revisions to GDS from a clean
+checkout, the ECO stage included, and runs the sign-off command and the
+project's own scripts on each. It ends with one line for each level, which
+gives that level's sign-off verdict and the result of each script. The views
+that ``make handoff`` collects are those of that run. The hand-off starts no
+flow stage and judges nothing. It stops when a view of the flow is missing or
+older than the level's final database.
+
+The GDS is streamed by KLayout from the final DEF. The top's stream takes in
+the mover's GDS of the same revision, so the top's file holds the whole macro.
+The 41 SRAM macros are empty cells in both files, because the kit has no
+layout for them, and chip-level DRC and LVS must treat them as black boxes.
+
+The abstract, netlist, Liberty models and slow-corner parasitics come from the
+flow's view step, which loads one corner in each session. With several
+corners loaded, every timing model would get the slow corner's clock to
+output. The models are written from the level's constraints without their
+``set_driving_cell`` lines, because a model counts the input driver into
+every arc and the chip adds its own driver again.
+
+Parasitics are extracted by OpenRCX, one corner in each session. The kit has
+one set of extraction rules, so the three SPEF files of a level hold the same
+RC. In the base revision of both levels the typical and fast files equal the
+slow one apart from their date line.
+
+The SDC of each mode is written by ``write_sdc`` from ``constraints/LEVEL.sdc``
+with that mode selected, so that its clocks, case analysis, exceptions and
+port delays appear as plain commands. Port delays are given against the mean
+clock arrival at the port registers (``-reference_pin``). The flow's own
+mode, which leaves ``scan_en`` free so that shift paths are repaired, is not
+handed over.
+
+9.3 Estimates
+--------------------------------------------------------------------------------
+
+The kit gives each SRAM macro one typical Liberty view, which every corner
+uses with a 10% derate (Huge-Page Engine Specification, 4). The figures that
+rest on it are estimates. They are listed below.
+
+================================================  ==============================
+Figure                                            Rests on
+================================================  ==============================
+setup and hold slack of every path to or from a   the macros' typical timing
+macro, at both levels and every corner, and the   arcs
+closure at SS and FF that each Liberty model
+assumes inside its level
+macro power, static IR drop and the SRAM power    the macros' typical power
+of section 1                                      plus the figures added by the
+                                                  requirements
+================================================  ==============================
+
+No arc of the Liberty models passes through a macro, because every data port
+is registered at the edge. The clock tree latency, the port arcs and the
+parasitics therefore do not rest on the SRAM views.
+
+9.4 Conditions of use
+--------------------------------------------------------------------------------
+
+The views hold while the chip meets the port budgets of section 1, the clocks
+of section 2, the resets of section 3 and the shift settings of section 7. The
+SDC of each mode carries the same clocks and budgets.
+
+The abstract blocks M1 to M7 over the whole outline of ``hpe``, so chip
+wiring may cross the macro on M8 and above only. Its signal pins are on M4 at
+the west and east edges and on M5 at the north and south edges. The supply
+pins of each level are given below.
+
+===========  ===========  =====  =================================================
+Level        Pins         Layer  Shape
+===========  ===========  =====  =================================================
+hpe          VDD, VSS     M7     58 straps each, 0.544 um wide at a pitch of
+                                 8.64 um, running north to south over the die
+hpe_mover    VDD, VSS     M6     straps 0.288 um wide at a pitch of 4.32 um,
+                                 running east to west, joined by the top's M7
+===========  ===========  =====  =================================================
+
+The chip joins every M7 strap of ``hpe`` from above. The IR-drop budget of
+section 1 counts from these pins.
