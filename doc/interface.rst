@@ -452,15 +452,27 @@ with a delay of up to 3 fabric cycles.
 
 Each gather table and the tracker have one read port. The redirect has
 priority on them. The dispatcher's prefetch and AHB-Lite reads of the tracker
-take a cycle in which the redirect does not need the port. A gather table user
-that has waited 16 cycles, or a tracker user that has waited 32, gets a bubble:
-host_req_ready is 0 for one cycle, and every port is free when that empty slot
-reaches R2. The longer wait of the tracker lets it share the empty slot of a
-gather bubble. The dispatcher asks for a gather word together with its
-tracker word, so both can take the empty slot of one bubble, and a redirect
-read of the very word that the dispatcher waits for serves the dispatcher as
-well. Under host traffic that hits one migrating context every cycle, the
-host sees at most one bubble in 32 cycles.
+take a cycle in which the redirect does not need the port. A user that cannot
+get such a cycle gets a bubble: host_req_ready is 0 for one cycle, and every
+port is free when that empty slot reaches R2 two cycles later. The conditions
+for a bubble are given below.
+
+============  ==================================================================
+Port          A waiting user gets a bubble when
+============  ==================================================================
+gather table  it has waited 16 cycles, and the redirect has held the table in
+              each of the 29 cycles before the bubble
+tracker       it has waited 32 cycles
+============  ==================================================================
+
+Because any empty slot frees every port, two bubbles are at least 32 cycles
+apart, however often the dispatcher wants a word. The longer wait of the tracker
+lets it share the empty slot of a gather bubble. The dispatcher asks for a
+gather word together with its tracker word, so both can take the empty slot
+of one bubble, and a redirect read of the very word that the dispatcher waits
+for serves the dispatcher as well. Under host traffic that hits one migrating
+context every cycle, the host sees at most one bubble in 32 cycles, both while
+the context copies and in the walk over invalid gather entries.
 
 The tracker has one write port, which takes one write a cycle. Marks from R4
 (5.8) go first, then the clear of a fresh start, then commits. A commit that
@@ -515,7 +527,7 @@ of its context                         T_VIS (5.1)
 host write to a subpage already NEW    goes to the new page; no copy follows
 two host requests to one address       forwarded in acceptance order
 AHB-Lite access and redirect on one    the redirect goes first; the access
-table port                             waits at most 16 cycles plus one bubble
+table port                             waits at most 32 cycles plus one bubble
 AHB-Lite write to a table of a         ERROR, nothing written
 context that is not IDLE
 START, STOP or RELEASE in a state      ERROR, nothing changes

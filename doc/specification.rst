@@ -203,7 +203,7 @@ core_clk    **4**  **core domain, total**
 
 The fabric reset is therefore specified as at least 8 ``fabric_clk`` cycles
 and 8 ``core_clk`` cycles. An access that the core side had already started
-completes first, which can take up to 16 cycles and a bubble on a table port
+completes first, which can take up to 32 cycles and a bubble on a table port
 (Interface 6). Its handshake then returns to idle after the release, and the
 slave takes no new transfer until the acknowledge is low, so this wait does
 not lengthen the reset.
@@ -254,13 +254,26 @@ only while their context is IDLE.
 Each table has one port, and the redirect has priority on it. The dispatcher
 reads a whole word (two entries) in a free cycle, asking for it together with
 the tracker word of the same subpages, and a redirect read of the word that
-the dispatcher waits for serves the dispatcher as well. A user that has
-waited 16 cycles gets a bubble, in which
-``host_req_ready`` is 0 for one cycle, so the port is free when the empty slot
-reaches R2 (Interface 5.7). At full rate the dispatcher takes one subpage every
-16 cycles (section 3.6). One word serves two subpages, so a context needs one
-table read every 32 cycles. Under host traffic that hits the migrating context
-every cycle, the host therefore sees at most one bubble in 32 cycles.
+the dispatcher waits for serves the dispatcher as well. A user that finds no
+free cycle gets a bubble, in which ``host_req_ready`` is 0 for one cycle, so
+the port is free when the empty slot reaches R2. The conditions for a bubble
+are given in Interface 5.7, and their values follow from the dispatcher's
+pace.
+
+At full rate the dispatcher takes one subpage every 16 cycles (section 3.6).
+One word serves two subpages, so a context needs one table read every 32
+cycles, and a read that waits 16 cycles before its bubble keeps the copy at
+full rate under saturating host traffic. In the walk over invalid entries
+after the last valid subpage, the dispatcher skips both entries of a word in a
+few cycles and asks for the next word at once. With the wait alone, a bubble
+would follow every 24 cycles. The gather condition therefore adds 29 cycles in
+which the redirect has held the table. The empty slot of the previous bubble
+reaches R2 two cycles after its ``host_req_ready`` low, and the port is held
+from the next cycle, so at least 32 cycles lie between bubbles. The
+tracker's longer wait lets it take the empty slot of a gather bubble when both
+are asked for together. Under host traffic that hits the migrating context
+every cycle, the host therefore sees at most one bubble in 32 cycles in every
+phase of the copy.
 
 3.3 Completion tracker
 --------------------------------------------------------------------------------

@@ -116,12 +116,17 @@ module hpe_gather_port (
   // Bubble request
   // ---------------------------------------------------------------------------
 
+  // A bubble also waits until the redirect has held the port for 29 cycles.
+  // The empty slot of any bubble frees every port three cycles after it is
+  // asked for, so bubbles stay 32 cycles apart even in the walk over invalid
+  // entries, where the dispatcher wants a new word every few cycles.
   logic       waiting;
   logic [3:0] wait_count;
+  logic [4:0] held_count;
   logic       bubble_sent;
 
   assign waiting        = (dispatch_request | access_read | access_write) & !(dispatch_grant | access_grant);
-  assign bubble_request = waiting & (wait_count == 4'd15) & !bubble_sent;
+  assign bubble_request = waiting & (wait_count == 4'd15) & (held_count == 5'd28) & !bubble_sent;
 
   always_ff @(posedge clk) begin
     if (!rst_n || !waiting) begin
@@ -134,6 +139,15 @@ module hpe_gather_port (
       if (bubble_request) begin
         bubble_sent <= 1'b1;
       end
+    end
+  end
+
+  // Cycles since the port was last free
+  always_ff @(posedge clk) begin
+    if (!rst_n || port_free) begin
+      held_count <= 5'd0;
+    end else if (held_count != 5'd28) begin
+      held_count <= held_count + 5'd1;
     end
   end
 

@@ -129,6 +129,7 @@ module hpe_tracker_port
   logic       write_last;
   logic [4:0] write_field;
   logic [1:0] write_code;
+  logic       write_error;
 
   assign commit_grant = commit_request & !clear_issue;
 
@@ -171,10 +172,12 @@ module hpe_tracker_port
       write_word    <= {issue_context, issue_index};
       write_field   <= 5'd0;
       write_code    <= CODE_OLD;
+      write_error   <= 1'b0;
     end else if (commit_grant) begin
       write_word    <= {commit_context, commit_subpage[8:5]};
       write_field   <= commit_subpage[4:0];
       write_code    <= commit_code;
+      write_error   <= (commit_code == CODE_ERROR);
     end
   end
 
@@ -193,10 +196,11 @@ module hpe_tracker_port
   assign clearing = clearing_q | fresh_start;
 
   // Commits as issued to the write port, a cycle after the grant, for the
-  // context counters
+  // context counters. The error flag is decoded ahead of its register,
+  // because it enables all 80 progress counter bits across the band.
   assign committed_valid   = write_commit;
   assign committed_context = write_word[6:4];
-  assign committed_error   = (write_code == CODE_ERROR);
+  assign committed_error   = write_error;
 
   // ---------------------------------------------------------------------------
   // Macro

@@ -1663,17 +1663,16 @@ module hpe_tb;
   // ---------------------------------------------------------------------------
 
   // One host request a cycle into a migrating context until its last valid
-  // subpage is reached. The walk over the invalid entries after them is left
-  // out of the rate. Every context has gather and tracker ports of its own,
-  // so each one is measured. With hot set, the requests hit only the first
-  // two subpages, so no redirect read carries the gather word that the
-  // dispatcher waits for, and each of its reads needs a bubble.
+  // subpage is reached, and on through the walk over the invalid entries
+  // after them. Every context has gather and tracker ports of its own, so
+  // each one is measured. With hot set, the requests hit only the first two
+  // subpages, so no redirect read carries the gather word that the dispatcher
+  // waits for, and each of its reads needs a bubble.
   //
-  // The traffic goes on into the walk, where the dispatcher wants a gather
-  // word every few cycles and each one waits for a bubble. The empty slot of
-  // a bubble reaches R2 two cycles later, and only then can the user that it
-  // served start its next wait of GATHER_WAIT cycles, so no two bubbles may
-  // be closer than GATHER_WAIT + 2 cycles.
+  // In the walk the dispatcher wants a gather word every few cycles and each
+  // one waits for a bubble. The bound of one bubble in BUBBLE_SPACING cycles
+  // is judged as a rate while copying, in the walk alone and over both, and
+  // as the closest spacing of any two bubbles in the whole window.
   function automatic void push_saturating(int k, bit hot);
     while (host_requests.size() < 3) begin
       int  i     = hot ? int'($urandom_range(1)) : valid_list[k][$urandom_range(valid_list[k].size() - 1)];
@@ -1689,6 +1688,9 @@ module hpe_tb;
     longint walk_start;
     longint walk_cycles;
     longint walk_bubbles;
+    longint window_cycles;
+    longint window_bubbles;
+    longint window_gap;
     load_context(k, 0, fresh_host_base(), fresh_frame(), first_subpages(count));
     write_irq_enable(8'(1 << k));
     start_context(k, 1);
@@ -1708,28 +1710,44 @@ module hpe_tb;
       push_saturating(k, hot);
       @(posedge core_clk);
     end
-    walk_cycles  = core_cycle - walk_start;
-    walk_bubbles = bubble_cycles - bubbles;
+    walk_cycles    = core_cycle - walk_start;
+    walk_bubbles   = bubble_cycles - bubbles;
+    window_cycles  = core_cycle - start_cycle;
+    window_bubbles = bubble_cycles;
+    window_gap     = bubble_gap_min;
     host_requests.delete();
     drain_host(400);
     $display("context %0d bubble rate under saturating host traffic while copying: %0d in %0d cycles (1 in %0.1f)",
              k, bubbles, cycles, bubbles == 0 ? real'(cycles) : real'(cycles) / real'(bubbles));
-    $display("context %0d bubble rate in the walk after its last valid subpage: %0d in %0d cycles, closest %0d apart",
-             k, walk_bubbles, walk_cycles, bubble_gap_min);
+    $display("context %0d bubble rate in the walk after its last valid subpage: %0d in %0d cycles (1 in %0.1f)",
+             k, walk_bubbles, walk_cycles,
+             walk_bubbles == 0 ? real'(walk_cycles) : real'(walk_cycles) / real'(walk_bubbles));
+    $display("context %0d bubble rate over copy and walk: %0d in %0d cycles (1 in %0.1f), closest %0d apart",
+             k, window_bubbles, window_cycles,
+             window_bubbles == 0 ? real'(window_cycles) : real'(window_cycles) / real'(window_bubbles), window_gap);
     if (first_access[k][count - 1] < 0) begin
       fail($sformatf("context %0d did not reach subpage %0d in 6000 cycles of a host request every cycle", k,
                      count - 1));
     end
-    if (bubbles * 32 > cycles + 32) begin
-      fail($sformatf("context %0d: %0d bubbles in %0d cycles, more than one in 32", k, bubbles, cycles));
+    if (bubbles * BUBBLE_SPACING > cycles + BUBBLE_SPACING) begin
+      fail($sformatf("context %0d: %0d bubbles in %0d cycles while copying, more than one in %0d", k, bubbles,
+                     cycles, BUBBLE_SPACING));
+    end
+    if (walk_bubbles * BUBBLE_SPACING > walk_cycles + BUBBLE_SPACING) begin
+      fail($sformatf("context %0d: %0d bubbles in %0d cycles of the walk, more than one in %0d", k, walk_bubbles,
+                     walk_cycles, BUBBLE_SPACING));
+    end
+    if (window_bubbles * BUBBLE_SPACING > window_cycles + BUBBLE_SPACING) begin
+      fail($sformatf("context %0d: %0d bubbles in %0d cycles of copy and walk, more than one in %0d", k,
+                     window_bubbles, window_cycles, BUBBLE_SPACING));
     end
     if (walk_bubbles < 8) begin
-      fail($sformatf("context %0d: %0d bubbles in %0d cycles of the walk, too few to judge their spacing", k,
-                     walk_bubbles, walk_cycles));
+      fail($sformatf("context %0d: %0d bubbles in %0d cycles of the walk, too few to judge their rate and spacing",
+                     k, walk_bubbles, walk_cycles));
     end
-    if (bubble_gap_min < GATHER_WAIT + 2) begin
-      fail($sformatf("context %0d: bubbles %0d cycles apart, sooner than a table user can wait %0d cycles again",
-                     k, bubble_gap_min, GATHER_WAIT));
+    if (window_gap < BUBBLE_SPACING) begin
+      fail($sformatf("context %0d: bubbles %0d cycles apart, more than one in %0d", k, window_gap,
+                     BUBBLE_SPACING));
     end
     wait_contexts(8'(1 << k), 8000);
     finish_context(k, STATE_DONE);

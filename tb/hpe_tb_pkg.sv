@@ -10,16 +10,16 @@ package hpe_tb_pkg;
   // Sizes and constants
   // ---------------------------------------------------------------------------
 
-  localparam int CONTEXTS     = 8;
-  localparam int SUBPAGES     = 512;
-  localparam int LINES        = 64;
-  localparam int MOVERS       = 4;
-  localparam int ENTRIES      = 8;
-  localparam int T_VIS        = 32;
-  localparam int MIN_SLOTS    = 96;
-  localparam int MOVER_LINES  = LINES / MOVERS;
-  localparam int LATENCY      = 5;
-  localparam int GATHER_WAIT  = 16;
+  localparam int CONTEXTS       = 8;
+  localparam int SUBPAGES       = 512;
+  localparam int LINES          = 64;
+  localparam int MOVERS         = 4;
+  localparam int ENTRIES        = 8;
+  localparam int T_VIS          = 32;
+  localparam int MIN_SLOTS      = 96;
+  localparam int MOVER_LINES    = LINES / MOVERS;
+  localparam int LATENCY        = 5;
+  localparam int BUBBLE_SPACING = 32;
 
   // The two kinds are complements, so every bit of a lane's kind field
   // carries both values in the copied data

@@ -733,7 +733,7 @@ diff -ru a/rtl/hpe_tracker_port.sv b/rtl/hpe_tracker_port.sv
    // Fresh-start clear
    input  logic [CONTEXTS-1:0]      fresh_start,
    output logic [CONTEXTS-1:0]      clearing,
-@@ -119,18 +125,63 @@
+@@ -119,19 +125,64 @@
    end
  
    // ---------------------------------------------------------------------------
@@ -793,6 +793,7 @@ diff -ru a/rtl/hpe_tracker_port.sv b/rtl/hpe_tracker_port.sv
 +  logic       write_skip;
    logic [4:0] write_field;
    logic [1:0] write_code;
+   logic       write_error;
  
 -  assign commit_grant = commit_request & !clear_issue;
 +  assign clear_go     = clear_issue & !mark_valid;
@@ -800,7 +801,7 @@ diff -ru a/rtl/hpe_tracker_port.sv b/rtl/hpe_tracker_port.sv
  
    always_ff @(posedge clk) begin
      if (!rst_n) begin
-@@ -142,16 +193,16 @@
+@@ -143,16 +194,16 @@
        clearing_q   <= '0;
        clear_active <= 1'b0;
      end else begin
@@ -822,7 +823,7 @@ diff -ru a/rtl/hpe_tracker_port.sv b/rtl/hpe_tracker_port.sv
  
        // Every subpage reads as OLD until the last clear write has landed
        for (int k = 0; k < CONTEXTS; k++) begin
-@@ -165,7 +216,13 @@
+@@ -166,7 +217,14 @@
    end
  
    always_ff @(posedge clk) begin
@@ -833,11 +834,12 @@ diff -ru a/rtl/hpe_tracker_port.sv b/rtl/hpe_tracker_port.sv
 +      write_word  <= mark_word;
 +      write_field <= mark_field;
 +      write_code  <= mark_code;
++      write_error <= 1'b0;
 +    end else if (clear_issue) begin
        clear_context <= issue_context;
        clear_index   <= issue_index + 4'd1;
        write_word    <= {issue_context, issue_index};
-@@ -181,13 +238,20 @@
+@@ -184,13 +242,20 @@
    // Build the field mask with a shift, not a part-select write. Yosys writes
    // the latter out as a select at a negative offset, which Verilator reads
    // wrongly.
@@ -860,7 +862,7 @@ diff -ru a/rtl/hpe_tracker_port.sv b/rtl/hpe_tracker_port.sv
    end
  
    assign clearing = clearing_q | fresh_start;
-@@ -230,6 +294,9 @@
+@@ -234,6 +299,9 @@
    logic [6:0]  landed_word;
    logic [63:0] landed_mask;
    logic [1:0]  landed_code;
@@ -870,7 +872,7 @@ diff -ru a/rtl/hpe_tracker_port.sv b/rtl/hpe_tracker_port.sv
    logic [6:0]  other_word_q;
    logic [63:0] replayed;
  
-@@ -245,13 +312,17 @@
+@@ -249,13 +317,17 @@
      landed_word  <= write_word;
      landed_mask  <= write_mask;
      landed_code  <= write_code;
@@ -889,7 +891,7 @@ diff -ru a/rtl/hpe_tracker_port.sv b/rtl/hpe_tracker_port.sv
      end
      if (write_valid && (write_word == other_word_q)) begin
        replayed = (replayed & ~write_mask) | (write_data & write_mask);
-@@ -270,9 +341,10 @@
+@@ -274,9 +346,10 @@
    logic       waiting;
    logic [4:0] wait_count;
    logic       bubble_sent;
@@ -901,7 +903,7 @@ diff -ru a/rtl/hpe_tracker_port.sv b/rtl/hpe_tracker_port.sv
  
    always_ff @(posedge clk) begin
      if (!rst_n || !waiting) begin
-@@ -288,6 +360,23 @@
+@@ -292,6 +365,23 @@
      end
    end
  
