@@ -139,7 +139,13 @@ diff -ru a/rtl/hpe_dispatcher.sv b/rtl/hpe_dispatcher.sv
    // ---------------------------------------------------------------------------
    // Walk state
    // ---------------------------------------------------------------------------
-@@ -96,16 +102,18 @@
+@@ -91,21 +97,25 @@
+   logic [CONTEXTS-1:0]       tracker_hit;
+   logic [CONTEXTS-1:0][8:0]  walk_subpage;
+   logic [CONTEXTS-1:0][27:0] entry_pfn;
++  logic [CONTEXTS-1:0]       entry_zero;
+ 
+   for (genvar k = 0; k < CONTEXTS; k++) begin : g_walk
      logic [9:0]  position;
      logic [63:0] word;
      logic [63:0] codes;
@@ -152,6 +158,7 @@ diff -ru a/rtl/hpe_dispatcher.sv b/rtl/hpe_dispatcher.sv
  
      assign entry[k]        = position[0] ? word[63:32] : word[31:0];
      assign entry_pfn[k]    = position[0] ? word[59:32] : word[27:0];
++    assign entry_zero[k]   = entry[k][30];
      assign walk_subpage[k] = position[8:0];
      assign looking[k] = active[k] && !position[9] && tracker_valid[k];
 -    assign copied[k]  = (codes[2 * position[4:0] +: 2] == CODE_NEW);
@@ -159,7 +166,7 @@ diff -ru a/rtl/hpe_dispatcher.sv b/rtl/hpe_dispatcher.sv
  
      // Words are fetched while a fresh start waits, subpages taken after it.
      // A gather word is asked for together with its tracker word, not after
-@@ -162,6 +170,7 @@
+@@ -162,6 +172,7 @@
    logic [2:0]          candidate_context;
    logic [8:0]          candidate_subpage;
    logic [27:0]         candidate_pfn;
@@ -167,15 +174,15 @@ diff -ru a/rtl/hpe_dispatcher.sv b/rtl/hpe_dispatcher.sv
  
    assign candidate_copying = |(candidate_select & copying);
    assign candidate_load    = !candidate_valid & found;
-@@ -183,6 +192,7 @@
+@@ -183,6 +194,7 @@
        candidate_context <= chosen;
        candidate_subpage <= walk_subpage[chosen];
        candidate_pfn     <= entry_pfn[chosen];
-+      candidate_zero    <= entry[chosen][30];
++      candidate_zero    <= entry_zero[chosen];
      end
    end
  
-@@ -206,6 +216,25 @@
+@@ -206,6 +218,25 @@
      end
    end
  
@@ -201,7 +208,7 @@ diff -ru a/rtl/hpe_dispatcher.sv b/rtl/hpe_dispatcher.sv
    // A skip, and whether a context offers its subpage, are decided a cycle
    // ahead, because the pointer, the gather word and the tracker copy of a
    // context lie apart. Each still holds a cycle later, since only a step or
-@@ -335,13 +364,16 @@
+@@ -335,13 +366,16 @@
      end
    end
  
@@ -733,7 +740,7 @@ diff -ru a/rtl/hpe_tracker_port.sv b/rtl/hpe_tracker_port.sv
    // Fresh-start clear
    input  logic [CONTEXTS-1:0]      fresh_start,
    output logic [CONTEXTS-1:0]      clearing,
-@@ -119,19 +125,64 @@
+@@ -119,19 +125,66 @@
    end
  
    // ---------------------------------------------------------------------------
@@ -743,11 +750,13 @@ diff -ru a/rtl/hpe_tracker_port.sv b/rtl/hpe_tracker_port.sv
 +  // A mark can reach a word that its fresh start has not cleared yet. It then
 +  // writes the whole word, OLD but for its own field, and the clear leaves
 +  // that word untouched, so that the clear does not erase the mark.
-+  logic [CONTEXTS-1:0][15:0] premarked;
-+  logic [2:0]                mark_context;
-+  logic [3:0]                mark_index;
-+  logic                      mark_uncleared;
-+  logic                      mark_whole;
++  // The flags are one flat vector indexed by the word number, because Icarus
++  // cannot take a variable index into both dimensions of a packed array.
++  logic [CONTEXTS*16-1:0] premarked;
++  logic [2:0]             mark_context;
++  logic [3:0]             mark_index;
++  logic                   mark_uncleared;
++  logic                   mark_whole;
 +
 +  assign mark_context = mark_word[6:4];
 +  assign mark_index   = mark_word[3:0];
@@ -760,7 +769,7 @@ diff -ru a/rtl/hpe_tracker_port.sv b/rtl/hpe_tracker_port.sv
 +    end
 +  end
 +
-+  assign mark_whole = mark_valid & mark_uncleared & !premarked[mark_context][mark_index];
++  assign mark_whole = mark_valid & mark_uncleared & !premarked[{mark_context, mark_index}];
 +
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
@@ -768,11 +777,11 @@ diff -ru a/rtl/hpe_tracker_port.sv b/rtl/hpe_tracker_port.sv
 +    end else begin
 +      for (int k = 0; k < CONTEXTS; k++) begin
 +        if (fresh_start[k]) begin
-+          premarked[k] <= '0;
++          premarked[16 * k +: 16] <= '0;
 +        end
 +      end
 +      if (mark_whole) begin
-+        premarked[mark_context][mark_index] <= 1'b1;
++        premarked[{mark_context, mark_index}] <= 1'b1;
 +      end
 +    end
 +  end
@@ -801,7 +810,7 @@ diff -ru a/rtl/hpe_tracker_port.sv b/rtl/hpe_tracker_port.sv
  
    always_ff @(posedge clk) begin
      if (!rst_n) begin
-@@ -143,16 +194,16 @@
+@@ -143,16 +196,16 @@
        clearing_q   <= '0;
        clear_active <= 1'b0;
      end else begin
@@ -823,13 +832,13 @@ diff -ru a/rtl/hpe_tracker_port.sv b/rtl/hpe_tracker_port.sv
  
        // Every subpage reads as OLD until the last clear write has landed
        for (int k = 0; k < CONTEXTS; k++) begin
-@@ -166,7 +217,14 @@
+@@ -166,7 +219,14 @@
    end
  
    always_ff @(posedge clk) begin
 -    if (clear_issue) begin
 +    write_whole <= mark_whole;
-+    write_skip  <= clear_go & premarked[issue_context][issue_index];
++    write_skip  <= clear_go & premarked[{issue_context, issue_index}];
 +    if (mark_valid) begin
 +      write_word  <= mark_word;
 +      write_field <= mark_field;
@@ -839,7 +848,7 @@ diff -ru a/rtl/hpe_tracker_port.sv b/rtl/hpe_tracker_port.sv
        clear_context <= issue_context;
        clear_index   <= issue_index + 4'd1;
        write_word    <= {issue_context, issue_index};
-@@ -184,13 +242,20 @@
+@@ -184,13 +244,20 @@
    // Build the field mask with a shift, not a part-select write. Yosys writes
    // the latter out as a select at a negative offset, which Verilator reads
    // wrongly.
@@ -862,7 +871,7 @@ diff -ru a/rtl/hpe_tracker_port.sv b/rtl/hpe_tracker_port.sv
    end
  
    assign clearing = clearing_q | fresh_start;
-@@ -234,6 +299,9 @@
+@@ -234,6 +301,9 @@
    logic [6:0]  landed_word;
    logic [63:0] landed_mask;
    logic [1:0]  landed_code;
@@ -872,7 +881,7 @@ diff -ru a/rtl/hpe_tracker_port.sv b/rtl/hpe_tracker_port.sv
    logic [6:0]  other_word_q;
    logic [63:0] replayed;
  
-@@ -249,13 +317,17 @@
+@@ -249,13 +319,17 @@
      landed_word  <= write_word;
      landed_mask  <= write_mask;
      landed_code  <= write_code;
@@ -891,7 +900,7 @@ diff -ru a/rtl/hpe_tracker_port.sv b/rtl/hpe_tracker_port.sv
      end
      if (write_valid && (write_word == other_word_q)) begin
        replayed = (replayed & ~write_mask) | (write_data & write_mask);
-@@ -274,9 +346,10 @@
+@@ -274,9 +348,10 @@
    logic       waiting;
    logic [4:0] wait_count;
    logic       bubble_sent;
@@ -903,7 +912,7 @@ diff -ru a/rtl/hpe_tracker_port.sv b/rtl/hpe_tracker_port.sv
  
    always_ff @(posedge clk) begin
      if (!rst_n || !waiting) begin
-@@ -292,6 +365,23 @@
+@@ -292,6 +367,23 @@
      end
    end
  

@@ -24,3 +24,17 @@ Patch                      Files              Change
                                               and commits, and ZERO commits of
                                               split subpages that read all zero
 =========================  =================  =================================
+
+The patched RTL is read by Yosys for synthesis and the proof, by Verilator
+for lint and the testbench, and by Icarus for the four-state reset check, so
+it keeps to constructs that all three read alike. Icarus cannot take a
+variable index into more than one dimension of a packed array, for example,
+so such flags are held in a flat vector indexed by the concatenated indexes.
+
+A patch is regenerated from trees and never edited by hand. The earlier
+patches are applied to one copy of ``rtl/`` and ``tb/``, the patch itself is
+applied to a second copy and the change is made there, and the patch is
+rewritten as ``diff -ru a b`` of the two copies, with the time stamps taken
+off the file header lines and the banner kept. A changed patch must pass
+``make reset-check REV=final``, ``scripts/equiv_final.sh`` at both levels and
+the final revision's testbench.
