@@ -17,7 +17,7 @@ YOSYS      := yosys
 OPENROAD   := openroad -no_init -no_splash -exit
 ODB_PYTHON := openroad -no_init -no_splash -python -exit
 
-.PHONY: synth floorplan pdn place stitch cts route eco final views bench early own own-hpe_mover own-hpe reset-check own-selftests clean-level FORCE
+.PHONY: synth floorplan pdn place stitch cts route eco final views bench early own own-hpe_mover own-hpe reset-check gate-idle-check own-selftests clean-level FORCE
 .DELETE_ON_ERROR:
 FORCE:
 
@@ -131,7 +131,7 @@ place: $(BUILD)/4_place.odb
 
 $(STAMPS)/place: $(BUILD)/3_pdn.odb FORCE
 	$(PYTHON) flow/stamp.py $@ \
-	  --files $(BUILD)/3_pdn.odb flow/place.tcl flow/check_stage.tcl flow/$(LEVEL).cfg \
+	  --files $(BUILD)/3_pdn.odb flow/place.tcl flow/check_stage.tcl flow/wire_rc.tcl flow/$(LEVEL).cfg \
 	          $(PLATFORM_FILES) $(SDC_FILES) $(BLOCK_VIEWS) \
 	  --settings NUM_THREADS=$(NUM_THREADS) $(TOOL_VERSIONS)
 
@@ -165,7 +165,7 @@ cts: $(BUILD)/5_cts.odb
 
 $(STAMPS)/cts: $(BUILD)/4_stitch.odb FORCE
 	$(PYTHON) flow/stamp.py $@ \
-	  --files $(BUILD)/4_stitch.odb flow/cts.tcl $(wildcard flow/cts_$(LEVEL).tcl) flow/$(LEVEL).cfg \
+	  --files $(BUILD)/4_stitch.odb flow/cts.tcl $(wildcard flow/cts_$(LEVEL).tcl) flow/wire_rc.tcl flow/$(LEVEL).cfg \
 	          $(PLATFORM_FILES) $(SDC_FILES) $(BLOCK_VIEWS) \
 	  --settings NUM_THREADS=$(NUM_THREADS) $(TOOL_VERSIONS)
 
@@ -181,7 +181,7 @@ route: $(BUILD)/6_route.odb
 
 $(STAMPS)/route: $(BUILD)/5_cts.odb FORCE
 	$(PYTHON) flow/stamp.py $@ \
-	  --files $(BUILD)/5_cts.odb flow/route.tcl flow/$(LEVEL).cfg \
+	  --files $(BUILD)/5_cts.odb flow/route.tcl flow/wire_rc.tcl flow/$(LEVEL).cfg \
 	          $(PLATFORM_FILES) $(SDC_FILES) $(BLOCK_VIEWS) \
 	  --settings NUM_THREADS=$(NUM_THREADS) $(TOOL_VERSIONS)
 
@@ -273,18 +273,28 @@ own-hpe_mover:
 	$(PYTHON) scripts/scan_shift.py hpe_mover --rev $(REV)
 	$(PYTHON) scripts/idle_power.py hpe_mover --rev $(REV)
 
-own-hpe: reset-check
+own-hpe: reset-check gate-idle-check
 	$(PYTHON) scripts/flat_sta.py hpe --rev $(REV)
 	$(ODB_PYTHON) scripts/level_targets.py hpe --rev $(REV)
 	$(PYTHON) scripts/scan_shift.py hpe --rev $(REV)
 	$(PYTHON) scripts/idle_power.py hpe --rev $(REV)
 
-reset-check:
-	$(PYTHON) scripts/reset_xcheck.py rtl/hpe_pkg.sv $(filter-out rtl/hpe_pkg.sv,$(wildcard rtl/*.sv)) \
+# The revision's RTL folder exists only once its patches are applied, so the
+# sources are listed by the shell
+reset-check: $(RTL_READY)
+	$(PYTHON) scripts/reset_xcheck.py $(RTL_DIR)/hpe_pkg.sv $$(ls $(RTL_DIR)/*.sv | grep -v '/hpe_pkg.sv$$') \
 	  macros/fakeram_256x64.sv macros/fakeregfile_128x64.sv tests/models/icg_model.sv --top hpe \
+	  --build build/reset-xcheck/hpe-$(REV) \
 	  --clock core_clk:1.0 --clock fabric_clk:2.5 \
 	  --reset core_rst_n:core_clk=16,fabric_clk=4 --reset fabric_rst_n:fabric_clk=8,core_clk=8 \
 	  --set "ahb_hready=1'b1" --check $(RESET_OUTPUTS)
+
+# Every root and mover clock gate passes no edge once the engine is idle, after
+# the closing delays of the specification
+gate-idle-check: $(RTL_READY)
+	$(PYTHON) scripts/gate_idle_check.py $(RTL_DIR)/hpe_pkg.sv $$(ls $(RTL_DIR)/*.sv | grep -v '/hpe_pkg.sv$$') \
+	  macros/fakeram_256x64.sv macros/fakeregfile_128x64.sv tests/models/icg_model.sv \
+	  --build build/gate-idle/hpe-$(REV)
 
 own-selftests:
 	$(PYTHON) scripts/flat_sta.py --selftest

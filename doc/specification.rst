@@ -68,26 +68,7 @@ a copy of the RTL, and its sign-off configuration holds the base outline and
 pins as frozen.
 
 With ZERO_EN held at 0, the final RTL must be sequentially equivalent to the
-base RTL. The proof follows the miter method of "Yosys symbolic model checking
-and equivalence" (section "Example: Formal Equivalence Checking") and the
-temporal induction of "Equivalence checking with Yosys EQY" (section
-run_equiv_miter). Both revisions are read and flattened. The ZERO_EN register
-of the final revision is tied to 0. ``miter -equiv`` joins the two designs on
-their ports, and ``sat -tempinduct -prove-asserts`` proves the miter's
-assertion for every reachable state rather than for a bounded number of cycles.
-
-Three choices keep the proof tractable:
-
-- Each SRAM macro is cut out at its wrapper. Its inputs become miter outputs
-  that must agree, and its read data becomes an input shared by both designs.
-  This is sound because equal input sequences give equal read data.
-- The proof is split at the mover boundary. The mover is proved with
-  ``job_zero`` held at 0 and every output but ``done_zero`` compared. The top
-  is proved with the movers cut out as for the macros, so the mover's inputs,
-  ``job_zero`` among them, are compared, and ``done_zero`` is a free input.
-  The ports between the levels are registered, so the two proofs compose.
-- Both clocks are free inputs of the miter (``clk2fflogic``), so no relation
-  between their edges is assumed.
+base RTL. Section 8.4 gives the proof and what it assumes.
 
 The base RTL is frozen from the first full pass of both levels. A later
 change to ``rtl/`` needs a reason from a report, a review or a failing test,
@@ -132,7 +113,8 @@ Branch               Enabled while
 ===================  ============================================================
 mover k              mover k is busy, or a job is offered to it
 redirect, tracker    a context is not IDLE, or a request is in R2 to R5, or a
-                     table access or a tracker write is pending
+                     table access or a tracker write is pending, or a
+                     forwarded write is in the visibility window
 dispatcher           a context is ACTIVE or STOPPING, or an entry is in flight
 ===================  ============================================================
 
@@ -143,6 +125,29 @@ the core reset is asserted. Without the force, a gate that closes on the first
 reset edge would leave its branch, whose flops reset synchronously, in a
 random state. Each mover's gated clock feeds its clock pin, and the macro
 clock pins hang on the register tree of their branch.
+
+The visibility window (section 3.5) holds every forwarded write for T_VIS
+cycles, including a write that matched no context, and its slots are on the
+redirect branch. The redirect gate therefore stays open until the last write
+to leave ``host_fwd`` has left the window.
+
+A gate closes a fixed number of edges after its enable term falls, because
+the enable is registered and then taken by the gate latch while the clock is
+low. The closing delays are given below in rising edges of ``core_clk``,
+counted from edge n, the last edge that samples the activity.
+
+==========================================  ================  ==================
+Last activity at edge n                     Last edge passed  First edge blocked
+==========================================  ================  ==================
+enable term of the branch is 1              n + 1             n + 2
+write leaves ``host_fwd`` (redirect gate)   n + T_VIS + 1     n + T_VIS + 2
+``core_rst_n`` rises after edge n (movers)  n + 5             n + 6
+==========================================  ================  ==================
+
+After a core reset the mover gates close last. The engine's reset synchronizer
+releases on the second edge after ``core_rst_n`` rises, each mover's release
+stage two edges later, and a mover's enable stays 1 while its reset is
+asserted. The root gates of the redirect and the dispatcher close earlier.
 
 2.3 Reset scheme
 --------------------------------------------------------------------------------
@@ -889,8 +894,11 @@ SLVT share                  at most 28% of cells
 idle power                  at most 15% of sustained-copy standard-cell power
 scan shift simulation       a pattern shifted through each of the 21 chains
 four-state reset            no control output unknown after reset (Icarus)
+idle clock gates            no root or mover gate passes an edge after the
+                            closing delays of section 2.2 (Icarus)
 floorplan check             utilization, keep-outs, pin sides, macro
-                            orientation, scan chains, routing layers
+                            orientation, scan chains, routing layers, the
+                            port buffer strip under the movers
 ==========================  ====================================================
 
 8.4 Final revision
@@ -898,5 +906,63 @@ floorplan check             utilization, keep-outs, pin sides, macro
 
 The final revision runs the same testbench, with the ``zero`` run exercising
 its additions, and must pass sign-off at every level from a clean build with
-the base outline and pins frozen. The equivalence proof of section 1.3 must
-pass as well.
+the base outline and pins frozen.
+
+With ZERO_EN held at 0, the final revision must also be proved sequentially
+equivalent to the base revision, level by level. The proof follows the miter
+method of "Yosys symbolic model checking and equivalence" (section "Example:
+Formal Equivalence Checking") and the temporal induction of "Equivalence
+checking with Yosys EQY" (section run_equiv_miter). Both revisions are read as
+for synthesis and flattened, the boxed cells are cut out, and both clocks
+become free inputs (``clk2fflogic``), so no relation between their edges is
+assumed. A level passes when two engines both succeed. ABC proves that the
+output of ``miter -equiv`` never rises from the start state (``dprove``), and
+``equiv_induct`` proves each pair of matched signals by induction, which
+shows that two sides that agree for two cycles do not diverge later.
+
+The proof rests on the assumptions below, each with its reason.
+
+=================  =============================================================
+Assumption         Reason
+=================  =============================================================
+ZERO_EN held at 0  The ZERO_EN flop of the final top
+                   (``u_control.u_regs.zero_enable``) is cut from its driver
+                   and tied to 0. ZERO_EN resets to 0 and changes only through
+                   a CTRL write, so the proof covers software that leaves it
+                   clear. CTRL then reads 0 in both revisions. Code 3 takes its
+                   final meaning only once ZERO_EN has been set since the core
+                   reset, so the held enable also covers tracker words that
+                   hold code 3.
+``job_zero`` at 0  The input is tied to 0 in the final mover. The top-level
+                   proof compares ``job_zero`` at each mover, and the base top
+                   drives it to 0, so the final top drives 0 too while ZERO_EN
+                   is 0.
+``done_zero`` not  The mover output is left out of the mover's comparison. The
+compared           base mover ties it to 0, while the final mover reports a job
+                   whose lines all read zero whatever ZERO_EN is. The top-level
+                   proof takes ``done_zero`` as a free input, so no value of it
+                   changes the top with ZERO_EN at 0. No output of the top is
+                   left out.
+Macros boxed       ``fakeram_256x64`` and ``fakeregfile_128x64`` are cut out.
+                   Their inputs are compared, and their read data is a free
+                   input shared by both sides. Both revisions place the same
+                   macros, and equal input sequences give equal read data. Free
+                   read data also covers contents that the real macros cannot
+                   hold, so the proof does not depend on what they hold.
+Movers boxed       At the top, each ``hpe_mover`` is cut out like a macro, with
+                   ``job_zero`` among the compared inputs and ``done_zero``
+                   among the free outputs. The mover's proof covers its
+                   contents. The ports between the levels are registered, so
+                   the two proofs compose.
+Clock gate model   The kit's ICG cell is replaced by a model of its function, a
+                   latch on ENA or SE while CLK is low followed by an AND gate,
+                   so that gated flops keep their enables. Both sides use the
+                   same model.
+Zero start state   Each flop of both sides starts at 0, including the flops that
+                   ``clk2fflogic`` makes of the clock-gate latches. The resets
+                   are free inputs from the first cycle, so any reset sequence
+                   from that state is covered. A free start value on each side
+                   would let the sides differ before any input acts. Other
+                   starts in which the matched signals agree for two cycles are
+                   covered by the induction.
+=================  =============================================================

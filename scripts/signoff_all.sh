@@ -131,10 +131,9 @@ sign_off_level() {
     done
   fi
 
-  if [[ $level == hpe && $rev == base ]]; then
-    run_step reset_check make reset-check
-  elif [[ $level == hpe ]]; then
-    skip_step reset_check "make reset-check simulates the base RTL in rtl/ only"
+  if [[ $level == hpe ]]; then
+    run_step reset_check make reset-check REV="$rev"
+    run_step gate_idle make gate-idle-check REV="$rev"
   fi
 
   if [[ $rev == final ]]; then
@@ -180,7 +179,7 @@ summarize_level() {
   local level=$1
   local rev=$2
   local names="views signoff flat_sta level_targets scan_shift idle_power"
-  [[ $level == hpe ]] && names+=" reset_check"
+  [[ $level == hpe ]] && names+=" reset_check gate_idle"
   [[ $rev == final ]] && names+=" equiv_final"
 
   report_name=$level

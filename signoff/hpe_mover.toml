@@ -27,6 +27,16 @@ name  = "fakeram_256x64"
 model = ["macros/fakeram_256x64.sv"]
 
 # ------------------------------------------------------------------------------
+# Benches
+# ------------------------------------------------------------------------------
+
+# busy is a net inside the top, so a bench of the mover's own ports checks it.
+[[extra_bench]]
+top      = "hpe_mover_tb"
+files    = ["tb/mover/hpe_mover_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
+# ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------
 
