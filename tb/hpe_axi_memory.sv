@@ -86,6 +86,17 @@ module hpe_axi_memory #(
   logic [511:0]   w_held_data;
   int             r_index;
 
+  // Idle clock rule
+  localparam int SETTLE_CYCLES = 10;
+  localparam int OFFER_CYCLES  = 4;
+
+  logic [603:0]   port_view;
+  logic [603:0]   idle_view;
+  longint         active_cycle;
+  longint         quiet_change_cycle;
+
+  assign port_view = {araddr, arid, awaddr, awid, wdata, rready, bready};
+
   // ---------------------------------------------------------------------------
   // Helpers
   // ---------------------------------------------------------------------------
@@ -161,9 +172,11 @@ module hpe_axi_memory #(
   endfunction
 
   initial begin
-    read_total  = 0;
-    write_total = 0;
-    r_index     = 0;
+    read_total         = 0;
+    write_total        = 0;
+    r_index            = 0;
+    active_cycle       = 0;
+    quiet_change_cycle = -1;
   end
 
   // ---------------------------------------------------------------------------
@@ -175,6 +188,8 @@ module hpe_axi_memory #(
   always @(posedge core_tick or negedge core_rst_n) begin
     if (!core_rst_n) begin
       clear_state();
+      active_cycle       = core_cycle;
+      quiet_change_cycle = -1;
       rvalid  <= 1'b0;
       bvalid  <= 1'b0;
       rdata   <= '0;
@@ -210,6 +225,22 @@ module hpe_axi_memory #(
       if (wvalid && !awvalid && aw_total <= w_total) begin
         fail($sformatf("mover %0d offers W without its AW", MOVER));
       end
+
+      // A mover with no job has its clock stopped a few edges after its last
+      // transfer, so its registered outputs hold. A change is allowed only
+      // just before the request of a new job.
+      if (outstanding() || arvalid || awvalid || wvalid) begin
+        active_cycle       = core_cycle;
+        quiet_change_cycle = -1;
+      end else if (port_view != idle_view && core_cycle > active_cycle + SETTLE_CYCLES && quiet_change_cycle < 0) begin
+        quiet_change_cycle = core_cycle;
+      end
+      if (quiet_change_cycle >= 0 && core_cycle > quiet_change_cycle + OFFER_CYCLES) begin
+        fail($sformatf("mover %0d changed an AXI4 output %0d cycles after its last transfer, with no request behind it",
+                       MOVER, quiet_change_cycle - active_cycle));
+        quiet_change_cycle = -1;
+      end
+      idle_view = port_view;
 
       // AR
       if (arvalid && arready) begin

@@ -460,6 +460,17 @@ module hpe_tb;
     ahb_result_log.delete();
   endtask
 
+  // Edge that ends the last AHB-Lite address phase, and its address
+  real         address_phase_time;
+  logic [15:0] address_phase_address;
+
+  always @(negedge fabric_clk) begin
+    if (ahb_hsel && ahb_htrans[1] && ahb_hreadyout) begin
+      address_phase_time    = $realtime + FABRIC_PERIOD / 2.0;
+      address_phase_address = ahb_haddr;
+    end
+  end
+
   task automatic write_irq_enable(input logic [7:0] enable);
     set_irq_enable(enable);
     ahb_write(REG_IRQ_ENABLE, 32'(enable));
@@ -1751,7 +1762,82 @@ module hpe_tb;
     end
     wait_contexts(8'(1 << k), 8000);
     finish_context(k, STATE_DONE);
+    resume_bubble(k);
     release_context(k);
+  endtask
+
+  // A resume while host requests have held the gather table of context k for
+  // many cycles, so only the user's own wait of 16 cycles decides when its
+  // bubble comes. The dispatcher asks for gather word 0 once it sees the
+  // START. The command is known only at the end of the write's data phase
+  // and crosses a two-stage synchronizer, so the core cannot act on it before
+  // the second core edge after that, and no bubble may come within 16 cycles
+  // of that edge. Requests keep off subpages 0 to 31, so that no redirect
+  // read carries the gather or tracker word that the dispatcher waits for.
+  function automatic void push_outside(int k);
+    while (host_requests.size() < 3) begin
+      push_request(subpage_address(k, 32 + int'($urandom_range(SUBPAGES - 33)), int'($urandom_range(63))), 0);
+    end
+  endfunction
+
+  task automatic resume_bubble(input int k);
+    bit          measuring = 1;
+    longint      bubbles_before;
+    longint      first_bubble = -1;
+    longint      start_done;
+    real         data_phase_end;
+    longint      crossed_edge;
+    longint      waited;
+    fork
+      begin
+        while (measuring) begin
+          push_outside(k);
+          @(posedge core_clk);
+          if (first_bubble < 0 && bubble_cycles != bubbles_before) begin
+            first_bubble = last_bubble;
+          end
+        end
+      end
+      begin
+        bubbles_before = bubble_cycles;
+        wait_cycles(64);
+        if (bubble_cycles != bubbles_before) begin
+          fail($sformatf("context %0d: host bubble in DONE with no table user waiting", k));
+        end
+        bubbles_before = bubble_cycles;
+        first_bubble   = -1;
+        start_context(k, 0);
+        if (address_phase_address != ctx_cmd(k)) begin
+          fail($sformatf("context %0d: address phase of the resume not seen", k));
+        end
+        start_done = core_cycle;
+        while (first_bubble < 0 && core_cycle < start_done + 64) begin
+          @(posedge core_clk);
+        end
+        measuring = 0;
+      end
+    join
+    host_requests.delete();
+    drain_host(400);
+
+    // C1 is the first core edge at or after the data phase ends, C2 the next
+    data_phase_end = address_phase_time + FABRIC_PERIOD;
+    crossed_edge   = longint'($ceil(data_phase_end / core_period - 0.5 - 0.001)) + 1;
+    if (first_bubble < 0) begin
+      fail($sformatf("context %0d: no host bubble within 64 cycles of a resume under host requests", k));
+    end else begin
+      waited = first_bubble - 1 - crossed_edge;
+      $display("context %0d resumed under host requests: first bubble %0d cycles after the START could cross",
+               k, waited);
+      if (waited < 16) begin
+        fail($sformatf("context %0d: bubble %0d cycles after the resume could reach the core, before a wait of 16",
+                       k, waited));
+      end
+    end
+
+    ahb_write(ctx_cmd(k), CMD_STOP);
+    wait_contexts(8'(1 << k), 4000);
+    finish_context(k, STATE_STOPPED, 0, 0);
   endtask
 
   task automatic test_latency();
