@@ -124,7 +124,9 @@ Each gate enable is registered on the free-running clock and forced on while
 the core reset is asserted. Without the force, a gate that closes on the first
 reset edge would leave its branch, whose flops reset synchronously, in a
 random state. Each mover's gated clock feeds its clock pin, and the macro
-clock pins hang on the register tree of their branch.
+clock pins hang on the register tree of their branch. In the layout the
+redirect and dispatcher gates are cloned beside their register groups, with
+one enable each (section 7.7).
 
 The visibility window (section 3.5) holds every forwarded write for T_VIS
 cycles, including a write that matched no context, and its slots are on the
@@ -607,9 +609,10 @@ clock to output (about 90 ps, estimate), the skew across the hierarchy (up to
 mover's north edge. The 370 ps inside carries one buffer and a short wire to
 the port register.
 
-The movers are flush with the core on the south edge, and each top pin lies
-straight below its mover pin. The 30 ps covers the top's port buffer and a
-straight wire of a few micrometres (estimate).
+The movers stand on a strip of twelve rows above the south core edge, and
+each top pin lies straight below its mover pin. Every AXI4 port has a
+buffer of its own in the strip, straight under the pin (section 7.3). The
+30 ps covers that buffer and a straight wire of a few micrometres (estimate).
 
 The mover's valid and ready outputs are gated by ``core_rst_n``, which makes a
 path from the reset release through the mover to the top's AXI4 pins. At the
@@ -682,10 +685,15 @@ R and W port registers sit between the macros and the south edge.
 7.3 Top and die
 --------------------------------------------------------------------------------
 
-The four movers stand in a row on the south edge, flush with the core, with
-channels of at most 12 um between them. Each mover's AXI pins lie straight
-above the top's ``axiK_*`` pins, which the pin script places from the mover's
-abstract.
+The four movers stand in a row over a strip of port buffers on the south
+edge, with channels of at most 12 um between them. Each mover's AXI pins lie
+straight above the top's ``axiK_*`` pins, which the pin script places from
+the mover's abstract. Each of the 4,556 south ports has a BUFx2 in the strip
+under its pin, in one of its twelve rows in turn, so that buffers of
+neighbouring pins (0.096 um apart) never meet. A mover's 1,139 buffers
+take 22% of the strip's rows under it, and the rest is left to the hold
+cells of the AXI4 inputs and to the wires between the pins and the
+buffers.
 
 The top band above the movers holds the nine macros of the redirect's select
 stage. The eight gather tables stand upright (R0 and MY) in four facing pairs
@@ -724,12 +732,15 @@ therefore:
 .. code-block:: text
 
    core width       4 x 116.208 um + 3 channels of 10.8 um       = 497.2 um
+   port strip       12 rows of 0.27 um + the movers' 1.08 um halo = 4.32 um
    band             42 um row + 41.7 um of rows under it          = 83.7 um
-   core height      65.07 um mover + 83.7 um band                 = 148.8 um
-   die              499.0 x 150.9 um (core margins 0.864, 1.08)   = 3.31:1
+   core height      4.32 um strip + 65.07 um mover + 83.7 um band = 153.1 um
+   die              499.0 x 155.2 um (core margins 0.864, 1.08)   = 3.21:1
+   die area                                                       = 77,464 um2
 
-The channels stay under 12 um and the outline within about 3.5:1, and the
-rows under the gather row are 60% taller than before.
+The channels stay under 12 um, the outline within about 3.5:1 and under the
+goal of 78,000 um2, and the rows under the gather row are 60% taller than
+with the 69.66 um band.
 
 7.4 Layers and power grid
 --------------------------------------------------------------------------------
@@ -776,6 +787,37 @@ or under 15% of the standard-cell power of a sustained copy. Migrations run
 minutes apart and the card has a fixed idle budget. In idle the root gates of
 section 2.2 are closed, so only the clock trunk up to the gates and the
 free-running registers toggle.
+
+7.7 Clock tree of the top
+--------------------------------------------------------------------------------
+
+The top's clock tree has one trunk from the ``core_clk`` pin for every
+register, and the gates of section 2.2 stand at its leaves. The redirect
+and dispatcher gates, which clock about 3,500 and 800 registers across the
+whole band, are cloned into groups of at most 120 registers, each clone
+beside its group and on the group's own enable and test enable. Each
+mover's gate stands under the clock pin on a root buffer of its own and
+drives a trunk of repeaters to its mover's pin. The built tree is then
+balanced group by group (clone, free-running leaf) to one target arrival.
+
+The target follows from the movers. A mover's registers follow its pin by
+165 ps at the slow corner, the latency that its port budgets assume, so the
+pin must lead the top's registers by as much. The far movers' pins are
+about 270 um from the clock pin, and the earliest they can be clocked is
+set by the path below.
+
+.. code-block:: text
+
+   clock pin to the movers' root buffer (BUFx16f)       about 60 ps
+   gate (ICGx1) and six trunk repeaters of 40 um        about 300 ps
+   earliest far mover pin                               about 360 ps
+   top registers, 165 ps later                          about 525 ps
+
+The registers' own groups arrive between about 300 and 500 ps as built, so
+the delay that all of them need is put once on the common trunk, and each
+group then gets its own delay buffers to the target. The target is an
+estimate from placement parasitics at the slow corner, and the run record
+gives the built figures.
 
 8. Verification
 ================================================================================

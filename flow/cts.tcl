@@ -20,11 +20,16 @@ set placed_cells [llength [get_cells *]]
 set tree_buffers   {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set root_buffer    BUFx12_ASAP7_75t_L
 set hold_margin    10
-set setup_margin   0
+set setup_margin   [expr {[info exists repair_setup_margin] ? $repair_setup_margin : 0}]
 
 # The platform's clock wire estimate is 51 ohm/um, and the tree is routed on
 # M4 to M6, where M5 has 19
 set_wire_rc -clock -layer M5
+
+# Signal wire estimates of the level, where its extraction asks for them
+if {[info exists signal_cap_scale]} {
+  source flow/wire_rc.tcl
+}
 
 # ------------------------------------------------------------------------------
 # Macro clock pins off the tree
@@ -99,13 +104,18 @@ before_tree
 repair_clock_inverters
 
 # With two corners loaded the tree builder finds no layout for its dummy
-# load cell (CTS-0118), so it balances without dummy loads
+# load cell (CTS-0118), so it balances without dummy loads. A level may
+# balance its branches itself after the tree (tree_options).
+if {![info exists tree_options]} {
+  set tree_options {}
+}
 clock_tree_synthesis \
   -buf_list $tree_buffers \
   -root_buf $root_buffer \
   -sink_clustering_enable \
   -dont_use_dummy_load \
-  -repair_clock_nets
+  -repair_clock_nets \
+  {*}$tree_options
 
 # ------------------------------------------------------------------------------
 # Constraints against the built tree
@@ -207,9 +217,13 @@ if {![info exists block_pin_lead] && [info exists block_clock_latency]} {
 }
 
 # Delay below each clock gate, from its clock pin to its own registers
+# Clones that the level's steps made are balanced by the tree builder
+if {![info exists gate_clones]} {
+  set gate_clones {}
+}
 set movers {}
 foreach instance [$block getInsts] {
-  if {![string match ICG* [[$instance getMaster] getName]]} {
+  if {![string match ICG* [[$instance getMaster] getName]] || $instance in $gate_clones} {
     continue
   }
   set clock_pin [$instance findITerm CLK]

@@ -15,18 +15,14 @@ set hold_cells {HB1xp67* HB2xp67*}
 # Lead of the mover clock pins
 # ------------------------------------------------------------------------------
 
-# The mover's registers follow its pin by 165 ps at the slow corner, but the
-# top's tree and the mover's own scale differently between corners: on the
-# spread placement's tree (C5) the pins led the top's mean arrival by 165 ps
-# at the slow corner and by only 48 ps at the fast one, where the mover's
-# own tree is about 100 ps. Its inputs' fast hold constraints reach 60 ps
-# (axi_rdata) and 69 ps (job_*), so every AXI4 input missed hold by about
-# 20 ps, and the delay cells that repaired them, placed away from the south
-# edge, cost up to 178 ps of setup at the slow corner. A lead of 200 ps at
-# the slow corner gives about 74 ps at the fast one, while the slowest input
-# setup constraint (axi_wready, 199 ps) still leaves about 10 ps to spare
-# after the clock paths' 5% derate.
-set block_pin_lead 200
+# The mover's registers follow its pin by 165 ps at the slow corner, the
+# latency that its port budgets assume, so the pin leads the top's registers
+# by as much. The lead scales less than the trees between corners (C5: 48 ps
+# at the fast one), and the AXI4 and job inputs then need hold cells. Before
+# the port buffer strip such cells landed away from the south edge and cost
+# up to 178 ps of setup, and the pins led by 200 ps; in the strip they stand
+# beside the pins.
+set block_pin_lead 165
 
 # ------------------------------------------------------------------------------
 # Root clock gates
@@ -36,7 +32,9 @@ set block_pin_lead 200
 # to the gates then crosses the die. The gates on the clock sources' nets
 # stand in a row under the clock pin instead.
 proc before_tree {} {
-  global block clock_nets root_gate_offset
+  global block clock_nets root_gate_offset clone_sinks
+
+  clone_gates $clone_sinks
 
   # Before the tree the SDC gives each mover pin its lead as ideal latency.
   # Reading the SDC again after the tree does not remove it, and in the
@@ -47,7 +45,8 @@ proc before_tree {} {
 
   set root_gates {}
   foreach instance [$block getInsts] {
-    if {[string match ICG* [[$instance getMaster] getName]] && [[$instance findITerm CLK] getNet] in $clock_nets} {
+    if {[string match ICG* [[$instance getMaster] getName]] && [[$instance findITerm CLK] getNet] in $clock_nets
+        && $instance ni $::gate_clones} {
       lappend root_gates $instance
     }
   }
@@ -78,6 +77,164 @@ proc before_tree {} {
     $instance setPlacementStatus FIRM
   }
   puts "cts: [llength $root_gates] root clock gates under the clock pins, $repeaters trunk repeaters"
+}
+
+# ------------------------------------------------------------------------------
+# Clock gate clones
+# ------------------------------------------------------------------------------
+
+# The redirect and dispatch gates each clocked registers over the whole band
+# from one gate under the clock pin, so each had a die-wide tree of its own,
+# and the tree builder balanced the four trees by delay chains at the root
+# (R5: 54 delay buffers, 600 ps of insertion, 56 to 96 ps of spread within a
+# branch). A gate with more than clone_sinks registers is split into clones
+# beside its register groups, so that one tree from the clock pin reaches
+# the free-running registers and every clone, and the clones' own trees stay
+# short. The clones share the gate's enable and test enable.
+proc clone_gates {per_clone} {
+  global block
+  set cloned {}
+  set clones {}
+  foreach gate [$block getInsts] {
+    set master [$gate getMaster]
+    if {![string match ICG* [$master getName]]} {
+      continue
+    }
+    set gated [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    foreach pin [$gated getITerms] {
+      if {[$pin isInputSignal]} {
+        lappend sinks $pin
+      }
+    }
+    if {[llength $sinks] <= $per_clone} {
+      continue
+    }
+
+    # Register groups by k-means on the clock pins' locations
+    set count [expr {int(ceil(double([llength $sinks]) / $per_clone))}]
+    set points {}
+    foreach pin $sinks {
+      lassign [[$pin getInst] getLocation] x y
+      lappend points [list $x $y]
+    }
+    set sorted [lsort -integer -index 0 $points]
+    set centres {}
+    for {set index 0} {$index < $count} {incr index} {
+      lappend centres [lindex $sorted [expr {($index * [llength $sorted] + [llength $sorted] / 2) / $count}]]
+    }
+    for {set round 0} {$round < 12} {incr round} {
+      set groups [lrepeat $count {}]
+      set index 0
+      foreach point $points {
+        lassign $point x y
+        set best 0
+        set best_distance 1e30
+        set centre_index 0
+        foreach centre $centres {
+          lassign $centre cx cy
+          set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+          if {$distance < $best_distance} {
+            set best $centre_index
+            set best_distance $distance
+          }
+          incr centre_index
+        }
+        lset groups $best [concat [lindex $groups $best] $index]
+        incr index
+      }
+      set centres {}
+      foreach group $groups {
+        if {![llength $group]} {
+          lappend centres {0 0}
+          continue
+        }
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach member $group {
+          lassign [lindex $points $member] x y
+          set sum_x [expr {$sum_x + $x}]
+          set sum_y [expr {$sum_y + $y}]
+        }
+        lappend centres [list [expr {int($sum_x / [llength $group])}] [expr {int($sum_y / [llength $group])}]]
+      }
+    }
+
+    # One clone a group, at the group's centre
+    set clock [[$gate findITerm CLK] getNet]
+    set enable [[$gate findITerm ENA] getNet]
+    set test [[$gate findITerm SE] getNet]
+    set name [$gate getName]
+    set group_index 0
+    foreach group $groups centre $centres {
+      if {![llength $group]} {
+        continue
+      }
+      set clone [odb::dbInst_create $block $master ${name}_clone$group_index]
+      set net [odb::dbNet_create $block [$gated getName]_clone$group_index]
+      $net setSigType CLOCK
+      [$clone findITerm CLK] connect $clock
+      [$clone findITerm ENA] connect $enable
+      set kept [$test isDoNotTouch]
+      $test setDoNotTouch 0
+      [$clone findITerm SE] connect $test
+      $test setDoNotTouch $kept
+      [$clone findITerm GCLK] connect $net
+      foreach member $group {
+        set pin [lindex $sinks $member]
+        $pin disconnect
+        $pin connect $net
+      }
+      lassign $centre x y
+      $clone setLocation $x $y
+      $clone setPlacementStatus PLACED
+      lappend clones $clone
+      incr group_index
+    }
+    puts "cts: $name split into $group_index clones of about $per_clone registers"
+
+    # Macro clock pins held off the tree join the nearest clone afterwards
+    set entries {}
+    foreach entry $::macro_clock_pins {
+      lassign $entry pin net
+      if {$net eq $gated} {
+        lassign [$pin getAvgXY] found pin_x pin_y
+        set best_distance 1e30
+        foreach clone $clones {
+          lassign [$clone getLocation] x y
+          set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+          if {$distance < $best_distance && [string match ${name}_clone* [$clone getName]]} {
+            set best_distance $distance
+            set net [[$clone findITerm GCLK] getNet]
+          }
+        }
+      }
+      lappend entries [list $pin $net]
+    }
+    set ::macro_clock_pins $entries
+
+    # The clones' nets replace the gate's own among the gated roots
+    set ::gated_nets [lsearch -all -inline -not -exact $::gated_nets $gated]
+    foreach clone $clones {
+      if {[string match ${name}_clone* [$clone getName]]} {
+        lappend ::gated_nets [[$clone findITerm GCLK] getNet]
+      }
+    }
+    lappend cloned $gate
+  }
+
+  # The gates themselves now drive nothing
+  foreach gate $cloned {
+    set gated [[$gate findITerm GCLK] getNet]
+    set test [[$gate findITerm SE] getNet]
+    set kept [$test isDoNotTouch]
+    $test setDoNotTouch 0
+    odb::dbInst_destroy $gate
+    $test setDoNotTouch $kept
+    odb::dbNet_destroy $gated
+  }
+  set ::gate_clones $clones
+  return $cloned
 }
 
 # The tree builder starts each gated branch at the middle of its sinks and
@@ -152,7 +309,7 @@ proc buffer_trunk {gate} {
 proc after_tree {} {
   global block register_pins clock_nets block_clock_pins
 
-  hold_south_nets
+  balance_groups
 
   set fabric_root [$block findNet fabric_clk]
   set sum 0.0
@@ -232,36 +389,323 @@ proc branch_gate {pin} {
 }
 
 # ------------------------------------------------------------------------------
-# AXI4 nets between the south pins and the movers
+# Register groups against one arrival
 # ------------------------------------------------------------------------------
 
-# Each axiK_* pin lies straight under its mover pin, about 1 um away, with no
-# rows between, since the movers stand flush with the core's south edge. A
-# repair cell on such a net lands in the band or a channel, up to 65 um away:
-# the 1,489 hold cells of C5 turned into 105,286 overflows, nearly all on M3
-# and M5, in global routing. Their hold and setup are set by the lead of the
-# mover pins above, so the nets are kept out of repair, in this stage and
-# after it.
-proc hold_south_nets {} {
-  global block
-  set kept 0
-  foreach port [$block getBTerms] {
-    set net [$port getNet]
-    if {$net eq "NULL" || [llength [$net getBTerms]] != 1 || [llength [$net getITerms]] != 1} {
-      continue
-    }
-    set pin [lindex [$net getITerms] 0]
-    if {![[[$pin getInst] getMaster] isBlock]} {
-      continue
-    }
-    set box [$port getBBox]
-    lassign [$pin getAvgXY] found x y
-    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
-    if {$distance > [ord::microns_to_dbu 5.0]} {
-      continue
-    }
-    $net setDoNotTouch 1
-    incr kept
+# The tree builder's own balancing padded every branch up to its slowest
+# estimate (133 delay buffers, 800 ps of insertion with the clones), so the
+# tree is built without it and the groups are balanced here. Each clone's
+# registers and the free-running registers are brought to the target arrival,
+# the third quartile of the groups' means or the latest mover pin plus its
+# lead, whichever is later: a late clone's gate moves up the
+# tree a net at a time, an early group gets delay buffers ahead of its gate
+# or of its tree, each placed beside the pin it drives and measured again.
+proc group_mean {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [pin_arrival $pin]}]
   }
-  puts "cts: $kept port nets to the movers kept out of repair"
+  return [expr {$sum / [llength $pins]}]
+}
+
+proc delay_pin {pin name} {
+  global block
+  lassign [$pin getAvgXY] found x y
+  set pin_name "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+  regsub -all {[^A-Za-z0-9_]} $pin_name _ prefix
+  insert_buffer -load_pins [get_pins $pin_name] -buffer_cell $::balance_buffer \
+    -location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] + 1.0}]] \
+    -buffer_name clkbuf_balance_${prefix}_$name -net_name clknet_balance_${prefix}_$name
+  [$pin getNet] setSigType CLOCK
+}
+
+proc balance_groups {} {
+  global block register_pins gate_clones
+
+  # The mover pins must lead the registers by block_pin_lead. Their gates
+  # move to the clock root first, where the pins are earliest.
+  # A buffer of their own at the clock pin drives them, so that the port's
+  # edge stays fast, and the tree builder's buffers below each trunk go: the
+  # trunk's last repeater drives the pin and the branch's own flops directly.
+  set core_net [$block findNet core_clk]
+  set port_box [[lindex [$core_net getBTerms] 0] getBBox]
+  set mover_root [odb::dbInst_create $block [[ord::get_db] findMaster $::mover_root_buffer] clkbuf_mover_root]
+  set mover_net [odb::dbNet_create $block clknet_mover_root]
+  $mover_net setSigType CLOCK
+  [$mover_root findITerm A] connect $core_net
+  [$mover_root findITerm Y] connect $mover_net
+  $mover_root setLocation [$port_box xMin] [expr {[$port_box yMin] - [ord::microns_to_dbu 3.0]}]
+  $mover_root setPlacementStatus PLACED
+  set flattened 0
+  foreach entry $::block_clock_pins {
+    set pin [lindex $entry 0]
+    set gate [branch_gate $pin]
+    if {$gate eq ""} {
+      continue
+    }
+    set clock_pin [$gate findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $mover_net
+    incr flattened [flatten_below_trunk $pin]
+  }
+  estimate_parasitics -placement
+  puts "cts: mover gates on their own root buffer, $flattened tree buffers under their trunks removed"
+
+  # Registers that the tree builder hung on a leaf beside a clone get a
+  # buffer of their own on that leaf, so that they take their delay apart
+  # from the clone. Moving the clone up the tree instead loaded the upper
+  # nets and made other groups late by up to 150 ps (C9).
+  set split 0
+  foreach clone $gate_clones {
+    set net [[$clone findITerm CLK] getNet]
+    set registers {}
+    set register_terms {}
+    foreach pin [$net getITerms] {
+      if {[$pin isInputSignal] && ![string match ICG* [[[$pin getInst] getMaster] getName]]} {
+        lappend registers "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+        lappend register_terms $pin
+      }
+    }
+    if {[llength $registers] && [$net getFirstOutput] ne "NULL"} {
+      lassign [[[$net getFirstOutput] getInst] getLocation] x y
+      insert_buffer -load_pins [get_pins $registers] -buffer_cell $::balance_buffer \
+        -location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] + 1.0}]] \
+        -buffer_name clkbuf_split_$split -net_name clknet_split_$split
+      [[lindex $register_terms 0] getNet] setSigType CLOCK
+      incr split
+    }
+  }
+  estimate_parasitics -placement
+  puts "cts: $split leaves shared by a clone and registers split"
+
+  # Groups: each clone's registers, and the free-running core_clk registers
+  # under each top net of their own, that is the highest tree net above them
+  # that clocks no gate, macro or mover
+  set core_root [$block findNet core_clk]
+  set groups {}
+  foreach clone $gate_clones {
+    set net [[$clone findITerm GCLK] getNet]
+    if {[dict exists $register_pins $net]} {
+      lappend groups [list [$clone findITerm CLK] [dict get $register_pins $net] 1]
+    }
+  }
+  set shared [dict create]
+  foreach instance [$block getInsts] {
+    set master [$instance getMaster]
+    if {[string match ICG* [$master getName]]} {
+      set pins [list [$instance findITerm CLK]]
+    } elseif {[$master isBlock]} {
+      set pins [$instance getITerms]
+    } else {
+      continue
+    }
+    foreach pin $pins {
+      for {set net [$pin getNet]} {$net ne "" && $net ne "NULL"} {set net [driver_net $net]} {
+        dict set shared $net 1
+      }
+    }
+  }
+  set free_groups [dict create]
+  set unbalanced 0
+  foreach pin [dict get $register_pins $core_root] {
+    set top ""
+    for {set net [$pin getNet]} {$net ne "" && ![dict exists $shared $net]} {set net [driver_net $net]} {
+      set top $net
+    }
+    if {$top ne ""} {
+      dict lappend free_groups $top $pin
+    } else {
+      incr unbalanced
+    }
+  }
+  puts "cts: $unbalanced free-running registers share a net with a gate, macro or mover and stay as built"
+  dict for {top pins} $free_groups {
+    set driver [[$top getFirstOutput] getInst]
+    foreach pin [$driver getITerms] {
+      if {[$pin isInputSignal]} {
+        lappend groups [list $pin $pins 0]
+      }
+    }
+  }
+
+  estimate_parasitics -placement
+  set means {}
+  foreach group $groups {
+    lappend means [group_mean [lindex $group 1]]
+  }
+  set sorted [lsort -real $means]
+  set target [lindex $sorted [expr {(3 * [llength $sorted]) / 4}]]
+
+  # The latest mover pin can raise the target
+  set latest_pin 0.0
+  foreach entry $::block_clock_pins {
+    set latest_pin [expr {max($latest_pin, [pin_arrival [lindex $entry 0]])}]
+  }
+  set target [expr {max($target, $latest_pin + $::block_pin_lead)}]
+  puts [format "cts: %d register groups from %.1f to %.1f ps, latest mover pin %.1f ps, target %.1f ps" \
+    [llength $groups] [lindex $sorted 0] [lindex $sorted end] $latest_pin $target]
+
+  # Delay that every group needs beyond the third quartile is common: it
+  # goes in once, on the clock pin's loads other than the movers' root
+  # buffer, so that it stays on the common path of every register pair
+  set common [expr {int(($target - [lindex $sorted [expr {(3 * [llength $sorted]) / 4}]]) / $::balance_step)}]
+  set added 0
+  set mover_input [$mover_root findITerm A]
+  if {$common > 0} {
+    set loads {}
+    set load_pins {}
+    foreach pin [$core_net getITerms] {
+      if {[$pin isInputSignal] && $pin ne $mover_input} {
+        lappend loads "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+        lappend load_pins $pin
+      }
+    }
+    set driver [[lindex $load_pins 0] getInst]
+    lassign [$driver getLocation] x y
+    for {set stage 0} {$stage < $common} {incr stage} {
+      insert_buffer -load_pins [get_pins $loads] -buffer_cell $::balance_buffer \
+        -location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] - 1.0 - $stage}]] \
+        -buffer_name clkbuf_balance_common_$stage -net_name clknet_balance_common_$stage
+      [[lindex $load_pins 0] getNet] setSigType CLOCK
+      incr added
+    }
+    estimate_parasitics -placement
+    set means {}
+    foreach group $groups {
+      lappend means [group_mean [lindex $group 1]]
+    }
+    puts "cts: $common common balance buffers ahead of every group, before [$driver getName]"
+  }
+
+  # A late group keeps its arrival. Moving its gate up the tree hung the gate
+  # on an upper net with a long wire, whose load the placement estimate
+  # missed: one such net read 89.6 fF and its gate 224 ps at global route (C9).
+  set tolerance [expr {$::balance_step / 2}]
+  set means {}
+  foreach group $groups {
+    lappend means [group_mean [lindex $group 1]]
+  }
+
+  # Early groups get buffers by the step estimate. The step is then measured
+  # on them, and each group gains or loses buffers by the measured step.
+  set counts {}
+  foreach group $groups mean $means {
+    set count [expr {max(0, int(round(($target - $mean) / $::balance_step)))}]
+    for {set stage 0} {$stage < $count} {incr stage} {
+      delay_pin [lindex $group 0] $stage
+      incr added
+    }
+    lappend counts $count
+  }
+  estimate_parasitics -placement
+  set steps {}
+  set after {}
+  foreach group $groups mean $means count $counts {
+    set now [group_mean [lindex $group 1]]
+    lappend after $now
+    if {$count > 1} {
+      lappend steps [expr {($now - $mean) / $count}]
+    }
+  }
+  set step $::balance_step
+  if {[llength $steps]} {
+    set step [lindex [lsort -real $steps] [expr {[llength $steps] / 2}]]
+  }
+  # Buffers go in first and come out after, since the resizer's parasitics
+  # must not see pins moved by odb
+  set changes {}
+  foreach group $groups now $after count $counts {
+    set change [expr {int(round(($target - $now) / $step))}]
+    for {set stage 0} {$stage < $change} {incr stage} {
+      delay_pin [lindex $group 0] [expr {$count + $stage}]
+      incr added
+    }
+    lappend changes $change
+  }
+  set removed 0
+  foreach group $groups change $changes {
+    for {set stage 0} {$stage < -$change && [remove_delay [lindex $group 0]]} {incr stage} {
+      incr removed
+    }
+  }
+  estimate_parasitics -placement
+  foreach group $groups {
+    lassign $group pin pins
+    puts [format "cts: %-56s %4d registers at %.1f ps" [[$pin getInst] getName] [llength $pins] [group_mean $pins]]
+  }
+  puts [format "cts: balance step measured at %.1f ps, %d buffers taken out again" $step $removed]
+  puts "cts: $added balance buffers"
+}
+
+# The tree builder's buffers between a mover trunk's last repeater and the
+# mover pin go, and their loads move onto the trunk
+proc flatten_below_trunk {pin} {
+  global block
+  set buffers {}
+  set net [$pin getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set instance [$driver getInst]
+    if {![string match clkbuf* [$instance getName]] || [string match clkbuf_trunk_* [$instance getName]]} {
+      break
+    }
+    lappend buffers $instance
+    set net [driver_net $net]
+    if {$net eq ""} {
+      return 0
+    }
+  }
+  set trunk $net
+  set loads {}
+  foreach buffer $buffers {
+    foreach load [[[$buffer findITerm Y] getNet] getITerms] {
+      if {[$load isInputSignal] && [$load getInst] ni $buffers} {
+        lappend loads $load
+      }
+    }
+  }
+  foreach load $loads {
+    $load disconnect
+  }
+  foreach buffer $buffers {
+    set output [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+  foreach load $loads {
+    $load connect $trunk
+  }
+  return [llength $buffers]
+}
+
+# Takes out the balance buffer right in front of a pin, if there is one
+proc remove_delay {pin} {
+  set net [$pin getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  set buffer [$driver getInst]
+  if {![string match clkbuf_balance_* [$buffer getName]] || [string match clkbuf_balance_common_* [$buffer getName]]} {
+    return 0
+  }
+  set input [[$buffer findITerm A] getNet]
+  set loads {}
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal]} {
+      lappend loads $load
+    }
+  }
+  foreach load $loads {
+    $load disconnect
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+  foreach load $loads {
+    $load connect $input
+  }
+  return 1
 }

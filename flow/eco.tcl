@@ -22,7 +22,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 # Settings
 # ------------------------------------------------------------------------------
 
-set hold_margin      30   ;# the tree's nets, routed again, moved arrivals by up to 25 ps
+set hold_margin      15   ;# only touched nets are routed again
 set fill_cells       {}
 set route_iterations 64
 
@@ -62,8 +62,25 @@ if {$setup_slack >= 0 && $hold_slack >= 0} {
 # ------------------------------------------------------------------------------
 
 set before_cells [dict create]
+set before_places [dict create]
 foreach instance [$block getInsts] {
   dict set before_cells [$instance getName] [[$instance getMaster] getName]
+  dict set before_places [$instance getName] [concat [$instance getLocation] [$instance getOrient]]
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach pin [$net getITerms] {
+    lappend pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+
+set before_nets [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    dict set before_nets [$net getName] [net_pins $net]
+  }
 }
 
 # ------------------------------------------------------------------------------
@@ -112,16 +129,36 @@ foreach instance $unchanged {
   $instance setPlacementStatus PLACED
 }
 
-# The router met the kept wires of untouched nets as broken (2,500 nets with
-# pins not visited) once the guides were new, so every signal wire is routed
-# again along the new guides. With the tree's wires kept, the top's router
-# ended its first pass at 73,978 violations and stopped (DRT-0206), so the
-# clock nets are routed again too.
-set rerouted 0
+# Only the nets that the repair touched lose their wires: new nets, nets
+# whose pins changed, and the nets of every cell that was added, resized or
+# moved. The tree's other wires stay, so that hold repaired on the routed
+# tree still holds after the round.
+set touched [dict create]
 foreach net [$block getNets] {
+  set name [$net getName]
   if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
+  if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
+foreach instance [$block getInsts] {
+  set name [$instance getName]
+  if {[dict exists $before_cells $name] &&
+      [dict get $before_cells $name] eq [[$instance getMaster] getName] &&
+      [dict get $before_places $name] eq [concat [$instance getLocation] [$instance getOrient]]} {
+    continue
+  }
+  foreach pin [$instance getITerms] {
+    set net [$pin getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+set rerouted 0
+dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
@@ -140,10 +177,21 @@ check_placement -verbose
 # Detailed route
 # ------------------------------------------------------------------------------
 
-detailed_route \
-  -output_drc $build/reports/6_eco_drc.rpt \
-  -droute_end_iter $route_iterations \
-  -verbose 1
+# Should the router stop on the kept wires (DRT-0206 in a round that kept
+# only the tree's), every wire is routed again along the same guides
+if {[catch {detailed_route -output_drc $build/reports/6_eco_drc.rpt \
+              -droute_end_iter $route_iterations -verbose 1} message]} {
+  puts "eco: detailed route stopped ($message), every wire is routed again"
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route \
+    -output_drc $build/reports/6_eco_drc.rpt \
+    -droute_end_iter $route_iterations \
+    -verbose 1
+}
 
 check_antennas -report_file $build/reports/6_eco_antennas.rpt
 

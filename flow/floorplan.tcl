@@ -14,14 +14,15 @@ load_design $build/1_synth.v
 # ------------------------------------------------------------------------------
 
 # The top is as wide as its row of four movers and their channels, and as tall
-# as a mover plus the band that holds the gather tables and the select logic.
+# as the port buffer strip, a mover and the band that holds the gather tables
+# and the select logic.
 if {$level eq "hpe"} {
   set mover [[ord::get_db] findMaster hpe_mover]
   set mover_width  [ord::dbu_to_microns [$mover getWidth]]
   set mover_height [ord::dbu_to_microns [$mover getHeight]]
 
   set die_width  [expr {2 * $core_margin_x + 4 * $mover_width + 3 * $mover_channel}]
-  set die_height [expr {2 * $core_margin_y + $mover_height + $band_height}]
+  set die_height [expr {2 * $core_margin_y + $port_strip + $mover_height + $band_height}]
 
   puts [format "mover %.3f x %.3f um, die %.3f x %.3f um, aspect %.2f" \
     $mover_width $mover_height $die_width $die_height [expr {$die_width / $die_height}]]

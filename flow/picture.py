@@ -20,8 +20,9 @@ design = Design(tech)
 design.readDb(source)
 block = design.getBlock()
 
-# Rails and the lower straps hide the cells, so only the top straps are drawn
-hidden = ["M1", "M2", "M3", "M4", "V1", "V2", "V3", "V4", "V5", "V6"]
+# Rails and straps hide the cells, so no metal or via is drawn: the picture
+# shows the macros, the placed cells and, at the edges, the pins' own marks
+hidden = [f"M{index}" for index in range(1, 10)] + [f"V{index}" for index in range(1, 9)]
 options = " ".join(f'-display_option {{"Layers/{layer}" false}}' for layer in hidden)
 
 microns_per_pixel = block.getDieArea().dx() / block.getDbUnitsPerMicron() / width_pixels

@@ -12,6 +12,11 @@ read_sdc constraints/$level.sdc
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
+# Signal wire estimates of the level, where its extraction asks for them
+if {[info exists signal_cap_scale]} {
+  source flow/wire_rc.tcl
+}
+
 # ------------------------------------------------------------------------------
 # Taps
 # ------------------------------------------------------------------------------
@@ -23,6 +28,111 @@ tapcell \
   -halo_width_x   $macro_halo \
   -halo_width_y   $macro_halo
 global_connect
+
+# ------------------------------------------------------------------------------
+# Port buffers under the movers
+# ------------------------------------------------------------------------------
+
+# Every south port, each of which meets a mover pin, gets a buffer in the
+# strip under the movers, in the row-staggered column under its pin, and the buffer is fixed
+# there. A buffer that meets a tap takes the next row.
+if {[info exists port_strip]} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $port_buffer_cell]
+  set width [$master getWidth]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+
+  set mover_bottom 1e12
+  foreach instance [$block getInsts] {
+    if {[[$instance getMaster] isBlock]} {
+      set mover_bottom [expr {min($mover_bottom, [[$instance getBBox] yMin])}]
+    }
+  }
+  set strip_rows {}
+  foreach row [$block getRows] {
+    if {[[$row getBBox] yMax] <= $mover_bottom} {
+      lappend strip_rows $row
+    }
+  }
+
+  # Occupied spans of each strip row, taps first
+  set taken [dict create]
+  foreach instance [$block getInsts] {
+    if {[[$instance getMaster] getType] ni {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST} &&
+        ![string match TAPCELL* [[$instance getMaster] getName]]} {
+      continue
+    }
+    set box [$instance getBBox]
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+
+  proc span_free {spans left right} {
+    foreach span $spans {
+      lassign $span low high
+      if {$left < $high && $right > $low} {
+        return 0
+      }
+    }
+    return 1
+  }
+
+  set strip_rows [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $strip_rows]
+  set row_count [llength $strip_rows]
+  set buffered 0
+  set port_index 0
+  foreach port [lsort -command {apply {{a b} {
+      expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} [$block getBTerms]] {
+    set net [$port getNet]
+    set box [$port getBBox]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 1 || [$box yMin] > 0} {
+      continue
+    }
+    set pin [lindex [$net getITerms] 0]
+    if {![[[$pin getInst] getMaster] isBlock]} {
+      continue
+    }
+    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    set left [expr {(($centre - $width / 2) / $site_width) * $site_width}]
+    set placed 0
+    for {set attempt 0} {$attempt < 4 * $row_count && !$placed} {incr attempt} {
+      set row [lindex $strip_rows [expr {($port_index + $attempt) % $row_count}]]
+      set row_box [$row getBBox]
+      set x [expr {$left + ($attempt / $row_count) * $site_width}]
+      if {$x < [$row_box xMin] || $x + $width > [$row_box xMax]} {
+        continue
+      }
+      set y [$row_box yMin]
+      set spans [expr {[dict exists $taken $y] ? [dict get $taken $y] : {}}]
+      if {![span_free $spans $x [expr {$x + $width}]]} {
+        continue
+      }
+      regsub -all {[^A-Za-z0-9_]} [$port getName] _ name
+      set buffer [odb::dbInst_create $block $master port_buffer_$name]
+      set inner [odb::dbNet_create $block port_net_$name]
+      $pin disconnect
+      $pin connect $inner
+      if {[$port getIoType] eq "INPUT"} {
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $inner
+      } else {
+        [$buffer findITerm A] connect $inner
+        [$buffer findITerm Y] connect $net
+      }
+      $buffer setOrient [$row getOrient]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus FIRM
+      dict lappend taken $y [list $x [expr {$x + $width}]]
+      set placed 1
+    }
+    if {!$placed} {
+      error "place: no strip row is free under [$port getName]"
+    }
+    incr buffered
+    incr port_index
+  }
+  global_connect
+  puts "place: $buffered port buffers in $row_count strip rows under the movers"
+}
 
 # Start of placement, as the floorplan check measures utilization
 write_db $build/4_1_taps.odb
@@ -136,7 +246,10 @@ puts "place: scan_en tree of 1 root, [llength $trunk_nets] trunk and [llength $l
 
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -skip_pin_swap -repair_tns 0
+if {![info exists repair_setup_margin]} {
+  set repair_setup_margin 0
+}
+repair_timing -setup -skip_pin_swap -repair_tns 0 -setup_margin $repair_setup_margin
 
 # ------------------------------------------------------------------------------
 # Detailed placement

@@ -86,7 +86,7 @@ if level == "hpe_mover":
     macros = lanes
 
 # ------------------------------------------------------------------------------
-# Top: movers on the south edge, gather tables and tracker in the top band
+# Top: movers over the port buffer strip, gather tables and tracker in the band
 # ------------------------------------------------------------------------------
 
 if level == "hpe":
@@ -100,11 +100,12 @@ if level == "hpe":
     # order of the top's pins below them.
     mover_width = microns(movers[0].getMaster().getWidth())
     mover_pitch = mover_width + settings["mover_channel"]
+    mover_y = microns(core.yMin()) + settings["port_strip"]
     for index, mover in enumerate(movers):
-        place(mover, microns(core.xMin()) + index * mover_pitch, microns(core.yMin()), "R0")
+        place(mover, microns(core.xMin()) + index * mover_pitch, mover_y, "R0")
 
     # Channels between movers take no cells, only wires, so their short rows go
-    mover_top = core.yMin() + movers[0].getMaster().getHeight()
+    mover_top = dbu(mover_y) + movers[0].getMaster().getHeight()
     channels = [(movers[index].getBBox().xMax(), movers[index + 1].getBBox().xMin()) for index in range(3)]
 
     # Gather row: four facing pairs, back to back, flush with the north core

@@ -32,6 +32,11 @@ foreach flavour {R L SL} {
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 set_wire_rc -clock -layer M5
 
+# Signal wire estimates of the level, where its extraction asks for them
+if {[info exists signal_cap_scale]} {
+  source flow/wire_rc.tcl
+}
+
 # M2 carries most pin access, so global route leaves it the most room
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.30
@@ -57,7 +62,10 @@ foreach corner {slow fast} {
 
 global_route -start_incremental
 repair_design
-repair_timing -setup -repair_tns 100 -skip_pin_swap
+if {![info exists repair_setup_margin]} {
+  set repair_setup_margin 0
+}
+repair_timing -setup -repair_tns 100 -skip_pin_swap -setup_margin $repair_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/6_congestion_repair.rpt

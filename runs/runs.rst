@@ -33,7 +33,14 @@ R5     hpe         base  routed     -119.3    -66,808      -13.6  0         0   
 R6     hpe_mover   final routed     +2.9      0            +9.4   0         0      4,917
 E1     hpe         base  ECO        -117.9    -19,250      -31.1  0         0      41,604
 E3     hpe         base  ECO        -128.7    -53,140      -41.7  0         0      41,843
+P8     hpe         base  placement  -71.7     -29,829      n/a    n/a       n/a    41,677
+C8     hpe         base  tree       -73.0     -2,468       +6.8   n/a       n/a    42,041
+C9     hpe         base  tree       -25.7     -307         +4.2   n/a       n/a    42,005
+G9     hpe         base  global     -330.3    n/a          -130.5 0         n/a    n/a
 =====  ==========  ====  =========  ========  ===========  =====  ========  =====  ==========
+
+P8 to G9 are made at NUM_THREADS 8 with the wire estimates of section 18;
+G9 is read before its repair, which was stopped.
 
 2. P1 and P3: mover placement and its port budgets
 ================================================================================
@@ -656,7 +663,125 @@ The skew across both levels grew from 99.1 ps (E1) to 120.4 ps at SS,
 from the mover 3 reset synchronizer (513.1 ps) to ``ctx_finished[20]``
 (633.4 ps) on the free-running tree, which the rerouted tree moved.
 
-18. What was not run
+18. The placement estimate against E3's extraction
+================================================================================
+
+Setup on E3 read -71.0 ps (TNS -3.3 ns) with the placement estimate and
+-128.7 ps (TNS -53.3 ns) with its extracted parasitics, in scratch sessions
+on the routed database (slow corner, one corner a session). Over 1,833
+sampled signal nets the extraction had 11% more wire capacitance than the
+estimate, 12% to 17% on nets over 2 fF, and over 485 clock nets 3% more.
+Over the 800 worst endpoints of the extraction, the estimate's slack was
+19 ps better at the median (10th and 90th percentiles -64 and +84 ps; the
+spread is the tree's routing, section 20).
+
+=====================  ==========  ============  ========
+Nets                   Sampled     Extracted /   Median
+                                   estimated     ratio
+=====================  ==========  ============  ========
+Signal, all            895         1.11          0.94
+Signal, 2 to 10 fF     139         1.12          n/a
+Signal, 10 to 50 fF    30          1.17          n/a
+Clock                  485         1.03          0.98
+=====================  ==========  ============  ========
+
+The top's placement, tree and global-route stages now scale the kit's
+signal wire capacitance by 1.12 on every routing layer
+(``flow/wire_rc.tcl``, ``signal_cap_scale``) and repair setup to a margin
+of 20 ps (``repair_setup_margin``). The resistance was not compared.
+
+19. P8: the port buffer strip and the new RTL
+================================================================================
+
+The top now stands 4.32 um taller: twelve rows under the movers, below
+their halo, hold one BUFx2 for each of the 4,556 south ports, straight
+under its mover pin in the rows in turn, fixed before placement. The die is
+499.0 x 155.2 um (77,464 um2, goal at most 78,000). The floorplan check
+has two new items, the mover row's height over the strip and a buffer of
+its own under each AXI4 pin; both fail on E3's database (4,556 ports
+without a buffer, movers flush with the edge) and pass on P8.
+
+The RTL now holds bubbles 32 cycles apart and registers the tracker's
+error flag (commit ``2356dc8``). Placement (NUM_THREADS 8) reads -71.7 ps
+and TNS -29.8 ns with the scaled wires and the 20 ps margin, which P7
+(-40.1 ps) had neither of. The worst path is an in-flight table dirty bit
+behind ``allocate_subpage[7]``'s buffer tree and a five-level compare.
+
+20. Gate clones and balanced groups
+================================================================================
+
+R5's tree had 600 ps of insertion at the slow corner, 56 to 96 ps of
+spread within each branch and 130 ps between branches (section 13). The
+redirect and dispatcher gates each fed a die-wide tree of their own, the
+tree builder balanced the trees by a chain of 54 delay buffers at the root,
+and the flow then re-hung each gate on the free-running tree by estimate.
+The tree stage now clones each of the two gates into groups of at most
+120 registers (30 and 7 clones, k-means on the register locations), builds
+the tree from the clock pin with the clones as sinks, and balances every
+group itself (``flow/cts_hpe.tcl``). Tree-only sessions on E3's placement
+(X1 to X5) and on P8 gave:
+
+==========================  ===============  =======================================
+Session                     Insertion (ps)   Outcome
+==========================  ===============  =======================================
+X1, builder's balancing     714 to 858       133 delay buffers, padded to the
+                                             slowest estimate
+X1b, no balancing           300 to 1,218     groups 407 to 558 ps; four clones at
+                                             895 to 1,218 ps, their macro clock
+                                             pins hung on the bare gate output
+X1e, own balancing          438 to 516       mover pins 302 to 398 ps, so they led
+                                             the registers by 70 to 160 ps only
+X4, X5                      none             crashed: an empty load list, then
+                                             EST-0104 after pins moved by odb
+C8 (P8)                     516 to 582       one free leaf shared with a clone kept
+                                             its own arrival: -73.0 ps
+==========================  ===============  =======================================
+
+The target arrival follows from the movers (Specification 7.7): with their
+gates on a root buffer of their own and the tree builder's buffers under
+each trunk removed, the far movers' pins come at 359 ps, and the
+registers must follow 165 ps later. The 200 ps lead that the pins had
+before was for hold at the AXI4 inputs, whose repair cells had no rows
+near the pins; in the strip they have, and the lead is the mover's own
+latency again. C8 ended with group means from 515.7 to 582.4 ps (10th to
+90th percentile 528.6 to 574.7 ps), the mover pins leading by 161 to
+174 ps, and after repair -73.0 ps at SS and +6.8 ps hold at FF, with 1,111
+hold buffers. The failing path was launched from a free leaf with six
+balance buffers (583.5 ps) and captured on a leaf shared with a clone
+(360.7 ps), which the balancing had left as built.
+
+C9 gave such registers a buffer of their own on the shared leaf (moving
+the clone up a net instead, in a first try, loaded the upper nets and left
+six groups 100 to 150 ps late), measured the balance step (24.2 ps for a
+BUFx4, against 20 assumed) and took buffers out of groups past the target.
+Its groups ended from 509.4 to 583.8 ps (10th to 90th percentile 514.0 to
+545.3 ps, median 524.0 ps against the target of 524.1 ps), the mover pins
+leading by 153 to 175 ps; 37 free-running registers that share a net with
+a gate or macro kept their own arrival. After the stage's repair the tree
+database read -25.7 ps setup (TNS -0.31 ns) at SS and +4.2 ps hold at FF,
+with 965 hold buffers (C8: -73.0 ps, 1,111).
+
+=====================  ===========  ===========  ===========
+Figure                 C7 (R5)      C8           C9
+=====================  ===========  ===========  ===========
+Setup, SS (ps)         -24.8        -73.0        -25.7
+Setup TNS, SS (ns)     -0.06        -2.47        -0.31
+Hold, FF (ps)          +1.5         +6.8         +4.2
+Hold buffers           793          1,111        965
+Group arrivals (ps)    546 to 642   516 to 582   509 to 584
+Wire estimate          kit's        x 1.12       x 1.12
+=====================  ===========  ===========  ===========
+
+Global route of C9 (G9) had no overflow, but its parasitics moved the tree:
+before repair it read -330.3 ps setup and -130.5 ps hold at FF. A scratch
+session on the C9 database showed why: an upper net of the tree that
+gates had been moved onto read 89.6 fF at global route, and the clone that
+it clocked arrived 224 ps after its input (at 119 ps of slew), while the
+placement estimate had the same branch within the groups' spread. The
+global-route repair then started from -220.8 ps; the run was stopped
+there. C10 moves no gate up the tree.
+
+21. What was not run
 ================================================================================
 
 The top's timing, skew, AXI4 port buffers and clock slew are open (E3).

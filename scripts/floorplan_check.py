@@ -198,11 +198,34 @@ if level == "hpe_mover":
 if level == "hpe":
     movers = sorted((inst for inst in macros if inst.getMaster().getName() == "hpe_mover"),
                     key=lambda inst: inst.getBBox().xMin())
-    flush = all(inst.getBBox().yMin() == core.yMin() and inst.getOrient() == "R0" for inst in movers)
+    strip = int(round(settings["port_strip"] * units))
+    lifted = all(inst.getBBox().yMin() == core.yMin() + strip and inst.getOrient() == "R0" for inst in movers)
     channels = [microns(second.getBBox().xMin() - first.getBBox().xMax()) for first, second in zip(movers, movers[1:])]
-    report(len(movers) == 4 and flush and all(0 <= channel <= 12.0 for channel in channels), "mover row",
-           f"{len(movers)} movers, R0 and flush with the south core edge: {flush}, channels "
-           + ", ".join(f"{channel:.2f}" for channel in channels) + " um (at most 12)")
+    report(len(movers) == 4 and lifted and all(0 <= channel <= 12.0 for channel in channels), "mover row",
+           f"{len(movers)} movers, R0 and {settings['port_strip']:.3f} um over the south core edge: {lifted}, "
+           "channels " + ", ".join(f"{channel:.2f}" for channel in channels) + " um (at most 12)")
+
+    # Each AXI4 port meets one buffer in the strip, under its mover pin, which
+    # drives or is driven by that pin alone
+    unbuffered = []
+    for bterm in block.getBTerms():
+        if not re.match(r"axi\d_", bterm.getName()):
+            continue
+        net = bterm.getNet()
+        iterms = list(net.getITerms()) if net else []
+        buffer = iterms[0].getInst() if len(iterms) == 1 else None
+        ok = buffer is not None and buffer.getMaster().getName().startswith("BUF") \
+            and buffer.getBBox().yMax() <= core.yMin() + strip \
+            and abs(microns(buffer.getBBox().xMin() + buffer.getBBox().xMax()) / 2 - pin_center_x(bterm)) < 2.0
+        if ok:
+            inner = [iterm.getNet() for iterm in buffer.getITerms() if iterm.getNet() and iterm.getNet() != net
+                     and iterm.getNet().getSigType() not in ("POWER", "GROUND")]
+            loads = [iterm for iterm in inner[0].getITerms() if iterm.getInst() != buffer] if len(inner) == 1 else []
+            ok = len(loads) == 1 and loads[0].getInst().getMaster().getName() == "hpe_mover"
+        if not ok:
+            unbuffered.append(bterm.getName())
+    report(not unbuffered, "axi port buffers",
+           f"{len(unbuffered)} AXI4 ports without their own buffer in the strip under the pin {unbuffered[:3]}")
 
     # The top's AXI4 pins lie straight below the mover pins of the same name
     offset = []

@@ -11,48 +11,50 @@ four copies of a hardened AXI4 mover partition `hpe_mover`, and 41 SRAM
 macros. It is delivered in a base and a final RTL revision; the final one
 adds zero-subpage handling as a patch in `eco/final/`.
 
-![Top level after detailed routing and an ECO round, four movers on the south edge (run E3)](runs/hpe-base-routed.png)
+![Top level placed (run P8): the port buffer strip along the south edge under the four movers, the gather row and tracker in the band, placed cells in grey; no metal drawn](runs/hpe-base-placed.png)
 
 **The design is not signed off.** Both revisions of the mover partition
-are signed off: the base mover (run R4) and the final mover (run R6) each
-give SIGNOFF PASS in a full sign-off run. The base top level is placed
-(P7), has its clock tree (C7), is routed (R5) and has been through ECO
-rounds, with GDS and full sign-off runs of both modes. The latest (E3)
-passes drc, lvs, routing and most other checks, but misses setup by
-128.7 ps and hold by 41.7 ps, and its AXI4 ports have no port buffers. The
-RTL is frozen (Specification 1.3). What is closed and what is open is
-listed below.
+are signed off: the base mover (run R4, SIGNOFF PASS again at `508339c`
+with its new port-level bench) and the final mover (run R6). The base top
+level has been routed and taken through ECO rounds with a full sign-off
+run (E3: SIGNOFF OPEN, setup -128.7 ps, hold -41.7 ps), and is now being
+rebuilt with a port buffer strip, clock gate clones and a balanced tree;
+the rebuilt top has reached its clock tree stage (C10) and has not been
+routed. What is closed and what is open is listed below.
 
 ## Targets and measured results
 
 Figures come from the runs named in the table, described in
-`runs/runs.rst`: R4 from the flow of `2cf104a`, P7, C7 and R5 from
-`27b0a4c` (rebuilt unchanged from the same flow at `50d16c4`), R6 and E1
-from the flow of `95abda4` and its parent commits, E3 from that of the
-commit that adds its record, the bench and mutant
-figures from `fad54be`. The last CI run from a clean clone passed 14 of 14 steps at
-`ad84beb`, and `make own-selftests` passed there too. Timing figures rest on the typical-only SRAM views, so they are
-estimates.
+`runs/runs.rst`: R4 from the flow of `2cf104a` (rebuilt identically from
+the flow of this README's commit), P7, C7 and R5 from `27b0a4c`, R6 and E1
+from the flow of `95abda4`, E3 from that of `dc5620a`, P8 and C10 from
+the flow of this README's commit and C8, C9 from its working versions
+(section 20 of the run record), the bench and mutant figures from
+`e51d7d6`. The last CI run from a clean clone passed 14 of 14 steps at
+`ad84beb`; CI has not been run from a clean clone since. Timing figures
+rest on the typical-only SRAM views, so they are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, mover | 1.0 ns at SS, every mode and corner | base setup +9.6 ps, hold +6.8 ps; final +2.9 ps, +9.4 ps | R4, R6 sign-off slack |
-| Core clock, top | 1.0 ns at SS | placement -40.1 ps; routed -119.0 ps; after ECO rounds setup -117.9 ps (E1, 654 endpoints) and -128.7 ps (E3), hold -31.1 ps and -41.7 ps at FF | P7, R5, E1, E3 sign-off slack |
+| Core clock, top | 1.0 ns at SS | E3 (old floorplan and tree): setup -128.7 ps, hold -41.7 ps at FF; rebuilt top: placement -71.7 ps (wires x 1.12), tree stage -25.7 ps and +4.2 ps hold (C9); global route of C9 -330.3 ps before repair | E3 sign-off slack; P8, C9, G9 flow reports |
 | Collapse of one 2 MiB frame, zero-wait memory | at most 8,300 cycles | 8,225 cycles | bench workload |
 | Host request latency | 5 cycles | 5 cycles, checked on every request | bench latency |
-| Host bubbles under migrating traffic | at most 1 in 32 cycles | 1 in 41.5 (context 0), 1 in 85 to 102 (contexts 1 to 7) | bench latency |
+| Host bubbles under migrating traffic | at most 1 in 32 cycles | at least 32 cycles apart in the copy and in the walk (walk: 47 in 1,500 cycles) | bench latency |
 | Mover cells, base / final | 19,300 / 21,000 planned | 12,361 / 14,001 synthesized, 15,118 / 16,842 routed | synthesis, R3, R6 |
 | Top cells of its own, base | 16,000 planned | 32,538 synthesized, 37,921 routed (E1); 101,435 with the four movers (E3) | synthesis, E1, E3 |
 | Mover starting utilization, final / base | 55% / near 51% | 55.0% / 50.6% | P3, `scripts/level_targets.py` |
-| SLVT share | at most 28% of cells | mover 0.2% (R4), 0.3% (R6); top 10.7% (E1), both levels 4.1% (E3) | `scripts/level_targets.py` on R4, R6, E1, E3 |
-| Channels between movers | at most 12 um | 10.8 um | P7 floorplan |
-| Outline | about 3.5:1 | 499.0 x 150.9 um, 3.31:1 (band raised for routing, Specification 7.3) | P7 floorplan |
-| Core clock skew across the hierarchy | at most 100 ps | 99.1 ps SS on E1; 120.4 ps SS, 108.7 ps TT, 101.0 ps FF over 19,293 registers on E3 | `scripts/flat_sta.py` on E1, E3 |
+| SLVT share | at most 28% of cells | mover 0.2% (R4), 0.3% (R6); both levels 4.1% (E3) | `scripts/level_targets.py` |
+| Channels between movers | at most 12 um | 10.8 um | P8 floorplan |
+| Outline, top / mover | at most 78,000 / 7,600 um2, about 3.5:1 | 499.0 x 155.2 um, 77,464 um2, 3.21:1 / 116.2 x 65.1 um, 7,561.7 um2 | P8 floorplan, R4 |
+| AXI4 port buffers | one at each port that switches | 4,556 in the strip, one under each pin (floorplan check) | P8 |
+| Core clock skew across the hierarchy | at most 100 ps | 120.4 ps SS on E3; register groups of the rebuilt top within 509 to 592 ps (C10, placement estimate) | `scripts/flat_sta.py` on E3; C10 |
 | Idle standard-cell power | at most 15% of copy power | mover 0.09% (7.85 mW copying); top 5.15% (44.89 mW copying) | `scripts/idle_power.py` on R4, E3 |
+| Idle clock gates | closed after their closing delays | pass on both revisions' RTL | `make gate-idle-check` |
 | Static IR drop | 1.0% mover, 2.0% top | both levels pass sign-off's ir | R4, E1 |
 | Coverage | 90% of lines and branches | 99.5% lines, 98.8% branches | sign-off coverage in CI at `ba572ec` |
-| Mutants | 26 of 30, 14 of 20 in control | top passes (E1 run); mover 29 of 30 in both revisions | sign-off mutants at `fad54be` |
-| Final equals base with the enable off | proof | proved at both levels (equiv_induct and ABC dprove) | `scripts/equiv_final.sh` |
+| Mutants | 26 of 30, 14 of 20 in control | top 29 of 30, control 19 of 20; mover 30 of 30 in both revisions with the mover bench (29 of 30 by the top bench alone) | sign-off mutants at `e51d7d6` and `508339c` |
+| Final equals base with the enable off | proof | proved at both levels (equiv_induct and ABC dprove) | `scripts/equiv_final.sh` at `605a26c` |
 
 The synthesized cell counts differ from the plan's estimates: the mover
 keeps only a 7-bit record per read slot, and the top's own storage is
@@ -64,58 +66,49 @@ to reach the planned figures.
 Closed:
 - Specification, interface, integration notes and the design review table;
   the Murphi models (`make model`, outside CI) and the Python reference model.
-- Full RTL of both levels, frozen; the final revision's patches for both
-  levels with their equivalence proofs.
-- The testbench: its runs pass on both revisions' RTL, on the RTL as Yosys
-  reads it and on the netlists, with 99.5% line coverage; mutants pass
-  their bars at both levels and in both revisions of the mover.
-- The mover partition in both revisions: synthesis, scan, floorplan, clock
-  tree, routing to zero violations, GDS and views, and a full sign-off run
-  with SIGNOFF PASS (R4 base, R6 final). Figures in `runs/signoff.csv`.
+- Full RTL of both levels; the final revision's patches for both levels
+  with their equivalence proofs. Two RTL changes since the freeze, each with
+  its reason in its commit: host bubbles at least 32 cycles apart in every
+  phase (the latency run's failing check), and the tracker's error flag
+  decoded ahead of its register (a placed timing path).
+- The testbench: its runs pass on both revisions' RTL, with 99.5% line
+  coverage; mutants pass their bars at both levels. A mover bench at the
+  mover's ports checks `busy`; `make gate-idle-check` checks that every
+  root and mover clock gate closes when the engine is idle.
+- The mover partition in both revisions to SIGNOFF PASS (R4 base, R6
+  final), recorded in `runs/signoff.csv`; the base mover rebuilt from the
+  current flow gives the same netlist, DEF and abstract as R4.
 - The project's own scripts (flat timing, skew, level targets, scan shift,
-  idle power, the reset check), each with a bad input that it fails on
-  (`make own-selftests`). All pass on both movers.
-- The top's first full pass: floorplan, scan chains (21 chains shifted
-  through both levels), clock tree, routing, ECO rounds, GDS and full
-  sign-off runs of both modes (E1, E3). In E3, drc (160 of 800 windows
-  drawn), lvs, routing, parasitics, grid, ir, equiv, rtl, crossings,
-  structure, gatesim, bench, coverage, mutants, power, macros, corners and
-  placement pass.
+  idle power, the reset check on both revisions, the idle gate check), each
+  with a bad input that it fails on. All pass on both movers.
+- `make signoff` builds and signs off every level of both revisions with
+  one verdict line each, and `make handoff REV=base|final` collects the
+  hand-off views (integration notes, section 9); neither has been run
+  whole.
+- The top's floorplan now has the port buffer strip (Specification 7.3)
+  and its tree stage clones the root gates and balances the register
+  groups (Specification 7.7).
 
 Open, each with its reason in `signoff/pending` where sign-off judges it:
-- Top timing: after the ECO rounds setup misses by 117.9 ps (E1, TNS
-  -19.25 ns) to 128.7 ps (E3, TNS -53.14 ns) at SS, and hold by 31.1 to
-  41.7 ps at FF. The ECO stage moves the launch clock of registers that
-  start many failing paths and re-aims the mover pins, but on extracted
-  parasitics the resizer cannot rebuffer, and routing the tree's nets
-  afresh in each round moves capture branches by 25 ps and more, so a hold
-  repair made before the round does not hold after it. A round that kept
-  the tree's wires (E2) did not route.
-- Electrical: the 4,542 AXI4 ports run straight into the mover pins with
-  no port buffer, because the movers stand flush with the south edge and
-  no rows lie between them; this needs a floorplan change. In E3, 41 pins
-  exceed the slew limit at SS (380 ps worst, limit 320 ps).
-- The top's flat timing fails with its sign-off slack, and the skew
-  across both levels, 99.1 ps at SS on E1, is 120.4 ps on E3 (limit
-  100 ps). Idle power passes (5.15% of copy power, E3), as do scan shift
-  and the level targets.
-- Final revision of the top: its bench passes and its equivalence proofs
-  hold, but it has not been taken through the flow.
-- One mutant survives in each mover revision (`busy` held at 1), which only
-  keeps an idle mover's clock gate open and shows at no port or register.
-  Three mutant survivors of the top have no test, for the same reason: the
-  AHB-Lite payload clear (its registers are read only after a new transfer
-  loads them), mover 3's clock gate term (idle power only), and an
-  inverted bit of an in-flight entry's recopy countdown (it can only delay
-  a recopy by up to about 16 cycles, which section 5.4 of the interface
-  specification allows).
-- Host bubbles during the dispatcher's walk over invalid gather entries:
-  with every cycle's request in a migrating context, about one bubble in
-  24 cycles (63 in 1,500), against the one in 32 that the requirements and
-  the interface specification section 5.7 state for migrating traffic.
-  The latency run prints the walk's rate and checks only the bubbles'
-  spacing (at least 18 cycles) there; the bound of one in 32 is met during
-  the copy. Neither the RTL nor the specification has been changed for it.
+- Top timing closure. The rebuilt top meets its tree stage within 26 ps
+  (C9), but its tree, balanced on placement estimates, moved by up to
+  224 ps at global route (G9), and the top has not been routed since E3.
+  Balancing on global-route parasitics, or a tree whose upper nets the
+  estimate can follow, is the next step; then routing, the ECO stage (now
+  rerouting only the nets it touches) and a full sign-off run.
+- Placement of the top's units by data flow: the band's cells sit in its
+  west half (picture above), the cut count under the gather row by unit has
+  not been measured, and in-flight paths from `allocate_subpage` fail at
+  placement.
+- Scan chains are not reordered after the tree.
+- Clocks and electrical checks of the top (E3 figures; the port buffers
+  are in the flow but not yet through sign-off).
+- Final revision of the top: its bench, equivalence proofs and reset check
+  pass, but it has not been taken through the flow.
+- The top bench leaves one mutant alive (the fabric reset's clear of the
+  AHB-Lite slave's held access), which reads no cleared value at the
+  specified clocks; the mover's `busy` mutant is killed by the mover bench,
+  which sign-off does not count at a release.
 
 ## Building and testing
 
@@ -131,13 +124,17 @@ placement with its stage checks, the floorplan check, and `signoff run
 | `make place LEVEL=hpe REV=base` | the top, which needs the mover's views |
 | `make model` | both Murphi models (rumur, a few minutes) |
 | `make bench` | the testbench through `signoff run --only design,bench` |
-| `make views LEVEL=hpe_mover` | the mover to GDS and hand-off views; `make final LEVEL=hpe NUM_THREADS=12` for the top |
+| `make views LEVEL=hpe_mover NUM_THREADS=6` | the mover to GDS and timing views; `make final LEVEL=hpe NUM_THREADS=8` for the top |
 | `make own LEVEL=...` | the project's own sign-off scripts; `make own-selftests` feeds them bad inputs |
+| `make reset-check REV=...`, `make gate-idle-check REV=...` | the four-state reset check and the idle clock gate check of the top |
+| `make signoff` | every level of both revisions from a clean checkout to GDS, signed off, with the own scripts; hours |
+| `make handoff REV=base` | the hand-off views of both levels of a revision into `build/handoff-REV` |
 | `signoff run signoff/hpe_mover.toml` | the full sign-off run of a level (about 25 minutes); `hpe_mover_final.toml`, `hpe.toml` and `hpe_final.toml` for the others |
 
 A stage is rebuilt when the content of its inputs or its settings change,
 the thread count included: the recorded runs were made with NUM_THREADS 6
-for the base mover, 3 for the final mover and 12 for the top. `build/` is
+for the base mover, 3 for the final mover, 12 for the top up to E3 and 8
+from P8 on, the counts that `make signoff` pins. `build/` is
 the work folder and is not committed.
 
 ## Tools
