@@ -37,10 +37,14 @@ P8     hpe         base  placement  -71.7     -29,829      n/a    n/a       n/a 
 C8     hpe         base  tree       -73.0     -2,468       +6.8   n/a       n/a    42,041
 C9     hpe         base  tree       -25.7     -307         +4.2   n/a       n/a    42,005
 G9     hpe         base  global     -330.3    n/a          -130.5 0         n/a    n/a
+C10    hpe         base  tree       -32.1     -227         +3.8   n/a       n/a    42,027
+G10    hpe         base  global     -338.1    n/a          -49.0  0         n/a    n/a
 =====  ==========  ====  =========  ========  ===========  =====  ========  =====  ==========
 
-P8 to G9 are made at NUM_THREADS 8 with the wire estimates of section 18;
-G9 is read before its repair, which was stopped.
+P8 to G10 are made at NUM_THREADS 8 with the wire estimates of section 18;
+G9 and G10 are read before their repair, where the runs were stopped. P8,
+C10 and G10 come from the
+flow of commit ``bc91270``, C8 and C9 from its working versions.
 
 2. P1 and P3: mover placement and its port budgets
 ================================================================================
@@ -772,19 +776,68 @@ Group arrivals (ps)    546 to 642   516 to 582   509 to 584
 Wire estimate          kit's        x 1.12       x 1.12
 =====================  ===========  ===========  ===========
 
-Global route of C9 (G9) had no overflow, but its parasitics moved the tree:
-before repair it read -330.3 ps setup and -130.5 ps hold at FF. A scratch
-session on the C9 database showed why: an upper net of the tree that
+Global route of C9 (G9) had no overflow, but before repair it read
+-330.3 ps setup and -130.5 ps hold at FF. A scratch session on the C9
+database showed why the setup moved: an upper net of the tree that
 gates had been moved onto read 89.6 fF at global route, and the clone that
 it clocked arrived 224 ps after its input (at 119 ps of slew), while the
 placement estimate had the same branch within the groups' spread. The
 global-route repair then started from -220.8 ps; the run was stopped
 there. C10 moves no gate up the tree.
 
+C10 moves no gate up the tree. Its groups ended from 509.5 to 592.1 ps
+(10th to 90th percentile 514.3 to 551.7 ps), the mover pins leading by 155
+to 168 ps, and after the stage's repair it read -32.1 ps setup (TNS
+-0.23 ns) at SS and +3.8 ps hold at FF, with 1,329 hold buffers; the
+largest hold repair was at the movers' reset pins (-130.5 ps before it),
+whose release registers now sit on the trunk beside the pins.
+
+Global route of C10 (G10, the route stage stopped after it) again had no
+overflow and read -338.1 ps setup at SS and -49.0 ps hold at FF before
+repair. A scratch session compared every one of the 927 clock nets'
+wire capacitance at placement (``set_wire_rc -clock -layer M5``, as the
+tree stage estimates them) and at global route (median ratio 1.25, 2,715
+against 3,357 fF in all). The nets that grew most lie across or beside the
+gather row, where the tree's wires must climb over the tables or go round
+them:
+
+=================================  ==========  ==========  ==============
+Net                                Placement   Global      Driver at (um)
+                                   (fF)        route (fF)
+=================================  ==========  ==========  ==============
+``clknet_leaf_18_core_clk``        18.4        57.7        221.0, 128.0
+``clknet_3_3_0_core_clk``          26.8        43.9        137.1, 104.5
+``clknet_3_2_0_core_clk``          39.9        55.0        137.1, 104.8
+mover 0 trunk, one stage           6.4         14.3        193.9, 123.1
+=================================  ==========  ==========  ==============
+
+In G10 ``clkbuf_leaf_18_core_clk`` took 182 ps and the clone behind it
+220 ps, and the worst paths start or end on such branches. The tree is
+therefore balanced on an estimate that misses its own wires near the
+macros. What follows from it, and has not been run: the tree builder's
+obstruction-aware mode, so that the tree's wires avoid the gather row; the
+clock wire estimate scaled as the signal one is (by about 1.25); and the
+groups balanced on global-route parasitics, inside the tree stage, before
+the repair.
+
 21. What was not run
 ================================================================================
 
-The top's timing, skew, AXI4 port buffers and clock slew are open (E3).
-The top's views were not written, since no level above it reads them. The
-final revision's top has not been taken through the flow; the final mover
-(R6) is signed off.
+The rebuilt top (P8 to G10) has not been routed, taken through the ECO
+stage or signed off, and the project's own scripts have not run on it; its
+timing, clocks and electrical rows stay in the pending list with E3's
+figures. The ECO stage's new rerouting of touched nets alone has not run.
+The units of the top have not been placed by data flow, and the cut under
+the gather row has not been counted by unit. The scan chains are not
+reordered after the tree. The final revision's top has not been through
+the flow. ``make signoff`` and ``make handoff`` have not been run whole;
+the hand-off collection ran on the base revision of both levels with views
+written in a scratch copy for the top.
+
+The base mover was rebuilt from the current flow (``make views
+LEVEL=hpe_mover REV=check NUM_THREADS=6``) and gave the same netlist, DEF
+and abstract as R4, and Liberty and SPEF equal but for their date lines;
+its full sign-off run with the new mover bench ended SIGNOFF PASS, 28
+checks, and was recorded.
+
+The top's views were not written, since no level above it reads them.
