@@ -30,7 +30,7 @@ from the flow of `95abda4`, E3 from that of `dc5620a`, P8, C10 and G10
 from the flow of `bc91270` and C8, C9 from its working versions
 (section 20 of the run record), the bench and mutant figures from
 `e51d7d6`. The last CI run from a clean clone passed 14 of 14 steps at
-`ad84beb`; CI has not been run from a clean clone since. Timing figures
+`211110a` (the commit after it changes only this paragraph). Timing figures
 rest on the typical-only SRAM views, so they are estimates.
 
 | Target | Limit | Measured | Run |
