@@ -815,9 +815,11 @@ set by the path below.
 
 The registers' own groups arrive between about 300 and 500 ps as built, so
 the delay that all of them need is put once on the common trunk, and each
-group then gets its own delay buffers to the target. The target is an
-estimate from placement parasitics at the slow corner, and the run record
-gives the built figures.
+group then gets its own delay buffers to the target. The groups are
+measured on global-route parasitics at the slow corner, since the placement
+estimate misses the tree's own wires beside the gather row, and the run
+record gives the built figures (estimates, with the typical-only SRAM
+views).
 
 8. Verification
 ================================================================================

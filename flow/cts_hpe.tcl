@@ -528,7 +528,7 @@ proc balance_groups {} {
     }
   }
 
-  estimate_parasitics -placement
+  tree_parasitics
   set means {}
   foreach group $groups {
     lappend means [group_mean [lindex $group 1]]
@@ -569,7 +569,7 @@ proc balance_groups {} {
       [[lindex $load_pins 0] getNet] setSigType CLOCK
       incr added
     }
-    estimate_parasitics -placement
+    tree_parasitics
     set means {}
     foreach group $groups {
       lappend means [group_mean [lindex $group 1]]
@@ -597,7 +597,7 @@ proc balance_groups {} {
     }
     lappend counts $count
   }
-  estimate_parasitics -placement
+  tree_parasitics
   set steps {}
   set after {}
   foreach group $groups mean $means count $counts {
@@ -628,13 +628,35 @@ proc balance_groups {} {
       incr removed
     }
   }
-  estimate_parasitics -placement
+  tree_parasitics
   foreach group $groups {
     lassign $group pin pins
     puts [format "cts: %-56s %4d registers at %.1f ps" [[$pin getInst] getName] [llength $pins] [group_mean $pins]]
   }
   puts [format "cts: balance step measured at %.1f ps, %d buffers taken out again" $step $removed]
   puts "cts: $added balance buffers"
+  global_route -end_incremental
+  estimate_parasitics -placement
+}
+
+# The groups are measured on global-route parasitics: the placement estimate
+# missed the tree's own wires beside the gather row by up to 3.1 times, and
+# a tree balanced on it moved by up to 180 ps at global route (G10). The
+# route is made once and kept up to date incrementally.
+set tree_routed 0
+proc tree_parasitics {} {
+  global tree_routed max_routing_layer
+  if {$tree_routed} {
+    global_route -end_incremental
+  } else {
+    set_global_routing_layer_adjustment M2 0.45
+    set_global_routing_layer_adjustment M3 0.30
+    set_global_routing_layer_adjustment M4-$max_routing_layer 0.20
+    global_route
+    set tree_routed 1
+  }
+  estimate_parasitics -global_routing
+  global_route -start_incremental
 }
 
 # The tree builder's buffers between a mover trunk's last repeater and the

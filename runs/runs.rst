@@ -39,11 +39,13 @@ C9     hpe         base  tree       -25.7     -307         +4.2   n/a       n/a 
 G9     hpe         base  global     -330.3    n/a          -130.5 0         n/a    n/a
 C10    hpe         base  tree       -32.1     -227         +3.8   n/a       n/a    42,027
 G10    hpe         base  global     -338.1    n/a          -49.0  0         n/a    n/a
+C11    hpe         base  tree       -45.6     -2,396       +4.9   n/a       n/a    42,005
+G11    hpe         base  global     -297.3    n/a          -60.8  0         n/a    n/a
 =====  ==========  ====  =========  ========  ===========  =====  ========  =====  ==========
 
-P8 to G10 are made at NUM_THREADS 8 with the wire estimates of section 18;
-G9 and G10 are read before their repair, where the runs were stopped. P8,
-C10 and G10 come from the
+P8 to G11 are made at NUM_THREADS 8 with the wire estimates of section 18;
+G9, G10 and G11 are read before their repair. C11 and G11 come from the
+flow of the commit that adds their rows; P8, C10 and G10 from the
 flow of commit ``bc91270``, C8 and C9 from its working versions.
 
 2. P1 and P3: mover placement and its port budgets
@@ -820,10 +822,38 @@ clock wire estimate scaled as the signal one is (by about 1.25); and the
 groups balanced on global-route parasitics, inside the tree stage, before
 the repair.
 
+Two tree-only sessions on P8 then tried the first and the last. The tree
+builder's ``-obstruction_aware`` gave the same tree as without it; measured
+at global route, C10's groups arrived from 303 to 772 ps (10th to 90th
+percentile 563 to 724 ps), against 509 to 592 ps on the placement
+estimate. C11 measures the groups on global-route parasitics inside the
+tree stage (``tree_parasitics`` in ``flow/cts_hpe.tcl``: one global route,
+kept up to date incrementally while the balance buffers go in):
+
+=====================  ===============  ===============
+Figure                 C10 / G10        C11 / G11
+=====================  ===============  ===============
+Groups as built (ps)   292 to 497       312 to 709
+Target (ps)            524.1            591.2
+Groups balanced (ps)   509 to 592 (a)   577 to 846 (b)
+10th to 90th (ps)      514 to 552 (a)   578 to 680 (b)
+Tree stage setup (ps)  -32.1            -45.6
+Tree stage hold (ps)   +3.8             +4.9
+Global route setup     -338.1           -297.3
+Global route hold, FF  -49.0            -60.8
+=====================  ===============  ===============
+
+(a) on the placement estimate; (b) on global-route parasitics. Seven groups
+stay 90 to 255 ps late at global route (redirect clones 12, 15 to 17, 20,
+21 and dispatcher clone 5), which no balance buffer can bring earlier; their
+gates' inputs are the nets beside the gather row above. The tree's own
+structure there (where its upper buffers stand and how its wires cross the
+row) is the cause left, and the top was not routed from either tree.
+
 21. What was not run
 ================================================================================
 
-The rebuilt top (P8 to G10) has not been routed, taken through the ECO
+The rebuilt top (P8 to G11) has not been routed, taken through the ECO
 stage or signed off, and the project's own scripts have not run on it; its
 timing, clocks and electrical rows stay in the pending list with E3's
 figures. The ECO stage's new rerouting of touched nets alone has not run.

@@ -19,7 +19,7 @@ with its new port-level bench) and the final mover (run R6). The base top
 level has been routed and taken through ECO rounds with a full sign-off
 run (E3: SIGNOFF OPEN, setup -128.7 ps, hold -41.7 ps), and is now being
 rebuilt with a port buffer strip, clock gate clones and a balanced tree;
-the rebuilt top has reached global route (G10) and has not been routed. What is closed and what is open is listed below.
+the rebuilt top has reached global route (G11) and has not been routed. What is closed and what is open is listed below.
 
 ## Targets and measured results
 
@@ -27,16 +27,18 @@ Figures come from the runs named in the table, described in
 `runs/runs.rst`: R4 from the flow of `2cf104a` (rebuilt identically from
 the flow of `bc91270`), P7, C7 and R5 from `27b0a4c`, R6 and E1
 from the flow of `95abda4`, E3 from that of `dc5620a`, P8, C10 and G10
-from the flow of `bc91270` and C8, C9 from its working versions
+from the flow of `bc91270`, C11 and G11 from that of the commit that adds
+them, and C8, C9 from working versions
 (section 20 of the run record), the bench and mutant figures from
 `e51d7d6`. The last CI run from a clean clone passed 14 of 14 steps at
-`211110a` (the commit after it changes only this paragraph). Timing figures
+`211110a`; the commits after it change the README, the run record, the
+specification and the top's tree stage, which CI does not run. Timing figures
 rest on the typical-only SRAM views, so they are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, mover | 1.0 ns at SS, every mode and corner | base setup +9.6 ps, hold +6.8 ps; final +2.9 ps, +9.4 ps | R4, R6 sign-off slack |
-| Core clock, top | 1.0 ns at SS | E3 (old floorplan and tree): setup -128.7 ps, hold -41.7 ps at FF; rebuilt top: placement -71.7 ps (wires x 1.12), tree stage -32.1 ps and +3.8 ps hold (C10); global route -338.1 ps and -49.0 ps before repair (G10) | E3 sign-off slack; P8, C10, G10 flow reports |
+| Core clock, top | 1.0 ns at SS | E3 (old floorplan and tree): setup -128.7 ps, hold -41.7 ps at FF; rebuilt top: placement -71.7 ps (wires x 1.12), tree stage -32.1 ps and +3.8 ps hold (C10); global route -338.1 ps and -49.0 ps before repair (G10); with the groups balanced on global-route parasitics -297.3 ps and -60.8 ps (G11) | E3 sign-off slack; P8, C10, G10, G11 flow reports |
 | Collapse of one 2 MiB frame, zero-wait memory | at most 8,300 cycles | 8,225 cycles | bench workload |
 | Host request latency | 5 cycles | 5 cycles, checked on every request | bench latency |
 | Host bubbles under migrating traffic | at most 1 in 32 cycles | at least 32 cycles apart in the copy and in the walk (walk: 47 in 1,500 cycles) | bench latency |
@@ -93,10 +95,13 @@ Open, each with its reason in `signoff/pending` where sign-off judges it:
   (C10), but its tree is balanced on placement estimates that miss its own
   wires near the gather row (clock net capacitance 1.25 times higher at
   global route, up to 3.1 times on nets beside the row), and at global
-  route it reads -338.1 ps before repair (G10). The top has not been routed
-  since E3. Next: an obstruction-aware tree, the clock estimate scaled, and
-  balancing on global-route parasitics; then routing, the ECO stage (now
-  rerouting only the nets it touches) and a full sign-off run.
+  route it reads -338.1 ps before repair (G10). Balancing the groups on
+  global-route parasitics (C11) gives -297.3 ps there (G11), with seven
+  clone groups 90 to 255 ps late on the tree's nets beside the gather row;
+  the tree builder's obstruction-aware mode changed nothing. The top has
+  not been routed since E3. Next: the tree's upper structure near the row,
+  then routing, the ECO stage (now rerouting only the nets it touches) and
+  a full sign-off run.
 - Placement of the top's units by data flow: the band's cells sit in its
   west half (picture above), the cut count under the gather row by unit has
   not been measured, and in-flight paths from `allocate_subpage` fail at
