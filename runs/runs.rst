@@ -848,7 +848,11 @@ stay 90 to 255 ps late at global route (redirect clones 12, 15 to 17, 20,
 21 and dispatcher clone 5), which no balance buffer can bring earlier; their
 gates' inputs are the nets beside the gather row above. The tree's own
 structure there (where its upper buffers stand and how its wires cross the
-row) is the cause left, and the top was not routed from either tree.
+row) is the cause left. The route stage's repair on G11 ended at
+-395.5 ps setup at SS and -50.9 ps hold at FF, worse than before it, since
+the hold cells that the late groups need lie on paths that miss setup; the
+run was stopped at the start of detailed routing, and the top was not
+routed from either tree.
 
 21. What was not run
 ================================================================================
