@@ -117,6 +117,25 @@ clock_tree_synthesis \
   -repair_clock_nets \
   {*}$tree_options
 
+# A level may cap the tree's wires harder than the builder's own repair. The
+# new repeaters take the tree's prefix, since the steps below find the tree
+# by its buffers' names.
+if {[info exists clock_wire_length]} {
+  set existing [dict create]
+  foreach instance [$block getInsts] {
+    dict set existing [$instance getName] 1
+  }
+  repair_clock_nets -max_wire_length $clock_wire_length
+  set repeaters 0
+  foreach instance [$block getInsts] {
+    if {![dict exists $existing [$instance getName]]} {
+      $instance rename clkbuf_wire_$repeaters
+      incr repeaters
+    }
+  }
+  puts "cts: $repeaters repeaters on tree wires over $clock_wire_length um"
+}
+
 # ------------------------------------------------------------------------------
 # Constraints against the built tree
 # ------------------------------------------------------------------------------

@@ -12,6 +12,17 @@
 set hold_cells {HB1xp67* HB2xp67*}
 
 # ------------------------------------------------------------------------------
+# Tree wires
+# ------------------------------------------------------------------------------
+
+# The builder's upper buffers drove leaves up to 107 um away beside the gather
+# row, and those wires read 1.6 times their estimate at global route (X6).
+# Repeaters every 40 um brought the groups' 10th to 90th percentile from 102
+# to 67 ps at global route; every 25 um added 129 repeaters and spread them
+# again.
+set clock_wire_length 40
+
+# ------------------------------------------------------------------------------
 # Lead of the mover clock pins
 # ------------------------------------------------------------------------------
 
