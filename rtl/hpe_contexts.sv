@@ -57,6 +57,87 @@ module hpe_contexts
   // Per-context state machine
   // ---------------------------------------------------------------------------
 
+  logic [CONTEXTS-1:0][2:0] state_next;
+  logic [CONTEXTS-1:0]      starting_next;
+  logic [CONTEXTS-1:0]      error_next;
+  logic [CONTEXTS-1:0][9:0] finished_next;
+  logic [CONTEXTS-1:0]      event_next;
+  logic [CONTEXTS-1:0]      fresh_next;
+  logic [CONTEXTS-1:0]      restart_next;
+
+  always_comb begin
+    for (int k = 0; k < CONTEXTS; k++) begin
+      state_next[k]    = state[k];
+      starting_next[k] = starting[k];
+      error_next[k]    = error[k];
+      finished_next[k] = finished[k];
+      event_next[k]    = 1'b0;
+      fresh_next[k]    = 1'b0;
+      restart_next[k]  = 1'b0;
+
+      // Progress counters
+      if (commit[k] && !commit_error) begin
+        finished_next[k] = finished[k] + 10'd1;
+      end
+
+      if (commit[k] && commit_error) begin
+        error_next[k] = 1'b1;
+      end
+
+      // Start wait. The pulse cycle is skipped because the clear and the
+      // fences are raised by that pulse.
+      if (starting[k] && !fresh_pulse[k] && !clearing[k] && !fence_pending) begin
+        starting_next[k] = 1'b0;
+      end
+
+      case (state[k])
+        STATE_IDLE: begin
+          if (command[k] && cmd_code == CMD_START) begin
+            state_next[k]    = STATE_ACTIVE;
+            starting_next[k] = 1'b1;
+            error_next[k]    = 1'b0;
+            finished_next[k] = '0;
+            fresh_next[k]    = 1'b1;
+            restart_next[k]  = 1'b1;
+          end
+        end
+
+        STATE_ACTIVE: begin
+          if (command[k] && cmd_code == CMD_STOP) begin
+            state_next[k] = STATE_STOPPING;
+          end else if (walk_done[k] && !entries_busy[k] && !starting[k] && !restart_pulse[k]) begin
+            state_next[k] = STATE_DONE;
+            event_next[k] = 1'b1;
+          end
+        end
+
+        STATE_STOPPING: begin
+          if (!entries_busy[k] && !clearing[k] && !fresh_pulse[k]) begin
+            state_next[k] = STATE_STOPPED;
+            event_next[k] = 1'b1;
+          end
+        end
+
+        STATE_STOPPED,
+        STATE_DONE: begin
+          if (command[k] && cmd_code == CMD_START) begin
+            state_next[k]   = STATE_ACTIVE;
+            error_next[k]   = 1'b0;
+            restart_next[k] = 1'b1;
+          end else if (command[k] && cmd_code == CMD_RELEASE) begin
+            state_next[k] = STATE_IDLE;
+          end
+        end
+
+        default: begin
+          state_next[k] = STATE_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // The dispatcher's allocation reads copying across the engine, so it is
+  // loaded from the next state rather than decoded after the state flops.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state         <= '0;
@@ -66,70 +147,17 @@ module hpe_contexts
       event_pulse   <= '0;
       fresh_pulse   <= '0;
       restart_pulse <= '0;
+      copying       <= '0;
     end else begin
+      state         <= state_next;
+      starting      <= starting_next;
+      error         <= error_next;
+      finished      <= finished_next;
+      event_pulse   <= event_next;
+      fresh_pulse   <= fresh_next;
+      restart_pulse <= restart_next;
       for (int k = 0; k < CONTEXTS; k++) begin
-        event_pulse[k]   <= 1'b0;
-        fresh_pulse[k]   <= 1'b0;
-        restart_pulse[k] <= 1'b0;
-
-        // Progress counters
-        if (commit[k] && !commit_error) begin
-          finished[k] <= finished[k] + 10'd1;
-        end
-
-        if (commit[k] && commit_error) begin
-          error[k] <= 1'b1;
-        end
-
-        // Start wait. The pulse cycle is skipped because the clear and the
-        // fences are raised by that pulse.
-        if (starting[k] && !fresh_pulse[k] && !clearing[k] && !fence_pending) begin
-          starting[k] <= 1'b0;
-        end
-
-        case (state[k])
-          STATE_IDLE: begin
-            if (command[k] && cmd_code == CMD_START) begin
-              state[k]         <= STATE_ACTIVE;
-              starting[k]      <= 1'b1;
-              error[k]         <= 1'b0;
-              finished[k]      <= '0;
-              fresh_pulse[k]   <= 1'b1;
-              restart_pulse[k] <= 1'b1;
-            end
-          end
-
-          STATE_ACTIVE: begin
-            if (command[k] && cmd_code == CMD_STOP) begin
-              state[k] <= STATE_STOPPING;
-            end else if (walk_done[k] && !entries_busy[k] && !starting[k] && !restart_pulse[k]) begin
-              state[k]       <= STATE_DONE;
-              event_pulse[k] <= 1'b1;
-            end
-          end
-
-          STATE_STOPPING: begin
-            if (!entries_busy[k] && !clearing[k] && !fresh_pulse[k]) begin
-              state[k]       <= STATE_STOPPED;
-              event_pulse[k] <= 1'b1;
-            end
-          end
-
-          STATE_STOPPED,
-          STATE_DONE: begin
-            if (command[k] && cmd_code == CMD_START) begin
-              state[k]         <= STATE_ACTIVE;
-              error[k]         <= 1'b0;
-              restart_pulse[k] <= 1'b1;
-            end else if (command[k] && cmd_code == CMD_RELEASE) begin
-              state[k] <= STATE_IDLE;
-            end
-          end
-
-          default: begin
-            state[k] <= STATE_IDLE;
-          end
-        endcase
+        copying[k] <= (state_next[k] == STATE_ACTIVE) && !starting_next[k];
       end
     end
   end
@@ -142,7 +170,6 @@ module hpe_contexts
     for (int k = 0; k < CONTEXTS; k++) begin
       steering[k] = (state[k] != STATE_IDLE);
       active[k]   = (state[k] == STATE_ACTIVE);
-      copying[k]  = (state[k] == STATE_ACTIVE) && !starting[k];
     end
   end
 

@@ -39,6 +39,7 @@ module hpe_dispatcher
   input  logic [2:0]                free_entry,
   output logic                      allocate,
   output logic [2:0]                allocate_context,
+  output logic [8:0]                window_subpage,
   output logic [8:0]                allocate_subpage,
   output logic [18:0]               allocate_host_base,
   output logic [27:0]               allocate_pfn,
@@ -177,12 +178,23 @@ module hpe_dispatcher
     end
   end
 
+  // The window's slot lookup reads its own copy of the subpage, which keeps
+  // its 31 compares off the allocation's compares and entry loads. Both
+  // copies are marked keep, or synthesis merges the equal flops.
+  (* keep *)
   always_ff @(posedge clk) begin
     if (candidate_load) begin
       candidate_select  <= CONTEXTS'(1) << chosen;
       candidate_context <= chosen;
       candidate_subpage <= walk_subpage[chosen];
       candidate_pfn     <= entry_pfn[chosen];
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (candidate_load) begin
+      window_subpage <= walk_subpage[chosen];
     end
   end
 

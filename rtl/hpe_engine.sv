@@ -150,6 +150,7 @@ module hpe_engine
   logic                      allocate;
   logic [2:0]                allocate_context;
   logic [8:0]                allocate_subpage;
+  logic [8:0]                window_subpage;
   logic [18:0]               allocate_host_base;
   logic [27:0]               allocate_pfn;
   logic [63:0]               allocate_dirty;
@@ -498,6 +499,7 @@ module hpe_engine
     .fence_set           (fence_set),
     .lookup_context      (allocate_context),
     .lookup_subpage      (allocate_subpage),
+    .ahead_subpage       (window_subpage),
     .lookup_lines        (allocate_dirty),
     .lookup_recent       (allocate_recent),
     .fence_pending       (window_fence),
@@ -535,6 +537,7 @@ module hpe_engine
     .free_entry          (free_entry),
     .allocate            (allocate),
     .allocate_context    (allocate_context),
+    .window_subpage      (window_subpage),
     .allocate_subpage    (allocate_subpage),
     .allocate_host_base  (allocate_host_base),
     .allocate_pfn        (allocate_pfn),

@@ -33,6 +33,7 @@ module hpe_window
   // Allocation lookup
   input  logic [2:0]  lookup_context,
   input  logic [8:0]  lookup_subpage,
+  input  logic [8:0]  ahead_subpage,
   output logic [63:0] lookup_lines,
   output logic [5:0]  lookup_recent,
 
@@ -101,11 +102,12 @@ module hpe_window
 
   assign skid_match = skid_write_hit && (skid_context == lookup_context) && (skid_subpage == lookup_subpage);
 
-  // Slots and R5, a cycle ahead. The oldest slot is gone by then.
+  // Slots and R5, a cycle ahead. The oldest slot is gone by then. The slots
+  // take the dispatcher's copy of the subpage, which equals lookup_subpage.
   always_comb begin
     ahead_lines = '0;
     for (int s = 0; s < SLOTS; s++) begin
-      slot_match[s] = slot_hit[s] && (slot_context[s] == lookup_context) && (slot_subpage[s] == lookup_subpage);
+      slot_match[s] = slot_hit[s] && (slot_context[s] == lookup_context) && (slot_subpage[s] == ahead_subpage);
       if (slot_match[s] && (s < SLOTS - 1)) begin
         ahead_lines[slot_line[s]] = 1'b1;
       end
