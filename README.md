@@ -18,8 +18,10 @@ are signed off: the base mover (run R4, SIGNOFF PASS again at `508339c`
 with its new port-level bench) and the final mover (run R6). The base top
 level has been routed and taken through ECO rounds with a full sign-off
 run (E3: SIGNOFF OPEN, setup -128.7 ps, hold -41.7 ps), and is now being
-rebuilt with a port buffer strip, clock gate clones and a balanced tree;
-the rebuilt top has reached global route (G11) and has not been routed. What is closed and what is open is listed below.
+rebuilt with a port buffer strip, clock gate clones, repeaters on the
+tree's long wires and a balanced tree; the rebuilt top has reached its tree
+stage at -28.7 ps (C12) and has not been routed. What is closed and what is
+open is listed below.
 
 ## Targets and measured results
 
@@ -27,10 +29,12 @@ Figures come from the runs named in the table, described in
 `runs/runs.rst`: R4 from the flow of `2cf104a` (rebuilt identically from
 the flow of `bc91270`), P7, C7 and R5 from `27b0a4c`, R6 and E1
 from the flow of `95abda4`, E3 from that of `dc5620a`, P8, C10 and G10
-from the flow of `bc91270`, C11 and G11 from that of the commit that adds
-them, and C8, C9 from working versions
+from the flow of `bc91270`, C11 and G11 from that of `8ef70e8`, C12 from
+that of `563081a`, and C8, C9 from working versions
 (section 20 of the run record), the bench and mutant figures from
-`e51d7d6`. The last CI run from a clean clone passed 14 of 14 steps at
+`e51d7d6`. The RTL change of `44bef95` (the allocation's context check and
+subpage copy) has not been through the flow; every top figure above comes
+from the RTL before it. The last CI run from a clean clone passed 14 of 14 steps at
 `211110a`; the commits after it change the README, the run record, the
 specification and the top's tree stage, which CI does not run. Timing figures
 rest on the typical-only SRAM views, so they are estimates.
@@ -38,7 +42,7 @@ rest on the typical-only SRAM views, so they are estimates.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, mover | 1.0 ns at SS, every mode and corner | base setup +9.6 ps, hold +6.8 ps; final +2.9 ps, +9.4 ps | R4, R6 sign-off slack |
-| Core clock, top | 1.0 ns at SS | E3 (old floorplan and tree): setup -128.7 ps, hold -41.7 ps at FF; rebuilt top: placement -71.7 ps (wires x 1.12), tree stage -32.1 ps and +3.8 ps hold (C10); global route -338.1 ps and -49.0 ps before repair (G10); with the groups balanced on global-route parasitics -297.3 ps and -60.8 ps (G11) | E3 sign-off slack; P8, C10, G10, G11 flow reports |
+| Core clock, top | 1.0 ns at SS | E3 (old floorplan and tree): setup -128.7 ps, hold -41.7 ps at FF; rebuilt top: placement -71.7 ps (wires x 1.12), tree stage -32.1 ps and +3.8 ps hold (C10); global route -338.1 ps and -49.0 ps before repair (G10); with the groups balanced on global-route parasitics -297.3 ps and -60.8 ps (G11); with repeaters on the tree's long wires, tree stage -28.7 ps and -3.6 ps hold (C12) | E3 sign-off slack; P8, C10, G10, G11, C12 flow reports |
 | Collapse of one 2 MiB frame, zero-wait memory | at most 8,300 cycles | 8,225 cycles | bench workload |
 | Host request latency | 5 cycles | 5 cycles, checked on every request | bench latency |
 | Host bubbles under migrating traffic | at most 1 in 32 cycles | at least 32 cycles apart in the copy and in the walk (walk: 47 in 1,500 cycles) | bench latency |
@@ -49,13 +53,13 @@ rest on the typical-only SRAM views, so they are estimates.
 | Channels between movers | at most 12 um | 10.8 um | P8 floorplan |
 | Outline, top / mover | at most 78,000 / 7,600 um2, about 3.5:1 | 499.0 x 155.2 um, 77,464 um2, 3.21:1 / 116.2 x 65.1 um, 7,561.7 um2 | P8 floorplan, R4 |
 | AXI4 port buffers | one at each port that switches | 4,556 in the strip, one under each pin (floorplan check) | P8 |
-| Core clock skew across the hierarchy | at most 100 ps | 120.4 ps SS on E3; register groups of the rebuilt top within 509 to 592 ps (C10, placement estimate) | `scripts/flat_sta.py` on E3; C10 |
+| Core clock skew across the hierarchy | at most 100 ps | 120.4 ps SS on E3; register groups of the rebuilt top from 539 to 759 ps at global route, 544 to 611 ps from the 10th to the 90th percentile (C12) | `scripts/flat_sta.py` on E3; C12 |
 | Idle standard-cell power | at most 15% of copy power | mover 0.09% (7.85 mW copying); top 5.15% (44.89 mW copying) | `scripts/idle_power.py` on R4, E3 |
 | Idle clock gates | closed after their closing delays | pass on both revisions' RTL | `make gate-idle-check` |
 | Static IR drop | 1.0% mover, 2.0% top | both levels pass sign-off's ir | R4, E1 |
 | Coverage | 90% of lines and branches | 99.5% lines, 98.8% branches | sign-off coverage in CI at `ba572ec` |
 | Mutants | 26 of 30, 14 of 20 in control | top 29 of 30, control 19 of 20; mover 30 of 30 in both revisions with the mover bench (29 of 30 by the top bench alone) | sign-off mutants at `e51d7d6` and `508339c` |
-| Final equals base with the enable off | proof | proved at both levels (equiv_induct and ABC dprove) | `scripts/equiv_final.sh` at `605a26c` |
+| Final equals base with the enable off | proof | proved at both levels (equiv_induct and ABC dprove) | `scripts/equiv_final.sh` at `605a26c`, the top again at `44bef95` |
 
 The synthesized cell counts differ from the plan's estimates: the mover
 keeps only a 7-bit record per read slot, and the top's own storage is
@@ -68,10 +72,14 @@ Closed:
 - Specification, interface, integration notes and the design review table;
   the Murphi models (`make model`, outside CI) and the Python reference model.
 - Full RTL of both levels; the final revision's patches for both levels
-  with their equivalence proofs. Two RTL changes since the freeze, each with
-  its reason in its commit: host bubbles at least 32 cycles apart in every
-  phase (the latency run's failing check), and the tracker's error flag
-  decoded ahead of its register (a placed timing path).
+  with their equivalence proofs. Three RTL changes since the freeze, each
+  with its reason in its commit: host bubbles at least 32 cycles apart in
+  every phase (the latency run's failing check), the tracker's error flag
+  decoded ahead of its register (a placed timing path), and `copying` loaded
+  from the next context state with a kept copy of the candidate subpage for
+  the window (placed timing paths; bench, final equivalence and reset check
+  pass on it, and an induction proof in a scratch session showed it equal
+  to the RTL before it).
 - The testbench: its runs pass on both revisions' RTL, with 99.5% line
   coverage; mutants pass their bars at both levels. A mover bench at the
   mover's ports checks `busy`; `make gate-idle-check` checks that every
@@ -91,21 +99,20 @@ Closed:
   groups (Specification 7.7).
 
 Open, each with its reason in `signoff/pending` where sign-off judges it:
-- Top timing closure. The rebuilt top is within 32 ps at its tree stage
-  (C10), but its tree is balanced on placement estimates that miss its own
-  wires near the gather row (clock net capacitance 1.25 times higher at
-  global route, up to 3.1 times on nets beside the row), and at global
-  route it reads -338.1 ps before repair (G10). Balancing the groups on
-  global-route parasitics (C11) gives -297.3 ps there (G11), with seven
-  clone groups 90 to 255 ps late on the tree's nets beside the gather row;
-  the tree builder's obstruction-aware mode changed nothing. The top has
-  not been routed since E3. Next: the tree's upper structure near the row,
-  then routing, the ECO stage (now rerouting only the nets it touches) and
-  a full sign-off run.
+- Top timing closure. The tree builder's upper buffers drove leaves up to
+  107 um away beside the gather row, and those wires missed their estimate
+  at global route, so balanced groups moved there (G10, G11: -338.1 and
+  -297.3 ps before repair). With repeaters every 40 um on the tree's wires
+  (C12) the groups at global route lie from 544 to 611 ps (10th to 90th
+  percentile), with two clone groups still late (759 and 656 ps), and the
+  tree stage reads -28.7 ps setup and -3.6 ps hold. The top has not been
+  routed since E3. Next: the two late clone groups, routing, the ECO stage
+  (now rerouting only the nets it touches) and a full sign-off run.
 - Placement of the top's units by data flow: the band's cells sit in its
   west half (picture above), the cut count under the gather row by unit has
-  not been measured, and in-flight paths from `allocate_subpage` fail at
-  placement.
+  not been measured. The RTL change of `44bef95` addresses the two largest
+  classes of placement misses (441 endpoints from `ctx_state`, 222 from
+  `allocate_subpage`, P8), but the top has not been placed with it.
 - Scan chains are not reordered after the tree.
 - Clocks and electrical checks of the top (E3 figures; the port buffers
   are in the flow but not yet through sign-off).
