@@ -20,7 +20,8 @@ level has been routed and taken through ECO rounds with a full sign-off
 run (E3: SIGNOFF OPEN, setup -128.7 ps, hold -41.7 ps), and is now being
 rebuilt with a port buffer strip, clock gate clones, repeaters on the
 tree's long wires and a balanced tree; the rebuilt top has reached its tree
-stage at -28.7 ps (C12) and has not been routed. What is closed and what is
+stage at -28.7 ps (C12), but reads -284.4 ps at global route before
+repair (G12) and has not been routed. What is closed and what is
 open is listed below.
 
 ## Targets and measured results
@@ -29,20 +30,20 @@ Figures come from the runs named in the table, described in
 `runs/runs.rst`: R4 from the flow of `2cf104a` (rebuilt identically from
 the flow of `bc91270`), P7, C7 and R5 from `27b0a4c`, R6 and E1
 from the flow of `95abda4`, E3 from that of `dc5620a`, P8, C10 and G10
-from the flow of `bc91270`, C11 and G11 from that of `8ef70e8`, C12 from
+from the flow of `bc91270`, C11 and G11 from that of `8ef70e8`, C12 and G12 from
 that of `563081a`, and C8, C9 from working versions
 (section 20 of the run record), the bench and mutant figures from
 `e51d7d6`. The RTL change of `44bef95` (the allocation's context check and
 subpage copy) has not been through the flow; every top figure above comes
 from the RTL before it. The last CI run from a clean clone passed 14 of 14 steps at
-`211110a`; the commits after it change the README, the run record, the
-specification and the top's tree stage, which CI does not run. Timing figures
+`44bef95` (the new RTL, with its mutants and coverage); the commits after
+it change the README, the run record and the pending list. Timing figures
 rest on the typical-only SRAM views, so they are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, mover | 1.0 ns at SS, every mode and corner | base setup +9.6 ps, hold +6.8 ps; final +2.9 ps, +9.4 ps | R4, R6 sign-off slack |
-| Core clock, top | 1.0 ns at SS | E3 (old floorplan and tree): setup -128.7 ps, hold -41.7 ps at FF; rebuilt top: placement -71.7 ps (wires x 1.12), tree stage -32.1 ps and +3.8 ps hold (C10); global route -338.1 ps and -49.0 ps before repair (G10); with the groups balanced on global-route parasitics -297.3 ps and -60.8 ps (G11); with repeaters on the tree's long wires, tree stage -28.7 ps and -3.6 ps hold (C12) | E3 sign-off slack; P8, C10, G10, G11, C12 flow reports |
+| Core clock, top | 1.0 ns at SS | E3 (old floorplan and tree): setup -128.7 ps, hold -41.7 ps at FF; rebuilt top: placement -71.7 ps (wires x 1.12), tree stage -32.1 ps and +3.8 ps hold (C10); global route -338.1 ps and -49.0 ps before repair (G10); with the groups balanced on global-route parasitics -297.3 ps and -60.8 ps (G11); with repeaters on the tree's long wires, tree stage -28.7 ps and -3.6 ps hold (C12), global route -284.4 ps and -66.1 ps before repair (G12) | E3 sign-off slack; P8, C10, G10, G11, C12, G12 flow reports |
 | Collapse of one 2 MiB frame, zero-wait memory | at most 8,300 cycles | 8,225 cycles | bench workload |
 | Host request latency | 5 cycles | 5 cycles, checked on every request | bench latency |
 | Host bubbles under migrating traffic | at most 1 in 32 cycles | at least 32 cycles apart in the copy and in the walk (walk: 47 in 1,500 cycles) | bench latency |
@@ -105,9 +106,12 @@ Open, each with its reason in `signoff/pending` where sign-off judges it:
   -297.3 ps before repair). With repeaters every 40 um on the tree's wires
   (C12) the groups at global route lie from 544 to 611 ps (10th to 90th
   percentile), with two clone groups still late (759 and 656 ps), and the
-  tree stage reads -28.7 ps setup and -3.6 ps hold. The top has not been
-  routed since E3. Next: the two late clone groups, routing, the ECO stage
-  (now rerouting only the nets it touches) and a full sign-off run.
+  tree stage reads -28.7 ps setup and -3.6 ps hold, but global route reads
+  -284.4 ps and -66.1 ps before repair (G12). The late groups are fed by
+  wires that reach into or across the gather row. The top has not been
+  routed since E3. Next: clone groups kept to one side of the row and the
+  tree's repeaters sized for those wires, then routing, the ECO stage (now
+  rerouting only the nets it touches) and a full sign-off run.
 - Placement of the top's units by data flow: the band's cells sit in its
   west half (picture above), the cut count under the gather row by unit has
   not been measured. The RTL change of `44bef95` addresses the two largest
