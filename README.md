@@ -59,7 +59,7 @@ rest on the typical-only SRAM views, so they are estimates.
 | Idle clock gates | closed after their closing delays | pass on both revisions' RTL | `make gate-idle-check` |
 | Static IR drop | 1.0% mover, 2.0% top | both levels pass sign-off's ir | R4, E1 |
 | Coverage | 90% of lines and branches | 99.5% lines, 98.8% branches | sign-off coverage in CI at `ba572ec` |
-| Mutants | 26 of 30, 14 of 20 in control | top 29 of 30, control 19 of 20; mover 30 of 30 in both revisions with the mover bench (29 of 30 by the top bench alone) | sign-off mutants at `e51d7d6` and `508339c` |
+| Mutants | 26 of 30, 14 of 20 in control | top 29 of 30, control 20 of 20 (the survivor is the AHB-Lite slave's fabric-reset clear, as before); mover 30 of 30 in both revisions with the mover bench (29 of 30 by the top bench alone) | sign-off mutants in CI at `44bef95`, the mover's at `508339c` |
 | Final equals base with the enable off | proof | proved at both levels (equiv_induct and ABC dprove) | `scripts/equiv_final.sh` at `605a26c`, the top again at `44bef95` |
 
 The synthesized cell counts differ from the plan's estimates: the mover
