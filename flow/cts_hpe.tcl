@@ -102,6 +102,77 @@ proc before_tree {} {
 # beside its register groups, so that one tree from the clock pin reaches
 # the free-running registers and every clone, and the clones' own trees stay
 # short. The clones share the gate's enable and test enable.
+# The channel between gather tables that holds a point, or "open" outside
+# the row. A clone group that reached from a channel to the rows below was
+# clocked across the tables, and those wires read up to four times their
+# estimate at global route (G12).
+set macro_boxes {}
+foreach instance [$block getInsts] {
+  if {[[$instance getMaster] getName] in $macros} {
+    set box [$instance getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc macro_channel {x y} {
+  set left ""
+  foreach box $::macro_boxes {
+    lassign $box x_min y_min x_max y_max
+    if {$y >= $y_min && $y <= $y_max && $x_max <= $x && ($left eq "" || $x_max > $left)} {
+      set left $x_max
+    }
+  }
+  if {$left eq ""} {
+    return open
+  }
+  return channel_$left
+}
+
+proc kmeans {points count} {
+  set sorted [lsort -integer -index 0 $points]
+  set centres {}
+  for {set index 0} {$index < $count} {incr index} {
+    lappend centres [lindex $sorted [expr {($index * [llength $sorted] + [llength $sorted] / 2) / $count}]]
+  }
+  for {set round 0} {$round < 12} {incr round} {
+    set groups [lrepeat $count {}]
+    set index 0
+    foreach point $points {
+      lassign $point x y
+      set best 0
+      set best_distance 1e30
+      set centre_index 0
+      foreach centre $centres {
+        lassign $centre cx cy
+        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+        if {$distance < $best_distance} {
+          set best $centre_index
+          set best_distance $distance
+        }
+        incr centre_index
+      }
+      lset groups $best [concat [lindex $groups $best] $index]
+      incr index
+    }
+    set centres {}
+    foreach group $groups {
+      if {![llength $group]} {
+        lappend centres {0 0}
+        continue
+      }
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach member $group {
+        lassign [lindex $points $member] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      lappend centres [list [expr {int($sum_x / [llength $group])}] [expr {int($sum_y / [llength $group])}]]
+    }
+  }
+  return [list $groups $centres]
+}
+
 proc clone_gates {per_clone} {
   global block
   set cloned {}
@@ -122,52 +193,27 @@ proc clone_gates {per_clone} {
       continue
     }
 
-    # Register groups by k-means on the clock pins' locations
-    set count [expr {int(ceil(double([llength $sinks]) / $per_clone))}]
+    # Register groups by k-means on the clock pins' locations, apart for
+    # each channel between the gather tables and for the rows outside them
     set points {}
     foreach pin $sinks {
       lassign [[$pin getInst] getLocation] x y
       lappend points [list $x $y]
     }
-    set sorted [lsort -integer -index 0 $points]
-    set centres {}
-    for {set index 0} {$index < $count} {incr index} {
-      lappend centres [lindex $sorted [expr {($index * [llength $sorted] + [llength $sorted] / 2) / $count}]]
+    set zones [dict create]
+    set index 0
+    foreach point $points {
+      dict lappend zones [macro_channel {*}$point] $index
+      incr index
     }
-    for {set round 0} {$round < 12} {incr round} {
-      set groups [lrepeat $count {}]
-      set index 0
-      foreach point $points {
-        lassign $point x y
-        set best 0
-        set best_distance 1e30
-        set centre_index 0
-        foreach centre $centres {
-          lassign $centre cx cy
-          set distance [expr {abs($x - $cx) + abs($y - $cy)}]
-          if {$distance < $best_distance} {
-            set best $centre_index
-            set best_distance $distance
-          }
-          incr centre_index
-        }
-        lset groups $best [concat [lindex $groups $best] $index]
-        incr index
-      }
-      set centres {}
-      foreach group $groups {
-        if {![llength $group]} {
-          lappend centres {0 0}
-          continue
-        }
-        set sum_x 0.0
-        set sum_y 0.0
-        foreach member $group {
-          lassign [lindex $points $member] x y
-          set sum_x [expr {$sum_x + $x}]
-          set sum_y [expr {$sum_y + $y}]
-        }
-        lappend centres [list [expr {int($sum_x / [llength $group])}] [expr {int($sum_y / [llength $group])}]]
+    set groups {}
+    set centres {}
+    dict for {zone members} $zones {
+      set count [expr {int(ceil(double([llength $members]) / $per_clone))}]
+      lassign [kmeans [lmap member $members {lindex $points $member}] $count] zone_groups zone_centres
+      foreach group $zone_groups centre $zone_centres {
+        lappend groups [lmap member $group {lindex $members $member}]
+        lappend centres $centre
       }
     }
 

@@ -32,8 +32,8 @@ the flow of `bc91270`), P7, C7 and R5 from `27b0a4c`, R6 and E1
 from the flow of `95abda4`, E3 from that of `dc5620a`, P8, C10 and G10
 from the flow of `bc91270`, C11 and G11 from that of `8ef70e8`, C12 and G12 from
 that of `563081a`, and C8, C9 from working versions
-(section 20 of the run record), the bench and mutant figures from
-`e51d7d6`. The RTL change of `44bef95` (the allocation's context check and
+(section 20 of the run record), the bench and mutant figures from CI at
+`44bef95`. The RTL change of `44bef95` (the allocation's context check and
 subpage copy) has not been through the flow; every top figure above comes
 from the RTL before it. The last CI run from a clean clone passed 14 of 14 steps at
 `44bef95` (the new RTL, with its mutants and coverage); the commits after
@@ -108,10 +108,15 @@ Open, each with its reason in `signoff/pending` where sign-off judges it:
   percentile), with two clone groups still late (759 and 656 ps), and the
   tree stage reads -28.7 ps setup and -3.6 ps hold, but global route reads
   -284.4 ps and -66.1 ps before repair (G12). The late groups are fed by
-  wires that reach into or across the gather row. The top has not been
-  routed since E3. Next: clone groups kept to one side of the row and the
-  tree's repeaters sized for those wires, then routing, the ECO stage (now
-  rerouting only the nets it touches) and a full sign-off run.
+  wires that reach into or across the gather row. The clone groups are now
+  formed apart for each channel between the tables and for the rows
+  outside; in a tree-only session (X10) the groups at global route then
+  lie from 539 to 560 ps (10th to 90th percentile), with one group of five
+  registers at 665 ps. The top has not been routed since E3. Next: the
+  tree stage and global route with the new groups, the allocation logic's
+  wires around the row (G12's worst path lies inside one group), then
+  routing, the ECO stage (now rerouting only the nets it touches) and a
+  full sign-off run.
 - Placement of the top's units by data flow: the band's cells sit in its
   west half (picture above), the cut count under the gather row by unit has
   not been measured. The RTL change of `44bef95` addresses the two largest
