@@ -112,8 +112,12 @@ Open, each with its reason in `signoff/pending` where sign-off judges it:
   formed apart for each channel between the tables and for the rows
   outside; in a tree-only session (X10) the groups at global route then
   lie from 539 to 560 ps (10th to 90th percentile), with one group of five
-  registers at 665 ps. The top has not been routed since E3. Next: the
-  tree stage and global route with the new groups, the allocation logic's
+  registers at 665 ps; its tree stage (C13) reads -92.9 ps on the
+  placement estimate, at the mover gates' enable registers, which share a
+  tree leaf with a gate and are left unbalanced, about 200 ps early. The
+  top has not been routed since E3. Next: a balance buffer of their own
+  for the 42 registers on such shared leaves, global route with the new
+  groups, the allocation logic's
   wires around the row (G12's worst path lies inside one group), then
   routing, the ECO stage (now rerouting only the nets it touches) and a
   full sign-off run.
