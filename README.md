@@ -21,7 +21,8 @@ run (E3: SIGNOFF OPEN, setup -128.7 ps, hold -41.7 ps), and is now being
 rebuilt with a port buffer strip, clock gate clones, repeaters on the
 tree's long wires and a balanced tree; the rebuilt top has reached its tree
 stage at -28.7 ps (C12), but reads -284.4 ps at global route before
-repair (G12) and has not been routed. What is closed and what is
+repair (G12, -263.3 ps with the clone groups by channel, G13) and has not
+been routed. What is closed and what is
 open is listed below.
 
 ## Targets and measured results
@@ -31,7 +32,7 @@ Figures come from the runs named in the table, described in
 the flow of `bc91270`), P7, C7 and R5 from `27b0a4c`, R6 and E1
 from the flow of `95abda4`, E3 from that of `dc5620a`, P8, C10 and G10
 from the flow of `bc91270`, C11 and G11 from that of `8ef70e8`, C12 and G12 from
-that of `563081a`, and C8, C9 from working versions
+that of `563081a`, C13 and G13 from that of `0a7b5c4`, and C8, C9 from working versions
 (section 20 of the run record), the bench and mutant figures from CI at
 `44bef95`. The RTL change of `44bef95` (the allocation's context check and
 subpage copy) has not been through the flow; every top figure above comes
@@ -43,7 +44,7 @@ rest on the typical-only SRAM views, so they are estimates.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, mover | 1.0 ns at SS, every mode and corner | base setup +9.6 ps, hold +6.8 ps; final +2.9 ps, +9.4 ps | R4, R6 sign-off slack |
-| Core clock, top | 1.0 ns at SS | E3 (old floorplan and tree): setup -128.7 ps, hold -41.7 ps at FF; rebuilt top: placement -71.7 ps (wires x 1.12), tree stage -32.1 ps and +3.8 ps hold (C10); global route -338.1 ps and -49.0 ps before repair (G10); with the groups balanced on global-route parasitics -297.3 ps and -60.8 ps (G11); with repeaters on the tree's long wires, tree stage -28.7 ps and -3.6 ps hold (C12), global route -284.4 ps and -66.1 ps before repair (G12) | E3 sign-off slack; P8, C10, G10, G11, C12, G12 flow reports |
+| Core clock, top | 1.0 ns at SS | E3 (old floorplan and tree): setup -128.7 ps, hold -41.7 ps at FF; rebuilt top: placement -71.7 ps (wires x 1.12), tree stage -32.1 ps and +3.8 ps hold (C10); global route -338.1 ps and -49.0 ps before repair (G10); with the groups balanced on global-route parasitics -297.3 ps and -60.8 ps (G11); with repeaters on the tree's long wires, tree stage -28.7 ps and -3.6 ps hold (C12), global route -284.4 ps and -66.1 ps before repair (G12); clone groups by channel, tree stage -92.9 ps, global route -263.3 ps and -58.3 ps before repair (C13, G13) | E3 sign-off slack; P8, C10 to C13, G10 to G13 flow reports |
 | Collapse of one 2 MiB frame, zero-wait memory | at most 8,300 cycles | 8,225 cycles | bench workload |
 | Host request latency | 5 cycles | 5 cycles, checked on every request | bench latency |
 | Host bubbles under migrating traffic | at most 1 in 32 cycles | at least 32 cycles apart in the copy and in the walk (walk: 47 in 1,500 cycles) | bench latency |
@@ -114,8 +115,9 @@ Open, each with its reason in `signoff/pending` where sign-off judges it:
   lie from 539 to 560 ps (10th to 90th percentile), with one group of five
   registers at 665 ps; its tree stage (C13) reads -92.9 ps on the
   placement estimate, at the mover gates' enable registers, which share a
-  tree leaf with a gate and are left unbalanced, about 200 ps early. The
-  top has not been routed since E3. Next: a balance buffer of their own
+  tree leaf with a gate and are left unbalanced, about 200 ps early, and
+  global route reads -263.3 ps and -58.3 ps before repair (G13). The top
+  has not been routed since E3. Next: a balance buffer of their own
   for the 42 registers on such shared leaves, global route with the new
   groups, the allocation logic's
   wires around the row (G12's worst path lies inside one group), then
