@@ -465,6 +465,17 @@ proc group_mean {pins} {
   return [expr {$sum / [llength $pins]}]
 }
 
+# Pins by their database names, one name at a time. A list of names given
+# to get_pins at once lost the escapes of bracketed names, and the buffer
+# then went in with no loads (RSZ-3015).
+proc sta_pins {names} {
+  set pins {}
+  foreach name $names {
+    lappend pins {*}[get_pins $name]
+  }
+  return $pins
+}
+
 proc delay_pin {pin name} {
   global block
   lassign [$pin getAvgXY] found x y
@@ -525,7 +536,7 @@ proc balance_groups {} {
     }
     if {[llength $registers] && [$net getFirstOutput] ne "NULL"} {
       lassign [[[$net getFirstOutput] getInst] getLocation] x y
-      insert_buffer -load_pins [get_pins $registers] -buffer_cell $::balance_buffer \
+      insert_buffer -load_pins [sta_pins $registers] -buffer_cell $::balance_buffer \
         -location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] + 1.0}]] \
         -buffer_name clkbuf_split_$split -net_name clknet_split_$split
       [[lindex $register_terms 0] getNet] setSigType CLOCK
@@ -562,6 +573,29 @@ proc balance_groups {} {
       }
     }
   }
+  # Registers on a leaf that also clocks a gate, a macro or a mover get a
+  # buffer of their own there, so that they form a group. Left as built,
+  # the mover gates' enable registers came about 200 ps ahead of the
+  # groups that feed them (C13).
+  set leaves [dict create]
+  foreach pin [dict get $register_pins $core_root] {
+    set net [$pin getNet]
+    if {[dict exists $shared $net] && [$net getFirstOutput] ne "NULL"} {
+      dict lappend leaves $net $pin
+    }
+  }
+  dict for {net pins} $leaves {
+    set names [lmap pin $pins {string cat [[$pin getInst] getName] / [[$pin getMTerm] getName]}]
+    lassign [[[$net getFirstOutput] getInst] getLocation] x y
+    insert_buffer -load_pins [sta_pins $names] -buffer_cell $::balance_buffer \
+      -location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] + 1.0}]] \
+      -buffer_name clkbuf_split_$split -net_name clknet_split_$split
+    [[lindex $pins 0] getNet] setSigType CLOCK
+    incr split
+  }
+  estimate_parasitics -placement
+  puts "cts: [dict size $leaves] leaves shared by registers and a gate, macro or mover split"
+
   set free_groups [dict create]
   set unbalanced 0
   foreach pin [dict get $register_pins $core_root] {
@@ -620,7 +654,7 @@ proc balance_groups {} {
     set driver [[lindex $load_pins 0] getInst]
     lassign [$driver getLocation] x y
     for {set stage 0} {$stage < $common} {incr stage} {
-      insert_buffer -load_pins [get_pins $loads] -buffer_cell $::balance_buffer \
+      insert_buffer -load_pins [sta_pins $loads] -buffer_cell $::balance_buffer \
         -location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] - 1.0 - $stage}]] \
         -buffer_name clkbuf_balance_common_$stage -net_name clknet_balance_common_$stage
       [[lindex $load_pins 0] getNet] setSigType CLOCK
