@@ -118,9 +118,12 @@ Open, each with its reason in `signoff/pending` where sign-off judges it:
   placement estimate, at the mover gates' enable registers, which share a
   tree leaf with a gate and are left unbalanced, about 200 ps early, and
   global route reads -263.3 ps and -58.3 ps before repair (G13). The top
-  has not been routed since E3. Next: a balance buffer of their own
-  for the 42 registers on such shared leaves, global route with the new
-  groups, the allocation logic's
+  has not been routed since E3. Those registers now get a buffer of
+  their own on the shared leaf, and a fault that left most leaf splits
+  without loads is fixed; in a tree-only session (X12) no register is left
+  unbalanced, the groups lie from 523 to 558 ps (10th to 90th percentile)
+  and eight groups come 48 to 179 ps after the target. Next: those late
+  clone groups, global route with the new groups, the allocation logic's
   wires around the row (G12's worst path lies inside one group), then
   routing, the ECO stage (now rerouting only the nets it touches) and a
   full sign-off run.
