@@ -21,8 +21,8 @@ run (E3: SIGNOFF OPEN, setup -128.7 ps, hold -41.7 ps), and is now being
 rebuilt with a port buffer strip, clock gate clones, repeaters on the
 tree's long wires and a balanced tree; the rebuilt top has reached its tree
 stage at -28.7 ps (C12), but reads -284.4 ps at global route before
-repair (G12, -263.3 ps with the clone groups by channel, G13) and has not
-been routed. What is closed and what is
+repair (G12; -207.9 ps and -15.1 ps hold with every register group
+balanced, G14) and has not been routed. What is closed and what is
 open is listed below.
 
 ## Targets and measured results
@@ -32,7 +32,7 @@ Figures come from the runs named in the table, described in
 the flow of `bc91270`), P7, C7 and R5 from `27b0a4c`, R6 and E1
 from the flow of `95abda4`, E3 from that of `dc5620a`, P8, C10 and G10
 from the flow of `bc91270`, C11 and G11 from that of `8ef70e8`, C12 and G12 from
-that of `563081a`, C13 and G13 from that of `0a7b5c4`, and C8, C9 from working versions
+that of `563081a`, C13 and G13 from that of `0a7b5c4`, C14 and G14 from that of `b174152`, and C8, C9 from working versions
 (section 20 of the run record), the bench and mutant figures from CI at
 `44bef95`. The RTL change of `44bef95` (the allocation's context check and
 subpage copy) has not been through the flow; every top figure above comes
@@ -45,7 +45,7 @@ rest on the typical-only SRAM views, so they are estimates.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, mover | 1.0 ns at SS, every mode and corner | base setup +9.6 ps, hold +6.8 ps; final +2.9 ps, +9.4 ps | R4, R6 sign-off slack |
-| Core clock, top | 1.0 ns at SS | E3 (old floorplan and tree): setup -128.7 ps, hold -41.7 ps at FF; rebuilt top: placement -71.7 ps (wires x 1.12), tree stage -32.1 ps and +3.8 ps hold (C10); global route -338.1 ps and -49.0 ps before repair (G10); with the groups balanced on global-route parasitics -297.3 ps and -60.8 ps (G11); with repeaters on the tree's long wires, tree stage -28.7 ps and -3.6 ps hold (C12), global route -284.4 ps and -66.1 ps before repair (G12); clone groups by channel, tree stage -92.9 ps, global route -263.3 ps and -58.3 ps before repair (C13, G13) | E3 sign-off slack; P8, C10 to C13, G10 to G13 flow reports |
+| Core clock, top | 1.0 ns at SS | E3 (old floorplan and tree): setup -128.7 ps, hold -41.7 ps at FF; rebuilt top: placement -71.7 ps (wires x 1.12), tree stage -32.1 ps and +3.8 ps hold (C10); global route -338.1 ps and -49.0 ps before repair (G10); with the groups balanced on global-route parasitics -297.3 ps and -60.8 ps (G11); with repeaters on the tree's long wires, tree stage -28.7 ps and -3.6 ps hold (C12), global route -284.4 ps and -66.1 ps before repair (G12); clone groups by channel, tree stage -92.9 ps, global route -263.3 ps and -58.3 ps before repair (C13, G13); every register group balanced, tree stage -20.0 ps and -9.8 ps, global route -207.9 ps and -15.1 ps before repair (C14, G14) | E3 sign-off slack; P8, C10 to C14, G10 to G14 flow reports |
 | Collapse of one 2 MiB frame, zero-wait memory | at most 8,300 cycles | 8,225 cycles | bench workload |
 | Host request latency | 5 cycles | 5 cycles, checked on every request | bench latency |
 | Host bubbles under migrating traffic | at most 1 in 32 cycles | at least 32 cycles apart in the copy and in the walk (walk: 47 in 1,500 cycles) | bench latency |
@@ -122,8 +122,11 @@ Open, each with its reason in `signoff/pending` where sign-off judges it:
   their own on the shared leaf, and a fault that left most leaf splits
   without loads is fixed; in a tree-only session (X12) no register is left
   unbalanced, the groups lie from 523 to 558 ps (10th to 90th percentile)
-  and eight groups come 48 to 179 ps after the target. Next: those late
-  clone groups, global route with the new groups, the allocation logic's
+  and eight groups come 48 to 179 ps after the target. Its tree stage (C14)
+  reads -20.0 ps setup and -9.8 ps hold, and global route -207.9 ps and
+  -15.1 ps before repair (G14). Next: the setup paths at global route,
+  which G12 places in the allocation logic's wires around the gather row,
+  the late clone groups, the allocation logic's
   wires around the row (G12's worst path lies inside one group), then
   routing, the ECO stage (now rerouting only the nets it touches) and a
   full sign-off run.
