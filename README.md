@@ -56,7 +56,7 @@ rest on the typical-only SRAM views, so they are estimates.
 | Channels between movers | at most 12 um | 10.8 um | P8 floorplan |
 | Outline, top / mover | at most 78,000 / 7,600 um2, about 3.5:1 | 499.0 x 155.2 um, 77,464 um2, 3.21:1 / 116.2 x 65.1 um, 7,561.7 um2 | P8 floorplan, R4 |
 | AXI4 port buffers | one at each port that switches | 4,556 in the strip, one under each pin (floorplan check) | P8 |
-| Core clock skew across the hierarchy | at most 100 ps | 120.4 ps SS on E3; register groups of the rebuilt top from 539 to 759 ps at global route, 544 to 611 ps from the 10th to the 90th percentile (C12) | `scripts/flat_sta.py` on E3; C12 |
+| Core clock skew across the hierarchy | at most 100 ps | 120.4 ps SS on E3; register groups of the rebuilt top from 520 to 713 ps at global route, 523 to 558 ps from the 10th to the 90th percentile (C14) | `scripts/flat_sta.py` on E3; C14 |
 | Idle standard-cell power | at most 15% of copy power | mover 0.09% (7.85 mW copying); top 5.15% (44.89 mW copying) | `scripts/idle_power.py` on R4, E3 |
 | Idle clock gates | closed after their closing delays | pass on both revisions' RTL | `make gate-idle-check` |
 | Static IR drop | 1.0% mover, 2.0% top | both levels pass sign-off's ir | R4, E1 |
