@@ -36,10 +36,10 @@ that of `563081a`, C13 and G13 from that of `0a7b5c4`, C14 and G14 from that of 
 (section 20 of the run record), the bench and mutant figures from CI at
 `44bef95`. The RTL change of `44bef95` (the allocation's context check and
 subpage copy) has not been through the flow; every top figure above comes
-from the RTL before it. The last CI run from a clean clone passed 14 of 14 steps at
-`44bef95` (the new RTL, with its mutants and coverage); the commits after
-it change the top's tree stage, which CI does not run, the README, the run
-record and the pending list. Timing figures
+from the RTL before it. The last CI runs from a clean clone passed 14 of 14 steps at
+`44bef95` (the new RTL, with its mutants and coverage) and at `7e76775`;
+the commits after it change the top's tree stage, which CI does not run,
+the README, the run record and the pending list. Timing figures
 rest on the typical-only SRAM views, so they are estimates.
 
 | Target | Limit | Measured | Run |
