@@ -163,15 +163,24 @@ $(BUILD)/4_stitch.odb: $(STAMPS)/stitch
 
 cts: $(BUILD)/5_cts.odb
 
+# The top reorders its chains by clock leaf after the tree
+CTS_LEVEL_FILES =
+ifeq ($(LEVEL),hpe)
+CTS_LEVEL_FILES = flow/scan_reorder.tcl flow/scan_reorder.py flow/level_settings.py
+endif
+
 $(STAMPS)/cts: $(BUILD)/4_stitch.odb FORCE
 	$(PYTHON) flow/stamp.py $@ \
 	  --files $(BUILD)/4_stitch.odb flow/cts.tcl $(wildcard flow/cts_$(LEVEL).tcl) flow/wire_rc.tcl flow/$(LEVEL).cfg \
-	          $(PLATFORM_FILES) $(SDC_FILES) $(BLOCK_VIEWS) \
+	          $(CTS_LEVEL_FILES) $(PLATFORM_FILES) $(SDC_FILES) $(BLOCK_VIEWS) \
 	  --settings NUM_THREADS=$(NUM_THREADS) $(TOOL_VERSIONS)
 
+# A level that reorders its chains after the tree records the new order,
+# traced again from the database
 $(BUILD)/5_cts.odb: $(STAMPS)/cts
 	mkdir -p $(LOGS)
 	$(OPENROAD) -log $(LOGS)/5_cts.log flow/cts.tcl
+	$(ODB_PYTHON) flow/scan_reorder.py $@ $(BUILD)/scan_chains.json > $(LOGS)/5_scan_chains.log || { mv $@ $(BUILD)/5_cts_failed.odb; exit 1; }
 
 # ------------------------------------------------------------------------------
 # 6 Routing and the last repairs

@@ -426,6 +426,11 @@ proc after_tree {} {
     puts [format "cts: %-24s arrives %.1f ps, leads by %.1f ps (aim %.1f), %d buffers added, gate raised %d nets" \
       $name $arrival [expr {$mean - $arrival}] $::block_pin_lead $stages $raised]
   }
+
+  # Scan chains by clock leaf, once no leaf changes any more
+  if {$::scan_reorder} {
+    uplevel #0 {source flow/scan_reorder.tcl}
+  }
 }
 
 # The clock gate that drives a mover pin's branch, up through its buffers
