@@ -187,7 +187,18 @@ module hpe_dispatcher
       candidate_select  <= CONTEXTS'(1) << chosen;
       candidate_context <= chosen;
       candidate_subpage <= walk_subpage[chosen];
-      candidate_pfn     <= entry_pfn[chosen];
+    end
+  end
+
+  // The frame number is taken in the cycle after the load, by the registered
+  // context, which keeps the round-robin choice off the 28-bit mux across the
+  // gather tables. It is ready with candidate_ready, before any allocation.
+  // The chosen context's pointer and gather word hold through the load
+  // cycle, since a context is never chosen in its own restart cycle (it was
+  // not copying the cycle before) and it steps only on its allocation.
+  always_ff @(posedge clk) begin
+    if (candidate_valid && !candidate_ready) begin
+      candidate_pfn <= entry_pfn[candidate_context];
     end
   end
 

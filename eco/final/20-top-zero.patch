@@ -116,7 +116,7 @@ diff -ru a/rtl/hpe_dispatcher.sv b/rtl/hpe_dispatcher.sv
    output logic [CONTEXTS-1:0]       walk_done,
  
    // Gather words
-@@ -42,6 +44,7 @@
+@@ -43,6 +45,7 @@
    output logic [8:0]                allocate_subpage,
    output logic [18:0]               allocate_host_base,
    output logic [27:0]               allocate_pfn,
@@ -124,7 +124,7 @@ diff -ru a/rtl/hpe_dispatcher.sv b/rtl/hpe_dispatcher.sv
    input  logic                      recopy_valid,
    input  logic [2:0]                recopy_entry,
    input  logic [2:0]                recopy_context,
-@@ -57,11 +60,14 @@
+@@ -58,11 +61,14 @@
    output logic [MOVERS-1:0][29:0]   job_src,
    output logic [MOVERS-1:0][29:0]   job_dst,
    output logic [MOVERS-1:0][15:0]   job_mask,
@@ -139,7 +139,7 @@ diff -ru a/rtl/hpe_dispatcher.sv b/rtl/hpe_dispatcher.sv
    // ---------------------------------------------------------------------------
    // Walk state
    // ---------------------------------------------------------------------------
-@@ -91,21 +97,25 @@
+@@ -92,21 +98,25 @@
    logic [CONTEXTS-1:0]       tracker_hit;
    logic [CONTEXTS-1:0][8:0]  walk_subpage;
    logic [CONTEXTS-1:0][27:0] entry_pfn;
@@ -166,7 +166,7 @@ diff -ru a/rtl/hpe_dispatcher.sv b/rtl/hpe_dispatcher.sv
  
      // Words are fetched while a fresh start waits, subpages taken after it.
      // A gather word is asked for together with its tracker word, not after
-@@ -162,6 +172,7 @@
+@@ -163,6 +173,7 @@
    logic [2:0]          candidate_context;
    logic [8:0]          candidate_subpage;
    logic [27:0]         candidate_pfn;
@@ -174,15 +174,15 @@ diff -ru a/rtl/hpe_dispatcher.sv b/rtl/hpe_dispatcher.sv
  
    assign candidate_copying = |(candidate_select & copying);
    assign candidate_load    = !candidate_valid & found;
-@@ -183,6 +194,7 @@
+@@ -187,6 +198,7 @@
+       candidate_select  <= CONTEXTS'(1) << chosen;
        candidate_context <= chosen;
        candidate_subpage <= walk_subpage[chosen];
-       candidate_pfn     <= entry_pfn[chosen];
 +      candidate_zero    <= entry_zero[chosen];
      end
    end
  
-@@ -206,6 +218,25 @@
+@@ -229,6 +241,25 @@
      end
    end
  
@@ -208,7 +208,7 @@ diff -ru a/rtl/hpe_dispatcher.sv b/rtl/hpe_dispatcher.sv
    // A skip, and whether a context offers its subpage, are decided a cycle
    // ahead, because the pointer, the gather word and the tracker copy of a
    // context lie apart. Each still holds a cycle later, since only a step or
-@@ -335,13 +366,16 @@
+@@ -358,13 +389,16 @@
      end
    end
  
@@ -272,7 +272,7 @@ diff -ru a/rtl/hpe_engine.sv b/rtl/hpe_engine.sv
    logic [CONTEXTS-1:0][63:0] gather_word;
    logic [CONTEXTS-1:0]       gather_bubble;
    logic [CONTEXTS-1:0]       gather_dispatch_request;
-@@ -154,6 +163,7 @@
+@@ -155,6 +164,7 @@
    logic [27:0]               allocate_pfn;
    logic [63:0]               allocate_dirty;
    logic [5:0]                allocate_recent;
@@ -280,7 +280,7 @@ diff -ru a/rtl/hpe_engine.sv b/rtl/hpe_engine.sv
    logic                      recopy_valid;
    logic [2:0]                recopy_entry;
    logic [2:0]                recopy_context;
-@@ -276,6 +286,8 @@
+@@ -277,6 +287,8 @@
      .cfg_host_base       (cfg_host_base),
      .cfg_frame_base      (cfg_frame_base),
      .clearing            (clearing),
@@ -289,7 +289,7 @@ diff -ru a/rtl/hpe_engine.sv b/rtl/hpe_engine.sv
      .fence_set           (fence_set),
      .bubble_request      (bubble_request),
      .r1_write            (r1_write),
-@@ -287,10 +299,12 @@
+@@ -288,10 +300,12 @@
      .r2_word             (r2_word),
      .r2_select           (r2_select),
      .r3_hit              (r3_hit),
@@ -302,7 +302,7 @@ diff -ru a/rtl/hpe_engine.sv b/rtl/hpe_engine.sv
      .tracker_code        (tracker_code),
      .r4_hit              (r4_hit),
      .r4_write            (r4_write),
-@@ -300,6 +314,10 @@
+@@ -301,6 +315,10 @@
      .r4_in_flight        (r4_in_flight),
      .r4_committed        (r4_committed),
      .r4_committed_code   (r4_committed_code),
@@ -313,7 +313,7 @@ diff -ru a/rtl/hpe_engine.sv b/rtl/hpe_engine.sv
      .r5_write_hit        (r5_write_hit),
      .r5_context          (r5_context),
      .r5_subpage          (r5_subpage),
-@@ -332,6 +350,7 @@
+@@ -333,6 +351,7 @@
        .redirect_hold    (r3_select[k]),
        .redirect_half    (r3_subpage[0]),
        .captured_entry   (gather_entry[k]),
@@ -321,7 +321,7 @@ diff -ru a/rtl/hpe_engine.sv b/rtl/hpe_engine.sv
        .dispatch_request (gather_dispatch_request[k]),
        .dispatch_word    (gather_dispatch_word[k]),
        .dispatch_grant   (gather_dispatch_grant[k]),
-@@ -367,6 +386,10 @@
+@@ -368,6 +387,10 @@
      .access_word       (tracker_access_word),
      .access_grant      (tracker_access_grant),
      .read_data         (tracker_read_data),
@@ -332,7 +332,7 @@ diff -ru a/rtl/hpe_engine.sv b/rtl/hpe_engine.sv
      .fresh_start       (fresh_start),
      .clearing          (clearing),
      .commit_request    (commit_request),
-@@ -422,6 +445,8 @@
+@@ -423,6 +446,8 @@
      .clk                 (redirect_clk),
      .rst_n               (rst_n),
      .advance             (advance),
@@ -341,7 +341,7 @@ diff -ru a/rtl/hpe_engine.sv b/rtl/hpe_engine.sv
      .r1_write            (r1_write),
      .r1_page             (r1_page),
      .r1_hold             (r1_hold),
-@@ -464,6 +489,7 @@
+@@ -465,6 +490,7 @@
      .done_valid          (done_valid),
      .done_entry          (done_entry),
      .done_error          (done_error),
@@ -349,7 +349,7 @@ diff -ru a/rtl/hpe_engine.sv b/rtl/hpe_engine.sv
      .commit_request      (commit_request),
      .commit_context      (commit_context),
      .commit_subpage      (commit_subpage),
-@@ -508,6 +534,11 @@
+@@ -510,6 +536,11 @@
    // Dispatcher
    // ---------------------------------------------------------------------------
  
@@ -361,7 +361,7 @@ diff -ru a/rtl/hpe_engine.sv b/rtl/hpe_engine.sv
    hpe_dispatcher u_dispatcher (
      .clk                 (dispatch_clk),
      .rst_n               (rst_n),
-@@ -518,6 +549,8 @@
+@@ -520,6 +551,8 @@
      .cfg_split           (cfg_split),
      .cfg_host_base       (cfg_host_base),
      .cfg_frame_base      (cfg_frame_base),
@@ -370,7 +370,7 @@ diff -ru a/rtl/hpe_engine.sv b/rtl/hpe_engine.sv
      .walk_done           (walk_done),
      .gather_request      (gather_dispatch_request),
      .gather_word_index   (gather_dispatch_word),
-@@ -538,6 +571,7 @@
+@@ -541,6 +574,7 @@
      .allocate_subpage    (allocate_subpage),
      .allocate_host_base  (allocate_host_base),
      .allocate_pfn        (allocate_pfn),
@@ -378,7 +378,7 @@ diff -ru a/rtl/hpe_engine.sv b/rtl/hpe_engine.sv
      .recopy_valid        (recopy_valid),
      .recopy_entry        (recopy_entry),
      .recopy_context      (recopy_context),
-@@ -551,11 +585,9 @@
+@@ -554,11 +588,9 @@
      .job_src             (job_src),
      .job_dst             (job_dst),
      .job_mask            (job_mask),
