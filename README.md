@@ -11,41 +11,41 @@ four copies of a hardened AXI4 mover partition `hpe_mover`, and 41 SRAM
 macros. It is delivered in a base and a final RTL revision; the final one
 adds zero-subpage handling as a patch in `eco/final/`.
 
-![Top level placed (run P8): the port buffer strip along the south edge under the four movers, the gather row and tracker in the band, placed cells in grey; no metal drawn](runs/hpe-base-placed.png)
+![Top level placed (run P10, density 0.45): the port buffer strip along the south edge under the four movers, the gather row and tracker in the band, placed cells in grey; no metal drawn](runs/hpe-base-placed.png)
 
 **The design is not signed off.** Both revisions of the mover partition
 are signed off: the base mover (run R4, SIGNOFF PASS again at `508339c`
 with its new port-level bench) and the final mover (run R6). The base top
 level has been routed and taken through ECO rounds with a full sign-off
-run (E3: SIGNOFF OPEN, setup -128.7 ps, hold -41.7 ps), and is now being
+run (E3: SIGNOFF OPEN, setup -128.7 ps, hold -41.7 ps), and has been
 rebuilt with a port buffer strip, clock gate clones, repeaters on the
-tree's long wires and a balanced tree; the rebuilt top has reached its tree
-stage at -28.7 ps (C12), but reads -284.4 ps at global route before
-repair (G12; -207.9 ps and -15.1 ps hold with every register group
-balanced, G14) and has not been routed. What is closed and what is
-open is listed below.
+tree's long wires, a balanced tree, a denser placement and scan chains
+ordered by clock leaf. The rebuilt top was routed once (R7, no router
+violation): its extraction reads -113.7 ps setup with a total of only
+-4.47 ns (E3: -53.1 ns) and -24.5 ps hold, and its worst path belongs to
+a class that an RTL change since then takes apart; it has not been through
+the ECO stage or sign-off. What is closed and what is open is listed
+below.
 
 ## Targets and measured results
 
 Figures come from the runs named in the table, described in
 `runs/runs.rst`: R4 from the flow of `2cf104a` (rebuilt identically from
 the flow of `bc91270`), P7, C7 and R5 from `27b0a4c`, R6 and E1
-from the flow of `95abda4`, E3 from that of `dc5620a`, P8, C10 and G10
-from the flow of `bc91270`, C11 and G11 from that of `8ef70e8`, C12 and G12 from
-that of `563081a`, C13 and G13 from that of `0a7b5c4`, C14 and G14 from that of `b174152`, and C8, C9 from working versions
-(section 20 of the run record), the bench and mutant figures from CI at
-`44bef95`. The RTL change of `44bef95` (the allocation's context check and
-subpage copy) has not been through the flow; every top figure above comes
-from the RTL before it. The last CI runs from a clean clone passed 14 of 14 steps at
-`44bef95` (the new RTL, with its mutants and coverage) and at `7e76775`;
-the commits after it change the top's tree stage, which CI does not run,
-the README, the run record and the pending list. Timing figures
-rest on the typical-only SRAM views, so they are estimates.
+from the flow of `95abda4`, E3 from that of `dc5620a`, P8 to G14 from the
+flows named in the run record's table, C16, G16 and R7 from the flow of
+`c973abc` with the RTL of `44bef95`, P12 from the same flow with the RTL
+of `b78d752`, and the bench, coverage and mutant figures from CI at
+`b78d752`. The RTL change of `b78d752` (the candidate's frame number) has
+been placed but not routed. The last CI run from a clean clone passed 14
+of 14 steps at `b78d752`; the commits after it change the README, the run
+record, the pending list and the placed picture. Timing figures rest on
+the typical-only SRAM views, so they are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, mover | 1.0 ns at SS, every mode and corner | base setup +9.6 ps, hold +6.8 ps; final +2.9 ps, +9.4 ps | R4, R6 sign-off slack |
-| Core clock, top | 1.0 ns at SS | E3 (old floorplan and tree): setup -128.7 ps, hold -41.7 ps at FF; rebuilt top: placement -71.7 ps (wires x 1.12), tree stage -32.1 ps and +3.8 ps hold (C10); global route -338.1 ps and -49.0 ps before repair (G10); with the groups balanced on global-route parasitics -297.3 ps and -60.8 ps (G11); with repeaters on the tree's long wires, tree stage -28.7 ps and -3.6 ps hold (C12), global route -284.4 ps and -66.1 ps before repair (G12); clone groups by channel, tree stage -92.9 ps, global route -263.3 ps and -58.3 ps before repair (C13, G13); every register group balanced, tree stage -20.0 ps and -9.8 ps, global route -207.9 ps and -15.1 ps before repair (C14, G14) | E3 sign-off slack; P8, C10 to C14, G10 to G14 flow reports |
+| Core clock, top | 1.0 ns at SS | E3 (old floorplan and tree): setup -128.7 ps (TNS -53.1 ns), hold -41.7 ps at FF; rebuilt top routed (R7): setup -113.7 ps (TNS -4.47 ns) at SS, hold -24.5 ps at FF on its extraction; its tree stage -38.1 ps and -39.0 ps (C16), global route -166.2 ps before repair (G16); the RTL of `b78d752` places at -57.3 ps (P12, P10 before it -78.4 ps) | E3 sign-off slack; R7 scratch extraction; C16, G16, P10, P12 flow reports |
 | Collapse of one 2 MiB frame, zero-wait memory | at most 8,300 cycles | 8,225 cycles | bench workload |
 | Host request latency | 5 cycles | 5 cycles, checked on every request | bench latency |
 | Host bubbles under migrating traffic | at most 1 in 32 cycles | at least 32 cycles apart in the copy and in the walk (walk: 47 in 1,500 cycles) | bench latency |
@@ -60,9 +60,9 @@ rest on the typical-only SRAM views, so they are estimates.
 | Idle standard-cell power | at most 15% of copy power | mover 0.09% (7.85 mW copying); top 5.15% (44.89 mW copying) | `scripts/idle_power.py` on R4, E3 |
 | Idle clock gates | closed after their closing delays | pass on both revisions' RTL | `make gate-idle-check` |
 | Static IR drop | 1.0% mover, 2.0% top | both levels pass sign-off's ir | R4, E1 |
-| Coverage | 90% of lines and branches | 99.5% lines, 98.8% branches | sign-off coverage in CI at `ba572ec` |
-| Mutants | 26 of 30, 14 of 20 in control | top 29 of 30, control 20 of 20 (the survivor is the AHB-Lite slave's fabric-reset clear, as before); mover 30 of 30 in both revisions with the mover bench (29 of 30 by the top bench alone) | sign-off mutants in CI at `44bef95`, the mover's at `508339c` |
-| Final equals base with the enable off | proof | proved at both levels (equiv_induct and ABC dprove) | `scripts/equiv_final.sh` at `605a26c`, the top again at `44bef95` |
+| Coverage | 90% of lines and branches | 99.5% lines, 98.8% branches | sign-off coverage in CI at `b78d752` |
+| Mutants | 26 of 30, 14 of 20 in control | top 29 of 30, control 20 of 20 (the survivor is the AHB-Lite slave's fabric-reset clear, as before); mover 30 of 30 in both revisions with the mover bench (29 of 30 by the top bench alone) | sign-off mutants in CI at `b78d752`, the mover's at `508339c` |
+| Final equals base with the enable off | proof | proved at both levels (equiv_induct and ABC dprove) | `scripts/equiv_final.sh` at `605a26c`, the top again at `b78d752` |
 
 The synthesized cell counts differ from the plan's estimates: the mover
 keeps only a 7-bit record per read slot, and the top's own storage is
@@ -75,14 +75,16 @@ Closed:
 - Specification, interface, integration notes and the design review table;
   the Murphi models (`make model`, outside CI) and the Python reference model.
 - Full RTL of both levels; the final revision's patches for both levels
-  with their equivalence proofs. Three RTL changes since the freeze, each
+  with their equivalence proofs. Four RTL changes since the freeze, each
   with its reason in its commit: host bubbles at least 32 cycles apart in
   every phase (the latency run's failing check), the tracker's error flag
-  decoded ahead of its register (a placed timing path), and `copying` loaded
+  decoded ahead of its register (a placed timing path), `copying` loaded
   from the next context state with a kept copy of the candidate subpage for
   the window (placed timing paths; bench, final equivalence and reset check
   pass on it, and an induction proof in a scratch session showed it equal
-  to the RTL before it).
+  to the RTL before it), and the candidate's frame number loaded a cycle
+  after the candidate (G16's worst path; bench, final equivalence and
+  reset check pass on it).
 - The testbench: its runs pass on both revisions' RTL, with 99.5% line
   coverage; mutants pass their bars at both levels. A mover bench at the
   mover's ports checks `busy`; `make gate-idle-check` checks that every
@@ -100,46 +102,42 @@ Closed:
 - The top's floorplan now has the port buffer strip (Specification 7.3)
   and its tree stage clones the root gates and balances the register
   groups (Specification 7.7).
+- The top's scan chains are reordered by clock leaf once its tree is
+  built, and the chain file is traced again from the database and checked
+  (C16: leaf changes in the top's own chains from 2,416 to 581).
 
 Open, each with its reason in `signoff/pending` where sign-off judges it:
-- Top timing closure. The tree builder's upper buffers drove leaves up to
-  107 um away beside the gather row, and those wires missed their estimate
-  at global route, so balanced groups moved there (G10, G11: -338.1 and
-  -297.3 ps before repair). With repeaters every 40 um on the tree's wires
-  (C12) the groups at global route lie from 544 to 611 ps (10th to 90th
-  percentile), with two clone groups still late (759 and 656 ps), and the
-  tree stage reads -28.7 ps setup and -3.6 ps hold, but global route reads
-  -284.4 ps and -66.1 ps before repair (G12). The late groups are fed by
-  wires that reach into or across the gather row. The clone groups are now
-  formed apart for each channel between the tables and for the rows
-  outside; in a tree-only session (X10) the groups at global route then
-  lie from 539 to 560 ps (10th to 90th percentile), with one group of five
-  registers at 665 ps; its tree stage (C13) reads -92.9 ps on the
-  placement estimate, at the mover gates' enable registers, which share a
-  tree leaf with a gate and are left unbalanced, about 200 ps early, and
-  global route reads -263.3 ps and -58.3 ps before repair (G13). The top
-  has not been routed since E3. Those registers now get a buffer of
-  their own on the shared leaf, and a fault that left most leaf splits
-  without loads is fixed; in a tree-only session (X12) no register is left
-  unbalanced, the groups lie from 523 to 558 ps (10th to 90th percentile)
-  and eight groups come 48 to 179 ps after the target. Its tree stage (C14)
-  reads -20.0 ps setup and -9.8 ps hold, and global route -207.9 ps and
-  -15.1 ps before repair (G14). Next: the setup paths at global route,
-  which G12 places in the allocation logic's wires around the gather row,
-  the late clone groups, the allocation logic's
-  wires around the row (G12's worst path lies inside one group), then
-  routing, the ECO stage (now rerouting only the nets it touches) and a
-  full sign-off run.
-- Placement of the top's units by data flow: the band's cells sit in its
-  west half (picture above), the cut count under the gather row by unit has
-  not been measured. The RTL change of `44bef95` addresses the two largest
-  classes of placement misses (441 endpoints from `ctx_state`, 222 from
-  `allocate_subpage`, P8), but the top has not been placed with it.
-- Scan chains are not reordered after the tree.
+- Top timing closure. The tree stage balances the register groups (C14:
+  -20.0 ps setup, -9.8 ps hold), but global route reads far worse than the
+  placement estimate: its wire capacitance is 13 to 19% higher overall and
+  about 40% higher on nets under 5 um. With the RTL of `44bef95`, the top
+  placed at density 0.45 (chosen at global route from four densities,
+  run record section 22) and its scan chains reordered by clock leaf, the
+  tree stage reads -38.1 ps and -39.0 ps (C16), and global route -166.2 ps
+  and -43.4 ps before repair, -157.6 ps (TNS -58.0 ns) and -17.5 ps after
+  it (G16). The worst path runs from the dispatcher's round-robin choice
+  through the 28-bit multiplexer of the gather words to the candidate's
+  frame number; the RTL of `b78d752` takes the frame number a cycle later,
+  by the registered context, and has not been through the flow.
+  Routed once (R7), the top's extraction reads -113.7 ps setup (TNS
+  -4.47 ns) and -24.5 ps hold; its wire capacitance is 1.02 times the
+  placement estimate and global route's about 1.4 times on short nets, so
+  global route overstates the misses. Next: the RTL of `b78d752` through
+  the tree stage and routing, the ECO stage on the routed top, the mover
+  reset release paths, and a full sign-off run.
+- Placement of the top's units by data flow was not tried: the cut under
+  the gather row is 1,192 to 1,258 nets at every density, 60% of it from
+  the gather ports and the engine's own registers, which serve tables on
+  both sides (`scripts/cut_report.py`).
 - Clocks and electrical checks of the top (E3 figures; the port buffers
   are in the flow but not yet through sign-off).
 - Final revision of the top: its bench, equivalence proofs and reset check
-  pass, but it has not been taken through the flow.
+  pass; it was placed once from the RTL of `44bef95` (P11, -59.7 ps, at
+  NUM_THREADS 6 rather than the release count of 8) and has not been
+  through the tree stage or routing.
+- The RTL change of `b78d752` rests on the bench and an argument in its
+  commit: a scratch proof of it against the RTL before it was undecided
+  (run record section 22).
 - The top bench leaves one mutant alive (the fabric reset's clear of the
   AHB-Lite slave's held access), which reads no cleared value at the
   specified clocks; the mover's `busy` mutant is killed by the mover bench,
