@@ -202,7 +202,7 @@ eco: $(BUILD)/6_eco.odb
 
 $(STAMPS)/eco: $(BUILD)/6_route.odb FORCE
 	$(PYTHON) flow/stamp.py $@ \
-	  --files $(BUILD)/6_route.odb flow/eco.tcl $(wildcard flow/eco_$(LEVEL).tcl) flow/$(LEVEL).cfg \
+	  --files $(BUILD)/6_route.odb flow/eco.tcl flow/extract.tcl $(wildcard flow/eco_$(LEVEL).tcl) flow/$(LEVEL).cfg \
 	          $(PLATFORM_FILES) $(SDC_FILES) $(BLOCK_VIEWS) \
 	  --settings NUM_THREADS=$(NUM_THREADS) $(TOOL_VERSIONS)
 

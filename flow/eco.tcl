@@ -38,10 +38,12 @@ foreach flavour {R L SL} {
 # ------------------------------------------------------------------------------
 
 # The kit has one set of extraction rules, so both corners read one SPEF.
-# Extraction drops the router's patches from the database in memory, so an
-# unchanged database is copied, never written from this session.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/6_eco_before.spef
+# Extraction drops the router's patches from the database in memory, and
+# the router then finds every patched net in violation (725,782 violations
+# 40% into the first pass of a round that routed 1,175 touched nets), so
+# the routed database is extracted in a session of its own.
+exec env EXTRACT_DB=$build/6_route.odb EXTRACT_SPEF=$build/6_eco_before.spef \
+  openroad -no_init -no_splash -exit -threads $::env(NUM_THREADS) flow/extract.tcl >@ stdout 2>@ stderr
 read_spef -corner slow $build/6_eco_before.spef
 read_spef -corner fast $build/6_eco_before.spef
 

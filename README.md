@@ -34,10 +34,10 @@ Figures come from the runs named in the table, described in
 the flow of `bc91270`), P7, C7 and R5 from `27b0a4c`, R6 and E1
 from the flow of `95abda4`, E3 from that of `dc5620a`, P8 to G14 from the
 flows named in the run record's table, C16, G16 and R7 from the flow of
-`c973abc` with the RTL of `44bef95`, P12 from the same flow with the RTL
-of `b78d752`, and the bench, coverage and mutant figures from CI at
+`c973abc` with the RTL of `44bef95`, P12, C17 and G17 from the same flow
+with the RTL of `b78d752`, and the bench, coverage and mutant figures from CI at
 `b78d752`. The RTL change of `b78d752` (the candidate's frame number) has
-been placed but not routed. The last CI run from a clean clone passed 14
+been through global route (G17) but not detailed routing. The last CI run from a clean clone passed 14
 of 14 steps at `b78d752`; the commits after it change the README, the run
 record, the pending list and the placed picture. Timing figures rest on
 the typical-only SRAM views, so they are estimates.
@@ -45,7 +45,7 @@ the typical-only SRAM views, so they are estimates.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, mover | 1.0 ns at SS, every mode and corner | base setup +9.6 ps, hold +6.8 ps; final +2.9 ps, +9.4 ps | R4, R6 sign-off slack |
-| Core clock, top | 1.0 ns at SS | E3 (old floorplan and tree): setup -128.7 ps (TNS -53.1 ns), hold -41.7 ps at FF; rebuilt top routed (R7): setup -113.7 ps (TNS -4.47 ns) at SS, hold -24.5 ps at FF on its extraction; its tree stage -38.1 ps and -39.0 ps (C16), global route -166.2 ps before repair (G16); the RTL of `b78d752` places at -57.3 ps (P12, P10 before it -78.4 ps) | E3 sign-off slack; R7 scratch extraction; C16, G16, P10, P12 flow reports |
+| Core clock, top | 1.0 ns at SS | E3 (old floorplan and tree): setup -128.7 ps (TNS -53.1 ns), hold -41.7 ps at FF; rebuilt top routed (R7): setup -113.7 ps (TNS -4.47 ns) at SS, hold -24.5 ps at FF on its extraction; its tree stage -38.1 ps and -39.0 ps (C16), global route -166.2 ps before repair (G16); the RTL of `b78d752` places at -57.3 ps (P12, P10 before it -78.4 ps), reads -69.2 ps and -53.9 ps at its tree stage (C17) and -65.2 ps (TNS -4.06 ns) and -26.4 ps after the global-route repair (G17; G16 -157.6 ps, -58.0 ns) | E3 sign-off slack; R7 scratch extraction; C16, G16, P10, P12, C17, G17 flow reports |
 | Collapse of one 2 MiB frame, zero-wait memory | at most 8,300 cycles | 8,225 cycles | bench workload |
 | Host request latency | 5 cycles | 5 cycles, checked on every request | bench latency |
 | Host bubbles under migrating traffic | at most 1 in 32 cycles | at least 32 cycles apart in the copy and in the walk (walk: 47 in 1,500 cycles) | bench latency |
@@ -118,13 +118,14 @@ Open, each with its reason in `signoff/pending` where sign-off judges it:
   it (G16). The worst path runs from the dispatcher's round-robin choice
   through the 28-bit multiplexer of the gather words to the candidate's
   frame number; the RTL of `b78d752` takes the frame number a cycle later,
-  by the registered context, and has not been through the flow.
+  by the registered context, and with it global route reads -65.2 ps (TNS
+  -4.06 ns) and -26.4 ps hold after repair (G17); its detailed routing had
+  not ended at the last commit.
   Routed once (R7), the top's extraction reads -113.7 ps setup (TNS
   -4.47 ns) and -24.5 ps hold; its wire capacitance is 1.02 times the
   placement estimate and global route's about 1.4 times on short nets, so
-  global route overstates the misses. Next: the RTL of `b78d752` through
-  the tree stage and routing, the ECO stage on the routed top, the mover
-  reset release paths, and a full sign-off run.
+  global route overstates the misses. Next: G17 routed and extracted, the ECO stage
+  on it, the mover reset release paths, and a full sign-off run.
 - Placement of the top's units by data flow was not tried: the cut under
   the gather row is 1,192 to 1,258 nets at every density, 60% of it from
   the gather ports and the engine's own registers, which serve tables on
