@@ -38,8 +38,8 @@ flows named in the run record's table, C16, G16 and R7 from the flow of
 with the RTL of `b78d752`, and the bench, coverage and mutant figures from CI at
 `b78d752`. The RTL change of `b78d752` (the candidate's frame number) has
 been through global route (G17) but not detailed routing. The last CI run from a clean clone passed 14
-of 14 steps at `b78d752`; the commits after it change the README, the run
-record, the pending list and the placed picture. Timing figures rest on
+of 14 steps at `af31d8e` (and at `b78d752`, with the new RTL's mutants
+and coverage); the commits after it change only the README. Timing figures rest on
 the typical-only SRAM views, so they are estimates.
 
 | Target | Limit | Measured | Run |
@@ -124,8 +124,11 @@ Open, each with its reason in `signoff/pending` where sign-off judges it:
   Routed once (R7), the top's extraction reads -113.7 ps setup (TNS
   -4.47 ns) and -24.5 ps hold; its wire capacitance is 1.02 times the
   placement estimate and global route's about 1.4 times on short nets, so
-  global route overstates the misses. Next: G17 routed and extracted, the ECO stage
-  on it, the mover reset release paths, and a full sign-off run.
+  global route overstates the misses. The ECO stage now extracts in a session of its
+  own, since in-session extraction left the router 725,782 violations on
+  1,175 touched nets; its repeated round on R7 had not finished. Next: G17
+  routed and extracted, the ECO stage on it, the mover reset release
+  paths, and a full sign-off run.
 - Placement of the top's units by data flow was not tried: the cut under
   the gather row is 1,192 to 1,258 nets at every density, 60% of it from
   the gather ports and the engine's own registers, which serve tables on
@@ -161,6 +164,7 @@ placement with its stage checks, the floorplan check, and `signoff run
 | `make views LEVEL=hpe_mover NUM_THREADS=6` | the mover to GDS and timing views; `make final LEVEL=hpe NUM_THREADS=8` for the top |
 | `make own LEVEL=...` | the project's own sign-off scripts; `make own-selftests` feeds them bad inputs |
 | `make reset-check REV=...`, `make gate-idle-check REV=...` | the four-state reset check and the idle clock gate check of the top |
+| `openroad -no_init -python -exit scripts/cut_report.py DATABASE` | nets across the gather row, by the unit that drives them (a report) |
 | `make signoff` | every level of both revisions from a clean checkout to GDS, signed off, with the own scripts; hours |
 | `make handoff REV=base` | the hand-off views of both levels of a revision into `build/handoff-REV` |
 | `signoff run signoff/hpe_mover.toml` | the full sign-off run of a level (about 25 minutes); `hpe_mover_final.toml`, `hpe.toml` and `hpe_final.toml` for the others |
