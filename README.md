@@ -126,7 +126,8 @@ Open, each with its reason in `signoff/pending` where sign-off judges it:
   placement estimate and global route's about 1.4 times on short nets, so
   global route overstates the misses. The ECO stage now extracts in a session of its
   own, since in-session extraction left the router 725,782 violations on
-  1,175 touched nets; its repeated round on R7 had not finished. Next: G17
+  1,175 touched nets; its repeated round on R7 stalled at 90% of its first
+  pass (6,253 violations) and was stopped. Next: G17
   routed and extracted, the ECO stage on it, the mover reset release
   paths, and a full sign-off run.
 - Placement of the top's units by data flow was not tried: the cut under
