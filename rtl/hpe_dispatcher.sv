@@ -73,7 +73,7 @@ module hpe_dispatcher
   logic [CONTEXTS-1:0]       tracker_valid;
   logic [CONTEXTS-1:0]       tracker_loading;
   logic [CONTEXTS-1:0][63:0] tracker_copy;
-  logic [2:0]                last_served;
+  logic [CONTEXTS-1:0]       above_served;
 
   // ---------------------------------------------------------------------------
   // Next subpage of each context
@@ -134,13 +134,22 @@ module hpe_dispatcher
   logic       found;
   logic [2:0] chosen;
 
+  // Round robin from the context after the one served last. The contexts
+  // above it are held as a mask, so that the choice is the lowest masked
+  // candidate, or the lowest candidate when no masked one is set: a priority
+  // pick with no adder in front. The rotate by a 3-bit count missed setup
+  // by 60 ps at the slow corner in run E6.
+  logic [CONTEXTS-1:0] upper;
+  logic [CONTEXTS-1:0] pool;
+
   always_comb begin
-    found  = 1'b0;
-    chosen = last_served;
-    for (int i = 1; i <= CONTEXTS; i++) begin
-      if (!found && candidate[3'(last_served + 3'(i))]) begin
-        found  = 1'b1;
-        chosen = 3'(last_served + 3'(i));
+    upper  = candidate & above_served;
+    pool   = (upper != '0) ? upper : candidate;
+    found  = (candidate != '0);
+    chosen = 3'd0;
+    for (int k = CONTEXTS - 1; k >= 0; k--) begin
+      if (pool[k]) begin
+        chosen = 3'(k);
       end
     end
   end
@@ -191,14 +200,26 @@ module hpe_dispatcher
   end
 
   // The frame number is taken in the cycle after the load, by the registered
-  // context, which keeps the round-robin choice off the 28-bit mux across the
+  // select, which keeps the round-robin choice off the 28-bit mux across the
   // gather tables. It is ready with candidate_ready, before any allocation.
   // The chosen context's pointer and gather word hold through the load
   // cycle, since a context is never chosen in its own restart cycle (it was
   // not copying the cycle before) and it steps only on its allocation.
+  // The select is one-hot, so the mux is an AND-OR in which each select bit
+  // meets only its own table's 28 bits; decoded from the 3-bit context, it
+  // missed setup by 89 ps at the slow corner in run E6.
+  logic [27:0] selected_pfn;
+
+  always_comb begin
+    selected_pfn = '0;
+    for (int k = 0; k < CONTEXTS; k++) begin
+      selected_pfn = selected_pfn | ({28{candidate_select[k]}} & entry_pfn[k]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (candidate_valid && !candidate_ready) begin
-      candidate_pfn <= entry_pfn[candidate_context];
+      candidate_pfn <= selected_pfn;
     end
   end
 
@@ -254,10 +275,12 @@ module hpe_dispatcher
       gather_loading  <= '0;
       tracker_valid   <= '0;
       tracker_loading <= '0;
-      last_served     <= 3'd0;
+      above_served    <= {CONTEXTS{1'b1}} << 1;
     end else begin
       if (allocate) begin
-        last_served <= candidate_context;
+        for (int k = 0; k < CONTEXTS; k++) begin
+          above_served[k] <= (3'(k) > candidate_context);
+        end
       end
       for (int k = 0; k < CONTEXTS; k++) begin
         if (walk_restart[k]) begin
