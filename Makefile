@@ -166,7 +166,7 @@ cts: $(BUILD)/5_cts.odb
 # The top reorders its chains by clock leaf after the tree
 CTS_LEVEL_FILES =
 ifeq ($(LEVEL),hpe)
-CTS_LEVEL_FILES = flow/scan_reorder.tcl flow/scan_reorder.py flow/level_settings.py
+CTS_LEVEL_FILES = flow/scan_reorder.tcl flow/scan_reorder.py flow/level_settings.py flow/hpe_buffers.tcl
 endif
 
 $(STAMPS)/cts: $(BUILD)/4_stitch.odb FORCE
@@ -200,9 +200,16 @@ $(BUILD)/6_route.odb: $(STAMPS)/route
 
 eco: $(BUILD)/6_eco.odb
 
+# The top's ECO stage checks the mover outputs' buffers again
+ECO_LEVEL_FILES =
+ifeq ($(LEVEL),hpe)
+ECO_LEVEL_FILES = flow/hpe_buffers.tcl
+endif
+
 $(STAMPS)/eco: $(BUILD)/6_route.odb FORCE
 	$(PYTHON) flow/stamp.py $@ \
 	  --files $(BUILD)/6_route.odb flow/eco.tcl flow/extract.tcl $(wildcard flow/eco_$(LEVEL).tcl) flow/$(LEVEL).cfg \
+	          $(ECO_LEVEL_FILES) \
 	          $(PLATFORM_FILES) $(SDC_FILES) $(BLOCK_VIEWS) \
 	  --settings NUM_THREADS=$(NUM_THREADS) $(TOOL_VERSIONS)
 

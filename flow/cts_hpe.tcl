@@ -35,6 +35,9 @@ set clock_wire_length 40
 # beside the pins.
 set block_pin_lead 165
 
+# Port buffers and mover output buffers, placed ahead of the tree
+source flow/hpe_buffers.tcl
+
 # ------------------------------------------------------------------------------
 # Root clock gates
 # ------------------------------------------------------------------------------
@@ -46,6 +49,8 @@ proc before_tree {} {
   global block clock_nets root_gate_offset clone_sinks
 
   clone_gates $clone_sinks
+  buffer_bare_ports cts
+  buffer_mover_outputs cts
 
   # Before the tree the SDC gives each mover pin its lead as ideal latency.
   # Reading the SDC again after the tree does not remove it, and in the
@@ -173,6 +178,33 @@ proc kmeans {points count} {
   return [list $groups $centres]
 }
 
+# A clone takes its test enable from the scan enable leaf nearest to it.
+# Hung on the leaf of the gate that it replaces, a clone stood up to 100 um
+# from that leaf, and its SE pin saw 0.79 ns of slew at SS (E6), since the
+# leaves are kept out of repair. The gate's own net serves where the placed
+# top has no leaves.
+proc nearest_scan_leaf {x y fallback} {
+  global block
+  set best $fallback
+  set best_distance 1e30
+  foreach instance [$block getInsts] {
+    if {![string match scan_en_leaf_* [$instance getName]]} {
+      continue
+    }
+    set output [[$instance findITerm Y] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    lassign [$instance getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $output
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
 proc clone_gates {per_clone} {
   global block
   set cloned {}
@@ -232,10 +264,11 @@ proc clone_gates {per_clone} {
       $net setSigType CLOCK
       [$clone findITerm CLK] connect $clock
       [$clone findITerm ENA] connect $enable
-      set kept [$test isDoNotTouch]
-      $test setDoNotTouch 0
-      [$clone findITerm SE] connect $test
-      $test setDoNotTouch $kept
+      set leaf [nearest_scan_leaf {*}$centre $test]
+      set kept [$leaf isDoNotTouch]
+      $leaf setDoNotTouch 0
+      [$clone findITerm SE] connect $leaf
+      $leaf setDoNotTouch $kept
       [$clone findITerm GCLK] connect $net
       foreach member $group {
         set pin [lindex $sinks $member]
@@ -562,6 +595,49 @@ proc balance_groups {} {
       lappend groups [list [$clone findITerm CLK] [dict get $register_pins $net] 1]
     }
   }
+
+  # The registers of a mover gate's branch, the mover's reset release stage,
+  # share the branch with the mover pin, which leads the top's registers by
+  # block_pin_lead. Left there, the stage's clock came 241 ps ahead of the
+  # port registers' mean at SS (E6; sign-off allows 50). They get a buffer of
+  # their own beside them and join the groups, which brings them to the
+  # target arrival by delay buffers ahead of that buffer.
+  set release 0
+  foreach entry $::block_clock_pins {
+    set gate [branch_gate [lindex $entry 0]]
+    if {$gate eq ""} {
+      continue
+    }
+    set gated [[$gate findITerm GCLK] getNet]
+    if {![dict exists $register_pins $gated]} {
+      continue
+    }
+    set by_net [dict create]
+    foreach pin [dict get $register_pins $gated] {
+      dict lappend by_net [[$pin getNet] getName] $pin
+    }
+    dict for {net_name pins} $by_net {
+      set names [lmap pin $pins {string cat [[$pin getInst] getName] / [[$pin getMTerm] getName]}]
+      set sum_x 0
+      set sum_y 0
+      foreach pin $pins {
+        lassign [[$pin getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set count [llength $pins]
+      insert_buffer -load_pins [sta_pins $names] -buffer_cell $::balance_buffer \
+        -location [list [ord::dbu_to_microns [expr {$sum_x / $count}]] [ord::dbu_to_microns [expr {$sum_y / $count}]]] \
+        -buffer_name clkbuf_release_$release -net_name clknet_release_$release
+      set net [[lindex $pins 0] getNet]
+      $net setSigType CLOCK
+      set buffer [[$net getFirstOutput] getInst]
+      lappend groups [list [$buffer findITerm A] $pins 0]
+      incr release
+    }
+  }
+  estimate_parasitics -placement
+  puts "cts: $release reset release groups of the mover gates' branches"
   set shared [dict create]
   foreach instance [$block getInsts] {
     set master [$instance getMaster]

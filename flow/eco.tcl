@@ -22,7 +22,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 # Settings
 # ------------------------------------------------------------------------------
 
-set hold_margin      15   ;# only touched nets are routed again
+set hold_margin      15   ;# ps at FF
 set fill_cells       {}
 set route_iterations 64
 

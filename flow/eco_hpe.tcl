@@ -47,8 +47,8 @@ set eco_keep_clock_wires 1     ;# untouched tree nets keep their routed wires
 
 set hold_spare_margin       25.0   ;# ps of hold kept at FF when a hold buffer goes
 
-set mover_output_buffer     BUFx12f_ASAP7_75t_SL
-set mover_output_min_length 20.0   ;# um from the pin to its farthest load
+# The mover output buffers, which the tree stage places, are checked again
+source flow/hpe_buffers.tcl
 
 # ------------------------------------------------------------------------------
 # Clock tree helpers
@@ -318,51 +318,6 @@ proc nearer_leaves {} {
 }
 
 # ------------------------------------------------------------------------------
-# Buffers at the mover outputs
-# ------------------------------------------------------------------------------
-
-# No repair buffers a net that a mover output drives. On R8 job_ready of
-# mover 3 drove 140 um of wire to its first gate, and the mover's clock to
-# output grew from 366 to 415 ps at that load. Each output whose loads lie
-# farther than mover_output_min_length gets a buffer straight above its pin.
-# The AXI4 outputs end on the port buffers under the movers and keep their nets.
-proc buffer_mover_outputs {} {
-  global block mover_output_buffer mover_output_min_length
-
-  set inserted 0
-  foreach instance [$block getInsts] {
-    if {[[$instance getMaster] getName] ne "hpe_mover"} {
-      continue
-    }
-    foreach pin [$instance getITerms] {
-      set net [$pin getNet]
-      if {![$pin isOutputSignal] || $net eq "NULL"} {
-        continue
-      }
-      lassign [$pin getAvgXY] found x y
-      set length 0
-      foreach load [$net getITerms] {
-        if {[$load getInst] ne $instance} {
-          lassign [$load getAvgXY] found load_x load_y
-          set length [expr {max($length, abs($load_x - $x) + abs($load_y - $y))}]
-        }
-      }
-      if {[ord::dbu_to_microns $length] < $mover_output_min_length} {
-        continue
-      }
-      set name "[$instance getName]_[[$pin getMTerm] getName]"
-      set suffix [string map {. _ / _ [ _ ] _ \\ _} $name]
-      insert_buffer -net [get_nets [$net getName]] -buffer_cell $mover_output_buffer \
-        -location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] + 1.5}]] \
-        -buffer_name mover_output_$suffix -net_name mover_output_net_$suffix
-      incr inserted
-      puts [format "eco: %s drives %.1f um of wire: buffered at its pin" $name [ord::dbu_to_microns $length]]
-    }
-  }
-  puts "eco: $inserted mover outputs buffered"
-}
-
-# ------------------------------------------------------------------------------
 # Hold buffers on failing setup paths
 # ------------------------------------------------------------------------------
 
@@ -441,13 +396,64 @@ proc free_scan_leaves {} {
   puts "eco: [llength $freed] scan enable nets open to repair"
 }
 
+# ------------------------------------------------------------------------------
+# Hold at the SRAM inputs
+# ------------------------------------------------------------------------------
+
+# Routing every signal net again in the round moves hold by up to 31 ps, and
+# the gather words into the tables' write data, repaired to the round's
+# 15 ps, ended at -15.6 ps at FF (E6). The SRAM inputs need about 50 ps of
+# hold at every corner, and their paths have setup to spare, so each input
+# under macro_hold_target at FF with macro_hold_setup of setup left gets a
+# delay cell at its pin ahead of the repair, which then repairs as before.
+set macro_hold_cell   HB1xp67_ASAP7_75t_R
+set macro_hold_target 40.0    ;# ps at FF
+set macro_hold_setup  100.0   ;# ps at SS
+
+proc pad_macro_hold {} {
+  global block macros macro_hold_cell macro_hold_target macro_hold_setup
+  set padded 0
+  set short 0
+  foreach instance [$block getInsts] {
+    if {[[$instance getMaster] getName] ni $macros} {
+      continue
+    }
+    foreach pin [$instance getITerms] {
+      if {![$pin isInputSignal] || [$pin getNet] eq "NULL" || [[$pin getNet] getSigType] eq "CLOCK"} {
+        continue
+      }
+      set name "[$instance getName]/[[$pin getMTerm] getName]"
+      set sta_pin [get_pins -quiet $name]
+      if {![llength $sta_pin]} {
+        continue
+      }
+      set hold [get_property $sta_pin slack_min]
+      set setup [get_property $sta_pin slack_max]
+      if {$hold eq "INF" || $hold >= $macro_hold_target} {
+        continue
+      }
+      incr short
+      if {$setup eq "INF" || $setup < $macro_hold_setup} {
+        continue
+      }
+      lassign [$pin getAvgXY] found x y
+      insert_buffer -load_pins $sta_pin -buffer_cell $macro_hold_cell \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name macro_hold_$padded -net_name macro_hold_net_$padded
+      incr padded
+    }
+  }
+  puts "eco: $short SRAM inputs under $macro_hold_target ps of hold, $padded of them padded at the pin"
+}
+
 proc before_repair {} {
   free_scan_leaves
   remove_spare_hold_buffers
-  buffer_mover_outputs
+  buffer_mover_outputs eco
   nearer_leaves
   advance_launch
   retard_movers
+  pad_macro_hold
   set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold_slack  [sta::time_sta_ui [sta::worst_slack_cmd min]]
   puts [format "eco: after the clock steps %.1f ps setup, %.1f ps hold" $setup_slack $hold_slack]
