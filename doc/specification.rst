@@ -305,12 +305,14 @@ subpage, host page (for the R1 hold compare), round count, pending-quarter
 mask, 64-bit dirty vector, round snapshot, sticky error bit, hold flag and
 recopy wait counter.
 
-A host write that hits an entry in R4 sets its line's dirty bit. When a
-round's last write response arrives, the entry commits if the dirty vector is
-empty, and otherwise schedules a recopy of the dirty lines. The compare, the
-dirty set and the commit decision for all eight entries complete in one cycle,
-and a write that reaches R4 in the cycle of the last write response wins over
-the commit. An entry allocated while a request is in R3 is still compared by
+A host write that hits an entry in R4 sets its line's dirty bit. In the cycle
+after a round's last write response, the entry commits if the dirty vector is
+empty, and otherwise schedules a recopy of the dirty lines. The decision
+reads only the entry's registers (pending mask, dirty vector and error bit),
+so that no mover output reaches the tracker's write port in the cycle in which
+it arrives. The compare, the dirty set and the commit decision for all eight
+entries complete in one cycle, and a write that reaches R4 in the cycle of the
+last write response, or in the cycle of the decision, wins over the commit. An entry allocated while a request is in R3 is still compared by
 that request in R4.
 
 Recopy rounds are bounded. The dirty vector is taken as a snapshot when a round

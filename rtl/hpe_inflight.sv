@@ -179,9 +179,13 @@ module hpe_inflight
       pending_next[e] = pending[e] & ~done_bits[e];
       dirty_any[e]    = |dirty[e];
 
-      // A write marking the entry in the cycle of its last completion wins
+      // A write marking the entry in the cycle of its last completion wins.
+      // The commit is decided in the cycle after that completion, from the
+      // registered pending mask and error flag, so that no mover output
+      // reaches the tracker's write port in the cycle it arrives (runs E6
+      // and C21: up to 79 ps over at SS from done_entry and done_valid).
       scheduled[e]    = copying[e] && (pending[e] == '0) && dirty_any[e];
-      commit_ready[e] = copying[e] && (pending_next[e] == '0) && !dirty_any[e] && !mark[e];
+      commit_ready[e] = copying[e] && (pending[e] == '0) && !dirty_any[e] && !mark[e];
       recopy_ready[e] = scheduled[e] && (recent[e] == 6'd0) && !forwarded_compare[e] && !mark[e] && !r5_compare[e]
                         && !skid_compare[e];
     end
@@ -220,7 +224,7 @@ module hpe_inflight
 
   assign commit_context = context_id[commit_entry];
   assign commit_subpage = subpage[commit_entry];
-  assign commit_code    = (error[commit_entry] | done_fault[commit_entry]) ? CODE_ERROR : CODE_NEW;
+  assign commit_code    = error[commit_entry] ? CODE_ERROR : CODE_NEW;
 
   assign recopy_context = context_id[recopy_entry];
   assign recopy_subpage = subpage[recopy_entry];
@@ -330,7 +334,7 @@ module hpe_inflight
 
       // Commit and retention
       if (commit_now[e]) begin
-        code[e]   <= (error[e] | done_fault[e]) ? CODE_ERROR : CODE_NEW;
+        code[e]   <= error[e] ? CODE_ERROR : CODE_NEW;
         retain[e] <= 2'd3;
       end else if (committed[e] && ((retain[e] == 2'd3) || advance)) begin
         retain[e] <= retain[e] - 2'd1;

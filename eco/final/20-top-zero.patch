@@ -166,7 +166,7 @@ diff -ru a/rtl/hpe_dispatcher.sv b/rtl/hpe_dispatcher.sv
  
      // Words are fetched while a fresh start waits, subpages taken after it.
      // A gather word is asked for together with its tracker word, not after
-@@ -163,6 +173,7 @@
+@@ -172,6 +182,7 @@
    logic [2:0]          candidate_context;
    logic [8:0]          candidate_subpage;
    logic [27:0]         candidate_pfn;
@@ -174,7 +174,7 @@ diff -ru a/rtl/hpe_dispatcher.sv b/rtl/hpe_dispatcher.sv
  
    assign candidate_copying = |(candidate_select & copying);
    assign candidate_load    = !candidate_valid & found;
-@@ -187,6 +198,7 @@
+@@ -196,6 +207,7 @@
        candidate_select  <= CONTEXTS'(1) << chosen;
        candidate_context <= chosen;
        candidate_subpage <= walk_subpage[chosen];
@@ -182,7 +182,7 @@ diff -ru a/rtl/hpe_dispatcher.sv b/rtl/hpe_dispatcher.sv
      end
    end
  
-@@ -229,6 +241,25 @@
+@@ -250,6 +262,25 @@
      end
    end
  
@@ -208,7 +208,7 @@ diff -ru a/rtl/hpe_dispatcher.sv b/rtl/hpe_dispatcher.sv
    // A skip, and whether a context offers its subpage, are decided a cycle
    // ahead, because the pointer, the gather word and the tracker copy of a
    // context lie apart. Each still holds a cycle later, since only a step or
-@@ -358,13 +389,16 @@
+@@ -381,13 +412,16 @@
      end
    end
  
@@ -472,7 +472,7 @@ diff -ru a/rtl/hpe_inflight.sv b/rtl/hpe_inflight.sv
        pending_next[e] = pending[e] & ~done_bits[e];
        dirty_any[e]    = |dirty[e];
  
-@@ -189,6 +198,20 @@
+@@ -193,6 +202,20 @@
  
    assign r1_hold = |hold_match;
  
@@ -480,9 +480,9 @@ diff -ru a/rtl/hpe_inflight.sv b/rtl/hpe_inflight.sv
 +  // that every round read was zero.
 +  always_comb begin
 +    for (int e = 0; e < ENTRIES; e++) begin
-+      if (error[e] || done_fault[e]) begin
++      if (error[e]) begin
 +        commit_codes[e] = CODE_ERROR;
-+      end else if (zero_enable && cfg_split[context_id[e]] && !nonzero[e] && !done_nonzero[e]) begin
++      end else if (zero_enable && cfg_split[context_id[e]] && !nonzero[e]) begin
 +        commit_codes[e] = CODE_ZERO;
 +      end else begin
 +        commit_codes[e] = CODE_NEW;
@@ -493,16 +493,16 @@ diff -ru a/rtl/hpe_inflight.sv b/rtl/hpe_inflight.sv
    // ---------------------------------------------------------------------------
    // Selections
    // ---------------------------------------------------------------------------
-@@ -220,7 +243,7 @@
+@@ -224,7 +247,7 @@
  
    assign commit_context = context_id[commit_entry];
    assign commit_subpage = subpage[commit_entry];
--  assign commit_code    = (error[commit_entry] | done_fault[commit_entry]) ? CODE_ERROR : CODE_NEW;
+-  assign commit_code    = error[commit_entry] ? CODE_ERROR : CODE_NEW;
 +  assign commit_code    = commit_codes[commit_entry];
  
    assign recopy_context = context_id[recopy_entry];
    assign recopy_subpage = subpage[recopy_entry];
-@@ -287,6 +310,7 @@
+@@ -291,6 +314,7 @@
          pending[e]    <= '1;
          dirty[e]      <= allocate_dirty;
          error[e]      <= 1'b0;
@@ -510,7 +510,7 @@ diff -ru a/rtl/hpe_inflight.sv b/rtl/hpe_inflight.sv
          hold[e]       <= 1'b0;
          wait_count[e] <= 8'd0;
          recent[e]     <= allocate_recent;
-@@ -309,7 +333,8 @@
+@@ -313,7 +337,8 @@
              wait_count[e] <= wait_count[e] + 8'd1;
            end
          end
@@ -520,11 +520,11 @@ diff -ru a/rtl/hpe_inflight.sv b/rtl/hpe_inflight.sv
  
          // Recopy bound
          if (commit_now[e]) begin
-@@ -330,7 +355,7 @@
+@@ -334,7 +359,7 @@
  
        // Commit and retention
        if (commit_now[e]) begin
--        code[e]   <= (error[e] | done_fault[e]) ? CODE_ERROR : CODE_NEW;
+-        code[e]   <= error[e] ? CODE_ERROR : CODE_NEW;
 +        code[e]   <= commit_codes[e];
          retain[e] <= 2'd3;
        end else if (committed[e] && ((retain[e] == 2'd3) || advance)) begin
