@@ -499,6 +499,54 @@ proc nearer_scan_leaves {} {
   puts "eco: $moved clock gates moved to a nearer scan enable leaf"
 }
 
+# ------------------------------------------------------------------------------
+# SRAM clock pins on register leaves
+# ------------------------------------------------------------------------------
+
+# An SRAM clock pin loads its leaf with 25 fF, against about 0.6 fF for a
+# flop, and the tree stage hangs each SRAM on a register leaf. The flops at
+# the far end of such leaves saw up to 64.9 ps of clock slew at TT (E6, limit
+# 60; gather port 2's word register beside its table). Each SRAM clock pin
+# that shares its leaf with registers gets a buffer of its own at the pin,
+# which takes the 25 fF off the leaf's wire. The SRAM's clock comes a buffer
+# later, which its read paths can spare, and the hold pads below follow it.
+set macro_clock_buffer BUFx4_ASAP7_75t_L
+
+proc isolate_macro_clocks {} {
+  global block macros macro_clock_buffer
+  set isolated 0
+  foreach instance [$block getInsts] {
+    if {[[$instance getMaster] getName] ni $macros} {
+      continue
+    }
+    foreach pin [$instance getITerms] {
+      set net [$pin getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || ![$pin isInputSignal]} {
+        continue
+      }
+      set registers 0
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && [[[$load getInst] getMaster] isSequential] && ![[[$load getInst] getMaster] isBlock]} {
+          incr registers
+        }
+      }
+      if {!$registers} {
+        continue
+      }
+      set name "[$instance getName]/[[$pin getMTerm] getName]"
+      regsub -all {[^A-Za-z0-9_]} $name _ suffix
+      lassign [$pin getAvgXY] found x y
+      insert_buffer -load_pins [get_pins $name] -buffer_cell $macro_clock_buffer \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name clkbuf_macro_$suffix -net_name clknet_macro_$suffix
+      [$pin getNet] setSigType CLOCK
+      incr isolated
+      puts "eco: $name shared its leaf with $registers registers: buffered at its pin"
+    }
+  }
+  puts "eco: $isolated SRAM clock pins on a leaf of their own"
+}
+
 proc before_repair {} {
   free_scan_leaves
   nearer_scan_leaves
@@ -507,6 +555,7 @@ proc before_repair {} {
   nearer_leaves
   advance_launch
   retard_movers
+  isolate_macro_clocks
   pad_macro_hold
   set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold_slack  [sta::time_sta_ui [sta::worst_slack_cmd min]]
