@@ -514,6 +514,15 @@ proc sta_pins {names} {
   return $pins
 }
 
+# A net that the balance steps make is a clock net without a non-default
+# rule. Split from a trunk, it took the trunk's rule, and the incremental
+# global route of the final top's tree stage stopped on such a net of a
+# release group's delay chain (GRT-0183, heap underflow in maze routing).
+proc balance_net {net} {
+  $net setSigType CLOCK
+  $net setNonDefaultRule NULL
+}
+
 proc delay_pin {pin name} {
   global block
   lassign [$pin getAvgXY] found x y
@@ -522,7 +531,7 @@ proc delay_pin {pin name} {
   insert_buffer -load_pins [get_pins $pin_name] -buffer_cell $::balance_buffer \
     -location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] + 1.0}]] \
     -buffer_name clkbuf_balance_${prefix}_$name -net_name clknet_balance_${prefix}_$name
-  [$pin getNet] setSigType CLOCK
+  balance_net [$pin getNet]
 }
 
 proc balance_groups {} {
@@ -577,7 +586,7 @@ proc balance_groups {} {
       insert_buffer -load_pins [sta_pins $registers] -buffer_cell $::balance_buffer \
         -location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] + 1.0}]] \
         -buffer_name clkbuf_split_$split -net_name clknet_split_$split
-      [[lindex $register_terms 0] getNet] setSigType CLOCK
+      balance_net [[lindex $register_terms 0] getNet]
       incr split
     }
   }
@@ -630,7 +639,7 @@ proc balance_groups {} {
         -location [list [ord::dbu_to_microns [expr {$sum_x / $count}]] [ord::dbu_to_microns [expr {$sum_y / $count}]]] \
         -buffer_name clkbuf_release_$release -net_name clknet_release_$release
       set net [[lindex $pins 0] getNet]
-      $net setSigType CLOCK
+      balance_net $net
       set buffer [[$net getFirstOutput] getInst]
       lappend groups [list [$buffer findITerm A] $pins 0]
       incr release
@@ -671,7 +680,7 @@ proc balance_groups {} {
     insert_buffer -load_pins [sta_pins $names] -buffer_cell $::balance_buffer \
       -location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] + 1.0}]] \
       -buffer_name clkbuf_split_$split -net_name clknet_split_$split
-    [[lindex $pins 0] getNet] setSigType CLOCK
+    balance_net [[lindex $pins 0] getNet]
     incr split
   }
   estimate_parasitics -placement
@@ -738,7 +747,7 @@ proc balance_groups {} {
       insert_buffer -load_pins [sta_pins $loads] -buffer_cell $::balance_buffer \
         -location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] - 1.0 - $stage}]] \
         -buffer_name clkbuf_balance_common_$stage -net_name clknet_balance_common_$stage
-      [[lindex $load_pins 0] getNet] setSigType CLOCK
+      balance_net [[lindex $load_pins 0] getNet]
       incr added
     }
     tree_parasitics
@@ -807,7 +816,7 @@ proc balance_groups {} {
   }
   puts [format "cts: balance step measured at %.1f ps, %d buffers taken out again" $step $removed]
   puts "cts: $added balance buffers"
-  global_route -end_incremental
+  global_route -end_incremental -allow_congestion
   estimate_parasitics -placement
 }
 
@@ -816,15 +825,18 @@ proc balance_groups {} {
 # a tree balanced on it moved by up to 180 ps at global route (G10). The
 # route is made once and kept up to date incrementally.
 set tree_routed 0
+# The route serves only the tree's estimate, so congestion left in it does
+# not stop the stage: the final top's tree stage stopped on GRT-0116 in one
+# incremental round of the balance step.
 proc tree_parasitics {} {
   global tree_routed max_routing_layer
   if {$tree_routed} {
-    global_route -end_incremental
+    global_route -end_incremental -allow_congestion
   } else {
     set_global_routing_layer_adjustment M2 0.45
     set_global_routing_layer_adjustment M3 0.30
     set_global_routing_layer_adjustment M4-$max_routing_layer 0.20
-    global_route
+    global_route -allow_congestion
     set tree_routed 1
   }
   estimate_parasitics -global_routing

@@ -231,8 +231,21 @@ proc retard_movers {} {
     if {$setup < 0} {
       set wanted [expr {int(ceil(-$setup / $lead_step_slow))}]
     }
+    # Each lead buffer makes the mover's outputs later by as much: on E7 a
+    # buffer at mover 0 for -5.1 ps at its inputs took its done outputs into
+    # the tracker's write port to -110 ps
+    set output_setup 1e30
+    foreach pin [get_pins $name/*] {
+      if {[get_property $pin direction] eq "output"} {
+        set pin_setup [get_property $pin slack_max]
+        if {$pin_setup ne "INF" && $pin_setup < $output_setup} {
+          set output_setup $pin_setup
+        }
+      }
+    }
     set allowed [expr {int(floor(($hold - $lead_hold_margin) / $lead_step_fast))}]
-    set buffers [expr {max(0, min($wanted, $allowed, $lead_max_buffers))}]
+    set allowed_out [expr {int(floor(($output_setup - $setup) / (2.0 * $lead_step_slow)))}]
+    set buffers [expr {max(0, min($wanted, $allowed, $allowed_out, $lead_max_buffers))}]
     set pin [$instance findITerm core_clk]
     lassign [$pin getAvgXY] found x y
     for {set stage 1} {$stage <= $buffers} {incr stage} {
@@ -242,7 +255,8 @@ proc retard_movers {} {
         -buffer_name clkbuf_eco_lead_${prefix}_$stage -net_name clknet_eco_lead_${prefix}_$stage
       [$pin getNet] setSigType CLOCK
     }
-    puts [format "eco: %s inputs %.1f ps setup, %.1f ps hold: %d lead buffers" $name $setup $hold $buffers]
+    puts [format "eco: %s inputs %.1f ps setup, %.1f ps hold, outputs %.1f ps setup: %d lead buffers" \
+            $name $setup $hold $output_setup $buffers]
   }
 }
 
@@ -499,54 +513,6 @@ proc nearer_scan_leaves {} {
   puts "eco: $moved clock gates moved to a nearer scan enable leaf"
 }
 
-# ------------------------------------------------------------------------------
-# SRAM clock pins on register leaves
-# ------------------------------------------------------------------------------
-
-# An SRAM clock pin loads its leaf with 25 fF, against about 0.6 fF for a
-# flop, and the tree stage hangs each SRAM on a register leaf. The flops at
-# the far end of such leaves saw up to 64.9 ps of clock slew at TT (E6, limit
-# 60; gather port 2's word register beside its table). Each SRAM clock pin
-# that shares its leaf with registers gets a buffer of its own at the pin,
-# which takes the 25 fF off the leaf's wire. The SRAM's clock comes a buffer
-# later, which its read paths can spare, and the hold pads below follow it.
-set macro_clock_buffer BUFx4_ASAP7_75t_L
-
-proc isolate_macro_clocks {} {
-  global block macros macro_clock_buffer
-  set isolated 0
-  foreach instance [$block getInsts] {
-    if {[[$instance getMaster] getName] ni $macros} {
-      continue
-    }
-    foreach pin [$instance getITerms] {
-      set net [$pin getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || ![$pin isInputSignal]} {
-        continue
-      }
-      set registers 0
-      foreach load [$net getITerms] {
-        if {[$load isInputSignal] && [[[$load getInst] getMaster] isSequential] && ![[[$load getInst] getMaster] isBlock]} {
-          incr registers
-        }
-      }
-      if {!$registers} {
-        continue
-      }
-      set name "[$instance getName]/[[$pin getMTerm] getName]"
-      regsub -all {[^A-Za-z0-9_]} $name _ suffix
-      lassign [$pin getAvgXY] found x y
-      insert_buffer -load_pins [get_pins $name] -buffer_cell $macro_clock_buffer \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-        -buffer_name clkbuf_macro_$suffix -net_name clknet_macro_$suffix
-      [$pin getNet] setSigType CLOCK
-      incr isolated
-      puts "eco: $name shared its leaf with $registers registers: buffered at its pin"
-    }
-  }
-  puts "eco: $isolated SRAM clock pins on a leaf of their own"
-}
-
 proc before_repair {} {
   free_scan_leaves
   nearer_scan_leaves
@@ -555,7 +521,6 @@ proc before_repair {} {
   nearer_leaves
   advance_launch
   retard_movers
-  isolate_macro_clocks
   pad_macro_hold
   set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold_slack  [sta::time_sta_ui [sta::worst_slack_cmd min]]
