@@ -11,27 +11,26 @@ four copies of a hardened AXI4 mover partition `hpe_mover`, and 41 SRAM
 macros. It is delivered in a base and a final RTL revision; the final one
 adds zero-subpage handling as a patch in `eco/final/`.
 
-![Top level after its global-route repair (run G18): the port buffer strip along the south edge under the four movers, the gather row and tracker in the west of the band, placed cells in grey and most of them west of mover 3; no metal drawn](runs/hpe-base-placed.png)
+![Top level after its global-route repair (run G20): the port buffer strip along the south edge under the four movers, the gather tables and the tracker along the north edge of the band, placed cells in grey, most of them west of mover 3; no metal drawn](runs/hpe-base-placed.png)
 
 **The design is not signed off.** Both revisions of the mover partition
 are signed off (R4 base, R6 final), and both were rebuilt identically
-from an empty build folder. The base top was rebuilt the same way and
-routed (R8, no router violation), and its ECO stage, which now buffers
-the mover outputs, frees the scan enable leaves for repair, takes spare
-hold buffers off failing setup paths and routes every signal net again
-while the clock nets keep their wires, was run twice. Its first round
-(E4) went through a full sign-off run: SIGNOFF FAIL, setup -89.4 ps (TNS
--1.15 ns, 101 endpoints; E3 -128.7 ps and -53.1 ns), hold -15.9 ps, and
-a netlist that sign-off could not read because of a naming fault of the
-ECO stage, fixed for the next round. That round (E5), with a hold margin
-of 30 ps, added 4,011 hold buffers and did not converge in global route;
-the round after it (E6, the stage's margin of 15 ps) routed clean, and
-its full sign-off run ended SIGNOFF OPEN with 25 checks passed, among
-them equivalence, gate-level simulation, LVS, DRC, power and IR drop;
-open are setup -88.8 ps (TNS -1.43 ns), hold -15.6 ps, clocks, electrical
-and the exception count. A further ECO round only trims, so these need
-fixes ahead of routing. What is closed and what is
-open is listed below.
+from an empty build folder. The base top was built again from synthesis
+with the fixes of E6's misses taken upstream (run record section 24): two
+dispatcher paths restructured in the RTL, a buffer at every port, the
+mover output buffers and the clones' scan enables in the tree stage, and
+the mover reset release registers balanced with the top's registers. Its
+tree stage read -27.5 ps (C20, against -80.2 ps before), and its ECO round
+E8 went through a full sign-off run: SIGNOFF FAIL with 24 checks passed;
+open are setup -78.4 ps (63 endpoints, TNS -1.22 ns) and hold -8.2 ps (two
+endpoints), three clock pins at 63.3 ps of slew at TT (limit 60), one pin
+at 0.325 ns of slew at SS (limit 0.32) and the exception count; `levels`
+failed because the movers' sign-off reports predated the RTL change, and
+the movers' runs were repeated afterwards. Port skew (38.8 ps, limit 50)
+and the port buffers now pass. The final revision's top was rebuilt with
+a further RTL change to the commit decision (its tree stage C22: +5.9 ps
+setup, -4.6 ps hold) and was in detailed routing when these records were
+written. What is closed and what is open is listed below.
 
 ## Targets and measured results
 
@@ -39,34 +38,35 @@ Figures come from the runs named in the table, described in
 `runs/runs.rst`: R4 from the flow of `2cf104a` (rebuilt identically from
 the flow of `bc91270`, and again from an empty build folder with that of
 `260c8fd`), P7, C7 and R5 from `27b0a4c`, R6 and E1 from the flow of
-`95abda4`, E3 from that of `dc5620a`, P8 to G17 from the flows named in
-the run record's table, P13 to R8 from the flow of `260c8fd`, E4 from
-that of `3e92eb2` and E6 from that of `2aa0154`, all with the RTL of `b78d752`, and the bench,
-coverage and mutant figures from CI at `b78d752`. The last CI run from a
-clean clone passed 16 of 16 steps at `3e92eb2`; the later commits change
-the top's ECO script, which CI does not run, and the records. Timing figures rest on
-the typical-only SRAM views, so they are estimates.
+`95abda4`, E3 from that of `dc5620a`, P8 to E6 from the flows named in the
+run record's table with the RTL of `b78d752`, and P15 to E8 from the
+flows of `15a01de` (placement to routing) and `8bd615b` (E8's ECO round)
+with the RTL of `9bec94e`, signed off from a checkout of `a430e2b`, whose
+RTL is that of `9bec94e`. The bench, coverage and mutant figures of the
+top come from E8's sign-off run. The last CI run from a clean clone passed
+16 of 16 steps at `8bd615b`. Timing figures rest on the typical-only SRAM
+views, so they are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, mover | 1.0 ns at SS, every mode and corner | base setup +9.6 ps, hold +6.8 ps; final +2.9 ps, +9.4 ps | R4, R6 sign-off slack |
-| Core clock, top | 1.0 ns at SS | E6 (the rebuilt top after its ECO stage): setup -88.8 ps at SS (TNS -1.43 ns, 120 endpoints), hold -15.6 ps at FF (30 endpoints); E4 -89.4 ps and -15.9 ps; its routed database R8 -99.9 ps (TNS -3.2 ns) and -0.9 ps on its extraction; E3 (old floorplan and tree) -128.7 ps (TNS -53.1 ns) and -41.7 ps | E6 and E4 sign-off slack; R8 scratch extraction; E3 sign-off slack |
+| Core clock, top | 1.0 ns at SS | E8 (the base top rebuilt with E6's fixes, after its ECO round): setup -78.4 ps at SS (63 endpoints, TNS -1.22 ns), hold -8.2 ps at FF (2 endpoints); its routed database R9 -51.5 ps and -3.1 ps on the ECO stage's extraction; E6 -88.8 ps (TNS -1.43 ns) and -15.6 ps | E8 sign-off slack; R9 ECO extraction; E6 sign-off slack |
 | Collapse of one 2 MiB frame, zero-wait memory | at most 8,300 cycles | 8,225 cycles | bench workload |
 | Host request latency | 5 cycles | 5 cycles, checked on every request | bench latency |
 | Host bubbles under migrating traffic | at most 1 in 32 cycles | at least 32 cycles apart in the copy and in the walk (walk: 47 in 1,500 cycles) | bench latency |
 | Mover cells, base / final | 19,300 / 21,000 planned | 12,361 / 14,001 synthesized, 15,118 / 16,842 routed | synthesis, R3, R6 |
-| Top cells of its own, base | 16,000 planned | 32,538 synthesized, 37,921 routed (E1); 101,435 with the four movers (E3) | synthesis, E1, E3 |
+| Top cells of its own, base | 16,000 planned | 32,478 synthesized (P15), 42,802 placed at E6; 101,435 with the four movers (E3) | synthesis, E6, E3 |
 | Mover starting utilization, final / base | 55% / near 51% | 55.0% / 50.6% | P3, `scripts/level_targets.py` |
 | SLVT share | at most 28% of cells | mover 0.2% (R4), 0.3% (R6); both levels 4.1% (E3) | `scripts/level_targets.py` |
 | Channels between movers | at most 12 um | 10.8 um | P8 floorplan |
 | Outline, top / mover | at most 78,000 / 7,600 um2, about 3.5:1 | 499.0 x 155.2 um, 77,464 um2, 3.21:1 / 116.2 x 65.1 um, 7,561.7 um2 | P8 floorplan, R4 |
-| AXI4 port buffers | one at each port that switches | 4,556 in the strip, one under each pin (floorplan check) | P8 |
-| Core clock skew across the hierarchy | at most 100 ps | 120.4 ps SS on E3; register groups of the rebuilt top from 520 to 713 ps at global route, 523 to 558 ps from the 10th to the 90th percentile (C14) | `scripts/flat_sta.py` on E3; C14 |
+| Port buffers | one at each port that switches | 4,556 AXI4 port buffers in the strip, one under each pin (floorplan check); every other port buffered by the tree stage, sign-off's port_buffers passes | P8, E8 |
+| Core clock skew across the hierarchy | at most 100 ps | the top's own registers 92.7 ps at SS and port skew 38.8 ps (limit 50) by sign-off on E8 (E6: 331.5 ps and 241.4 ps); 120.4 ps SS across both levels on E3 | sign-off clocks on E8 and E6; `scripts/flat_sta.py` on E3 |
 | Idle standard-cell power | at most 15% of copy power | mover 0.09% (7.85 mW copying); top 5.15% (44.89 mW copying) | `scripts/idle_power.py` on R4, E3 |
 | Idle clock gates | closed after their closing delays | pass on both revisions' RTL | `make gate-idle-check` |
-| Static IR drop | 1.0% mover, 2.0% top | both levels pass sign-off's ir | R4, E6 |
-| Coverage | 90% of lines and branches | 99.5% lines, 98.8% branches | sign-off coverage in CI at `b78d752` |
-| Mutants | 26 of 30, 14 of 20 in control | top 29 of 30, control 20 of 20 (the survivor is the AHB-Lite slave's fabric-reset clear, as before); mover 30 of 30 in both revisions with the mover bench (29 of 30 by the top bench alone) | sign-off mutants in CI at `b78d752`, the mover's at `508339c` |
+| Static IR drop | 1.0% mover, 2.0% top | both levels pass sign-off's ir | R4, E8 |
+| Coverage | 90% of lines and branches | 99.5% lines, 98.8% branches | sign-off coverage on E8 |
+| Mutants | 26 of 30, 14 of 20 in control | top 29 of 30, control 20 of 20 (the survivor is the AHB-Lite slave's fabric-reset clear, as before); mover 30 of 30 in both revisions with the mover bench (29 of 30 by the top bench alone) | sign-off mutants on E8, the mover's at `508339c` |
 | Final equals base with the enable off | proof | proved at both levels (equiv_induct and ABC dprove) | `scripts/equiv_final.sh` at `605a26c`, the top again at `b78d752` |
 
 The synthesized cell counts differ from the plan's estimates: the mover
@@ -89,7 +89,13 @@ Closed:
   pass on it, and an induction proof in a scratch session showed it equal
   to the RTL before it), and the candidate's frame number loaded a cycle
   after the candidate (G16's worst path; bench, final equivalence and
-  reset check pass on it).
+  reset check pass on it). Three more since: the candidate's frame number
+  by an AND-OR under the one-hot select and the round robin by a mask of
+  the contexts above the last served one (`9bec94e`, E6's two worst
+  paths), and the commit decided from registers in the cycle after a
+  round's last write response (`85274e4`, the final top's worst path at
+  its tree stage); the bench, the final equivalence proof, the reset
+  check, the idle gate check and the release proof pass on each.
 - The testbench: its runs pass on both revisions' RTL, with 99.5% line
   coverage; mutants pass their bars at both levels. A mover bench at the
   mover's ports checks `busy`; `make gate-idle-check` checks that every
@@ -111,42 +117,48 @@ Closed:
 - The top's floorplan now has the port buffer strip (Specification 7.3)
   and its tree stage clones the root gates and balances the register
   groups (Specification 7.7).
+- From E8's sign-off run: a buffer at every port that switches, the root
+  gate clones' scan enables on their nearest leaves (53 pins over the slew
+  limit at E6, one at 0.325 ns at E8), and the mover reset release
+  registers balanced with the top's registers (port skew 241 ps at E6,
+  38.8 ps at E8); equivalence, gate-level simulation, LVS, DRC, power and
+  IR drop pass.
 - The top's scan chains are reordered by clock leaf once its tree is
   built, and the chain file is traced again from the database and checked
   (C16: leaf changes in the top's own chains from 2,416 to 581).
 
 Open, each with its reason in `signoff/pending` where sign-off judges it:
-- Top timing closure. The rebuilt top (RTL of `b78d752`, density 0.45,
-  scan order by leaf) placed at -59.4 ps (P13), read -80.2 ps at its tree
-  stage (C18), where 959 failing endpoints started at mover 3's
-  `job_ready`, which drove 140 um of wire with no buffer, and -112.8 ps
-  after the global-route repair (G18). Routed (R8), its extraction reads
-  -99.9 ps with TNS -3.2 ns and -0.9 ps hold. The ECO stage now buffers
-  the mover outputs, and its first round (E4) ended at -89.4 ps setup
-  (TNS -1.15 ns) and -15.9 ps hold, the hold moved by routing every signal
-  net again. Its worst classes are the allocation's frame number
-  (`allocate_context` to `allocate_pfn`), a broadcast select of gather
-  port 0 and the mover write readies, whose ports carry hold buffers that
-  setup cannot spare. A round at a hold margin of 30 ps (E5) did not
-  converge; E6, with the naming fault of E4's netlist fixed, reads
-  -88.8 ps and -15.6 ps on its own extraction. The remaining classes need
-  fixes ahead of routing (run record section 24).
-- Clocks: the mover reset release registers, which the RTL clocks on the
-  mover gates, stand 241 ps ahead of the port registers' mean at SS (at
-  most 50), and five clock pins reach 64.9 ps of slew at TT (E4).
-- Electrical: 53 pins over the slew limit at SS on E4, most of them root
-  gate clones' scan enables, and 34 ports with no buffer of their own.
+- Top timing closure. The base top rebuilt with the RTL of `9bec94e`
+  placed at -57.3 ps (P15), read -27.5 ps at its tree stage (C20) and
+  -31.4 ps on G20 with the placement estimate, routed clean (R9: -51.5 ps,
+  -3.1 ps on its extraction), and ended its ECO round at -78.4 ps setup
+  and -8.2 ps hold (E8). Its worst classes launch from registers clocked
+  80 to 90 ps after the port registers that capture them, through buffers
+  that the ECO repair cannot replace on extracted parasitics
+  (`r4_context` to `host_fwd_addr`, `committed_context` to
+  `ctx_finished`), and mover 0's done outputs into the tracker, which the
+  commit change of `85274e4` removes but which E8's RTL predates. An ECO
+  round with an SRAM clock step (E7) made the tree's balance worse and
+  was taken back (run record section 24).
+- Clocks: three register clock pins beside the gather tables reach
+  63.3 ps of slew at TT (limit 60) on leaves that also clock an SRAM
+  (25 fF), E8.
+- Electrical: one pin at 0.325 ns of slew at SS (limit 0.32), E8.
 - The sign-off command counts no path for the reset pin false path, while
   OpenSTA finds two on R8; the cause was not found (`signoff/pending`).
+- The project's own scripts (flat timing, skew, scan shift, idle power)
+  were not run on E8 (section 25 of the run record says which ran).
 - Placement of the top's units by data flow was not tried: the cut under
   the gather row is 1,192 to 1,258 nets at every density, 60% of it from
   the gather ports and the engine's own registers, which serve tables on
   both sides (`scripts/cut_report.py`).
 - Final revision of the top: its bench, equivalence proofs and reset check
-  pass; rebuilt with the RTL of `b78d752` it placed at -59.7 ps (P14), read
-  -15.7 ps and -0.5 ps at its tree stage (C19) and -206.2 ps (TNS
-  -32.4 ns) after its global-route repair (G19), and was not routed, since
-  two detailed routes of the top do not fit in memory together.
+  pass on the RTL of `85274e4`; it placed at -59.7 ps (P17), read +5.9 ps
+  and -4.6 ps at its tree stage (C22), and -228.3 ps (TNS -14.0 ns) and
+  -26.8 ps hold after its global-route repair (G22). Its detailed routing
+  waited for the base top's ECO round, since two detailed routes of the
+  top do not fit in memory together; it has no ECO round, GDS or sign-off
+  run.
 - The formal proof found that the mover's `outstanding` counters have no
   reset, so a write response sent by the fabric after a reset could
   complete a job that was never issued. Item 6 of the design review makes
