@@ -61,7 +61,7 @@ views, so they are estimates.
 | Channels between movers | at most 12 um | 10.8 um | P8 floorplan |
 | Outline, top / mover | at most 78,000 / 7,600 um2, about 3.5:1 | 499.0 x 155.2 um, 77,464 um2, 3.21:1 / 116.2 x 65.1 um, 7,561.7 um2 | P8 floorplan, R4 |
 | Port buffers | one at each port that switches | 4,556 AXI4 port buffers in the strip, one under each pin (floorplan check); every other port buffered by the tree stage, sign-off's port_buffers passes | P8, E8 |
-| Core clock skew across the hierarchy | at most 100 ps | the top's own registers 92.7 ps at SS and port skew 38.8 ps (limit 50) by sign-off on E8 (E6: 331.5 ps and 241.4 ps); 120.4 ps SS across both levels on E3 | sign-off clocks on E8 and E6; `scripts/flat_sta.py` on E3 |
+| Core clock skew across the hierarchy | at most 100 ps | across both levels 121.8 ps at SS, 101.7 ps at TT, 93.9 ps at FF on E8 (120.4 ps SS on E3); the top's own registers 92.7 ps at SS and port skew 38.8 ps (limit 50) by sign-off (E6: 331.5 ps and 241.4 ps) | `scripts/flat_sta.py` on E8 and E3; sign-off clocks on E8 and E6 |
 | Idle standard-cell power | at most 15% of copy power | mover 0.09% (7.85 mW copying); top 5.15% (44.89 mW copying) | `scripts/idle_power.py` on R4, E3 |
 | Idle clock gates | closed after their closing delays | pass on both revisions' RTL | `make gate-idle-check` |
 | Static IR drop | 1.0% mover, 2.0% top | both levels pass sign-off's ir | R4, E8 |
@@ -146,8 +146,11 @@ Open, each with its reason in `signoff/pending` where sign-off judges it:
 - Electrical: one pin at 0.325 ns of slew at SS (limit 0.32), E8.
 - The sign-off command counts no path for the reset pin false path, while
   OpenSTA finds two on R8; the cause was not found (`signoff/pending`).
-- The project's own scripts (flat timing, skew, scan shift, idle power)
-  were not run on E8 (section 25 of the run record says which ran).
+- The project's own scripts on E8: flat timing fails (setup -153.5 ps at
+  SS on mover 0's done outputs into the tracker, 75 ps worse than through
+  the mover's Liberty view; hold -15.4 ps at FF), and so does the skew
+  across both levels at SS and TT (121.8 ps and 101.7 ps, at most 100; FF
+  93.9 ps); scan shift through all 21 chains and the level targets pass.
 - Placement of the top's units by data flow was not tried: the cut under
   the gather row is 1,192 to 1,258 nets at every density, 60% of it from
   the gather ports and the engine's own registers, which serve tables on
