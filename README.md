@@ -103,7 +103,7 @@ Closed:
 - The mover partition in both revisions to SIGNOFF PASS (R4 base, R6
   final), recorded in `runs/signoff.csv`; both movers rebuilt from an
   empty build folder pass their full sign-off runs again with the same
-  figures.
+  figures, and again on the RTL of `85274e4` (29 and 30 checks).
 - The top's false path through each mover's reset pin to its gated
   handshake outputs (Specification 6.4), proved on both revisions by
   `scripts/release_proof.sh`, which fails on two bad inputs.
