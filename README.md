@@ -29,8 +29,8 @@ failed because the movers' sign-off reports predated the RTL change, and
 the movers' runs were repeated afterwards. Port skew (38.8 ps, limit 50)
 and the port buffers now pass. The final revision's top was rebuilt with
 a further RTL change to the commit decision (its tree stage C22: +5.9 ps
-setup, -4.6 ps hold) and was in detailed routing when these records were
-written. What is closed and what is open is listed below.
+setup, -4.6 ps hold) and routed with no violation (R10: -184.0 ps setup
+and -12.8 ps hold on its extraction, before any ECO round). What is closed and what is open is listed below.
 
 ## Targets and measured results
 
@@ -158,10 +158,10 @@ Open, each with its reason in `signoff/pending` where sign-off judges it:
 - Final revision of the top: its bench, equivalence proofs and reset check
   pass on the RTL of `85274e4`; it placed at -59.7 ps (P17), read +5.9 ps
   and -4.6 ps at its tree stage (C22), and -228.3 ps (TNS -14.0 ns) and
-  -26.8 ps hold after its global-route repair (G22). Its detailed routing
-  waited for the base top's ECO round, since two detailed routes of the
-  top do not fit in memory together; it has no ECO round, GDS or sign-off
-  run.
+  -26.8 ps hold after its global-route repair (G22), and routed clean
+  (R10) at -184.0 ps setup and -12.8 ps hold on its extraction, worst the
+  tracker's access word into `mem_read_data`. It has no ECO round, GDS or
+  sign-off run.
 - The formal proof found that the mover's `outstanding` counters have no
   reset, so a write response sent by the fabric after a reset could
   complete a job that was never issued. Item 6 of the design review makes
