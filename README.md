@@ -150,7 +150,8 @@ Open, each with its reason in `signoff/pending` where sign-off judges it:
   SS on mover 0's done outputs into the tracker, 75 ps worse than through
   the mover's Liberty view; hold -15.4 ps at FF), and so does the skew
   across both levels at SS and TT (121.8 ps and 101.7 ps, at most 100; FF
-  93.9 ps); scan shift through all 21 chains and the level targets pass.
+  93.9 ps); scan shift through all 21 chains and the level targets pass;
+  idle power was stopped unfinished after 33 minutes and has no figure.
 - Placement of the top's units by data flow was not tried: the cut under
   the gather row is 1,192 to 1,258 nets at every density, 60% of it from
   the gather ports and the engine's own registers, which serve tables on
