@@ -44,7 +44,7 @@ flows of `15a01de` (placement to routing) and `8bd615b` (E8's ECO round)
 with the RTL of `9bec94e`, signed off from a checkout of `a430e2b`, whose
 RTL is that of `9bec94e`. The bench, coverage and mutant figures of the
 top come from E8's sign-off run. The last CI run from a clean clone passed
-16 of 16 steps at `8bd615b`. Timing figures rest on the typical-only SRAM
+16 of 16 steps at `8bd615b`; the later commits change only the records. Timing figures rest on the typical-only SRAM
 views, so they are estimates.
 
 | Target | Limit | Measured | Run |
