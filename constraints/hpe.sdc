@@ -185,9 +185,13 @@ set_false_path -hold -from [ports core_rst_n fabric_rst_n]
 # release stage falls only by its asynchronous clear, and in the cycle after
 # it rises every register behind those gates still holds its reset value, so
 # no clock edge reaches an output through the reset pin. Proved by
-# scripts/release_proof.sh on both revisions.
+# scripts/release_proof.sh on both revisions. The paths start at the release
+# stages, the only clocked drivers of the pins: OpenSTA matches no path for
+# -from core_clk together with -through a macro's reset pin, so that form cut
+# nothing (runs E4 to E8).
 set mover_handshake_outputs {job_ready done_valid axi_arvalid axi_rready axi_awvalid axi_wvalid axi_wlast axi_bready}
-set_false_path -from [get_clocks core_clk] -through [get_pins u_mover*/core_rst_n] \
+set mover_release_stages [get_cells -filter "ref_name =~ DFF*" *g_mover_reset*u_mover_reset.rst_n_out*]
+set_false_path -from $mover_release_stages -through [get_pins u_mover*/core_rst_n] \
   -through [get_pins [lmap output $mover_handshake_outputs {string cat u_mover*/ $output}]]
 
 # ------------------------------------------------------------------------------
