@@ -35,6 +35,9 @@ set clock_wire_length 40
 # beside the pins.
 set block_pin_lead 165
 
+# Buffer of each SRAM clock pin (isolate_macro_clocks)
+set macro_clock_buffer BUFx4_ASAP7_75t_L
+
 # Port buffers and mover output buffers, placed ahead of the tree
 source flow/hpe_buffers.tcl
 
@@ -92,6 +95,7 @@ proc before_tree {} {
   foreach instance $root_gates {
     $instance setPlacementStatus FIRM
   }
+  nearer_scan_leaves cts
   puts "cts: [llength $root_gates] root clock gates under the clock pins, $repeaters trunk repeaters"
 }
 
@@ -395,10 +399,15 @@ proc buffer_trunk {gate} {
 # that leads by more than half a buffer too much gets tree buffers in front
 # of it, one at a time, each placed beside the pin and measured again. One
 # that leads too little has its clock gate moved up the tree, one net at a
-# time.
+# time. The lead is measured on the placement estimate, which the stage's
+# repair uses: set on the tree's own global route (C23), the leads read 120
+# to 148 ps on that estimate, the repair saw the mover outputs fail by up to
+# 115 ps, and they read 134 to 151 ps on the routing stage's global route.
+# On R9's extraction, with the lead set this way, they read 173 to 192 ps.
 proc after_tree {} {
   global block register_pins clock_nets block_clock_pins
 
+  isolate_macro_clocks
   balance_groups
 
   set fabric_root [$block findNet fabric_clk]
@@ -466,6 +475,58 @@ proc after_tree {} {
   }
 }
 
+# Each SRAM clock pin gets a buffer of its own beside it. On a leaf shared
+# with registers the pin's load slowed their clock edges: on E8 three
+# registers beside the gather tables saw 63.3 ps of clock slew at TT (at
+# most 60). The same step on the routed tree, in the ECO round (E7), moved
+# the balanced groups by up to 60 ps; here it goes in ahead of the balance.
+# The buffer takes its input one net further up the tree where there is
+# one, so that the SRAM keeps about the arrival that the macro move aimed
+# at, and stands just outside the macro's edge nearest to the pin.
+proc isolate_macro_clocks {} {
+  global block
+  set isolated 0
+  set raised 0
+  set clearance [ord::microns_to_dbu 1.5]
+  set moves {}
+  estimate_parasitics -placement
+  foreach entry $::macro_clock_pins {
+    set pin [lindex $entry 0]
+    set net [$pin getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set name "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+    lassign [$pin getAvgXY] found x y
+    set box [[$pin getInst] getBBox]
+    set edges [list \
+      [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $clearance}] $y] \
+      [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $clearance}] $y] \
+      [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $clearance}]] \
+      [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $clearance}]]]
+    lassign [lindex [lsort -integer -index 0 $edges] 0] distance x y
+    insert_buffer -load_pins [get_pins $name] -buffer_cell $::macro_clock_buffer \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name clkbuf_macro_$isolated -net_name clknet_macro_$isolated
+    set own [$pin getNet]
+    balance_net $own
+    lappend moves [list [[[$own getFirstOutput] getInst] findITerm A] [driver_net $net]]
+    incr isolated
+  }
+  # Inputs move up by odb once every buffer is in, since the resizer's
+  # parasitics must not see pins moved under them (EST-0104)
+  foreach move $moves {
+    lassign $move input above
+    if {$above ne ""} {
+      $input disconnect
+      $input connect $above
+      incr raised
+    }
+  }
+  estimate_parasitics -placement
+  puts "cts: $isolated macro clock pins behind a buffer of their own, $raised of them fed one net further up"
+}
+
 # The clock gate that drives a mover pin's branch, up through its buffers
 proc branch_gate {pin} {
   set net [$pin getNet]
@@ -492,9 +553,22 @@ proc branch_gate {pin} {
 # tree is built without it and the groups are balanced here. Each clone's
 # registers and the free-running registers are brought to the target arrival,
 # the third quartile of the groups' means or the latest mover pin plus its
-# lead, whichever is later: a late clone's gate moves up the
-# tree a net at a time, an early group gets delay buffers ahead of its gate
-# or of its tree, each placed beside the pin it drives and measured again.
+# lead, whichever is later: an early group gets delay buffers ahead of its
+# gate or of its tree, each placed beside the pin it drives and measured
+# again, and a later group keeps its arrival.
+#
+# The delay that the movers asked for beyond the quartile went in ahead of
+# every group, so it also moved the groups above the quartile: on C20 the
+# groups ended at 520 to 602 ps on the tree's global route, nine clones 578
+# to 602 ps against a target of 536, and E8's worst paths were launched by
+# such groups 80 to 90 ps after the port registers that captured them. Only
+# the delay that every group needs, beyond the latest one, is common now.
+# Taking the latest group as the target instead (C23) left the groups at
+# 554 to 589 ps on the tree's own route, but at 504 to 599 ps (5th to 95th
+# percentile 528 to 588 ps) on the routing stage's global route, with 829
+# balance buffers against 374 and 24 ps more insertion, which the 5% OCV
+# charges on every unshared balance chain: G23 read -170.5 ps (TNS -55.6 ns)
+# after its repair against G20's -125.8 ps (TNS -9.1 ns).
 proc group_mean {pins} {
   set sum 0.0
   foreach pin $pins {
@@ -715,21 +789,23 @@ proc balance_groups {} {
     lappend means [group_mean [lindex $group 1]]
   }
   set sorted [lsort -real $means]
-  set target [lindex $sorted [expr {(3 * [llength $sorted]) / 4}]]
+  set latest_group [lindex $sorted end]
 
   # The latest mover pin can raise the target
   set latest_pin 0.0
   foreach entry $::block_clock_pins {
     set latest_pin [expr {max($latest_pin, [pin_arrival [lindex $entry 0]])}]
   }
-  set target [expr {max($target, $latest_pin + $::block_pin_lead)}]
-  puts [format "cts: %d register groups from %.1f to %.1f ps, latest mover pin %.1f ps, target %.1f ps" \
-    [llength $groups] [lindex $sorted 0] [lindex $sorted end] $latest_pin $target]
+  set quartile [expr {(3 * [llength $sorted]) / 4}]
+  set target [expr {max([lindex $sorted $quartile], $latest_pin + $::block_pin_lead)}]
+  puts [format "cts: %d register groups from %.1f to %.1f ps (median %.1f, third quartile %.1f), latest mover pin %.1f ps, target %.1f ps" \
+    [llength $groups] [lindex $sorted 0] $latest_group [lindex $sorted [expr {[llength $sorted] / 2}]] \
+    [lindex $sorted $quartile] $latest_pin $target]
 
-  # Delay that every group needs beyond the third quartile is common: it
-  # goes in once, on the clock pin's loads other than the movers' root
+  # Delay that every group needs, that is beyond the latest one, is common:
+  # it goes in once, on the clock pin's loads other than the movers' root
   # buffer, so that it stays on the common path of every register pair
-  set common [expr {int(($target - [lindex $sorted [expr {(3 * [llength $sorted]) / 4}]]) / $::balance_step)}]
+  set common [expr {int(($target - $latest_group) / $::balance_step)}]
   set added 0
   set mover_input [$mover_root findITerm A]
   if {$common > 0} {
@@ -839,6 +915,10 @@ proc tree_parasitics {} {
     global_route -allow_congestion
     set tree_routed 1
   }
+  # The placement estimate goes first: it clears the nets that odb edits
+  # left invalid, which the global-route estimate keeps, and the next buffer
+  # insertion then stopped on them (EST-0104)
+  estimate_parasitics -placement
   estimate_parasitics -global_routing
   global_route -start_incremental
 }

@@ -460,62 +460,9 @@ proc pad_macro_hold {} {
   puts "eco: $short SRAM inputs under $macro_hold_target ps of hold, $padded of them padded at the pin"
 }
 
-# The tree stage moves the root gates into a row under the clock pins after
-# their test enables were hung on their leaves, and the mover gates stood
-# 122 to 133 um from their leaves on C20. A clock gate whose scan enable
-# leaf is farther than scan_leaf_reach takes the nearest leaf instead.
-set scan_leaf_reach 20.0   ;# um
-
-proc nearer_scan_leaves {} {
-  global block scan_leaf_reach
-  set leaves {}
-  foreach instance [$block getInsts] {
-    if {[string match scan_en_leaf_* [$instance getName]] && [[$instance findITerm Y] getNet] ne "NULL"} {
-      lappend leaves $instance
-    }
-  }
-  set reach [ord::microns_to_dbu $scan_leaf_reach]
-  set moved 0
-  foreach gate [$block getInsts] {
-    if {![string match ICG* [[$gate getMaster] getName]]} {
-      continue
-    }
-    set pin [$gate findITerm SE]
-    set net [$pin getNet]
-    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
-      continue
-    }
-    lassign [$gate getLocation] x y
-    lassign [[[$net getFirstOutput] getInst] getLocation] own_x own_y
-    set own [expr {abs($own_x - $x) + abs($own_y - $y)}]
-    if {$own <= $reach} {
-      continue
-    }
-    set best ""
-    set best_distance $own
-    foreach leaf $leaves {
-      lassign [$leaf getLocation] leaf_x leaf_y
-      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-      if {$distance < $best_distance} {
-        set best $leaf
-        set best_distance $distance
-      }
-    }
-    if {$best eq ""} {
-      continue
-    }
-    $pin disconnect
-    $pin connect [[$best findITerm Y] getNet]
-    incr moved
-    puts [format "eco: %s took its scan enable %.1f um away, now from %s at %.1f um" \
-            [$gate getName] [ord::dbu_to_microns $own] [$best getName] [ord::dbu_to_microns $best_distance]]
-  }
-  puts "eco: $moved clock gates moved to a nearer scan enable leaf"
-}
-
 proc before_repair {} {
   free_scan_leaves
-  nearer_scan_leaves
+  nearer_scan_leaves eco
   remove_spare_hold_buffers
   buffer_mover_outputs eco
   nearer_leaves

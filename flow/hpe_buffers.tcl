@@ -1,10 +1,13 @@
 # ==============================================================================
-# hpe_buffers.tcl  Top level's buffers at the mover outputs and at its ports
+# hpe_buffers.tcl  Top level's buffers at the mover outputs and at its ports,
+#                  and the clock gates' scan enable leaves
 # ==============================================================================
 
-# flow/cts_hpe.tcl runs both steps on the placed top ahead of the clock tree,
-# so that the tree stage's repair sizes the new cells and buffers their nets,
-# and flow/eco_hpe.tcl runs the mover outputs' step again on the routed top.
+# flow/cts_hpe.tcl runs the buffer steps on the placed top ahead of the
+# clock tree, so that the tree stage's repair sizes the new cells and buffers
+# their nets, and flow/eco_hpe.tcl runs the mover outputs' step again on the
+# routed top. Both stages hang the clock gates' scan enables on their nearest
+# leaves.
 
 set mover_output_buffer     BUFx12f_ASAP7_75t_SL
 set mover_output_min_length 20.0   ;# um from the pin to its farthest load
@@ -122,4 +125,72 @@ proc buffer_bare_ports {stage} {
   }
   global_connect
   puts "$stage: [llength $buffered] bare ports buffered: $buffered"
+}
+
+# ------------------------------------------------------------------------------
+# Scan enables of the clock gates
+# ------------------------------------------------------------------------------
+
+# The tree stage moves the root gates into a row under the clock pins after
+# their test enables were hung on their leaves, and the mover gates stood
+# 122 to 133 um from their leaves on C20. A clock gate whose scan enable
+# leaf is farther than scan_leaf_reach takes the nearest leaf instead. The
+# tree stage runs the step once the root gates stand in their row, and the
+# ECO round again. The leaves' nets are kept from repair, so each is opened
+# for the new pin alone.
+set scan_leaf_reach 20.0   ;# um
+
+proc nearer_scan_leaves {stage} {
+  global scan_leaf_reach
+  set block [ord::get_db_block]
+  set leaves {}
+  foreach instance [$block getInsts] {
+    if {[string match scan_en_leaf_* [$instance getName]] && [[$instance findITerm Y] getNet] ne "NULL"} {
+      lappend leaves $instance
+    }
+  }
+  set reach [ord::microns_to_dbu $scan_leaf_reach]
+  set moved 0
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      continue
+    }
+    set pin [$gate findITerm SE]
+    set net [$pin getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    lassign [$gate getLocation] x y
+    lassign [[[$net getFirstOutput] getInst] getLocation] own_x own_y
+    set own [expr {abs($own_x - $x) + abs($own_y - $y)}]
+    if {$own <= $reach} {
+      continue
+    }
+    set best ""
+    set best_distance $own
+    foreach leaf $leaves {
+      lassign [$leaf getLocation] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      continue
+    }
+    set leaf_net [[$best findITerm Y] getNet]
+    set kept [$leaf_net isDoNotTouch]
+    $leaf_net setDoNotTouch 0
+    set old_kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    $pin disconnect
+    $pin connect $leaf_net
+    $net setDoNotTouch $old_kept
+    $leaf_net setDoNotTouch $kept
+    incr moved
+    puts [format "%s: %s took its scan enable %.1f um away, now from %s at %.1f um" \
+            $stage [$gate getName] [ord::dbu_to_microns $own] [$best getName] [ord::dbu_to_microns $best_distance]]
+  }
+  puts "$stage: $moved clock gates moved to a nearer scan enable leaf"
 }
