@@ -22,7 +22,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 # Settings
 # ------------------------------------------------------------------------------
 
-set hold_margin      25   ;# ps at FF, on global-route parasitics (see the repair)
+set hold_margin      15   ;# ps at FF
 set fill_cells       {}
 set route_iterations 64
 
@@ -103,27 +103,14 @@ if {[file exists flow/eco_$level.tcl]} {
 }
 before_repair
 
-# The repair runs on global-route parasitics. With the extraction read, every
-# net that the repair made or changed lost its parasitics and was timed by
-# wire load models, that is with no wire (EST-0027): E8's repair saw -13.5 ps
-# of setup where the extraction read -35.2 ps, left weak buffers on such nets,
-# and the routed round read -78.4 ps. Global route reads the routed R9 at
-# -83.1 ps of setup and +5.8 ps of hold against -51.5 and -3.1 ps extracted,
-# so the setup repair errs on the safe side, and the hold repair takes the
-# difference into its margin. The steps above were measured on the extraction.
-global_route -end_incremental
-global_route -start_incremental
-estimate_parasitics -global_routing
-puts [format "eco: on global-route parasitics %.1f ps setup, %.1f ps hold" \
-  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-
 # One tie cell of each kind drove the whole level (27 loads across the top,
 # 1.14 ns of slew on R5), so each load gets its own
 foreach tie_pin {TIEHIx1_ASAP7_75t_R/H TIELOx1_ASAP7_75t_R/L} {
   repair_tie_fanout -separation 0.5 [lindex [get_lib_pins */$tie_pin] 0]
 }
 
-# Long wires with slow edges are buffered by the design repair first
+# With extracted parasitics the resizer cannot rebuffer (RSZ-0075), so long
+# wires with slow edges are buffered by the design repair first
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100 -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
