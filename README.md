@@ -11,26 +11,23 @@ four copies of a hardened AXI4 mover partition `hpe_mover`, and 41 SRAM
 macros. It is delivered in a base and a final RTL revision; the final one
 adds zero-subpage handling as a patch in `eco/final/`.
 
-![Top level after its global-route repair (run G20): the port buffer strip along the south edge under the four movers, the gather tables and the tracker along the north edge of the band, placed cells in grey, most of them west of mover 3; no metal drawn](runs/hpe-base-placed.png)
+![Top level after its global-route repair (run G24): the port buffer strip along the south edge under the four movers, the gather tables and the tracker along the north edge of the band, placed cells in grey, most of them west of mover 3; no metal drawn](runs/hpe-base-placed.png)
 
 **The design is not signed off.** Both revisions of the mover partition
 are signed off (R4 base, R6 final), and both were rebuilt identically
 from an empty build folder. The base top was built again from synthesis
-with the fixes of E6's misses taken upstream (run record section 24): two
-dispatcher paths restructured in the RTL, a buffer at every port, the
-mover output buffers and the clones' scan enables in the tree stage, and
-the mover reset release registers balanced with the top's registers. Its
-tree stage read -27.5 ps (C20, against -80.2 ps before), and its ECO round
-E8 went through a full sign-off run: SIGNOFF FAIL with 24 checks passed;
-open are setup -78.4 ps (63 endpoints, TNS -1.22 ns) and hold -8.2 ps (two
-endpoints), three clock pins at 63.3 ps of slew at TT (limit 60), one pin
-at 0.325 ns of slew at SS (limit 0.32) and the exception count; `levels`
-failed because the movers' sign-off reports predated the RTL change, and
-the movers' runs were repeated afterwards. Port skew (38.8 ps, limit 50)
-and the port buffers now pass. The final revision's top was rebuilt with
-a further RTL change to the commit decision (its tree stage C22: +5.9 ps
-setup, -4.6 ps hold) and routed with no violation (R10: -184.0 ps setup
-and -12.8 ps hold on its extraction, before any ECO round). What is closed and what is open is listed below.
+on the RTL of `85274e4` with a reworked tree stage (run record section
+26): the clock gates' scan enables on their nearest leaves, a buffer of
+its own for each SRAM clock pin, and balance delay shared by all groups
+only where every group needs it. Its ECO round E9 went through a full
+sign-off run: SIGNOFF FAIL with 25 checks passed. The exception check
+now matches every exception and the clock pin slew passes at every
+corner (both failed on E8). Open are setup -67.8 ps (144 endpoints, TNS
+-4.09 ns) and hold -21.2 ps (16 endpoints), port skew 66.6 ps at one
+reset release stage (limit 50), 15 pins over the slew limit at SS and
+the record. The final revision's top has a tree stage (C25: -18.5 ps)
+but reads -311.6 ps after its global-route repair (G25) and was not
+routed again. What is closed and what is open is listed below.
 
 ## Targets and measured results
 
@@ -39,34 +36,36 @@ Figures come from the runs named in the table, described in
 the flow of `bc91270`, and again from an empty build folder with that of
 `260c8fd`), P7, C7 and R5 from `27b0a4c`, R6 and E1 from the flow of
 `95abda4`, E3 from that of `dc5620a`, P8 to E6 from the flows named in the
-run record's table with the RTL of `b78d752`, and P15 to E8 from the
+run record's table with the RTL of `b78d752`, P15 to E8 from the
 flows of `15a01de` (placement to routing) and `8bd615b` (E8's ECO round)
 with the RTL of `9bec94e`, signed off from a checkout of `a430e2b`, whose
-RTL is that of `9bec94e`. The bench, coverage and mutant figures of the
-top come from E8's sign-off run. The last CI run from a clean clone passed
-16 of 16 steps at `8bd615b`; the later commits change only the records. Timing figures rest on the typical-only SRAM
+RTL is that of `9bec94e`, and P18 to E9 from the RTL of `85274e4` with the
+constraints of `8586ed8`, the tree stage of `6dd344b` and the ECO stage of
+`c594157`. The bench, coverage and mutant figures of the
+top come from E9's sign-off run. The last CI run from a clean clone passed
+16 of 16 steps at `c594157`; the later commits change only the records. Timing figures rest on the typical-only SRAM
 views, so they are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, mover | 1.0 ns at SS, every mode and corner | base setup +9.6 ps, hold +6.8 ps; final +2.9 ps, +9.4 ps | R4, R6 sign-off slack |
-| Core clock, top | 1.0 ns at SS | E8 (the base top rebuilt with E6's fixes, after its ECO round): setup -78.4 ps at SS (63 endpoints, TNS -1.22 ns), hold -8.2 ps at FF (2 endpoints); its routed database R9 -51.5 ps and -3.1 ps on the ECO stage's extraction; E6 -88.8 ps (TNS -1.43 ns) and -15.6 ps | E8 sign-off slack; R9 ECO extraction; E6 sign-off slack |
-| Collapse of one 2 MiB frame, zero-wait memory | at most 8,300 cycles | 8,225 cycles | bench workload |
+| Core clock, top | 1.0 ns at SS | E9 (the base top on the RTL of `85274e4`, after its ECO round): setup -67.8 ps at SS (144 endpoints, TNS -4.09 ns), hold -21.2 ps at FF (16 endpoints); its routed database R11 -111.4 ps and +4.1 ps on the ECO stage's extraction; E8 -78.4 ps and -8.2 ps | E9 sign-off slack; R11 ECO extraction; E8 sign-off slack |
+| Collapse of one 2 MiB frame, zero-wait memory | at most 8,300 cycles | 8,228 cycles | bench workload on E9 |
 | Host request latency | 5 cycles | 5 cycles, checked on every request | bench latency |
 | Host bubbles under migrating traffic | at most 1 in 32 cycles | at least 32 cycles apart in the copy and in the walk (walk: 47 in 1,500 cycles) | bench latency |
 | Mover cells, base / final | 19,300 / 21,000 planned | 12,361 / 14,001 synthesized, 15,118 / 16,842 routed | synthesis, R3, R6 |
-| Top cells of its own, base | 16,000 planned | 32,478 synthesized (P15), 42,802 placed at E6; 101,435 with the four movers (E3) | synthesis, E6, E3 |
+| Top cells of its own, base | 16,000 planned | 32,219 synthesized (P18), 42,807 at E9; 101,435 with the four movers (E3) | synthesis, E9, E3 |
 | Mover starting utilization, final / base | 55% / near 51% | 55.0% / 50.6% | P3, `scripts/level_targets.py` |
-| SLVT share | at most 28% of cells | mover 0.2% (R4), 0.3% (R6); both levels 4.1% (E3) | `scripts/level_targets.py` |
+| SLVT share | at most 28% of cells | mover 0.2% (R4), 0.3% (R6); the top 11.1%, both levels 4.8% (E9) | `scripts/level_targets.py` |
 | Channels between movers | at most 12 um | 10.8 um | P8 floorplan |
 | Outline, top / mover | at most 78,000 / 7,600 um2, about 3.5:1 | 499.0 x 155.2 um, 77,464 um2, 3.21:1 / 116.2 x 65.1 um, 7,561.7 um2 | P8 floorplan, R4 |
-| Port buffers | one at each port that switches | 4,556 AXI4 port buffers in the strip, one under each pin (floorplan check); every other port buffered by the tree stage, sign-off's port_buffers passes | P8, E8 |
-| Core clock skew across the hierarchy | at most 100 ps | across both levels 121.8 ps at SS, 101.7 ps at TT, 93.9 ps at FF on E8 (120.4 ps SS on E3); the top's own registers 92.7 ps at SS and port skew 38.8 ps (limit 50) by sign-off (E6: 331.5 ps and 241.4 ps) | `scripts/flat_sta.py` on E8 and E3; sign-off clocks on E8 and E6 |
+| Port buffers | one at each port that switches | 4,556 AXI4 port buffers in the strip, one under each pin (floorplan check); every other port buffered by the tree stage, sign-off's port_buffers passes | P8, E9 |
+| Core clock skew across the hierarchy | at most 100 ps | across both levels 138.1 ps at SS, 112.0 ps at TT, 99.5 ps at FF on E9 (E8: 121.8, 101.7 and 93.9 ps); the top's own registers 104.4 ps at SS and port skew 66.6 ps (limit 50) by sign-off on E9 (E8: 92.7 and 38.8 ps) | `scripts/flat_sta.py` on E9 and E8; sign-off clocks on E9 and E8 |
 | Idle standard-cell power | at most 15% of copy power | mover 0.09% (7.85 mW copying); top 5.15% (44.89 mW copying) | `scripts/idle_power.py` on R4, E3 |
 | Idle clock gates | closed after their closing delays | pass on both revisions' RTL | `make gate-idle-check` |
-| Static IR drop | 1.0% mover, 2.0% top | both levels pass sign-off's ir | R4, E8 |
-| Coverage | 90% of lines and branches | 99.5% lines, 98.8% branches | sign-off coverage on E8 |
-| Mutants | 26 of 30, 14 of 20 in control | top 29 of 30, control 20 of 20 (the survivor is the AHB-Lite slave's fabric-reset clear, as before); mover 30 of 30 in both revisions with the mover bench (29 of 30 by the top bench alone) | sign-off mutants on E8, the mover's at `508339c` |
+| Static IR drop | 1.0% mover, 2.0% top | both levels pass sign-off's ir | R4, E9 |
+| Coverage | 90% of lines and branches | 99.5% lines, 98.8% branches | sign-off coverage on E9 |
+| Mutants | 26 of 30, 14 of 20 in control | top 29 of 30, control 20 of 20 (the survivor is the AHB-Lite slave's fabric-reset clear, as before); mover 30 of 30 in both revisions with the mover bench (29 of 30 by the top bench alone) | sign-off mutants on E9, the mover's at `508339c` |
 | Final equals base with the enable off | proof | proved at both levels (equiv_induct and ABC dprove) | `scripts/equiv_final.sh` at `605a26c`, the top again at `b78d752` |
 
 The synthesized cell counts differ from the plan's estimates: the mover
@@ -118,40 +117,43 @@ Closed:
   and its tree stage clones the root gates and balances the register
   groups (Specification 7.7).
 - From E8's sign-off run: a buffer at every port that switches, the root
-  gate clones' scan enables on their nearest leaves (53 pins over the slew
-  limit at E6, one at 0.325 ns at E8), and the mover reset release
-  registers balanced with the top's registers (port skew 241 ps at E6,
-  38.8 ps at E8); equivalence, gate-level simulation, LVS, DRC, power and
-  IR drop pass.
+  gate clones' scan enables on their nearest leaves, and the mover reset
+  release registers balanced with the top's registers (port skew 241 ps
+  at E6, 38.8 ps at E8); equivalence, gate-level simulation, LVS, DRC,
+  power and IR drop pass, and again on E9.
+- From E9's sign-off run: every exception matches paths (the reset pin
+  false path now starts at the release stages, `8586ed8`), and the clock
+  pin slew passes at every corner with each SRAM clock pin on a buffer of
+  its own from the tree stage (E8: three pins at 63.3 ps at TT).
 - The top's scan chains are reordered by clock leaf once its tree is
   built, and the chain file is traced again from the database and checked
   (C16: leaf changes in the top's own chains from 2,416 to 581).
 
 Open, each with its reason in `signoff/pending` where sign-off judges it:
-- Top timing closure. The base top rebuilt with the RTL of `9bec94e`
-  placed at -57.3 ps (P15), read -27.5 ps at its tree stage (C20) and
-  -31.4 ps on G20 with the placement estimate, routed clean (R9: -51.5 ps,
-  -3.1 ps on its extraction), and ended its ECO round at -78.4 ps setup
-  and -8.2 ps hold (E8). Its worst classes launch from registers clocked
-  80 to 90 ps after the port registers that capture them, through buffers
-  that the ECO repair cannot replace on extracted parasitics
-  (`r4_context` to `host_fwd_addr`, `committed_context` to
-  `ctx_finished`), and mover 0's done outputs into the tracker, which the
-  commit change of `85274e4` removes but which E8's RTL predates. An ECO
-  round with an SRAM clock step (E7) made the tree's balance worse and
-  was taken back (run record section 24).
-- Clocks: three register clock pins beside the gather tables reach
-  63.3 ps of slew at TT (limit 60) on leaves that also clock an SRAM
-  (25 fF), E8.
-- Electrical: one pin at 0.325 ns of slew at SS (limit 0.32), E8.
-- The sign-off command counts no path for the reset pin false path, while
-  OpenSTA finds two on R8; the cause was not found (`signoff/pending`).
-- The project's own scripts on E8: flat timing fails (setup -153.5 ps at
-  SS on mover 0's done outputs into the tracker, 75 ps worse than through
-  the mover's Liberty view; hold -15.4 ps at FF), and so does the skew
-  across both levels at SS and TT (121.8 ps and 101.7 ps, at most 100; FF
-  93.9 ps); scan shift through all 21 chains and the level targets pass;
-  idle power was stopped unfinished after 33 minutes and has no figure.
+- Top timing closure. The base top on the RTL of `85274e4` placed at
+  -57.3 ps (P18), read -70.9 ps at its tree stage (C24) and -110.8 ps
+  (TNS -20.8 ns) after its global-route repair (G24), routed clean (R11:
+  -111.4 ps and +4.1 ps on its extraction), and ended its ECO round at
+  -67.8 ps setup and -21.2 ps hold (E9). Its worst classes are the
+  forwarded address selected by the 3-bit context (`r4_context` to
+  `host_fwd_addr`, weak gates driving 21 to 30 fF) and mover 3's
+  `job_ready` into the allocation; neither has an RTL change yet. The ECO
+  round moved setup by 44 ps, so the cause sits upstream. The ECO repair
+  still times the nets that it makes with no wire: three remedies were
+  tried on R9 and none was usable as it stands (run record section 26).
+- Clocks: port skew 66.6 ps at SS and 51.8 ps at TT (limit 50) at mover
+  3's reset release stage, E9.
+- Electrical: 15 pins over the slew limit at SS (worst 0.389 ns, limit
+  0.32) and 3 at TT and FF (the scan enable trunk, 0.354 ns), E9; the
+  cause was not traced.
+- The project's own scripts on E9: scan shift through all 21 chains and
+  the level targets pass; flat timing fails (setup -165.9 ps at SS on
+  mover 3's `job_ready` into the in-flight table, 98 ps worse than
+  through the mover's Liberty view; hold -23.3 ps at FF, -16.3 ps at TT,
+  -6.1 ps at SS and -2.5 ps in the shift mode at FF), and so does the
+  skew across both levels at SS and TT (138.1 ps and 112.0 ps, at most
+  100; FF 99.5 ps); idle power was not run on E9 (it was stopped
+  unfinished on E8).
 - Placement of the top's units by data flow was not tried: the cut under
   the gather row is 1,192 to 1,258 nets at every density, 60% of it from
   the gather ports and the engine's own registers, which serve tables on
@@ -161,8 +163,12 @@ Open, each with its reason in `signoff/pending` where sign-off judges it:
   and -4.6 ps at its tree stage (C22), and -228.3 ps (TNS -14.0 ns) and
   -26.8 ps hold after its global-route repair (G22), and routed clean
   (R10) at -184.0 ps setup and -12.8 ps hold on its extraction, worst the
-  tracker's access word into `mem_read_data`. It has no ECO round, GDS or
-  sign-off run.
+  tracker's access word into `mem_read_data`. With the tree stage of
+  `6dd344b` it read -18.5 ps at its tree stage (C25), with five redirect
+  clones 52 to 137 ps past the balance target, and -311.6 ps (TNS
+  -87.7 ns) after its global-route repair (G25), worst the same class and
+  the gather ports' SRAM write data; it was not routed again. It has no
+  ECO round, GDS or sign-off run.
 - The formal proof found that the mover's `outstanding` counters have no
   reset, so a write response sent by the fabric after a reset could
   complete a job that was never issued. Item 6 of the design review makes
