@@ -144,8 +144,10 @@ Open, each with its reason in `signoff/pending` where sign-off judges it:
 - Clocks: port skew 66.6 ps at SS and 51.8 ps at TT (limit 50) at mover
   3's reset release stage, E9.
 - Electrical: 15 pins over the slew limit at SS (worst 0.389 ns, limit
-  0.32) and 3 at TT and FF (the scan enable trunk, 0.354 ns), E9; the
-  cause was not traced.
+  0.32) and 3 at TT and FF (the scan enable trunk, 0.354 ns), E9: a
+  flop's own output with five loads over 39 um and a repair buffer on
+  the scan enable trunk; why the ECO's design repair left them was not
+  traced.
 - The project's own scripts on E9: scan shift through all 21 chains and
   the level targets pass; flat timing fails (setup -165.9 ps at SS on
   mover 3's `job_ready` into the in-flight table, 98 ps worse than
