@@ -61,7 +61,7 @@ views, so they are estimates.
 | Outline, top / mover | at most 78,000 / 7,600 um2, about 3.5:1 | 499.0 x 155.2 um, 77,464 um2, 3.21:1 / 116.2 x 65.1 um, 7,561.7 um2 | P8 floorplan, R4 |
 | Port buffers | one at each port that switches | 4,556 AXI4 port buffers in the strip, one under each pin (floorplan check); every other port buffered by the tree stage, sign-off's port_buffers passes | P8, E9 |
 | Core clock skew across the hierarchy | at most 100 ps | across both levels 138.1 ps at SS, 112.0 ps at TT, 99.5 ps at FF on E9 (E8: 121.8, 101.7 and 93.9 ps); the top's own registers 104.4 ps at SS and port skew 66.6 ps (limit 50) by sign-off on E9 (E8: 92.7 and 38.8 ps) | `scripts/flat_sta.py` on E9 and E8; sign-off clocks on E9 and E8 |
-| Idle standard-cell power | at most 15% of copy power | mover 0.09% (7.85 mW copying); top 5.15% (44.89 mW copying) | `scripts/idle_power.py` on R4, E3 |
+| Idle standard-cell power | at most 15% of copy power | mover 0.09% (7.85 mW copying); top 7.52% (3.41 mW idle, 45.36 mW copying) on E9 (E3: 5.15%) | `scripts/idle_power.py` on R4, E9, E3 |
 | Idle clock gates | closed after their closing delays | pass on both revisions' RTL | `make gate-idle-check` |
 | Static IR drop | 1.0% mover, 2.0% top | both levels pass sign-off's ir | R4, E9 |
 | Coverage | 90% of lines and branches | 99.5% lines, 98.8% branches | sign-off coverage on E9 |
@@ -154,8 +154,8 @@ Open, each with its reason in `signoff/pending` where sign-off judges it:
   through the mover's Liberty view; hold -23.3 ps at FF, -16.3 ps at TT,
   -6.1 ps at SS and -2.5 ps in the shift mode at FF), and so does the
   skew across both levels at SS and TT (138.1 ps and 112.0 ps, at most
-  100; FF 99.5 ps); idle power was not run on E9 (it was stopped
-  unfinished on E8).
+  100; FF 99.5 ps). Idle power passes on E9 (7.52% of copy power, at
+  most 15%).
 - Placement of the top's units by data flow was not tried: the cut under
   the gather row is 1,192 to 1,258 nets at every density, 60% of it from
   the gather ports and the engine's own registers, which serve tables on
