@@ -361,7 +361,10 @@ context in subpage order. It skips subpages whose gather entry has VALID 0, and
 subpages coded NEW or ZERO. For each subpage to copy it allocates an entry and offers one job to
 each mover at once. Mover m copies lines 16m to 16m+15, so line bits 5:4
 select the mover. Each mover queues two jobs, so it does not idle between
-subpages. At one line a cycle per mover a subpage takes 64 / 4 = 16 cycles.
+subpages. A new offer waits until every mover has taken the last one, as the
+registered offer shows it, so one cycle passes between the last take and the
+next offer; the mover's job_ready does not reach the allocation in the cycle
+it arrives. At one line a cycle per mover a subpage takes 64 / 4 = 16 cycles.
 
 An entry lives for the issue of its 16 lines, the read latency L_read, the
 write-response latency L_write and about 10 cycles of dispatch, queue, port

@@ -234,8 +234,15 @@ module hpe_dispatcher
   // Allocation
   // ---------------------------------------------------------------------------
 
-  // Recopy rounds go before new subpages so entries drain
-  assign offer_free  = ((job_valid & ~job_ready) == '0);
+  // Recopy rounds go before new subpages so entries drain. A new offer waits
+  // until every mover has taken the last one, read from the registered
+  // job_valid alone: the movers' job_ready arrives late in the cycle (its
+  // launch lies behind the mover's own clock tree), and through the offer it
+  // reached the in-flight table, the walk pointers and the gather ports,
+  // up to 65 ps over at the slow corner in run R11. Each mover queues two
+  // jobs, so the cycle between a take and the next offer leaves no mover
+  // idle (section 3.6 of the specification).
+  assign offer_free  = (job_valid == '0);
   assign recopy_take = recopy_valid & offer_free;
   assign allocate    = !recopy_valid & offer_free & free_available & candidate_ready & candidate_copying;
 

@@ -176,6 +176,7 @@ module hpe_redirect
   logic [15:0] r4_tag;
   logic        r4_hit_flag;
   logic [2:0]  r4_context_q;
+  logic [CONTEXTS-1:0] r4_context_select;
   logic        r4_fence;
   logic        r4_force_old;
 
@@ -276,6 +277,8 @@ module hpe_redirect
       r4_hit_flag  <= r3_hit_flag;
       r4_context_q <= r3_context_q;
       r4_force_old <= r3_force_old;
+
+      r4_context_select <= CONTEXTS'(1) << r3_context_q;
     end
   end
 
@@ -379,11 +382,31 @@ module hpe_redirect
   logic        committed_new;
   logic        steer_new;
 
-  always_comb begin
-    entry      = gather_entry[r4_context_q];
-    frame_page = {cfg_frame_base[r4_context_q], r4_address[20:12]};
+  // The context's gather entry, frame base and split flag are taken by an
+  // AND-OR under the one-hot copy of the R4 context, loaded beside it, so
+  // that each select bit meets only its own context's fields. Decoded from
+  // the 3-bit context, the 8:1 selection missed setup by 111 ps at the slow
+  // corner into host_fwd_addr in run R11.
+  logic [28:0] selected_entry;
+  logic [18:0] selected_frame_base;
+  logic        selected_split;
 
-    if (cfg_split[r4_context_q]) begin
+  always_comb begin
+    selected_entry      = '0;
+    selected_frame_base = '0;
+    selected_split      = 1'b0;
+    for (int k = 0; k < CONTEXTS; k++) begin
+      selected_entry      = selected_entry | ({29{r4_context_select[k]}} & gather_entry[k]);
+      selected_frame_base = selected_frame_base | ({19{r4_context_select[k]}} & cfg_frame_base[k]);
+      selected_split      = selected_split | (r4_context_select[k] & cfg_split[k]);
+    end
+  end
+
+  always_comb begin
+    entry      = selected_entry;
+    frame_page = {selected_frame_base, r4_address[20:12]};
+
+    if (selected_split) begin
       old_page = frame_page;
       new_page = entry[27:0];
     end else begin

@@ -53,8 +53,21 @@ module hpe_table_access
   logic          tracker_kind;
   logic [63:0]   word;
 
+  // The context's gather word is taken by an AND-OR under a one-hot copy of
+  // the context, loaded beside it, so that each select bit meets only its own
+  // table's word. Decoded from the 3-bit context, the 8:1 selection of 64
+  // bits missed setup by 74 ps at the slow corner into mem_read_data in run
+  // R11.
+  logic [CONTEXTS-1:0] context_select;
+
   assign tracker_kind = (kind == MEM_TRACKER_READ);
-  assign word         = gather_word[context_id];
+
+  always_comb begin
+    word = '0;
+    for (int k = 0; k < CONTEXTS; k++) begin
+      word = word | ({64{context_select[k]}} & gather_word[k]);
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Sequence
@@ -113,10 +126,11 @@ module hpe_table_access
 
   always_ff @(posedge clk) begin
     if (state == ACCESS_IDLE) begin
-      kind       <= mem_kind;
-      context_id <= mem_context;
-      index      <= mem_index;
-      write_data <= mem_write_data;
+      kind           <= mem_kind;
+      context_id     <= mem_context;
+      context_select <= CONTEXTS'(1) << mem_context;
+      index          <= mem_index;
+      write_data     <= mem_write_data;
     end
 
     // Codes read while the clear has not landed are returned as OLD

@@ -182,7 +182,7 @@ diff -ru a/rtl/hpe_dispatcher.sv b/rtl/hpe_dispatcher.sv
      end
    end
  
-@@ -250,6 +262,25 @@
+@@ -257,6 +269,25 @@
      end
    end
  
@@ -208,7 +208,7 @@ diff -ru a/rtl/hpe_dispatcher.sv b/rtl/hpe_dispatcher.sv
    // A skip, and whether a context offers its subpage, are decided a cycle
    // ahead, because the pointer, the gather word and the tracker copy of a
    // context lie apart. Each still holds a cycle later, since only a step or
-@@ -381,13 +412,16 @@
+@@ -388,13 +419,16 @@
      end
    end
  
@@ -567,7 +567,7 @@ diff -ru a/rtl/hpe_redirect.sv b/rtl/hpe_redirect.sv
    // Writes past R4
    output logic                      r5_write_hit,
    output logic [2:0]                r5_context,
-@@ -370,20 +380,26 @@
+@@ -373,11 +383,16 @@
    // R4 select
    // ---------------------------------------------------------------------------
  
@@ -584,18 +584,19 @@ diff -ru a/rtl/hpe_redirect.sv b/rtl/hpe_redirect.sv
    logic        tracker_new;
    logic        committed_new;
    logic        steer_new;
+@@ -404,9 +419,10 @@
  
    always_comb begin
-     entry      = gather_entry[r4_context_q];
-+    split      = cfg_split[r4_context_q];
-     frame_page = {cfg_frame_base[r4_context_q], r4_address[20:12]};
+     entry      = selected_entry;
++    split      = selected_split;
+     frame_page = {selected_frame_base, r4_address[20:12]};
  
--    if (cfg_split[r4_context_q]) begin
+-    if (selected_split) begin
 +    if (split) begin
        old_page = frame_page;
        new_page = entry[27:0];
      end else begin
-@@ -394,8 +410,9 @@
+@@ -417,8 +433,9 @@
      // In flight first, then a kept commit, then the tracker word. The
      // in-flight results come from across the top, so they select last.
      steer         = r4_hit_flag & entry[28];
@@ -607,7 +608,7 @@ diff -ru a/rtl/hpe_redirect.sv b/rtl/hpe_redirect.sv
      steer_new     = steer & !r4_in_flight & (r4_committed ? committed_new : tracker_new);
  
      if (steer_new) begin
-@@ -408,6 +425,36 @@
+@@ -431,6 +448,36 @@
    end
  
    // ---------------------------------------------------------------------------
@@ -644,7 +645,7 @@ diff -ru a/rtl/hpe_redirect.sv b/rtl/hpe_redirect.sv
    // Outputs
    // ---------------------------------------------------------------------------
  
-@@ -422,6 +469,7 @@
+@@ -445,6 +492,7 @@
    assign r2_select  = r2_select_q;
  
    assign r3_hit     = r3_valid & r3_hit_flag;
