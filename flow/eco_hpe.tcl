@@ -460,6 +460,201 @@ proc pad_macro_hold {} {
   puts "eco: $short SRAM inputs under $macro_hold_target ps of hold, $padded of them padded at the pin"
 }
 
+# ------------------------------------------------------------------------------
+# Reset release stages against the other registers
+# ------------------------------------------------------------------------------
+
+# Each mover's reset release stage hangs on its mover gate's trunk, which
+# leads the top's registers so that the mover pin can take its own insertion
+# delay. The tree stage brings the stage to the groups' target on the tree's
+# global route, but the extraction reads the mover trunks faster than it
+# reads the other branches: on E9 mover 3's stage came at 375.7 ps at SS
+# against a mean of 442.3 ps over the port registers (sign-off allows 50).
+# Here each release group whose registers come more than release_window
+# ahead of the mean over the core_clk registers near the ports gets delay
+# buffers ahead of its own buffer, by the step of the tree stage's balance
+# buffers. On R11 the mean was 469.4 ps over 62 registers within three cells
+# of a port (the median of all 5,218 core_clk registers 472.1 ps), and mover
+# 3's group went from 400.7 to 476.4 ps by three buffers.
+set release_buffer BUFx4_ASAP7_75t_L
+set release_step   23.0    ;# ps a balance buffer adds at SS (C24: 22.9 to 23.7)
+set release_window 10.0    ;# ps
+
+# The clock port at the root of a tree net
+proc tree_root_port {net} {
+  for {set depth 0} {$depth < 60 && $net ne "NULL"} {incr depth} {
+    set ports [$net getBTerms]
+    if {[llength $ports]} {
+      return [[lindex $ports 0] getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set above "NULL"
+    foreach pin [[$driver getInst] getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL" &&
+          ([[$pin getMTerm] getName] in {A CLK})} {
+        set above [$pin getNet]
+      }
+    }
+    set net $above
+  }
+  return ""
+}
+
+proc clock_arrival {instance} {
+  set pin [get_pins -quiet "[$instance getName]/CLK"]
+  if {![llength $pin]} {
+    return ""
+  }
+  return [get_property $pin arrival_max_rise]
+}
+
+# Registers within release_depth cells of a signal port, through logic
+# but not through a macro or a mover
+set release_depth 3
+
+proc port_registers {} {
+  global block release_depth
+  set found [dict create]
+  foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$port getName] in {core_clk fabric_clk}} {
+      continue
+    }
+    set output [expr {[$port getIoType] eq "OUTPUT"}]
+    set front [list $net]
+    set seen [dict create]
+    for {set depth 0} {$depth < $release_depth && [llength $front]} {incr depth} {
+      set next {}
+      foreach net $front {
+        if {[dict exists $seen [$net getName]]} {
+          continue
+        }
+        dict set seen [$net getName] 1
+        foreach pin [$net getITerms] {
+          if {$output == [$pin isInputSignal]} {
+            continue
+          }
+          set instance [$pin getInst]
+          set master [$instance getMaster]
+          if {[$master isBlock] || [string match TIE* [$master getName]]} {
+            continue
+          }
+          if {[$master isSequential]} {
+            if {![string match ICG* [$master getName]]} {
+              dict set found [$instance getName] $instance
+            }
+            continue
+          }
+          foreach other [$instance getITerms] {
+            if {[$other getNet] ne "NULL" && $output == [$other isInputSignal] &&
+                [[$other getNet] getSigType] ni {POWER GROUND}} {
+              lappend next [$other getNet]
+            }
+          }
+        }
+      }
+      set front $next
+    }
+  }
+  return [dict values $found]
+}
+
+proc align_release_stages {} {
+  global block release_buffer release_step release_window
+  set ports {}
+  foreach instance [port_registers] {
+    if {[string match *u_mover_reset.* [$instance getName]]} {
+      continue
+    }
+    set clock_pin [$instance findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL" || [tree_root_port [$clock_pin getNet]] ne "core_clk"} {
+      continue
+    }
+    set arrival [clock_arrival $instance]
+    if {$arrival ne "" && $arrival ne "INF"} {
+      lappend ports $arrival
+    }
+  }
+  set sum 0.0
+  foreach arrival $ports {
+    set sum [expr {$sum + $arrival}]
+  }
+  set port_mean [expr {$sum / max(1, [llength $ports])}]
+  set arrivals {}
+  set groups [dict create]
+  foreach instance [$block getInsts] {
+    set master [$instance getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]] || ![$master isSequential]} {
+      continue
+    }
+    set clock_pin [$instance findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+      continue
+    }
+    if {[tree_root_port [$clock_pin getNet]] ne "core_clk"} {
+      continue
+    }
+    set arrival [clock_arrival $instance]
+    if {$arrival eq "" || $arrival eq "INF"} {
+      continue
+    }
+    if {[string match *u_mover_reset.* [$instance getName]]} {
+      dict lappend groups [[$clock_pin getNet] getName] $instance
+    } else {
+      lappend arrivals $arrival
+    }
+  }
+  set sorted [lsort -real $arrivals]
+  set median [lindex $sorted [expr {[llength $sorted] / 2}]]
+  puts [format "eco: %d core_clk registers, median clock %.1f ps at SS (5th to 95th percentile %.1f to %.1f ps)" \
+          [llength $sorted] $median [lindex $sorted [expr {[llength $sorted] / 20}]] \
+          [lindex $sorted [expr {(19 * [llength $sorted]) / 20}]]]
+  puts [format "eco: %d core_clk registers near the ports, mean clock %.1f ps at SS" [llength $ports] $port_mean]
+  if {![llength $ports]} {
+    error "eco: no register found near the ports"
+  }
+  set target $port_mean
+
+  set added 0
+  dict for {net_name instances} $groups {
+    set net [$block findNet $net_name]
+    set driver [$net getFirstOutput]
+    set sum 0.0
+    foreach instance $instances {
+      set sum [expr {$sum + [clock_arrival $instance]}]
+    }
+    set before [expr {$sum / [llength $instances]}]
+    set count [expr {int(round(($target - $before) / $release_step))}]
+    if {$target - $before <= $release_window || $driver eq "NULL" || $count < 1} {
+      puts [format "eco: reset release group on %s at %.1f ps: kept" $net_name $before]
+      continue
+    }
+    set input [$driver getInst]
+    set input_name "[$input getName]/A"
+    lassign [$input getLocation] x y
+    regsub -all {[^A-Za-z0-9_]} [$input getName] _ prefix
+    for {set stage 0} {$stage < $count} {incr stage} {
+      insert_buffer -load_pins [get_pins $input_name] -buffer_cell $release_buffer \
+        -location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] + 1.0 + $stage}]] \
+        -buffer_name clkbuf_eco_release_${prefix}_$stage -net_name clknet_eco_release_${prefix}_$stage
+      set buffered [[$input findITerm A] getNet]
+      $buffered setSigType CLOCK
+      $buffered setNonDefaultRule NULL
+      incr added
+    }
+    set sum 0.0
+    foreach instance $instances {
+      set sum [expr {$sum + [clock_arrival $instance]}]
+    }
+    set after [expr {$sum / [llength $instances]}]
+    puts [format "eco: reset release group on %s from %.1f to %.1f ps by %d buffers" $net_name $before $after $count]
+  }
+  puts "eco: $added delay buffers ahead of the reset release groups"
+}
+
 proc before_repair {} {
   free_scan_leaves
   nearer_scan_leaves eco
@@ -468,6 +663,7 @@ proc before_repair {} {
   nearer_leaves
   advance_launch
   retard_movers
+  align_release_stages
   pad_macro_hold
   set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold_slack  [sta::time_sta_ui [sta::worst_slack_cmd min]]

@@ -61,7 +61,13 @@ foreach corner {slow fast} {
 # ------------------------------------------------------------------------------
 
 global_route -start_incremental
-repair_design
+# A level may repair slew and capacitance short of the Liberty limits, where
+# its extraction reads the wires slower than global route does
+if {[info exists repair_slew_margin]} {
+  repair_design -slew_margin $repair_slew_margin -cap_margin $repair_slew_margin
+} else {
+  repair_design
+}
 if {![info exists repair_setup_margin]} {
   set repair_setup_margin 0
 }
