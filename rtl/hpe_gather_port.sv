@@ -102,9 +102,13 @@ module hpe_gather_port (
     if (word_load) begin
       word <= ram_read_data;
     end
-    // VALID and PFN are all that steering needs
-    if (advance && redirect_hold) begin
-      if (redirect_half) begin
+    // VALID and PFN are all that steering needs. A port that does not hold
+    // the request leaving R3 captures zero, so that the redirect takes the R4
+    // request's entry as the OR of the ports' entries, with no select.
+    if (advance) begin
+      if (!redirect_hold) begin
+        captured_entry <= '0;
+      end else if (redirect_half) begin
         captured_entry <= {ram_read_data[63], ram_read_data[59:32]};
       end else begin
         captured_entry <= {ram_read_data[31], ram_read_data[27:0]};

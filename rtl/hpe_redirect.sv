@@ -382,11 +382,15 @@ module hpe_redirect
   logic        committed_new;
   logic        steer_new;
 
-  // The context's gather entry, frame base and split flag are taken by an
-  // AND-OR under the one-hot copy of the R4 context, loaded beside it, so
-  // that each select bit meets only its own context's fields. Decoded from
-  // the 3-bit context, the 8:1 selection missed setup by 111 ps at the slow
-  // corner into host_fwd_addr in run R11.
+  // The R4 request's gather entry is the OR of the ports' entries, since
+  // only the port of its context captured one (the others hold zero). Its
+  // frame base and split flag are taken by an AND-OR under the one-hot copy
+  // of the R4 context, loaded beside it, so that each select bit meets only
+  // its own context's fields. Decoded from the 3-bit context, the 8:1
+  // selection missed setup by 111 ps at the slow corner into host_fwd_addr in
+  // run R11; with the entry under the one-hot select too, the select's
+  // buffer tree to the eight ports still took 370 ps of a path at -132.0 ps
+  // at global route (G26).
   logic [28:0] selected_entry;
   logic [18:0] selected_frame_base;
   logic        selected_split;
@@ -396,7 +400,7 @@ module hpe_redirect
     selected_frame_base = '0;
     selected_split      = 1'b0;
     for (int k = 0; k < CONTEXTS; k++) begin
-      selected_entry      = selected_entry | ({29{r4_context_select[k]}} & gather_entry[k]);
+      selected_entry      = selected_entry | gather_entry[k];
       selected_frame_base = selected_frame_base | ({19{r4_context_select[k]}} & cfg_frame_base[k]);
       selected_split      = selected_split | (r4_context_select[k] & cfg_split[k]);
     end

@@ -402,14 +402,22 @@ diff -ru a/rtl/hpe_gather_port.sv b/rtl/hpe_gather_port.sv
  
    // Dispatcher
    input  logic        dispatch_request,
-@@ -102,12 +103,14 @@
+@@ -102,16 +103,20 @@
      if (word_load) begin
        word <= ram_read_data;
      end
--    // VALID and PFN are all that steering needs
-+    // VALID and PFN are all that steering needs, and ZERO for the marks
-     if (advance && redirect_hold) begin
-       if (redirect_half) begin
+-    // VALID and PFN are all that steering needs. A port that does not hold
+-    // the request leaving R3 captures zero, so that the redirect takes the R4
+-    // request's entry as the OR of the ports' entries, with no select.
++    // VALID and PFN are all that steering needs, and ZERO for the marks. A
++    // port that does not hold the request leaving R3 captures zero, so that
++    // the redirect takes the R4 request's entry as the OR of the ports'
++    // entries, with no select.
+     if (advance) begin
+       if (!redirect_hold) begin
+         captured_entry <= '0;
++        captured_zero  <= 1'b0;
+       end else if (redirect_half) begin
          captured_entry <= {ram_read_data[63], ram_read_data[59:32]};
 +        captured_zero  <= ram_read_data[62];
        end else begin
@@ -584,7 +592,7 @@ diff -ru a/rtl/hpe_redirect.sv b/rtl/hpe_redirect.sv
    logic        tracker_new;
    logic        committed_new;
    logic        steer_new;
-@@ -404,9 +419,10 @@
+@@ -408,9 +423,10 @@
  
    always_comb begin
      entry      = selected_entry;
@@ -596,7 +604,7 @@ diff -ru a/rtl/hpe_redirect.sv b/rtl/hpe_redirect.sv
        old_page = frame_page;
        new_page = entry[27:0];
      end else begin
-@@ -417,8 +433,9 @@
+@@ -421,8 +437,9 @@
      // In flight first, then a kept commit, then the tracker word. The
      // in-flight results come from across the top, so they select last.
      steer         = r4_hit_flag & entry[28];
@@ -608,7 +616,7 @@ diff -ru a/rtl/hpe_redirect.sv b/rtl/hpe_redirect.sv
      steer_new     = steer & !r4_in_flight & (r4_committed ? committed_new : tracker_new);
  
      if (steer_new) begin
-@@ -431,6 +448,36 @@
+@@ -435,6 +452,36 @@
    end
  
    // ---------------------------------------------------------------------------
@@ -645,7 +653,7 @@ diff -ru a/rtl/hpe_redirect.sv b/rtl/hpe_redirect.sv
    // Outputs
    // ---------------------------------------------------------------------------
  
-@@ -445,6 +492,7 @@
+@@ -449,6 +496,7 @@
    assign r2_select  = r2_select_q;
  
    assign r3_hit     = r3_valid & r3_hit_flag;
