@@ -72,8 +72,25 @@ module hpe_gather_port (
     end
   end
 
-  // Read-modify-write of one 32-bit entry
-  assign ram_write_data = access_half ? {access_data, word[31:0]} : {word[63:32], access_data};
+  // Read-modify-write of one 32-bit entry. The written half is taken from a
+  // copy of its own in each port: the table access's one register drove the
+  // write data select of all eight ports, 512 loads along the row, and
+  // missed setup by 251 ps at the slow corner into the SRAM write data at
+  // global route (run G27). Every write of the access is read first through
+  // this port, and its index holds from its IDLE state through the READ and
+  // WRITE states, so the copy loaded while the port is asked to read or write
+  // selects the same half as the index. The port's own enable keeps the
+  // eight copies apart: with one D input for all, synthesis merged them into
+  // one flop, keep attribute or not.
+  logic write_half;
+
+  always_ff @(posedge clk) begin
+    if (access_read || access_write) begin
+      write_half <= access_half;
+    end
+  end
+
+  assign ram_write_data = write_half ? {access_data, word[31:0]} : {word[63:32], access_data};
 
   hpe_gather_ram u_ram (
     .clk        (clk),

@@ -402,7 +402,7 @@ diff -ru a/rtl/hpe_gather_port.sv b/rtl/hpe_gather_port.sv
  
    // Dispatcher
    input  logic        dispatch_request,
-@@ -102,16 +103,20 @@
+@@ -119,16 +120,20 @@
      if (word_load) begin
        word <= ram_read_data;
      end
