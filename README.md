@@ -11,23 +11,24 @@ four copies of a hardened AXI4 mover partition `hpe_mover`, and 41 SRAM
 macros. It is delivered in a base and a final RTL revision; the final one
 adds zero-subpage handling as a patch in `eco/final/`.
 
-![Top level after its global-route repair (run G24): the port buffer strip along the south edge under the four movers, the gather tables and the tracker along the north edge of the band, placed cells in grey, most of them west of mover 3; no metal drawn](runs/hpe-base-placed.png)
+![Top level after its global-route repair (run G28): the port buffer strip along the south edge under the four movers, the gather tables and the tracker along the north edge of the band, placed cells in grey, most of them in the band's west half; no metal drawn](runs/hpe-base-placed.png)
 
 **The design is not signed off.** Both revisions of the mover partition
-are signed off (R4 base, R6 final), and both were rebuilt identically
-from an empty build folder. The base top was built again from synthesis
-on the RTL of `85274e4` with a reworked tree stage (run record section
-26): the clock gates' scan enables on their nearest leaves, a buffer of
-its own for each SRAM clock pin, and balance delay shared by all groups
-only where every group needs it. Its ECO round E9 went through a full
-sign-off run: SIGNOFF FAIL with 25 checks passed. The exception check
-now matches every exception and the clock pin slew passes at every
-corner (both failed on E8). Open are setup -67.8 ps (144 endpoints, TNS
--4.09 ns) and hold -21.2 ps (16 endpoints), port skew 66.6 ps at one
-reset release stage (limit 50), 15 pins over the slew limit at SS and
-the record. The final revision's top has a tree stage (C25: -18.5 ps)
-but reads -311.6 ps after its global-route repair (G25) and was not
-routed again. What is closed and what is open is listed below.
+are signed off, and again on the RTL of `0201c4a` (28 and 29 checks, the
+same slack as R4 and R6). The base top took three RTL changes in this
+round, each at the cause of the worst paths of the run before it (run
+record section 28): one-hot selects for the R4 context and the table
+access, offers only once `job_valid` is clear, gather ports that capture
+zero off their context, and a copy of the written-half select in each
+port. Rebuilt from synthesis on `0201c4a`, it routed clean (R12) at
+-104.2 ps setup (TNS -3.30 ns) and -5.9 ps hold on its extraction, the
+least total negative slack of any routed top so far; the R11 classes
+(forwarded address, table access word, mover `job_ready`) are gone, and
+the worst is now the window's line lookup ahead of the allocation. Its
+ECO round (E10) is described in the run record; the last full sign-off
+run of the top is E9's (SIGNOFF FAIL, 25 checks passed). The final
+revision's top reads -288.5 ps after its global-route repair (G29) and
+was not routed. What is closed and what is open is listed below.
 
 ## Targets and measured results
 
@@ -41,15 +42,17 @@ flows of `15a01de` (placement to routing) and `8bd615b` (E8's ECO round)
 with the RTL of `9bec94e`, signed off from a checkout of `a430e2b`, whose
 RTL is that of `9bec94e`, and P18 to E9 from the RTL of `85274e4` with the
 constraints of `8586ed8`, the tree stage of `6dd344b` and the ECO stage of
-`c594157`. The bench, coverage and mutant figures of the
+`c594157`; P20 to R12 and E10 from the RTL of `b73c3bb`, `275c2d8` and
+`0201c4a` with the flow of `5036a20` (run record section 28). The
+bench, coverage and mutant figures of the
 top come from E9's sign-off run. The last CI run from a clean clone passed
-16 of 16 steps at `c594157`; the later commits change only the records. Timing figures rest on the typical-only SRAM
+16 of 16 steps at `0201c4a`; the later commits change only the records. Timing figures rest on the typical-only SRAM
 views, so they are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, mover | 1.0 ns at SS, every mode and corner | base setup +9.6 ps, hold +6.8 ps; final +2.9 ps, +9.4 ps | R4, R6 sign-off slack |
-| Core clock, top | 1.0 ns at SS | E9 (the base top on the RTL of `85274e4`, after its ECO round): setup -67.8 ps at SS (144 endpoints, TNS -4.09 ns), hold -21.2 ps at FF (16 endpoints); its routed database R11 -111.4 ps and +4.1 ps on the ECO stage's extraction; E8 -78.4 ps and -8.2 ps | E9 sign-off slack; R11 ECO extraction; E8 sign-off slack |
+| Core clock, top | 1.0 ns at SS | R12 (the base top on the RTL of `0201c4a`, routed): setup -104.2 ps at SS (TNS -3.30 ns), hold -5.9 ps on the ECO stage's extraction (R11: -111.4 ps, TNS -5.24 ns); last signed-off reading E9 (RTL of `85274e4`, after its ECO round): setup -67.8 ps (144 endpoints, TNS -4.09 ns), hold -21.2 ps at FF (16 endpoints) | R12 ECO extraction; E9 sign-off slack |
 | Collapse of one 2 MiB frame, zero-wait memory | at most 8,300 cycles | 8,228 cycles | bench workload on E9 |
 | Host request latency | 5 cycles | 5 cycles, checked on every request | bench latency |
 | Host bubbles under migrating traffic | at most 1 in 32 cycles | at least 32 cycles apart in the copy and in the walk (walk: 47 in 1,500 cycles) | bench latency |
@@ -94,7 +97,15 @@ Closed:
   paths), and the commit decided from registers in the cycle after a
   round's last write response (`85274e4`, the final top's worst path at
   its tree stage); the bench, the final equivalence proof, the reset
-  check, the idle gate check and the release proof pass on each.
+  check, the idle gate check and the release proof pass on each. Three
+  more, each at the cause of the worst paths of the run before
+  (`b73c3bb`, `275c2d8`, `0201c4a`, run record section 28): one-hot
+  selects for the R4 context and the table access, a new job offer only
+  once `job_valid` is clear, gather ports that capture zero off their
+  context so that the redirect ORs their entries, and a copy of the
+  written-half select in each gather port. The bench (collapse 8,228
+  cycles), the final equivalence proof, the reset check and the idle
+  gate check pass on each.
 - The testbench: its runs pass on both revisions' RTL, with 99.5% line
   coverage; mutants pass their bars at both levels. A mover bench at the
   mover's ports checks `busy`; `make gate-idle-check` checks that every
@@ -102,7 +113,9 @@ Closed:
 - The mover partition in both revisions to SIGNOFF PASS (R4 base, R6
   final), recorded in `runs/signoff.csv`; both movers rebuilt from an
   empty build folder pass their full sign-off runs again with the same
-  figures, and again on the RTL of `85274e4` (29 and 30 checks).
+  figures, and again on the RTL of `85274e4` (29 and 30 checks). Routed
+  again with the routing stage of `5036a20`, both pass on the RTL of
+  `275c2d8` and of `0201c4a` (28 and 29 checks, the same slack).
 - The top's false path through each mover's reset pin to its gated
   handshake outputs (Specification 6.4), proved on both revisions by
   `scripts/release_proof.sh`, which fails on two bad inputs.
@@ -130,24 +143,33 @@ Closed:
   (C16: leaf changes in the top's own chains from 2,416 to 581).
 
 Open, each with its reason in `signoff/pending` where sign-off judges it:
-- Top timing closure. The base top on the RTL of `85274e4` placed at
-  -57.3 ps (P18), read -70.9 ps at its tree stage (C24) and -110.8 ps
-  (TNS -20.8 ns) after its global-route repair (G24), routed clean (R11:
-  -111.4 ps and +4.1 ps on its extraction), and ended its ECO round at
-  -67.8 ps setup and -21.2 ps hold (E9). Its worst classes are the
-  forwarded address selected by the 3-bit context (`r4_context` to
-  `host_fwd_addr`, weak gates driving 21 to 30 fF) and mover 3's
-  `job_ready` into the allocation; neither has an RTL change yet. The ECO
-  round moved setup by 44 ps, so the cause sits upstream. The ECO repair
-  still times the nets that it makes with no wire: three remedies were
-  tried on R9 and none was usable as it stands (run record section 26).
+- Top timing closure. The base top on the RTL of `0201c4a` placed at
+  -57.3 ps (P22, the movers' port budgets), read -3.2 ps at its tree
+  stage (C28) and -149.1 ps (TNS -6.81 ns) after its global-route repair
+  (G28), routed clean (R12: -104.2 ps, TNS -3.30 ns, and -5.9 ps hold on
+  its extraction), and ended its ECO round at -54.6 ps setup (TNS
+  -5.58 ns) and -2.6 ps hold at FF on its own extraction (E10). The worst
+  class is the window's line lookup a cycle ahead of the allocation
+  (`allocate_context` and `window_subpage` into `early_lines`: 31 slot
+  compares, a line decode and a 64-bit OR), then `skid_valid` into the
+  gather SRAM addresses and `copying` into the walk. The ECO round moved
+  setup by 50 ps, so the cause sits upstream. The tree stage's balance
+  target follows the latest mover pin (C24 520.5 ps, C28 583.4 ps), and
+  the SRAM clock pins are left out of the balance (on G27 one came 95 ps
+  before the register that launched into it). The ECO repair still times
+  the nets that it makes with no wire (run record sections 26 and 28).
 - Clocks: port skew 66.6 ps at SS and 51.8 ps at TT (limit 50) at mover
-  3's reset release stage, E9.
+  3's reset release stage, E9. The ECO stage now brings each release
+  group to the mean clock of the registers near the ports (`5036a20`;
+  E10: seven groups from 441.3-514.2 ps to 526.1-542.2 ps against a mean
+  of 527.0 ps on its extraction).
 - Electrical: 15 pins over the slew limit at SS (worst 0.389 ns, limit
   0.32) and 3 at TT and FF (the scan enable trunk, 0.354 ns), E9: a
   flop's own output with five loads over 39 um and a repair buffer on
   the scan enable trunk; why the ECO's design repair left them was not
-  traced.
+  traced. The routing stage's design repair now aims 20% short of the
+  limits at the top (`5036a20`): E10's design repair found 108 slew
+  violations on R12's extraction where E9's found 378 on R11's.
 - The project's own scripts on E9: scan shift through all 21 chains and
   the level targets pass; flat timing fails (setup -165.9 ps at SS on
   mover 3's `job_ready` into the in-flight table, 98 ps worse than
@@ -169,8 +191,12 @@ Open, each with its reason in `signoff/pending` where sign-off judges it:
   `6dd344b` it read -18.5 ps at its tree stage (C25), with five redirect
   clones 52 to 137 ps past the balance target, and -311.6 ps (TNS
   -87.7 ns) after its global-route repair (G25), worst the same class and
-  the gather ports' SRAM write data; it was not routed again. It has no
-  ECO round, GDS or sign-off run.
+  the gather ports' SRAM write data; it was not routed again. On the RTL
+  of `0201c4a` it placed at -59.7 ps (P23), read +17.7 ps and +1.1 ps at
+  its tree stage (C29) and -288.5 ps (TNS -45.6 ns) after its global-route
+  repair (G29), worst the same window lookup as the base through eight
+  wire repeaters; it was stopped before detailed routing. It has no ECO
+  round, GDS or sign-off run.
 - The formal proof found that the mover's `outstanding` counters have no
   reset, so a write response sent by the fabric after a reset could
   complete a job that was never issued. Item 6 of the design review makes
