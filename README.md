@@ -25,8 +25,11 @@ port. Rebuilt from synthesis on `0201c4a`, it routed clean (R12) at
 least total negative slack of any routed top so far; the R11 classes
 (forwarded address, table access word, mover `job_ready`) are gone, and
 the worst is now the window's line lookup ahead of the allocation. Its
-ECO round (E10) is described in the run record; the last full sign-off
-run of the top is E9's (SIGNOFF FAIL, 25 checks passed). The final
+ECO round E10 went through a full sign-off run: SIGNOFF OPEN with 26
+checks passed, every open item in `signoff/pending`: setup -54.6 ps (395
+endpoints, TNS -5.62 ns) and hold -2.6 ps (3 endpoints), one register
+clock pin at 85.7 ps of slew at TT, 10 pins over the slew limit at SS,
+and the record. Port skew now passes (E9: 66.6 ps). The final
 revision's top reads -288.5 ps after its global-route repair (G29) and
 was not routed. What is closed and what is open is listed below.
 
@@ -52,7 +55,7 @@ views, so they are estimates.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, mover | 1.0 ns at SS, every mode and corner | base setup +9.6 ps, hold +6.8 ps; final +2.9 ps, +9.4 ps | R4, R6 sign-off slack |
-| Core clock, top | 1.0 ns at SS | R12 (the base top on the RTL of `0201c4a`, routed): setup -104.2 ps at SS (TNS -3.30 ns), hold -5.9 ps on the ECO stage's extraction (R11: -111.4 ps, TNS -5.24 ns); last signed-off reading E9 (RTL of `85274e4`, after its ECO round): setup -67.8 ps (144 endpoints, TNS -4.09 ns), hold -21.2 ps at FF (16 endpoints) | R12 ECO extraction; E9 sign-off slack |
+| Core clock, top | 1.0 ns at SS | E10 (the base top on the RTL of `0201c4a`, after its ECO round): setup -54.6 ps at SS (395 endpoints, TNS -5.62 ns), hold -2.6 ps at FF (3 endpoints); its routed database R12 -104.2 ps (TNS -3.30 ns) and -5.9 ps on the ECO stage's extraction; E9 (RTL of `85274e4`) -67.8 ps and -21.2 ps | E10 sign-off slack; R12 ECO extraction; E9 sign-off slack |
 | Collapse of one 2 MiB frame, zero-wait memory | at most 8,300 cycles | 8,228 cycles | bench workload on E9 |
 | Host request latency | 5 cycles | 5 cycles, checked on every request | bench latency |
 | Host bubbles under migrating traffic | at most 1 in 32 cycles | at least 32 cycles apart in the copy and in the walk (walk: 47 in 1,500 cycles) | bench latency |
@@ -158,18 +161,18 @@ Open, each with its reason in `signoff/pending` where sign-off judges it:
   the SRAM clock pins are left out of the balance (on G27 one came 95 ps
   before the register that launched into it). The ECO repair still times
   the nets that it makes with no wire (run record sections 26 and 28).
-- Clocks: port skew 66.6 ps at SS and 51.8 ps at TT (limit 50) at mover
-  3's reset release stage, E9. The ECO stage now brings each release
-  group to the mean clock of the registers near the ports (`5036a20`;
-  E10: seven groups from 441.3-514.2 ps to 526.1-542.2 ps against a mean
-  of 527.0 ps on its extraction).
-- Electrical: 15 pins over the slew limit at SS (worst 0.389 ns, limit
-  0.32) and 3 at TT and FF (the scan enable trunk, 0.354 ns), E9: a
-  flop's own output with five loads over 39 um and a repair buffer on
-  the scan enable trunk; why the ECO's design repair left them was not
-  traced. The routing stage's design repair now aims 20% short of the
-  limits at the top (`5036a20`): E10's design repair found 108 slew
-  violations on R12's extraction where E9's found 378 on R11's.
+- Clocks: one register clock pin at 85.7 ps of slew at TT (limit 60,
+  `u_table_access.cleared_read`), E10, not traced. Port skew passes on
+  E10 (E9: 66.6 ps at SS at mover 3's reset release stage): the ECO
+  stage now brings each release group to the mean clock of the registers
+  near the ports (`5036a20`; seven groups from 441.3-514.2 ps to
+  526.1-542.2 ps against a mean of 527.0 ps on its extraction).
+- Electrical: 10 pins over the slew limit at SS (worst 0.477 ns, limit
+  0.32) and 5 at TT and FF (0.328 ns), E10 (E9: 15 and 3). The routing
+  stage's design repair now aims 20% short of the limits at the top
+  (`5036a20`), and E10's design repair found 108 slew violations on R12's
+  extraction where E9's found 378 on R11's; what leaves the last pins
+  over after the ECO's reroute was not traced.
 - The project's own scripts on E9: scan shift through all 21 chains and
   the level targets pass; flat timing fails (setup -165.9 ps at SS on
   mover 3's `job_ready` into the in-flight table, 98 ps worse than
