@@ -21,8 +21,8 @@ record section 28): one-hot selects for the R4 context and the table
 access, offers only once `job_valid` is clear, gather ports that capture
 zero off their context, and a copy of the written-half select in each
 port. Rebuilt from synthesis on `0201c4a`, it routed clean (R12) at
--104.2 ps setup (TNS -3.30 ns) and -5.9 ps hold on its extraction, the
-least total negative slack of any routed top so far; the R11 classes
+-104.2 ps setup (TNS -3.30 ns) and -5.9 ps hold on its extraction (R11:
+-111.4 ps, TNS -5.24 ns); the R11 classes
 (forwarded address, table access word, mover `job_ready`) are gone, and
 the worst is now the window's line lookup ahead of the allocation. Its
 ECO round E10 went through a full sign-off run: SIGNOFF OPEN with 26
