@@ -87,6 +87,16 @@ proc tree_branch {net} {
   return $net
 }
 
+# A clock gate's output drives one tree buffer. A register's leaf buffer
+# hung there as well loads the gate: in E10 two such buffers on the dispatch
+# gate's clone 5 took its output to 103 ps of slew at SS and its other 72
+# registers to 587 ps, 45 to 80 ps after every other group's mean (505 to
+# 543 ps), and those registers launched the worst classes of the round.
+proc gate_output {net} {
+  set driver [$net getFirstOutput]
+  return [expr {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]}]
+}
+
 proc net_driver_arrival {net} {
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} {
@@ -158,6 +168,9 @@ proc advance_launch {} {
     set chosen_arrival $arrival
     set best_error 1e30
     for {set net [tree_driver_net [$clock_pin getNet]]} {$net ne ""} {set net [tree_driver_net $net]} {
+      if {[gate_output $net]} {
+        break
+      }
       set net_arrival [net_driver_arrival $net]
       if {$net_arrival eq ""} {
         break
@@ -329,6 +342,77 @@ proc nearer_leaves {} {
             [$instance getName] $slew [ord::dbu_to_microns $own_distance] [$best getName] [ord::dbu_to_microns $best_distance]]
   }
   puts "eco: $moved flops moved to a nearer leaf"
+}
+
+# A clock gate clone that the tree stage left driving both a register beside
+# it and two macro clock buffers 50 um away gave that register 85.7 ps of
+# clock slew at TT in E10 (u_engine.u_table_access.cleared_read; at most 60).
+# The gate is an ICGx1, so its far loads go behind a buffer of their own
+# beside the gate, and the wire leaves the gate's output.
+set gate_buffer      BUFx8_ASAP7_75t_L
+set gate_near_um     10.0
+
+proc buffer_gate_outputs {} {
+  global block clock_pin_slew gate_buffer gate_near_um
+  set buffered 0
+  foreach instance [$block getInsts] {
+    # The mover gates' outputs are the trunks to the mover pins, which the
+    # steps above time on their own
+    if {![string match ICG* [[$instance getMaster] getName]] || [string match *mover_gate* [$instance getName]]} {
+      continue
+    }
+    set output [$instance findITerm GCLK]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set slew [get_property [get_pins "[$instance getName]/GCLK"] slew_max]
+    if {$slew eq "" || $slew <= $clock_pin_slew} {
+      continue
+    }
+    lassign [$instance getLocation] gate_x gate_y
+    set far {}
+    set far_terms {}
+    set all {}
+    set all_terms {}
+    foreach pin [$net getITerms] {
+      if {![$pin isInputSignal]} {
+        continue
+      }
+      set name "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+      lappend all $name
+      lappend all_terms $pin
+      lassign [[$pin getInst] getLocation] x y
+      if {[ord::dbu_to_microns [expr {abs($x - $gate_x) + abs($y - $gate_y)}]] > $gate_near_um} {
+        lappend far $name
+        lappend far_terms $pin
+      }
+    }
+    if {![llength $far]} {
+      set far $all
+      set far_terms $all_terms
+    }
+    regsub -all {[^A-Za-z0-9_]} [$instance getName] _ prefix
+    insert_buffer -load_pins [sta_pins_by_name $far] -buffer_cell $gate_buffer \
+      -location [list [ord::dbu_to_microns $gate_x] [expr {[ord::dbu_to_microns $gate_y] + 1.0}]] \
+      -buffer_name clkbuf_eco_gate_$prefix -net_name clknet_eco_gate_$prefix
+    # The resizer numbers the buffer's name, so its net is found from a load
+    set far_net [[lindex $far_terms 0] getNet]
+    $far_net setSigType CLOCK
+    $far_net setNonDefaultRule NULL
+    incr buffered
+    puts [format "eco: %s drives %.1f ps of clock slew: %d of its %d loads behind a buffer" \
+            [$instance getName] $slew [llength $far] [llength $all]]
+  }
+  puts "eco: $buffered clock gate outputs buffered"
+}
+
+proc sta_pins_by_name {names} {
+  set pins {}
+  foreach name $names {
+    lappend pins {*}[get_pins $name]
+  }
+  return $pins
 }
 
 # ------------------------------------------------------------------------------
@@ -661,6 +745,7 @@ proc before_repair {} {
   remove_spare_hold_buffers
   buffer_mover_outputs eco
   nearer_leaves
+  buffer_gate_outputs
   advance_launch
   retard_movers
   align_release_stages
