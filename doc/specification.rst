@@ -353,6 +353,19 @@ The window is used at three points:
 No entry waits for T_VIS in the normal case, which keeps the entry lifetime of
 section 3.6 short.
 
+The window looks up the dispatcher's next subpage ahead of its allocation, in
+two cycles: the compare of each slot with the subpage is registered as the
+write moves on to the next slot, and the line decode and its OR over the
+slots follow in the next cycle. The dispatcher therefore holds each chosen
+subpage for two cycles before it can allocate it, so it allocates at most once
+in four cycles, well above the one in 16 that full rate needs (section 3.6).
+That the candidate's context and subpage, and the window's copy of the
+subpage, hold through both cycles before every allocation is proved on each
+revision by ``scripts/release_proof.sh``, for every input sequence of the
+dispatcher; an allocation a cycle early fails the proof. The bench passes
+with that fault, since its writes rarely reach a subpage in the two cycles
+before its allocation.
+
 3.6 Dispatcher and throughput
 --------------------------------------------------------------------------------
 

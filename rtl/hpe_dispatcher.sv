@@ -159,11 +159,14 @@ module hpe_dispatcher
   // ---------------------------------------------------------------------------
 
   // The next subpage is chosen ahead and held until it is allocated, so that
-  // the allocation starts from registers and the window has a cycle to look
-  // up its slots for it. Its walk pointer steps only on the allocation. A
-  // candidate whose context stops is dropped, and a resume walks again from
-  // subpage 0.
+  // the allocation starts from registers and the window has two cycles to
+  // look up its slots for it (a compare per slot, then the line decode and
+  // its OR): the allocation comes at the earliest in the third cycle of a
+  // candidate, with candidate_ready. Its walk pointer steps only on the
+  // allocation. A candidate whose context stops is dropped, and a resume
+  // walks again from subpage 0.
   logic                candidate_valid;
+  logic                candidate_seen;
   logic                candidate_ready;
   logic                candidate_load;
   logic                candidate_keep;
@@ -180,10 +183,12 @@ module hpe_dispatcher
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       candidate_valid <= 1'b0;
+      candidate_seen  <= 1'b0;
       candidate_ready <= 1'b0;
     end else begin
       candidate_valid <= candidate_load | candidate_keep;
-      candidate_ready <= candidate_keep;
+      candidate_seen  <= candidate_keep;
+      candidate_ready <= candidate_keep & candidate_seen;
     end
   end
 
@@ -201,7 +206,7 @@ module hpe_dispatcher
 
   // The frame number is taken in the cycle after the load, by the registered
   // select, which keeps the round-robin choice off the 28-bit mux across the
-  // gather tables. It is ready with candidate_ready, before any allocation.
+  // gather tables. It is ready before any allocation.
   // The chosen context's pointer and gather word hold through the load
   // cycle, since a context is never chosen in its own restart cycle (it was
   // not copying the cycle before) and it steps only on its allocation.
@@ -218,7 +223,7 @@ module hpe_dispatcher
   end
 
   always_ff @(posedge clk) begin
-    if (candidate_valid && !candidate_ready) begin
+    if (candidate_valid && !candidate_seen) begin
       candidate_pfn <= selected_pfn;
     end
   end

@@ -81,11 +81,22 @@ module hpe_window
   // Allocation lookup
   // ---------------------------------------------------------------------------
 
-  // The dispatcher holds its candidate for at least a cycle before it
-  // allocates, so the slots are looked up a cycle ahead. Each write found
-  // then is one slot older at the allocation, and the write in R5 then is
-  // either still in R5 or in the forwarded-write register.
+  // The dispatcher holds its candidate for at least two cycles before it
+  // allocates, so the slots are looked up a cycle ahead, from slot matches
+  // taken a cycle before that. Each write found then is one slot older at
+  // the allocation, and the write in R5 then is either still in R5 or in the
+  // forwarded-write register.
+  //
+  // A slot's match is registered as the write moves into the next slot: the
+  // compares of the candidate against every slot and the line decode with
+  // its 64-bit OR took one cycle together, and missed setup by up to 288 ps
+  // at the slow corner at global route of the final revision (run G29) and
+  // by 54.6 ps after the ECO round of the base (run E10). The registered
+  // match is right in the cycle after the candidate's first, which holds
+  // because the candidate is held through both cycles.
   logic [SLOTS-1:0] slot_match;
+  logic [SLOTS-2:0] slot_compare;
+  logic [SLOTS-1:0] slot_matched;
   logic             forwarded_match;
   logic             r4_match;
   logic             r5_match;
@@ -105,9 +116,26 @@ module hpe_window
   // Slots and R5, a cycle ahead. The oldest slot is gone by then. The slots
   // take the dispatcher's copy of the subpage, which equals lookup_subpage.
   always_comb begin
+    for (int s = 0; s < SLOTS - 1; s++) begin
+      slot_compare[s] = slot_hit[s] && (slot_context[s] == lookup_context) && (slot_subpage[s] == ahead_subpage);
+    end
+  end
+
+  // The match of slot s is the compare of the write that was in slot s - 1,
+  // or in the forwarded-write register for slot 0, a cycle before
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_matched <= '0;
+    end else begin
+      slot_matched <= {slot_compare[SLOTS-2:0], forwarded_match};
+    end
+  end
+
+  assign slot_match = slot_matched;
+
+  always_comb begin
     ahead_lines = '0;
     for (int s = 0; s < SLOTS; s++) begin
-      slot_match[s] = slot_hit[s] && (slot_context[s] == lookup_context) && (slot_subpage[s] == ahead_subpage);
       if (slot_match[s] && (s < SLOTS - 1)) begin
         ahead_lines[slot_line[s]] = 1'b1;
       end

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # ==============================================================================
-# release_proof.sh  Formal proofs behind the mover reset false path
+# release_proof.sh  Formal proofs behind the mover reset false path and the
+#                   window's two-cycle lookup
 # ==============================================================================
 
 set -uo pipefail
@@ -81,7 +82,7 @@ failures=0
 # Each bad case must end in FAIL. A pass or an error means the proof cannot
 # be trusted to catch the fault.
 if [[ $selftest == yes ]]; then
-  for job in mover_release reset_sync; do
+  for job in mover_release reset_sync window_lookup; do
     copy=$build/bad-$job
     if ! revision_copy "$copy" "tests/cases/${job}_bad.patch"; then
       echo "FAIL selftest $job: tests/cases/${job}_bad.patch does not apply"
@@ -129,6 +130,8 @@ for revision in base final; do
     run_task mover_release "$task" "$revision" "$folder"
     [[ $outcome == PASS ]] || failures=$((failures + 1))
     run_task reset_sync "$task" "$revision" "$folder"
+    [[ $outcome == PASS ]] || failures=$((failures + 1))
+    run_task window_lookup "$task" "$revision" "$folder"
     [[ $outcome == PASS ]] || failures=$((failures + 1))
   done
 done

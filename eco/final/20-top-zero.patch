@@ -166,7 +166,7 @@ diff -ru a/rtl/hpe_dispatcher.sv b/rtl/hpe_dispatcher.sv
  
      // Words are fetched while a fresh start waits, subpages taken after it.
      // A gather word is asked for together with its tracker word, not after
-@@ -172,6 +182,7 @@
+@@ -175,6 +185,7 @@
    logic [2:0]          candidate_context;
    logic [8:0]          candidate_subpage;
    logic [27:0]         candidate_pfn;
@@ -174,7 +174,7 @@ diff -ru a/rtl/hpe_dispatcher.sv b/rtl/hpe_dispatcher.sv
  
    assign candidate_copying = |(candidate_select & copying);
    assign candidate_load    = !candidate_valid & found;
-@@ -196,6 +207,7 @@
+@@ -201,6 +212,7 @@
        candidate_select  <= CONTEXTS'(1) << chosen;
        candidate_context <= chosen;
        candidate_subpage <= walk_subpage[chosen];
@@ -182,7 +182,7 @@ diff -ru a/rtl/hpe_dispatcher.sv b/rtl/hpe_dispatcher.sv
      end
    end
  
-@@ -257,6 +269,25 @@
+@@ -262,6 +274,25 @@
      end
    end
  
@@ -208,7 +208,7 @@ diff -ru a/rtl/hpe_dispatcher.sv b/rtl/hpe_dispatcher.sv
    // A skip, and whether a context offers its subpage, are decided a cycle
    // ahead, because the pointer, the gather word and the tracker copy of a
    // context lie apart. Each still holds a cycle later, since only a step or
-@@ -388,13 +419,16 @@
+@@ -393,13 +424,16 @@
      end
    end
  

@@ -121,7 +121,11 @@ Closed:
   `275c2d8` and of `0201c4a` (28 and 29 checks, the same slack).
 - The top's false path through each mover's reset pin to its gated
   handshake outputs (Specification 6.4), proved on both revisions by
-  `scripts/release_proof.sh`, which fails on two bad inputs.
+  `scripts/release_proof.sh`, which fails on two bad inputs. The same
+  script proves that the dispatcher holds its candidate through the two
+  cycles of the window's lookup before every allocation (Specification
+  3.5), and fails on an allocation a cycle early; the bench passes with
+  that fault (a listed weakness of the bench).
 - The project's own scripts (flat timing, skew, level targets, scan shift,
   idle power, the reset check on both revisions, the idle gate check), each
   with a bad input that it fails on. All pass on both movers.
@@ -231,7 +235,7 @@ placement with its stage checks, the floorplan check, and `signoff run
 | `make views LEVEL=hpe_mover NUM_THREADS=6` | the mover to GDS and timing views; `make final LEVEL=hpe NUM_THREADS=8` for the top |
 | `make own LEVEL=...` | the project's own sign-off scripts; `make own-selftests` feeds them bad inputs |
 | `make reset-check REV=...`, `make gate-idle-check REV=...` | the four-state reset check and the idle clock gate check of the top |
-| `scripts/release_proof.sh [FOLDER]` | SymbiYosys proofs that no clock edge reaches a mover's handshake outputs through its reset pin, on both revisions (`--selftest` for the bad inputs) |
+| `scripts/release_proof.sh [FOLDER]` | SymbiYosys proofs that no clock edge reaches a mover's handshake outputs through its reset pin, and that the dispatcher's candidate holds through the window's two-cycle lookup, on both revisions (`--selftest` for the bad inputs) |
 | `openroad -no_init -python -exit scripts/cut_report.py DATABASE` | nets across the gather row, by the unit that drives them (a report) |
 | `make signoff` | every level of both revisions from a clean checkout to GDS, signed off, with the own scripts; hours |
 | `make handoff REV=base` | the hand-off views of both levels of a revision into `build/handoff-REV` |
