@@ -354,8 +354,8 @@ module hpe_dispatcher
   logic [27:0]             destination_page;
   logic [MOVERS-1:0][15:0] recopy_masks;
   logic [MOVERS-1:0]       recopy_quarters;
-  logic [27:0]             source_q;
-  logic [27:0]             destination_q;
+  logic [MOVERS-1:0][27:0] source_q;
+  logic [MOVERS-1:0][27:0] destination_q;
 
   always_comb begin
     offer_context = recopy_take ? recopy_context : candidate_context;
@@ -401,17 +401,29 @@ module hpe_dispatcher
       job_entry <= free_entry;
       job_mask  <= '1;
     end
-    if (recopy_take || allocate) begin
-      source_q      <= source_page;
-      destination_q <= destination_page;
+  end
+
+  // Each mover takes its source and destination pages from a copy of its
+  // own beside its job port. One flop drove all four movers' pins across
+  // 380 um of the die, and its net stayed at 0.379 ns of slew at the slow
+  // corner after the ECO round of run E11 (job_src[21], limit 0.32). Each
+  // copy is a block of its own marked keep: synthesis merges equal flops of
+  // one block, and of blocks without the mark.
+  for (genvar m = 0; m < MOVERS; m++) begin : g_pages
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (recopy_take || allocate) begin
+        source_q[m]      <= source_page;
+        destination_q[m] <= destination_page;
+      end
     end
   end
 
   // Mover m takes lines 16m to 16m+15, so its quarter is address bits 11:10
   always_comb begin
     for (int m = 0; m < MOVERS; m++) begin
-      job_src[m] = {source_q, 2'(m)};
-      job_dst[m] = {destination_q, 2'(m)};
+      job_src[m] = {source_q[m], 2'(m)};
+      job_dst[m] = {destination_q[m], 2'(m)};
     end
   end
 

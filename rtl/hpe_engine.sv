@@ -76,7 +76,7 @@ module hpe_engine
   logic                      fence_pending;
 
   // Redirect pipeline
-  logic                      advance;
+  logic [CONTEXTS+1:0]       advance;
   logic                      r1_write;
   logic [27:0]               r1_page;
   logic                      r1_hold;
@@ -327,7 +327,7 @@ module hpe_engine
     hpe_gather_port u_gather_port (
       .clk              (redirect_clk),
       .rst_n            (rst_n),
-      .advance          (advance),
+      .advance          (advance[k]),
       .redirect_read    (r2_select[k]),
       .redirect_word    (r2_word),
       .redirect_hold    (r3_select[k]),
@@ -354,7 +354,7 @@ module hpe_engine
   hpe_tracker_port u_tracker_port (
     .clk               (redirect_clk),
     .rst_n             (rst_n),
-    .advance           (advance),
+    .advance           (advance[CONTEXTS]),
     .redirect_read     (r2_hit),
     .redirect_word     ({r2_context, r2_word[7:4]}),
     .redirect_hold     (r3_hit),
@@ -422,7 +422,7 @@ module hpe_engine
   hpe_inflight u_inflight (
     .clk                 (redirect_clk),
     .rst_n               (rst_n),
-    .advance             (advance),
+    .advance             (advance[CONTEXTS+1]),
     .r1_write            (r1_write),
     .r1_page             (r1_page),
     .r1_hold             (r1_hold),

@@ -35,8 +35,9 @@ module hpe_redirect
   output logic [27:0]               r1_page,
   input  logic                      r1_hold,
 
-  // Table reads
-  output logic                      advance,
+  // Table reads. Copy k of advance is for gather port k, copy CONTEXTS for
+  // the tracker port and copy CONTEXTS + 1 for the in-flight table.
+  output logic [CONTEXTS+1:0]       advance,
   output logic                      r2_hit,
   output logic [2:0]                r2_context,
   output logic [7:0]                r2_word,
@@ -96,10 +97,20 @@ module hpe_redirect
   logic        head_valid;
   logic        pop;
 
+  // Copies of advance and of the R5 state (R4 to R5 below)
+  logic                skid_next;
+  logic                advance_control;
+  logic                advance_r2;
+  logic                advance_r3;
+  logic                skid_select;
+  logic [CONTEXTS+1:0] advance_ports;
+  logic                r5_valid_fields;
+  logic                r5_free_fields;
+
   assign host_req_ready  = ready & rst_n;
   assign accept          = host_req_valid & host_req_ready;
   assign head_valid      = (count != 2'd0);
-  assign pop             = head_valid & advance & !r1_hold;
+  assign pop             = head_valid & advance_control & !r1_hold;
   assign count_after_pop = count - 2'(pop);
 
   always_ff @(posedge clk) begin
@@ -221,7 +232,66 @@ module hpe_redirect
   // R1 to R4 and the table ports move on registered state only. The skid
   // register takes the request leaving R4 when host_fwd_ready was low, so
   // host_fwd_ready reaches no further than R5 and the skid.
-  assign advance = !skid_valid;
+  //
+  // advance is !skid_valid. From the one skid_valid flop it drove the
+  // enables of R2 to R4, the table ports, the gather SRAM addresses, the
+  // in-flight table and R5's input select, and missed setup by up to
+  // 69.5 ps at the slow corner after the ECO round of run E11 (into r4_line,
+  // host_fwd_addr and the gather SRAM addresses). Each group of its loads
+  // now has a copy of its own, loaded with skid_valid, and R5's fields a
+  // copy of r5_valid for their enable (declared with the queue's signals).
+  // Each copy is a block of its own marked keep: synthesis merges equal
+  // flops of one block, and of blocks without the mark.
+  (* keep *)
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      advance_control <= 1'b1;
+    end else begin
+      advance_control <= !skid_next;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      advance_r2 <= 1'b1;
+    end else begin
+      advance_r2 <= !skid_next;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      advance_r3 <= 1'b1;
+    end else begin
+      advance_r3 <= !skid_next;
+    end
+  end
+
+  // The skid select's copy follows skid_valid from its own copies, so that
+  // it is built apart from skid_valid
+  (* keep *)
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      skid_select <= 1'b0;
+    end else begin
+      skid_select <= !r5_free_fields & (skid_select | r4_valid);
+    end
+  end
+
+  for (genvar k = 0; k < CONTEXTS + 2; k++) begin : g_advance
+    (* keep *)
+    always_ff @(posedge gated_clk) begin
+      if (!rst_n) begin
+        advance_ports[k] <= 1'b1;
+      end else begin
+        advance_ports[k] <= !skid_next;
+      end
+    end
+  end
+
+  assign advance = advance_ports;
 
   // Each gather port reads its own bit of the hit context, decoded here
   logic [CONTEXTS-1:0] r2_select_q;
@@ -240,7 +310,7 @@ module hpe_redirect
       r4_fence    <= 1'b0;
       r2_select_q <= '0;
       r3_select_q <= '0;
-    end else if (advance) begin
+    end else if (advance_control) begin
       r2_valid    <= head_valid & !r1_hold;
       r3_valid    <= r2_valid;
       r4_valid    <= r3_valid;
@@ -257,13 +327,17 @@ module hpe_redirect
   end
 
   always_ff @(posedge gated_clk) begin
-    if (advance) begin
+    if (advance_r2) begin
       r2_address   <= queue_address[0];
       r2_opcode    <= queue_opcode[0];
       r2_tag       <= queue_tag[0];
       r2_hit_flag  <= hit;
       r2_context_q <= hit_context;
+    end
+  end
 
+  always_ff @(posedge gated_clk) begin
+    if (advance_r3) begin
       r3_address   <= r2_address;
       r3_opcode    <= r2_opcode;
       r3_tag       <= r2_tag;
@@ -288,7 +362,21 @@ module hpe_redirect
 
   logic r5_free;
 
-  assign r5_free = !r5_valid | host_fwd_ready;
+  assign r5_free        = !r5_valid | host_fwd_ready;
+  assign r5_free_fields = !r5_valid_fields | host_fwd_ready;
+  assign skid_next      = !r5_free & (skid_valid | r4_valid);
+
+  // The copy of r5_valid is loaded by its own enable and from the skid
+  // select's copy, so that it is built apart from r5_valid (the same logic
+  // under keep was still merged with it)
+  (* keep *)
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      r5_valid_fields <= 1'b0;
+    end else if (r5_free_fields) begin
+      r5_valid_fields <= skid_select | r4_valid;
+    end
+  end
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
@@ -304,7 +392,7 @@ module hpe_redirect
         r5_fence_q <= r5_fence_now;
       end
 
-      skid_valid <= !r5_free & (skid_valid | r4_valid);
+      skid_valid <= skid_next;
       if (skid_valid) begin
         skid_fence <= skid_fence_now;
       end else begin
@@ -314,7 +402,7 @@ module hpe_redirect
   end
 
   always_ff @(posedge gated_clk) begin
-    if (!skid_valid) begin
+    if (!skid_select) begin
       skid_address   <= steered_address;
       skid_opcode    <= r4_opcode;
       skid_tag       <= r4_tag;
@@ -322,8 +410,8 @@ module hpe_redirect
       skid_context_q <= r4_context_q;
       skid_subpage_q <= r4_address[20:12];
     end
-    if (r5_free) begin
-      if (skid_valid) begin
+    if (r5_free_fields) begin
+      if (skid_select) begin
         r5_address   <= skid_address;
         r5_opcode    <= skid_opcode;
         r5_tag       <= skid_tag;

@@ -223,8 +223,8 @@ diff -ru a/rtl/hpe_dispatcher.sv b/rtl/hpe_dispatcher.sv
        job_mask  <= '1;
 +      job_zero  <= zero_job;
      end
-     if (recopy_take || allocate) begin
-       source_q      <= source_page;
+   end
+ 
 diff -ru a/rtl/hpe_engine.sv b/rtl/hpe_engine.sv
 --- a/rtl/hpe_engine.sv
 +++ b/rtl/hpe_engine.sv
@@ -335,7 +335,7 @@ diff -ru a/rtl/hpe_engine.sv b/rtl/hpe_engine.sv
 @@ -423,6 +446,8 @@
      .clk                 (redirect_clk),
      .rst_n               (rst_n),
-     .advance             (advance),
+     .advance             (advance[CONTEXTS+1]),
 +    .zero_enable         (zero_enable),
 +    .cfg_split           (cfg_split),
      .r1_write            (r1_write),
@@ -549,7 +549,7 @@ diff -ru a/rtl/hpe_redirect.sv b/rtl/hpe_redirect.sv
    input  logic                      fence_set,
    input  logic                      bubble_request,
  
-@@ -42,10 +44,12 @@
+@@ -43,10 +45,12 @@
    output logic [7:0]                r2_word,
    output logic [CONTEXTS-1:0]       r2_select,
    output logic                      r3_hit,
@@ -562,7 +562,7 @@ diff -ru a/rtl/hpe_redirect.sv b/rtl/hpe_redirect.sv
    input  logic [1:0]                tracker_code,
  
    // In-flight table
-@@ -58,6 +62,12 @@
+@@ -59,6 +63,12 @@
    input  logic                      r4_committed,
    input  logic [1:0]                r4_committed_code,
  
@@ -575,7 +575,7 @@ diff -ru a/rtl/hpe_redirect.sv b/rtl/hpe_redirect.sv
    // Writes past R4
    output logic                      r5_write_hit,
    output logic [2:0]                r5_context,
-@@ -373,11 +383,16 @@
+@@ -461,11 +471,16 @@
    // R4 select
    // ---------------------------------------------------------------------------
  
@@ -592,7 +592,7 @@ diff -ru a/rtl/hpe_redirect.sv b/rtl/hpe_redirect.sv
    logic        tracker_new;
    logic        committed_new;
    logic        steer_new;
-@@ -408,9 +423,10 @@
+@@ -496,9 +511,10 @@
  
    always_comb begin
      entry      = selected_entry;
@@ -604,7 +604,7 @@ diff -ru a/rtl/hpe_redirect.sv b/rtl/hpe_redirect.sv
        old_page = frame_page;
        new_page = entry[27:0];
      end else begin
-@@ -421,8 +437,9 @@
+@@ -509,8 +525,9 @@
      // In flight first, then a kept commit, then the tracker word. The
      // in-flight results come from across the top, so they select last.
      steer         = r4_hit_flag & entry[28];
@@ -616,7 +616,7 @@ diff -ru a/rtl/hpe_redirect.sv b/rtl/hpe_redirect.sv
      steer_new     = steer & !r4_in_flight & (r4_committed ? committed_new : tracker_new);
  
      if (steer_new) begin
-@@ -435,6 +452,36 @@
+@@ -523,6 +540,36 @@
    end
  
    // ---------------------------------------------------------------------------
@@ -644,7 +644,7 @@ diff -ru a/rtl/hpe_redirect.sv b/rtl/hpe_redirect.sv
 +    new_mark     = zero_steer & steer & r4_write & !r4_in_flight & (held_code == CODE_ZERO);
 +  end
 +
-+  assign mark_valid = advance & r4_valid & (written_mark | new_mark);
++  assign mark_valid = advance_control & r4_valid & (written_mark | new_mark);
 +  assign mark_word  = {r4_context_q, r4_address[20:17]};
 +  assign mark_field = r4_address[16:12];
 +  assign mark_code  = split ? CODE_NEW : CODE_WRITTEN;
@@ -653,7 +653,7 @@ diff -ru a/rtl/hpe_redirect.sv b/rtl/hpe_redirect.sv
    // Outputs
    // ---------------------------------------------------------------------------
  
-@@ -449,6 +496,7 @@
+@@ -537,6 +584,7 @@
    assign r2_select  = r2_select_q;
  
    assign r3_hit     = r3_valid & r3_hit_flag;
