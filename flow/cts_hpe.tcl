@@ -377,8 +377,18 @@ proc buffer_trunk {gate} {
     $output setSigType CLOCK
     [$buffer findITerm A] connect $driven
     [$buffer findITerm Y] connect $output
-    set x [expr {$gate_x + ($target_x - $gate_x) * $stage / ($stages + 1)}]
-    set y [expr {$gate_y + ($target_y - $gate_y) * $stage / ($stages + 1)}]
+    # The first repeater stands beside the gate, whose ICGx1 then drives no
+    # trunk wire: with the first of them a sixth of the way to a mover, about
+    # 35 um off, the mover gates' outputs read 136 to 141 ps of slew on G28's
+    # global route and 66 to 76 ps on E10's extraction, and the latest mover
+    # pin, which sets the tree's balance target, came 75 ps later on the
+    # estimate than on the extraction (400 against 327 ps)
+    set fraction [expr {($stage - 1.0) / $stages}]
+    set x [expr {$gate_x + int(($target_x - $gate_x) * $fraction)}]
+    set y [expr {$gate_y + int(($target_y - $gate_y) * $fraction)}]
+    if {$stage == 1} {
+      set y [expr {$gate_y - [ord::microns_to_dbu 1.0]}]
+    }
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     set driven $output
