@@ -346,10 +346,12 @@ module hpe_dispatcher
   // Job offer
   // ---------------------------------------------------------------------------
 
-  logic [2:0]              offer_context;
-  logic [8:0]              offer_subpage;
-  logic [27:0]             offer_pfn;
-  logic [27:0]             frame_page;
+  logic [27:0]             recopy_frame_page;
+  logic [27:0]             recopy_source_page;
+  logic [27:0]             recopy_destination_page;
+  logic [27:0]             new_frame_page;
+  logic [27:0]             new_source_page;
+  logic [27:0]             new_destination_page;
   logic [27:0]             source_page;
   logic [27:0]             destination_page;
   logic [MOVERS-1:0][15:0] recopy_masks;
@@ -357,19 +359,34 @@ module hpe_dispatcher
   logic [MOVERS-1:0][27:0] source_q;
   logic [MOVERS-1:0][27:0] destination_q;
 
+  // The pages of a recopy round and of a new subpage are formed apart and
+  // chosen by recopy_take at the job registers. recopy_take comes late in
+  // its cycle (a write in R4 marks its entry, which holds the round back),
+  // and ahead of the frame base lookup and the split select it missed setup
+  // by 105.4 ps at the slow corner into job_src and job_dst after the final
+  // top's global-route repair (run G31).
   always_comb begin
-    offer_context = recopy_take ? recopy_context : candidate_context;
-    offer_subpage = recopy_take ? recopy_subpage : allocate_subpage;
-    offer_pfn     = recopy_take ? recopy_pfn : allocate_pfn;
-    frame_page    = {cfg_frame_base[offer_context], offer_subpage};
+    recopy_frame_page = {cfg_frame_base[recopy_context], recopy_subpage};
+    new_frame_page    = {cfg_frame_base[candidate_context], allocate_subpage};
 
-    if (cfg_split[offer_context]) begin
-      source_page      = frame_page;
-      destination_page = offer_pfn;
+    if (cfg_split[recopy_context]) begin
+      recopy_source_page      = recopy_frame_page;
+      recopy_destination_page = recopy_pfn;
     end else begin
-      source_page      = offer_pfn;
-      destination_page = frame_page;
+      recopy_source_page      = recopy_pfn;
+      recopy_destination_page = recopy_frame_page;
     end
+
+    if (cfg_split[candidate_context]) begin
+      new_source_page      = new_frame_page;
+      new_destination_page = allocate_pfn;
+    end else begin
+      new_source_page      = allocate_pfn;
+      new_destination_page = new_frame_page;
+    end
+
+    source_page      = recopy_take ? recopy_source_page : new_source_page;
+    destination_page = recopy_take ? recopy_destination_page : new_destination_page;
 
     for (int m = 0; m < MOVERS; m++) begin
       recopy_masks[m]    = recopy_lines[16 * m +: 16];

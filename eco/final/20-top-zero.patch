@@ -208,7 +208,7 @@ diff -ru a/rtl/hpe_dispatcher.sv b/rtl/hpe_dispatcher.sv
    // A skip, and whether a context offers its subpage, are decided a cycle
    // ahead, because the pointer, the gather word and the tracker copy of a
    // context lie apart. Each still holds a cycle later, since only a step or
-@@ -393,13 +424,16 @@
+@@ -410,13 +441,16 @@
      end
    end
  
