@@ -347,14 +347,20 @@ proc nearer_leaves {} {
 # A clock gate clone that the tree stage left driving both a register beside
 # it and two macro clock buffers 50 um away gave that register 85.7 ps of
 # clock slew at TT in E10 (u_engine.u_table_access.cleared_read; at most 60).
-# The gate is an ICGx1, so its far loads go behind a buffer of their own
-# beside the gate, and the wire leaves the gate's output.
+# The gate is an ICGx1, so a gate output over the slew limit drives only a
+# buffer beside it, and the buffer drives the gate's loads. With only the
+# far loads moved (E11), the register's clock came 74 ps earlier than
+# before (412.9 ps at SS, the earliest of the hierarchy, and the skew across
+# both levels read 136.4 ps), since the tree had balanced it against the
+# slow output. Each register on the gate therefore keeps its arrival: delay
+# buffers go in front of it until it is back within half a step.
 set gate_buffer      BUFx8_ASAP7_75t_L
-set gate_near_um     10.0
+set gate_max_delays  6
 
 proc buffer_gate_outputs {} {
-  global block clock_pin_slew gate_buffer gate_near_um
+  global block clock_pin_slew gate_buffer gate_max_delays release_buffer release_step
   set buffered 0
+  set delays 0
   foreach instance [$block getInsts] {
     # The mover gates' outputs are the trunks to the mover pins, which the
     # steps above time on their own
@@ -370,41 +376,59 @@ proc buffer_gate_outputs {} {
     if {$slew eq "" || $slew <= $clock_pin_slew} {
       continue
     }
-    lassign [$instance getLocation] gate_x gate_y
-    set far {}
-    set far_terms {}
-    set all {}
-    set all_terms {}
+    set names {}
+    set terms {}
+    set registers {}
     foreach pin [$net getITerms] {
       if {![$pin isInputSignal]} {
         continue
       }
-      set name "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
-      lappend all $name
-      lappend all_terms $pin
-      lassign [[$pin getInst] getLocation] x y
-      if {[ord::dbu_to_microns [expr {abs($x - $gate_x) + abs($y - $gate_y)}]] > $gate_near_um} {
-        lappend far $name
-        lappend far_terms $pin
+      lappend names "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+      lappend terms $pin
+      set master [[$pin getInst] getMaster]
+      if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+        lappend registers [list [$pin getInst] [clock_arrival [$pin getInst]]]
       }
     }
-    if {![llength $far]} {
-      set far $all
-      set far_terms $all_terms
-    }
+    lassign [$instance getLocation] gate_x gate_y
     regsub -all {[^A-Za-z0-9_]} [$instance getName] _ prefix
-    insert_buffer -load_pins [sta_pins_by_name $far] -buffer_cell $gate_buffer \
+    insert_buffer -load_pins [sta_pins_by_name $names] -buffer_cell $gate_buffer \
       -location [list [ord::dbu_to_microns $gate_x] [expr {[ord::dbu_to_microns $gate_y] + 1.0}]] \
       -buffer_name clkbuf_eco_gate_$prefix -net_name clknet_eco_gate_$prefix
     # The resizer numbers the buffer's name, so its net is found from a load
-    set far_net [[lindex $far_terms 0] getNet]
-    $far_net setSigType CLOCK
-    $far_net setNonDefaultRule NULL
+    set buffered_net [[lindex $terms 0] getNet]
+    $buffered_net setSigType CLOCK
+    $buffered_net setNonDefaultRule NULL
     incr buffered
-    puts [format "eco: %s drives %.1f ps of clock slew: %d of its %d loads behind a buffer" \
-            [$instance getName] $slew [llength $far] [llength $all]]
+    puts [format "eco: %s drives %.1f ps of clock slew: its %d loads behind a buffer" \
+            [$instance getName] $slew [llength $names]]
+
+    foreach entry $registers {
+      lassign $entry register before
+      if {$before eq ""} {
+        continue
+      }
+      set clock_pin [$register findITerm CLK]
+      set now [clock_arrival $register]
+      set added 0
+      while {$now ne "" && $now < $before - $release_step / 2 && $added < $gate_max_delays} {
+        regsub -all {[^A-Za-z0-9_]} [$register getName] _ name
+        lassign [$register getLocation] x y
+        insert_buffer -load_pins [get_pins "[$register getName]/CLK"] -buffer_cell $release_buffer \
+          -location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] + 1.0 + $added}]] \
+          -buffer_name clkbuf_eco_hold_${name}_$added -net_name clknet_eco_hold_${name}_$added
+        set delayed [$clock_pin getNet]
+        $delayed setSigType CLOCK
+        $delayed setNonDefaultRule NULL
+        incr added
+        incr delays
+        set now [clock_arrival $register]
+      }
+      puts [format "eco: %s clock %.1f ps before, %.1f ps after with %d delay buffers" \
+              [$register getName] $before $now $added]
+    }
   }
-  puts "eco: $buffered clock gate outputs buffered"
+  puts "eco: $buffered clock gate outputs buffered, $delays delay buffers to keep their registers' clocks"
 }
 
 proc sta_pins_by_name {names} {
