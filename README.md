@@ -14,24 +14,22 @@ adds zero-subpage handling as a patch in `eco/final/`.
 ![Top level after its global-route repair (run G28): the port buffer strip along the south edge under the four movers, the gather tables and the tracker along the north edge of the band, placed cells in grey, most of them in the band's west half; no metal drawn](runs/hpe-base-placed.png)
 
 **The design is not signed off.** Both revisions of the mover partition
-are signed off, and again on the RTL of `0201c4a` (28 and 29 checks, the
-same slack as R4 and R6). The base top took three RTL changes in this
-round, each at the cause of the worst paths of the run before it (run
-record section 28): one-hot selects for the R4 context and the table
-access, offers only once `job_valid` is clear, gather ports that capture
-zero off their context, and a copy of the written-half select in each
-port. Rebuilt from synthesis on `0201c4a`, it routed clean (R12) at
--104.2 ps setup (TNS -3.30 ns) and -5.9 ps hold on its extraction (R11:
--111.4 ps, TNS -5.24 ns); the R11 classes
-(forwarded address, table access word, mover `job_ready`) are gone, and
-the worst is now the window's line lookup ahead of the allocation. Its
-ECO round E10 went through a full sign-off run: SIGNOFF OPEN with 26
-checks passed, every open item in `signoff/pending`: setup -54.6 ps (395
-endpoints, TNS -5.62 ns) and hold -2.6 ps (3 endpoints), one register
-clock pin at 85.7 ps of slew at TT, 10 pins over the slew limit at SS,
-and the record. Port skew now passes (E9: 66.6 ps). The final
-revision's top reads -288.5 ps after its global-route repair (G29) and
-was not routed. What is closed and what is open is listed below.
+are signed off on the RTL of `0201c4a` (28 and 29 checks). The base top's
+latest sign-off run is E11, the ECO round of `c7e6e2a` on the routed
+database of `0201c4a` (R12): SIGNOFF FAIL with 24 checks passed. Its clock
+check now passes (the last clock pin over the slew limit sat on a clock
+gate that drove two SRAM clock buffers 50 um away, and E10's worst classes
+had been launched by a gate clone that the ECO round itself had loaded);
+hold passes (+3.4 ps at FF); setup is open at -69.5 ps (75 endpoints, TNS
+-1.30 ns), worst `skid_valid`, the one flop behind the redirect's `advance`,
+and 10 pins are over the slew limit at SS. Three RTL changes followed, each
+at the cause of a run's worst paths (run record section 30): the window's
+lookup in two cycles (`d153c7b`), copies of `advance` and R5's state for
+each group of loads and each mover's job pages from a copy of its own
+(`ab66056`), and the job pages of a recopy and of a new subpage chosen at
+the job registers (`906ec5f`). The final revision's top on `d153c7b` reads
+-105.4 ps after its global-route repair (G31; G29 on `0201c4a`: -288.5 ps)
+and was not routed. What is closed and what is open is listed below.
 
 ## Targets and measured results
 
@@ -46,7 +44,9 @@ with the RTL of `9bec94e`, signed off from a checkout of `a430e2b`, whose
 RTL is that of `9bec94e`, and P18 to E9 from the RTL of `85274e4` with the
 constraints of `8586ed8`, the tree stage of `6dd344b` and the ECO stage of
 `c594157`; P20 to R12 and E10 from the RTL of `b73c3bb`, `275c2d8` and
-`0201c4a` with the flow of `5036a20` (run record section 28). The
+`0201c4a` with the flow of `5036a20` (run record section 28), and E11
+from R12 with the ECO stage of `c7e6e2a`, signed off from a checkout of
+that commit (run record section 30). The
 bench, coverage and mutant figures of the
 top come from E9's sign-off run. The last CI run from a clean clone passed
 16 of 16 steps at `0201c4a`; the later commits change only the records. Timing figures rest on the typical-only SRAM
@@ -55,7 +55,7 @@ views, so they are estimates.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, mover | 1.0 ns at SS, every mode and corner | base setup +9.6 ps, hold +6.8 ps; final +2.9 ps, +9.4 ps | R4, R6 sign-off slack |
-| Core clock, top | 1.0 ns at SS | E10 (the base top on the RTL of `0201c4a`, after its ECO round): setup -54.6 ps at SS (395 endpoints, TNS -5.62 ns), hold -2.6 ps at FF (3 endpoints); its routed database R12 -104.2 ps (TNS -3.30 ns) and -5.9 ps on the ECO stage's extraction; E9 (RTL of `85274e4`) -67.8 ps and -21.2 ps | E10 sign-off slack; R12 ECO extraction; E9 sign-off slack |
+| Core clock, top | 1.0 ns at SS | E11 (the base top on the RTL of `0201c4a` after the ECO round of `c7e6e2a`): setup -69.5 ps at SS (75 endpoints, TNS -1.30 ns), hold +3.4 ps at FF through the movers' Liberty views, -8.4 ps at FF flat; E10 -54.6 ps and -2.6 ps | E11 sign-off slack, `scripts/flat_sta.py` on E11; E10 sign-off slack |
 | Collapse of one 2 MiB frame, zero-wait memory | at most 8,300 cycles | 8,228 cycles | bench workload on E9 |
 | Host request latency | 5 cycles | 5 cycles, checked on every request | bench latency |
 | Host bubbles under migrating traffic | at most 1 in 32 cycles | at least 32 cycles apart in the copy and in the walk (walk: 47 in 1,500 cycles) | bench latency |
@@ -66,8 +66,8 @@ views, so they are estimates.
 | Channels between movers | at most 12 um | 10.8 um | P8 floorplan |
 | Outline, top / mover | at most 78,000 / 7,600 um2, about 3.5:1 | 499.0 x 155.2 um, 77,464 um2, 3.21:1 / 116.2 x 65.1 um, 7,561.7 um2 | P8 floorplan, R4 |
 | Port buffers | one at each port that switches | 4,556 AXI4 port buffers in the strip, one under each pin (floorplan check); every other port buffered by the tree stage, sign-off's port_buffers passes | P8, E9 |
-| Core clock skew across the hierarchy | at most 100 ps | across both levels 138.1 ps at SS, 112.0 ps at TT, 99.5 ps at FF on E9 (E8: 121.8, 101.7 and 93.9 ps); the top's own registers 104.4 ps at SS and port skew 66.6 ps (limit 50) by sign-off on E9 (E8: 92.7 and 38.8 ps) | `scripts/flat_sta.py` on E9 and E8; sign-off clocks on E9 and E8 |
-| Idle standard-cell power | at most 15% of copy power | mover 0.09% (7.85 mW copying); top 7.52% (3.41 mW idle, 45.36 mW copying) on E9 (E3: 5.15%) | `scripts/idle_power.py` on R4, E9, E3 |
+| Core clock skew across the hierarchy | at most 100 ps | across both levels 136.4 ps at SS, 102.4 ps at TT, 85.8 ps at FF on E11 (E9: 138.1, 112.0 and 99.5 ps), the earliest register `cleared_read` 74 ps ahead of its tree balance; sign-off's clocks check (clock pin slew, the top's registers, port skew) passes on E11 | `scripts/flat_sta.py` on E11 and E9; sign-off clocks on E11 |
+| Idle standard-cell power | at most 15% of copy power | mover 0.09% (7.85 mW copying); top 8.79% (4.06 mW idle, 46.15 mW copying) on E11 (E9: 7.52%) | `scripts/idle_power.py` on R4, E11, E9 |
 | Idle clock gates | closed after their closing delays | pass on both revisions' RTL | `make gate-idle-check` |
 | Static IR drop | 1.0% mover, 2.0% top | both levels pass sign-off's ir | R4, E9 |
 | Coverage | 90% of lines and branches | 99.5% lines, 98.8% branches | sign-off coverage on E9 |
@@ -108,7 +108,16 @@ Closed:
   context so that the redirect ORs their entries, and a copy of the
   written-half select in each gather port. The bench (collapse 8,228
   cycles), the final equivalence proof, the reset check and the idle
-  gate check pass on each.
+  gate check pass on each. Three more (`d153c7b`, `ab66056`, `906ec5f`,
+  run record section 30): the window's lookup in two cycles, copies of
+  the redirect's `advance` and R5's state for each group of loads, each
+  mover's job pages from a copy of its own, and the job pages of a recopy
+  and of a new subpage chosen at the job registers; the bench (collapse
+  8,228 cycles), the final equivalence proof, the reset check, the idle
+  gate check and the release proof pass on each. The movers' RTL did not
+  change, and they were not signed off again on these commits.
+- Sign-off's clocks check on the base top (E11): every clock pin within
+  the slew limit at every corner, port skew within 50 ps; hold passes.
 - The testbench: its runs pass on both revisions' RTL, with 99.5% line
   coverage; mutants pass their bars at both levels. A mover bench at the
   mover's ports checks `busy`; `make gate-idle-check` checks that every
@@ -150,41 +159,32 @@ Closed:
   (C16: leaf changes in the top's own chains from 2,416 to 581).
 
 Open, each with its reason in `signoff/pending` where sign-off judges it:
-- Top timing closure. The base top on the RTL of `0201c4a` placed at
-  -57.3 ps (P22, the movers' port budgets), read -3.2 ps at its tree
-  stage (C28) and -149.1 ps (TNS -6.81 ns) after its global-route repair
-  (G28), routed clean (R12: -104.2 ps, TNS -3.30 ns, and -5.9 ps hold on
-  its extraction), and ended its ECO round at -54.6 ps setup (TNS
-  -5.58 ns) and -2.6 ps hold at FF on its own extraction (E10). The worst
-  class is the window's line lookup a cycle ahead of the allocation
-  (`allocate_context` and `window_subpage` into `early_lines`: 31 slot
-  compares, a line decode and a 64-bit OR), then `skid_valid` into the
-  gather SRAM addresses and `copying` into the walk. The ECO round moved
-  setup by 50 ps, so the cause sits upstream. The tree stage's balance
-  target follows the latest mover pin (C24 520.5 ps, C28 583.4 ps), and
-  the SRAM clock pins are left out of the balance (on G27 one came 95 ps
-  before the register that launched into it). The ECO repair still times
-  the nets that it makes with no wire (run record sections 26 and 28).
-- Clocks: one register clock pin at 85.7 ps of slew at TT (limit 60,
-  `u_table_access.cleared_read`), E10, not traced. Port skew passes on
-  E10 (E9: 66.6 ps at SS at mover 3's reset release stage): the ECO
-  stage now brings each release group to the mean clock of the registers
-  near the ports (`5036a20`; seven groups from 441.3-514.2 ps to
-  526.1-542.2 ps against a mean of 527.0 ps on its extraction).
-- Electrical: 10 pins over the slew limit at SS (worst 0.477 ns, limit
-  0.32) and 5 at TT and FF (0.328 ns), E10 (E9: 15 and 3). The routing
-  stage's design repair now aims 20% short of the limits at the top
-  (`5036a20`), and E10's design repair found 108 slew violations on R12's
-  extraction where E9's found 378 on R11's; what leaves the last pins
-  over after the ECO's reroute was not traced.
-- The project's own scripts on E9: scan shift through all 21 chains and
-  the level targets pass; flat timing fails (setup -165.9 ps at SS on
-  mover 3's `job_ready` into the in-flight table, 98 ps worse than
-  through the mover's Liberty view; hold -23.3 ps at FF, -16.3 ps at TT,
-  -6.1 ps at SS and -2.5 ps in the shift mode at FF), and so does the
-  skew across both levels at SS and TT (138.1 ps and 112.0 ps, at most
-  100; FF 99.5 ps). Idle power passes on E9 (7.52% of copy power, at
-  most 15%).
+- Top timing closure. E11 (R12 of the RTL of `0201c4a` with the ECO
+  round of `c7e6e2a`) reads -69.5 ps setup at SS (75 endpoints, TNS
+  -1.30 ns) and +3.4 ps hold at FF on its own extraction and in its
+  sign-off run; worst `skid_valid`, the one flop behind `advance`, into
+  R2 to R4, `host_fwd_addr` and the gather SRAM addresses, then
+  `host_fwd_ready` into `host_fwd_addr` (-30.1 ps) and `ctx_state` into
+  the tracker SRAM's read address (-34.6 ps). The RTL of `ab66056` gives
+  `advance` a copy for each group of its loads; the base top on it is in
+  run record section 30.
+- Electrical: 10 pins over the slew limit at SS on E11 (worst 0.379 ns
+  on `job_src[21]`, one flop driving all four movers' pins across 380 um,
+  which `ab66056` gives a copy for each mover) and 5 at TT and FF
+  (0.325 ns): nets of 33 to 52 fF of wire with one driver, which the ECO
+  round's design repair on the extraction left as they were; their
+  wires read several times the global route's estimate, which was not
+  measured net by net.
+- The project's own scripts on E11: level targets, scan shift through
+  all 21 chains and idle power (8.79% of copy power) pass, and so do the
+  reset check, the idle gate check and the release proof; flat timing
+  fails (setup -69.46 ps at SS; hold -8.38 ps at FF flat, +3.4 ps through
+  the movers' Liberty views), and so does the skew across both levels at
+  SS and TT (136.4 and 102.4 ps, at most 100; FF 85.8 ps). The earliest
+  register, `cleared_read`, came 74 ps ahead of its tree balance once the
+  ECO round moved its gate's far loads behind a buffer; the ECO stage of
+  `9d900d5` puts all of that gate's loads behind the buffer and holds the
+  register's clock, and has not been run on a routed top.
 - Placement of the top's units by data flow was not tried: the cut under
   the gather row is 1,192 to 1,258 nets at every density, 60% of it from
   the gather ports and the engine's own registers, which serve tables on
@@ -202,8 +202,13 @@ Open, each with its reason in `signoff/pending` where sign-off judges it:
   of `0201c4a` it placed at -59.7 ps (P23), read +17.7 ps and +1.1 ps at
   its tree stage (C29) and -288.5 ps (TNS -45.6 ns) after its global-route
   repair (G29), worst the same window lookup as the base through eight
-  wire repeaters; it was stopped before detailed routing. It has no ECO
-  round, GDS or sign-off run.
+  wire repeaters; it was stopped before detailed routing. On the RTL of
+  `d153c7b` (the window's two-cycle lookup) it placed at -59.7 ps (P25),
+  read -3.5 ps and +16.0 ps at its tree stage (C31) and -105.4 ps (TNS
+  -24.6 ns) after its global-route repair (G31), worst `r4_valid` through
+  the marks and the recopy choice into the job pages, which `906ec5f`
+  takes off the frame base lookup. It has no ECO round, GDS or sign-off
+  run.
 - The formal proof found that the mover's `outstanding` counters have no
   reset, so a write response sent by the fabric after a reset could
   complete a job that was never issued. Item 6 of the design review makes
