@@ -11,7 +11,7 @@ four copies of a hardened AXI4 mover partition `hpe_mover`, and 41 SRAM
 macros. It is delivered in a base and a final RTL revision; the final one
 adds zero-subpage handling as a patch in `eco/final/`.
 
-![Top level after its global-route repair (run G28): the port buffer strip along the south edge under the four movers, the gather tables and the tracker along the north edge of the band, placed cells in grey, most of them in the band's west half; no metal drawn](runs/hpe-base-placed.png)
+![Top level after its global-route repair (run G32, the RTL of ab66056): the port buffer strip along the south edge under the four movers, the gather tables and the tracker along the north edge of the band, placed cells in grey, most of them in the band's western two thirds; no metal drawn](runs/hpe-base-placed.png)
 
 **The design is not signed off.** Both revisions of the mover partition
 are signed off on the RTL of `0201c4a` (28 and 29 checks). The base top's
@@ -29,7 +29,8 @@ each group of loads and each mover's job pages from a copy of its own
 (`ab66056`), and the job pages of a recopy and of a new subpage chosen at
 the job registers (`906ec5f`). The final revision's top on `d153c7b` reads
 -105.4 ps after its global-route repair (G31; G29 on `0201c4a`: -288.5 ps)
-and was not routed. What is closed and what is open is listed below.
+and -74.6 ps on `906ec5f` (G33), and was not routed. What is closed and
+what is open is listed below.
 
 ## Targets and measured results
 
@@ -48,8 +49,7 @@ constraints of `8586ed8`, the tree stage of `6dd344b` and the ECO stage of
 from R12 with the ECO stage of `c7e6e2a`, signed off from a checkout of
 that commit (run record section 30). The
 bench, coverage and mutant figures of the
-top come from E9's sign-off run. The last CI run from a clean clone passed
-16 of 16 steps at `0201c4a`; the later commits change only the records. Timing figures rest on the typical-only SRAM
+top come from E9's sign-off run. The last CI run from a clean clone passed 16 of 16 steps at `436f692` (the RTL of `906ec5f`); the later commits change only the records. Timing figures rest on the typical-only SRAM
 views, so they are estimates.
 
 | Target | Limit | Measured | Run |
@@ -207,8 +207,10 @@ Open, each with its reason in `signoff/pending` where sign-off judges it:
   read -3.5 ps and +16.0 ps at its tree stage (C31) and -105.4 ps (TNS
   -24.6 ns) after its global-route repair (G31), worst `r4_valid` through
   the marks and the recopy choice into the job pages, which `906ec5f`
-  takes off the frame base lookup. It has no ECO round, GDS or sign-off
-  run.
+  takes off the frame base lookup: on `906ec5f` it reads -74.6 ps (TNS
+  -12.0 ns) after its global-route repair (G33), worst the same start
+  point through the marks and the recopy choice into `job_dst` and
+  `job_valid`. It has no ECO round, GDS or sign-off run.
 - The formal proof found that the mover's `outstanding` counters have no
   reset, so a write response sent by the fabric after a reset could
   complete a job that was never issued. Item 6 of the design review makes
