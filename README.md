@@ -27,7 +27,11 @@ at the cause of a run's worst paths (run record section 30): the window's
 lookup in two cycles (`d153c7b`), copies of `advance` and R5's state for
 each group of loads and each mover's job pages from a copy of its own
 (`ab66056`), and the job pages of a recopy and of a new subpage chosen at
-the job registers (`906ec5f`). The final revision's top on `d153c7b` reads
+the job registers (`906ec5f`). The base top on `ab66056` with the tree
+and ECO stages of `c529f14` and `9d900d5` routed clean (R14) and ends its
+ECO round E12 at -48.3 ps setup (TNS -2.35 ns) and +7.5 ps hold on its own
+extraction, every failing class but one from `r4_valid` into the job
+registers, the class that `906ec5f` shortens. The final revision's top on `d153c7b` reads
 -105.4 ps after its global-route repair (G31; G29 on `0201c4a`: -288.5 ps)
 and -74.6 ps on `906ec5f` (G33), and was not routed. What is closed and
 what is open is listed below.
@@ -47,7 +51,8 @@ constraints of `8586ed8`, the tree stage of `6dd344b` and the ECO stage of
 `c594157`; P20 to R12 and E10 from the RTL of `b73c3bb`, `275c2d8` and
 `0201c4a` with the flow of `5036a20` (run record section 28), and E11
 from R12 with the ECO stage of `c7e6e2a`, signed off from a checkout of
-that commit (run record section 30). The
+that commit, and P24 to E12 from the commits named in run record section
+30 (E12 from a checkout of `c529f14` with the ECO stage of `9d900d5`). The
 bench, coverage and mutant figures of the
 top come from E9's sign-off run. The last CI run from a clean clone passed 16 of 16 steps at `436f692` (the RTL of `906ec5f`); the later commits change only the records. Timing figures rest on the typical-only SRAM
 views, so they are estimates.
@@ -55,7 +60,7 @@ views, so they are estimates.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, mover | 1.0 ns at SS, every mode and corner | base setup +9.6 ps, hold +6.8 ps; final +2.9 ps, +9.4 ps | R4, R6 sign-off slack |
-| Core clock, top | 1.0 ns at SS | E11 (the base top on the RTL of `0201c4a` after the ECO round of `c7e6e2a`): setup -69.5 ps at SS (75 endpoints, TNS -1.30 ns), hold +3.4 ps at FF through the movers' Liberty views, -8.4 ps at FF flat; E10 -54.6 ps and -2.6 ps | E11 sign-off slack, `scripts/flat_sta.py` on E11; E10 sign-off slack |
+| Core clock, top | 1.0 ns at SS | E12 (RTL of `ab66056`, flow of `c529f14` and `9d900d5`): -48.3 ps setup (TNS -2.35 ns), +7.5 ps hold on its own extraction, not yet judged by sign-off; E11 (the base top on the RTL of `0201c4a` after the ECO round of `c7e6e2a`): setup -69.5 ps at SS (75 endpoints, TNS -1.30 ns), hold +3.4 ps at FF through the movers' Liberty views, -8.4 ps at FF flat; E10 -54.6 ps and -2.6 ps | E12 ECO extraction; E11 sign-off slack, `scripts/flat_sta.py` on E11; E10 sign-off slack |
 | Collapse of one 2 MiB frame, zero-wait memory | at most 8,300 cycles | 8,228 cycles | bench workload on E9 |
 | Host request latency | 5 cycles | 5 cycles, checked on every request | bench latency |
 | Host bubbles under migrating traffic | at most 1 in 32 cycles | at least 32 cycles apart in the copy and in the walk (walk: 47 in 1,500 cycles) | bench latency |
@@ -166,8 +171,14 @@ Open, each with its reason in `signoff/pending` where sign-off judges it:
   R2 to R4, `host_fwd_addr` and the gather SRAM addresses, then
   `host_fwd_ready` into `host_fwd_addr` (-30.1 ps) and `ctx_state` into
   the tracker SRAM's read address (-34.6 ps). The RTL of `ab66056` gives
-  `advance` a copy for each group of its loads; the base top on it is in
-  run record section 30.
+  `advance` a copy for each group of its loads: on it the base top routed
+  clean (R14, -59.3 ps on its extraction) and its ECO round E12 reads
+  -48.3 ps setup (TNS -2.35 ns) and +7.5 ps hold, every failing class but
+  one from `r4_valid` through the in-flight table's marks and the recopy
+  choice into `job_dst`, `job_src` and `job_valid` (run record section
+  30). A write in R4 that marks an entry holds back its recopy round in
+  the same cycle, and that decision selects every job register; it has
+  no RTL change yet beyond `906ec5f`.
 - Electrical: 10 pins over the slew limit at SS on E11 (worst 0.379 ns
   on `job_src[21]`, one flop driving all four movers' pins across 380 um,
   which `ab66056` gives a copy for each mover) and 5 at TT and FF
