@@ -179,13 +179,9 @@ Open, each with its reason in `signoff/pending` where sign-off judges it:
   30). A write in R4 that marks an entry holds back its recopy round in
   the same cycle, and that decision selects every job register; it has
   no RTL change yet beyond `906ec5f`.
-- Electrical: 10 pins over the slew limit at SS on E11 (worst 0.379 ns
-  on `job_src[21]`, one flop driving all four movers' pins across 380 um,
-  which `ab66056` gives a copy for each mover) and 5 at TT and FF
-  (0.325 ns): nets of 33 to 52 fF of wire with one driver, which the ECO
-  round's design repair on the extraction left as they were; their
-  wires read several times the global route's estimate, which was not
-  measured net by net.
+- Electrical: passes on E12 at every corner and mode (E11: 10 pins over
+  the slew limit at SS, worst on `job_src[21]`, which `ab66056` gives a
+  copy for each mover).
 - The project's own scripts on E11: level targets, scan shift through
   all 21 chains and idle power (8.79% of copy power) pass, and so do the
   reset check, the idle gate check and the release proof; flat timing
