@@ -123,6 +123,11 @@ Closed:
   change, and they were not signed off again on these commits.
 - Sign-off's clocks check on the base top (E11): every clock pin within
   the slew limit at every corner, port skew within 50 ps; hold passes.
+- Sign-off's electrical check on the base top (E12, RTL of `ab66056`):
+  no pin over the slew or capacitance limit at any corner or mode (E11: 10
+  pins over at SS, worst on `job_src[21]`, which `ab66056` gives a copy
+  for each mover). E12's clocks check had not finished when this was
+  written.
 - The testbench: its runs pass on both revisions' RTL, with 99.5% line
   coverage; mutants pass their bars at both levels. A mover bench at the
   mover's ports checks `busy`; `make gate-idle-check` checks that every
@@ -179,9 +184,6 @@ Open, each with its reason in `signoff/pending` where sign-off judges it:
   30). A write in R4 that marks an entry holds back its recopy round in
   the same cycle, and that decision selects every job register; it has
   no RTL change yet beyond `906ec5f`.
-- Electrical: passes on E12 at every corner and mode (E11: 10 pins over
-  the slew limit at SS, worst on `job_src[21]`, which `ab66056` gives a
-  copy for each mover).
 - The project's own scripts on E11: level targets, scan shift through
   all 21 chains and idle power (8.79% of copy power) pass, and so do the
   reset check, the idle gate check and the release proof; flat timing
