@@ -126,8 +126,10 @@ Closed:
 - Sign-off's electrical check on the base top (E12, RTL of `ab66056`):
   no pin over the slew or capacitance limit at any corner or mode (E11: 10
   pins over at SS, worst on `job_src[21]`, which `ab66056` gives a copy
-  for each mover). E12's clocks check had not finished when this was
-  written.
+  for each mover). E12's clocks check passes too (16 of 16). E12's
+  sign-off run: SIGNOFF FAIL, 25 checks passed; slack open, levels failed
+  (the movers' sign-off runs predate the top's RTL changes), electrical
+  failed only on its stale pending row, since removed.
 - The testbench: its runs pass on both revisions' RTL, with 99.5% line
   coverage; mutants pass their bars at both levels. A mover bench at the
   mover's ports checks `busy`; `make gate-idle-check` checks that every
