@@ -120,7 +120,8 @@ Closed:
   and of a new subpage chosen at the job registers; the bench (collapse
   8,228 cycles), the final equivalence proof, the reset check, the idle
   gate check and the release proof pass on each. The movers' RTL did not
-  change, and they were not signed off again on these commits.
+  change; both movers pass sign-off again on the RTL of `906ec5f` (28 and
+  29 checks, the same figures).
 - Sign-off's clocks check on the base top (E11): every clock pin within
   the slew limit at every corner, port skew within 50 ps; hold passes.
 - Sign-off's electrical check on the base top (E12, RTL of `ab66056`):
@@ -200,6 +201,9 @@ Open, each with its reason in `signoff/pending` where sign-off judges it:
   the gather row is 1,192 to 1,258 nets at every density, 60% of it from
   the gather ports and the engine's own registers, which serve tables on
   both sides (`scripts/cut_report.py`).
+- The base top on `906ec5f`: its routing stage stopped in the
+  incremental global route after the repair with GRT-0229 (an edge usage
+  of 65,535 at one gcell), not traced (run record section 31).
 - Final revision of the top: its bench, equivalence proofs and reset check
   pass on the RTL of `85274e4`; it placed at -59.7 ps (P17), read +5.9 ps
   and -4.6 ps at its tree stage (C22), and -228.3 ps (TNS -14.0 ns) and
