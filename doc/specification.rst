@@ -344,8 +344,9 @@ The window is used at three points:
 
 - At allocation, every line of the subpage that is in the window or in R4 or
   R5 starts dirty.
-- A recopy round starts only once none of its snapshot's lines is in the
-  window or in R4 or R5.
+- A recopy round is offered only once no write of its subpage is in the
+  window, R4, R5 or the skid register, and starts a cycle later. A write that
+  reaches R4 in that cycle marks the next round.
 - A fresh start allocates its first subpage only once every write that was
   past the context match at the START has left ``host_fwd`` and T_VIS cycles
   have passed (Interface 5.1). Such writes were forwarded without a context.

@@ -215,7 +215,7 @@ module hpe_inflight
         commit_request = 1'b1;
         commit_entry   = 3'(e);
       end
-      if (recopy_chosen[e] && !mark[e]) begin
+      if (recopy_chosen[e]) begin
         recopy_valid = 1'b1;
         recopy_entry = 3'(e);
       end
@@ -242,10 +242,9 @@ module hpe_inflight
   // Recopy decision
   // ---------------------------------------------------------------------------
 
-  // A recopy is offered one cycle after its checks, and only if no write
-  // has reached R4 in that cycle. Every write past R4 was already seen by
-  // the checks, so a round still starts with no write of its subpage in R4,
-  // R5, the skid register or the window.
+  // A recopy is offered one cycle after its checks, so every write past R4
+  // was seen by them. A write that marks the entry in R4 in the cycle its
+  // round starts goes into the new dirty vector, and so into the next round.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       recopy_chosen <= '0;
@@ -299,7 +298,7 @@ module hpe_inflight
         // Rounds and dirty lines
         if (recopy_start[e]) begin
           pending[e]    <= dirty_quarters[e];
-          dirty[e]      <= '0;
+          dirty[e]      <= mark[e] ? mark_lines : '0;
           wait_count[e] <= 8'd0;
           if (round[e] <= 3'(RECOPY_LIMIT)) begin
             round[e] <= round[e] + 3'd1;
