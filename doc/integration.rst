@@ -160,10 +160,10 @@ host on the old page (Huge-Page Engine Interface Specification, 3.2 and 4.3).
 The engine does not wait for forwarded host writes to reach memory. The chip
 must guarantee that a host write forwarded on ``host_fwd`` is visible to any
 mover read issued T_VIS = 32 ``core_clk`` cycles or more after the cycle in
-which the write left ``host_fwd``. This covers the transaction layer, the
-fabric switch and the memory controller together. A path slower than 32
-cycles can lose a host write in the copy, and needs the engine rebuilt with a
-larger T_VIS.
+which the write left ``host_fwd``. A read is issued in the first cycle in
+which its ARVALID is 1. This covers the transaction layer, the fabric switch
+and the memory controller together. A path slower than 32 cycles can lose a
+host write in the copy, and needs the engine rebuilt with a larger T_VIS.
 
 5.3 Throughput
 --------------------------------------------------------------------------------

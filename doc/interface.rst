@@ -408,13 +408,15 @@ therefore holds the last T_VIS forwarded writes, and:
 
 - a newly allocated entry starts with every line dirty that is among those
   writes or in R3, R4 or R5, so a second round copies those lines again;
-- a recopy round starts only once none of its lines is among those writes or
-  in R4 or R5.
+- a recopy round starts only once no write of its subpage is among those
+  writes or in R5, and a write that reaches R4 as it starts marks the next
+  round.
 
-After ``RECOPY_LIMIT`` recopy rounds, or once a scheduled recopy has waited
-``RECOPY_WAIT`` cycles, host writes that hit the subpage are held in R1 until
-it commits. Host reads are never held. This bounds both the copy and the
-stall.
+Once the ``RECOPY_LIMIT``-th recopy round starts, or once a scheduled recopy
+has waited ``RECOPY_WAIT`` cycles, host writes that hit the subpage are held
+in R1 until it commits. Writes already past R1 still mark it, so a subpage
+takes at most ``RECOPY_LIMIT`` + 1 recopy rounds. Host reads are never held.
+This bounds both the copy and the stall.
 
 After an entry commits, it is kept for the few cycles in which requests that
 read the tracker before the commit are still in R3 and R4. Such a request is
@@ -483,17 +485,17 @@ makes it a recopy.
 --------------------------------------------------------------------------------
 
 The final revision adds zero-subpage handling, controlled by CTRL.ZERO_EN. With
-ZERO_EN at 0 the final revision behaves exactly as the base revision.
+ZERO_EN held at 0 the final revision behaves exactly as the base revision.
 
 In a collapse context, a subpage whose gather entry has ZERO set is copied in
 round 1 by writing zero to its 64 lines without reading the old page, provided
 its tracker code is OLD and none of its lines starts dirty. ZERO states that
 the old page is all zero at the START: host writes accepted before the START
 are not seen by the engine, so the driver must not set ZERO on a page that
-such a write can reach. Recopy rounds
-always read. A host write that hits such a subpage before it commits writes
-code 3 (WRITTEN) to the tracker from R4. WRITTEN steers like OLD and reads back
-as 3. The dispatcher reads the code just before it issues the subpage, and a
+such a write can reach. Recopy rounds always read. A host write that hits such
+a subpage before it commits writes code 3 (WRITTEN) to the tracker from R4. A
+subpage coded ERROR keeps ERROR. WRITTEN steers like OLD and reads back as 3.
+The dispatcher reads the code just before it issues the subpage, and a
 WRITTEN subpage is copied with reads.
 
 In a split context, a subpage commits ZERO when every line that every round of
@@ -501,12 +503,16 @@ it read was zero. A host write that is steered to a ZERO subpage, including
 one steered by a committed entry that is still kept for R4, changes the code
 to NEW from R4, because the subpage is no longer all zero.
 
-Marks from R4 are only made while ZERO_EN is 1, so the driver must set
-ZERO_EN before the fresh START of a context that uses ZERO. A mark that
-reaches a tracker word before the fresh start's clear has reached it writes
-the whole word, and the clear then skips that word. A stream of marking
-writes that keeps the write port from the clear and the commits for 32
-cycles gets one host bubble, as for the read ports (5.7).
+A collapse context takes the value of ZERO_EN at its fresh START and keeps it
+for its whole migration. A resume START and later writes to CTRL do not
+change it. The WRITTEN mark and the zero copy of a ZERO subpage are both made
+only when that value is 1. The NEW mark of a split ZERO subpage is made
+whatever ZERO_EN is. The driver must therefore set ZERO_EN before the fresh
+START of a collapse context that uses ZERO. A mark that reaches a tracker word
+before the fresh start's clear has reached it writes the whole word, and the
+clear then skips that word. A stream of marking writes that keeps the write
+port from the clear and the commits for 32 cycles gets one host bubble, as for
+the read ports (5.7).
 
 6. Outcomes where requests meet
 ================================================================================
@@ -537,6 +543,11 @@ commits of two entries in one cycle    both are written, one after the other;
 core reset during a copy               every context IDLE; AXI4 and host
                                        transfers dropped on both sides
 fabric reset during an access          access dropped; core state kept
+W1C of IRQ_STATUS bit k and context k  the bit stays set if the event comes in
+reaching DONE or STOPPED               or after the cycle in which the write
+                                       acts in the core domain, and is cleared
+                                       if it came before; the port does not
+                                       show that order
 =====================================  =========================================
 
 7. Mover partition ports

@@ -149,8 +149,12 @@ No   Decision
      tracker does. Offsets 0x14 to 0x1C of a context block answer with ERROR.
 11   When two non-IDLE contexts have the same host base, the lowest-numbered
      context steers the request.
-12   A split subpage commits ZERO only if ZERO_EN is 1 at the commit. A host
-     write to a ZERO subpage changes it to NEW whatever ZERO_EN is then.
+12   A collapse context takes the value of ZERO_EN at its fresh START and
+     keeps it for its whole migration, through resume STARTs and later writes
+     to CTRL. The WRITTEN mark and the zero copy of a ZERO subpage are both
+     made only when that value is 1. A split subpage commits ZERO only if
+     ZERO_EN is 1 at the commit. A host write to a ZERO subpage changes it to
+     NEW whatever ZERO_EN is then.
 ===  =========================================================================
 
 4. Sizes and run times

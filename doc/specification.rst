@@ -614,12 +614,12 @@ Mover ports             Outside    Inside     Arithmetic
 ======================  =========  =========  ======================================
 job, done and ``busy``  600 ps     370 ps     60% of the period outside, 1,000 -
                                               600 - 30 = 370 ps inside
-``axi_*``               530 ps     440 ps     the top's 500 ps plus 30 ps from the
+``axi_*``               525 ps     445 ps     the top's 500 ps plus 25 ps from the
                                               mover pin to the top pin straight
-                                              below it, 1,000 - 530 - 30 = 440 ps
-``core_rst_n``          250 ps     720 ps     release register beside the mover,
-                                              1,000 - 250 - 30 = 720 ps for the
-                                              reset tree
+                                              below it, 1,000 - 525 - 30 = 445 ps
+``core_rst_n``          200 ps     770 ps     release register beside the mover
+                                              (below), 1,000 - 200 - 30 = 770 ps
+                                              for the reset tree
 ======================  =========  =========  ======================================
 
 The 600 ps outside the mover for the job and done ports covers the top flop's
@@ -631,15 +631,20 @@ the port register.
 The movers stand on a strip of twelve rows above the south core edge, and
 each top pin lies straight below its mover pin. Every AXI4 port has a
 buffer of its own in the strip, straight under the pin (section 7.3). The
-30 ps covers that buffer and a straight wire of a few micrometres (estimate).
+25 ps covers that buffer and a straight wire of a few micrometres (estimate).
 
-The mover's valid and ready outputs are gated by ``core_rst_n``, which makes a
-path from the reset release through the mover to the top's AXI4 pins. At the
-mover this path has 1,000 - 30 - 250 - 530 = 190 ps from the north pin to the
-south pins. It is the tightest port path of the mover, and the mover times
-it as an ordinary path. The 250 ps input budget holds only if the top drives
-each mover's reset from a release register beside the mover's north edge,
-rather than from one synchronizer across the die.
+The 200 ps outside on ``core_rst_n`` is 120 + 30 + 50 ps: the release
+register's clock to output with its inverter (about 120 ps at the slow
+corner), the short wire to the pin (about 30 ps) and 50 ps for skew. The
+mover's valid and ready outputs are gated by ``core_rst_n``, which makes a
+path from the reset release through the mover to the top. At the mover this
+path has 1,000 - 200 - 600 - 30 = 170 ps to ``job_ready`` and ``done_valid``,
+which have the 600 ps budget of the job and done ports, and
+1,000 - 200 - 525 - 30 = 245 ps to the AXI4 valid and ready outputs. The
+170 ps path is the tightest port path of the mover, and the mover times it as
+an ordinary path. The 200 ps input budget holds only if the top drives each
+mover's reset from a release register beside the mover's north edge, rather
+than from one synchronizer across the die.
 
 At the top the same arcs carry no clocked event. The release register falls
 only by its asynchronous clear, and in the cycle after it rises every
