@@ -91,10 +91,10 @@ loaded again, and every interrupt status bit clears.
 An AHB-Lite access in progress when the core reset is asserted ends with an
 ERROR response, unless it completes within the 3 fabric_clk cycles that the
 fabric side needs to see the core reset through its synchronizer, in which
-case it can still end with OKAY. Any access started while the core domain is in reset, or
-within the synchronizer delay after release, also ends with ERROR. The core
-side acts on a crossing request only after it has seen the request low once
-after its own reset.
+case it can still end with OKAY and its own read data. Any access started
+while the core domain is in reset, or within the synchronizer delay after
+release, also ends with ERROR. The core side acts on a crossing request only
+after it has seen the request low once after its own reset.
 
 2.2 Fabric reset alone
 --------------------------------------------------------------------------------
@@ -538,6 +538,9 @@ AHB-Lite write to a table of a         ERROR, nothing written
 context that is not IDLE
 START, STOP or RELEASE in a state      ERROR, nothing changes
 that does not allow it
+STOP and the end of its context's      OKAY and STOPPING if the STOP meets
+walk in one cycle                      ACTIVE, else ERROR with the context
+                                       DONE
 commits of two entries in one cycle    both are written, one after the other;
                                        each stays visible to R4 until written
 core reset during a copy               every context IDLE; AXI4 and host

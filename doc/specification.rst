@@ -439,8 +439,12 @@ ZERO_EN all sit in the core domain. Every access crosses to ``core_clk`` by a
 four-phase request and acknowledge handshake. The address, write data and
 direction are held stable in fabric registers and qualified by the
 synchronized request, and the read data and response come back qualified by
-the synchronized acknowledge. The core side decides legality and ends an
-illegal access with ERROR (Interface 3.3 and 4).
+the synchronized acknowledge. The core side loads the response only when an
+access completes and gives it no reset, so a core reset cannot change it while
+the fabric side still sees the acknowledge high. The core side decides
+legality and ends an illegal access with ERROR (Interface 3.3 and 4). A
+context command is judged one cycle after its access, on the context state
+that it changes in that cycle.
 
 The single-bit crossings are listed below, each through a two-stage
 synchronizer.

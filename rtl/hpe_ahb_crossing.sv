@@ -157,12 +157,12 @@ module hpe_ahb_crossing (
   // Response
   // ---------------------------------------------------------------------------
 
-  // Loaded only in BUSY, so they are stable while the acknowledge is high
+  // No reset, because the fabric side can still see the acknowledge high for
+  // a few fabric edges after a core reset has cleared it. The response is
+  // loaded only when an access completes, so it holds until the fabric side
+  // has read it and started the next access.
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      response_error     <= 1'b0;
-      response_read_data <= 32'd0;
-    end else if (state == BUSY && access_done) begin
+    if (core_rst_n && state == BUSY && access_done) begin
       response_error     <= access_error;
       response_read_data <= access_read_data;
     end

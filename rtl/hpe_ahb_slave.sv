@@ -36,12 +36,11 @@ module hpe_ahb_slave (
   // Transfer state
   // ---------------------------------------------------------------------------
 
-  typedef enum logic [2:0] {
+  typedef enum logic [1:0] {
     READY,
     DATA,
     RELEASE,
-    REQUEST,
-    ERROR
+    REQUEST
   } slave_state_t;
 
   localparam logic [1:0] HTRANS_NONSEQ = 2'b10;
@@ -54,9 +53,13 @@ module hpe_ahb_slave (
 
   assign transfer_start = ahb_hsel && ahb_hready && (ahb_htrans == HTRANS_NONSEQ || ahb_htrans == HTRANS_SEQ);
 
-  // READY also covers the last data cycle of a transfer and the second ERROR
-  // cycle, where the next address phase can be sampled. DATA and RELEASE wait
-  // for the acknowledge of the previous access to fall before a new request.
+  // READY also covers the last data cycle of a transfer and both ERROR
+  // cycles, the first of them with ready_out low. DATA and RELEASE wait for
+  // the acknowledge of the previous access to fall before a new request.
+  //
+  // The response bit is loaded into ready_out and error_out only, and the
+  // state goes to READY either way. READY raises ready_out on its next edge,
+  // so any pair of values that these two flops settle to ends the transfer.
   always_ff @(posedge fabric_clk) begin
     if (!fabric_rst_n) begin
       state     <= READY;
@@ -66,17 +69,21 @@ module hpe_ahb_slave (
     end else begin
       case (state)
         READY: begin
-          error_out <= 1'b0;
-          if (transfer_start) begin
-            state     <= DATA;
-            ready_out <= 1'b0;
+          if (!ready_out) begin
+            ready_out <= 1'b1;
+          end else begin
+            error_out <= 1'b0;
+            if (transfer_start) begin
+              state     <= DATA;
+              ready_out <= 1'b0;
+            end
           end
         end
 
         DATA,
         RELEASE: begin
           if (!core_ready) begin
-            state     <= ERROR;
+            state     <= READY;
             error_out <= 1'b1;
           end else if (!acknowledge) begin
             state   <= REQUEST;
@@ -88,28 +95,15 @@ module hpe_ahb_slave (
 
         REQUEST: begin
           if (!core_ready) begin
-            state     <= ERROR;
+            state     <= READY;
             error_out <= 1'b1;
             request   <= 1'b0;
           end else if (acknowledge) begin
-            request <= 1'b0;
-            if (response_error) begin
-              state     <= ERROR;
-              error_out <= 1'b1;
-            end else begin
-              state     <= READY;
-              ready_out <= 1'b1;
-            end
+            state     <= READY;
+            ready_out <= !response_error;
+            error_out <= response_error;
+            request   <= 1'b0;
           end
-        end
-
-        ERROR: begin
-          state     <= READY;
-          ready_out <= 1'b1;
-        end
-
-        default: begin
-          state <= READY;
         end
       endcase
     end
@@ -134,7 +128,7 @@ module hpe_ahb_slave (
   end
 
   assign clear_data      = !fabric_rst_n && !request && !request_previous;
-  assign capture_address = fabric_rst_n && state == READY && transfer_start;
+  assign capture_address = fabric_rst_n && state == READY && ready_out && transfer_start;
   assign capture_data    = fabric_rst_n && state == DATA;
 
   always_ff @(posedge fabric_clk) begin
@@ -161,9 +155,8 @@ module hpe_ahb_slave (
   // Read data
   // ---------------------------------------------------------------------------
 
-  // A core reset asserted just after the acknowledge rose can change the
-  // response while it is sampled here. The access had completed in the core
-  // domain, so only its read data is lost.
+  // The core side holds its response through a core reset, so data taken
+  // with the acknowledge always belong to the access answered OKAY.
   always_ff @(posedge fabric_clk) begin
     if (!fabric_rst_n) begin
       ahb_hrdata <= 32'd0;

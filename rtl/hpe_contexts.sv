@@ -122,7 +122,6 @@ module hpe_contexts
         STATE_DONE: begin
           if (command[k] && cmd_code == CMD_START) begin
             state_next[k]   = STATE_ACTIVE;
-            error_next[k]   = 1'b0;
             restart_next[k] = 1'b1;
           end else if (command[k] && cmd_code == CMD_RELEASE) begin
             state_next[k] = STATE_IDLE;

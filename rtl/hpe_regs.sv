@@ -83,15 +83,21 @@ module hpe_regs
   // Command legality
   // ---------------------------------------------------------------------------
 
-  logic stopped_or_done;
-  logic command_legal;
+  // A command is judged in the cycle after its access, when cmd_valid is
+  // high, on the same context state that hpe_contexts acts on in that cycle.
+  // A STOP that meets the end of the walk is then either OKAY and taken, or
+  // ERROR and dropped.
+  logic [2:0] command_state;
+  logic       stopped_or_done;
+  logic       command_legal;
 
-  assign stopped_or_done = selected_state == STATE_STOPPED || selected_state == STATE_DONE;
+  assign command_state   = ctx_state[cmd_context];
+  assign stopped_or_done = command_state == STATE_STOPPED || command_state == STATE_DONE;
 
   always_comb begin
-    case (access_write_data[1:0])
-      CMD_START:   command_legal = context_idle || stopped_or_done;
-      CMD_STOP:    command_legal = selected_state == STATE_ACTIVE;
+    case (cmd_code)
+      CMD_START:   command_legal = command_state == STATE_IDLE || stopped_or_done;
+      CMD_STOP:    command_legal = command_state == STATE_ACTIVE;
       CMD_RELEASE: command_legal = stopped_or_done;
       default:     command_legal = 1'b0;
     endcase
@@ -164,8 +170,8 @@ module hpe_regs
     end else if (word_access && context_region) begin
       case (access_address[4:2])
         3'd0: begin
-          legal         = !access_write || command_legal;
-          write_command = access_write && command_legal;
+          legal         = 1'b1;
+          write_command = access_write;
         end
         3'd1: begin
           legal         = !access_write || context_idle;
@@ -204,11 +210,13 @@ module hpe_regs
   // ---------------------------------------------------------------------------
 
   logic table_start;
+  logic command_start;
 
-  assign table_start = access_valid && legal && table_access;
+  assign table_start   = access_valid && legal && table_access;
+  assign command_start = access_valid && write_command;
 
-  assign access_done      = (access_valid && !table_start) || (mem_valid && mem_done);
-  assign access_error     = access_valid && !legal;
+  assign access_done      = (access_valid && !table_start && !command_start) || (mem_valid && mem_done) || cmd_valid;
+  assign access_error     = (access_valid && !legal) || (cmd_valid && !command_legal);
   assign access_read_data = mem_valid ? mem_read_data : register_data;
 
   // ---------------------------------------------------------------------------
@@ -282,7 +290,7 @@ module hpe_regs
     if (!core_rst_n) begin
       cmd_valid <= 1'b0;
     end else begin
-      cmd_valid <= access_valid && write_command;
+      cmd_valid <= command_start;
     end
   end
 

@@ -120,7 +120,7 @@ reason = "held stable while the request is high; captured on the synchronized re
 [[crossing]]
 scheme = "qualified"
 from   = ["u_control.response_error", "u_control.response_read_data"]
-reason = "loaded before the acknowledge rises and held while it is high; read on the synchronized acknowledge"
+reason = "loaded with the rise of the acknowledge when an access completes, not reset, so held through a core reset until the fabric side has read it on the synchronized acknowledge and started the next access"
 
 # ------------------------------------------------------------------------------
 # Structure

@@ -954,7 +954,7 @@ package hpe_tb_pkg;
 
     static function bit error_expected(int k);
       for (int i = 0; i < SUBPAGES; i++) begin
-        if (entry_valid(k, i) && attempt_error[k][i]) begin
+        if (entry_valid(k, i) && ever_error[k][i]) begin
           return 1;
         end
       end
