@@ -111,7 +111,7 @@ diff -ru a/rtl/hpe_dispatcher.sv b/rtl/hpe_dispatcher.sv
    input  logic [CONTEXTS-1:0]       cfg_split,
    input  logic [CONTEXTS-1:0][18:0] cfg_host_base,
    input  logic [CONTEXTS-1:0][18:0] cfg_frame_base,
-+  input  logic                      zero_enable,
++  input  logic [CONTEXTS-1:0]       context_zero,
 +  input  logic                      zero_codes,
    output logic [CONTEXTS-1:0]       walk_done,
  
@@ -201,7 +201,7 @@ diff -ru a/rtl/hpe_dispatcher.sv b/rtl/hpe_dispatcher.sv
 +  always_comb begin
 +    candidate_codes = tracker_copy[candidate_context];
 +    candidate_code  = candidate_codes[2 * candidate_subpage[4:0] +: 2];
-+    zero_job = zero_enable && !cfg_split[candidate_context] && candidate_zero && (candidate_code == CODE_OLD)
++    zero_job = context_zero[candidate_context] && !cfg_split[candidate_context] && candidate_zero && (candidate_code == CODE_OLD)
 +             && allocate_clean;
 +  end
 +
@@ -280,16 +280,39 @@ diff -ru a/rtl/hpe_engine.sv b/rtl/hpe_engine.sv
    logic                      recopy_valid;
    logic [2:0]                recopy_entry;
    logic [2:0]                recopy_context;
-@@ -277,6 +287,8 @@
+@@ -228,6 +238,22 @@
+   assign fence_set     = |fresh_start;
+   assign fence_pending = redirect_fence | window_fence;
+ 
++  // A context takes ZERO_EN at its fresh start and keeps it for its whole
++  // migration, so that the WRITTEN marks and the zero jobs follow one value
++  logic [CONTEXTS-1:0] context_zero;
++
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      context_zero <= '0;
++    end else begin
++      for (int k = 0; k < CONTEXTS; k++) begin
++        if (fresh_start[k]) begin
++          context_zero[k] <= zero_enable;
++        end
++      end
++    end
++  end
++
+   hpe_contexts u_contexts (
+     .clk            (clk),
+     .rst_n          (rst_n),
+@@ -277,6 +303,8 @@
      .cfg_host_base       (cfg_host_base),
      .cfg_frame_base      (cfg_frame_base),
      .clearing            (clearing),
-+    .zero_enable         (zero_enable),
++    .context_zero        (context_zero),
 +    .zero_codes          (zero_codes),
      .fence_set           (fence_set),
      .bubble_request      (bubble_request),
      .r1_write            (r1_write),
-@@ -288,10 +300,12 @@
+@@ -288,10 +316,12 @@
      .r2_word             (r2_word),
      .r2_select           (r2_select),
      .r3_hit              (r3_hit),
@@ -302,7 +325,7 @@ diff -ru a/rtl/hpe_engine.sv b/rtl/hpe_engine.sv
      .tracker_code        (tracker_code),
      .r4_hit              (r4_hit),
      .r4_write            (r4_write),
-@@ -301,6 +315,10 @@
+@@ -301,6 +331,10 @@
      .r4_in_flight        (r4_in_flight),
      .r4_committed        (r4_committed),
      .r4_committed_code   (r4_committed_code),
@@ -313,7 +336,7 @@ diff -ru a/rtl/hpe_engine.sv b/rtl/hpe_engine.sv
      .r5_write_hit        (r5_write_hit),
      .r5_context          (r5_context),
      .r5_subpage          (r5_subpage),
-@@ -333,6 +351,7 @@
+@@ -333,6 +367,7 @@
        .redirect_hold    (r3_select[k]),
        .redirect_half    (r3_subpage[0]),
        .captured_entry   (gather_entry[k]),
@@ -321,7 +344,7 @@ diff -ru a/rtl/hpe_engine.sv b/rtl/hpe_engine.sv
        .dispatch_request (gather_dispatch_request[k]),
        .dispatch_word    (gather_dispatch_word[k]),
        .dispatch_grant   (gather_dispatch_grant[k]),
-@@ -368,6 +387,10 @@
+@@ -368,6 +403,10 @@
      .access_word       (tracker_access_word),
      .access_grant      (tracker_access_grant),
      .read_data         (tracker_read_data),
@@ -332,7 +355,7 @@ diff -ru a/rtl/hpe_engine.sv b/rtl/hpe_engine.sv
      .fresh_start       (fresh_start),
      .clearing          (clearing),
      .commit_request    (commit_request),
-@@ -423,6 +446,8 @@
+@@ -423,6 +462,8 @@
      .clk                 (redirect_clk),
      .rst_n               (rst_n),
      .advance             (advance[CONTEXTS+1]),
@@ -341,7 +364,7 @@ diff -ru a/rtl/hpe_engine.sv b/rtl/hpe_engine.sv
      .r1_write            (r1_write),
      .r1_page             (r1_page),
      .r1_hold             (r1_hold),
-@@ -465,6 +490,7 @@
+@@ -465,6 +506,7 @@
      .done_valid          (done_valid),
      .done_entry          (done_entry),
      .done_error          (done_error),
@@ -349,7 +372,7 @@ diff -ru a/rtl/hpe_engine.sv b/rtl/hpe_engine.sv
      .commit_request      (commit_request),
      .commit_context      (commit_context),
      .commit_subpage      (commit_subpage),
-@@ -510,6 +536,11 @@
+@@ -510,6 +552,11 @@
    // Dispatcher
    // ---------------------------------------------------------------------------
  
@@ -361,16 +384,16 @@ diff -ru a/rtl/hpe_engine.sv b/rtl/hpe_engine.sv
    hpe_dispatcher u_dispatcher (
      .clk                 (dispatch_clk),
      .rst_n               (rst_n),
-@@ -520,6 +551,8 @@
+@@ -520,6 +567,8 @@
      .cfg_split           (cfg_split),
      .cfg_host_base       (cfg_host_base),
      .cfg_frame_base      (cfg_frame_base),
-+    .zero_enable         (zero_enable),
++    .context_zero        (context_zero),
 +    .zero_codes          (zero_codes),
      .walk_done           (walk_done),
      .gather_request      (gather_dispatch_request),
      .gather_word_index   (gather_dispatch_word),
-@@ -541,6 +574,7 @@
+@@ -541,6 +590,7 @@
      .allocate_subpage    (allocate_subpage),
      .allocate_host_base  (allocate_host_base),
      .allocate_pfn        (allocate_pfn),
@@ -378,7 +401,7 @@ diff -ru a/rtl/hpe_engine.sv b/rtl/hpe_engine.sv
      .recopy_valid        (recopy_valid),
      .recopy_entry        (recopy_entry),
      .recopy_context      (recopy_context),
-@@ -554,11 +588,9 @@
+@@ -554,11 +604,9 @@
      .job_src             (job_src),
      .job_dst             (job_dst),
      .job_mask            (job_mask),
@@ -510,7 +533,7 @@ diff -ru a/rtl/hpe_inflight.sv b/rtl/hpe_inflight.sv
  
    assign recopy_context = context_id[recopy_entry];
    assign recopy_subpage = subpage[recopy_entry];
-@@ -291,6 +314,7 @@
+@@ -290,6 +313,7 @@
          pending[e]    <= '1;
          dirty[e]      <= allocate_dirty;
          error[e]      <= 1'b0;
@@ -518,7 +541,7 @@ diff -ru a/rtl/hpe_inflight.sv b/rtl/hpe_inflight.sv
          hold[e]       <= 1'b0;
          wait_count[e] <= 8'd0;
          recent[e]     <= allocate_recent;
-@@ -313,7 +337,8 @@
+@@ -312,7 +336,8 @@
              wait_count[e] <= wait_count[e] + 8'd1;
            end
          end
@@ -528,7 +551,7 @@ diff -ru a/rtl/hpe_inflight.sv b/rtl/hpe_inflight.sv
  
          // Recopy bound
          if (commit_now[e]) begin
-@@ -334,7 +359,7 @@
+@@ -333,7 +358,7 @@
  
        // Commit and retention
        if (commit_now[e]) begin
@@ -544,7 +567,7 @@ diff -ru a/rtl/hpe_redirect.sv b/rtl/hpe_redirect.sv
    input  logic [CONTEXTS-1:0][18:0] cfg_host_base,
    input  logic [CONTEXTS-1:0][18:0] cfg_frame_base,
    input  logic [CONTEXTS-1:0]       clearing,
-+  input  logic                      zero_enable,
++  input  logic [CONTEXTS-1:0]       context_zero,
 +  input  logic                      zero_codes,
    input  logic                      fence_set,
    input  logic                      bubble_request,
@@ -639,7 +662,7 @@ diff -ru a/rtl/hpe_redirect.sv b/rtl/hpe_redirect.sv
 +      held_code = tracker_code;
 +    end
 +
-+    written_mark = zero_enable & !split & steer & r4_write & gather_zero[r4_context_q] & !r4_committed
++    written_mark = context_zero[r4_context_q] & !split & steer & r4_write & gather_zero[r4_context_q] & !r4_committed
 +                 & (held_code == CODE_OLD);
 +    new_mark     = zero_steer & steer & r4_write & !r4_in_flight & (held_code == CODE_ZERO);
 +  end
@@ -672,7 +695,7 @@ diff -ru a/rtl/hpe_regs.sv b/rtl/hpe_regs.sv
  
    // Commands
    output logic             cmd_valid,
-@@ -108,6 +109,7 @@
+@@ -114,6 +115,7 @@
    logic        legal;
    logic        table_access;
    logic [31:0] register_data;
@@ -680,7 +703,7 @@ diff -ru a/rtl/hpe_regs.sv b/rtl/hpe_regs.sv
    logic        write_irq_status;
    logic        write_irq_enable;
    logic        write_mode;
-@@ -133,6 +135,7 @@
+@@ -139,6 +141,7 @@
      legal            = 1'b0;
      table_access     = 1'b0;
      register_data    = 32'd0;
@@ -688,7 +711,7 @@ diff -ru a/rtl/hpe_regs.sv b/rtl/hpe_regs.sv
      write_irq_status = 1'b0;
      write_irq_enable = 1'b0;
      write_mode       = 1'b0;
-@@ -145,6 +148,7 @@
+@@ -151,6 +154,7 @@
          2'd0: begin
            legal         = 1'b1;
            register_data = {31'd0, cfg_zero_enable};
@@ -696,7 +719,7 @@ diff -ru a/rtl/hpe_regs.sv b/rtl/hpe_regs.sv
          end
          2'd1: begin
            legal            = 1'b1;
-@@ -271,8 +275,34 @@
+@@ -279,8 +283,34 @@
      end
    end
  
