@@ -246,20 +246,37 @@ $(BUILD)/7_final.gds: $(STAMPS)/final
 # ------------------------------------------------------------------------------
 
 # Each timing view is written in a session of its own, because with several
-# corners loaded every view takes the slow corner's clock to output
-views: $(BUILD)/$(LEVEL)_fast.lib
+# corners loaded every view takes the slow corner's clock to output. The top
+# holds scan and reset inputs constant by mode, so it has a view of each
+# signed-off mode. The mover's flow mode holds no input constant and times
+# the paths of both modes, so one view of each corner serves the top in
+# every mode.
+VIEW_CORNERS = slow typical fast
+
+ifeq ($(LEVEL),hpe)
+VIEW_MODES   = func shift
+TIMING_VIEWS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(LEVEL)_$(mode)_$(corner).lib))
+else
+VIEW_MODES   = flow
+TIMING_VIEWS = $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(LEVEL)_$(corner).lib)
+endif
+
+views: $(lastword $(TIMING_VIEWS))
 
 $(STAMPS)/views: $(BUILD)/7_final.gds FORCE
 	$(PYTHON) flow/stamp.py $@ \
-	  --files $(BUILD)/7_final.odb $(BUILD)/7_final.gds flow/views.tcl \
+	  --files $(BUILD)/7_final.odb $(BUILD)/7_final.gds flow/views.tcl scripts/view_check.py \
 	          $(PLATFORM_FILES) $(SDC_FILES) \
 	  --settings NUM_THREADS=$(NUM_THREADS) $(TOOL_VERSIONS)
 
-$(BUILD)/$(LEVEL)_fast.lib: $(STAMPS)/views
+$(lastword $(TIMING_VIEWS)): $(STAMPS)/views
 	mkdir -p $(LOGS)
-	CORNER=slow    $(OPENROAD) -log $(LOGS)/8_views_slow.log    flow/views.tcl
-	CORNER=typical $(OPENROAD) -log $(LOGS)/8_views_typical.log flow/views.tcl
-	CORNER=fast    $(OPENROAD) -log $(LOGS)/8_views_fast.log    flow/views.tcl
+	for mode in $(VIEW_MODES); do \
+	  for corner in $(VIEW_CORNERS); do \
+	    SIGNOFF_MODE=$$mode CORNER=$$corner $(OPENROAD) -log $(LOGS)/8_views_$${mode}_$$corner.log flow/views.tcl || exit 1; \
+	  done; \
+	done
+	$(PYTHON) scripts/view_check.py --sdc-dir $(BUILD)/views $(TIMING_VIEWS)
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -322,6 +339,11 @@ own-selftests:
 	scripts/release_proof.sh --selftest build/release-proof-bad
 	! $(PYTHON) scripts/reset_xcheck.py tests/cases/unreset_output.sv --top unreset_output \
 	  --clock clk:1.0 --reset rst_n:clk=4 --check valid --build build/reset-check-bad
+	mkdir -p build/view-case
+	SIGNOFF_MODE=func  VIEW_CASE_DIR=build/view-case $(OPENROAD) -log build/view-case/func.log  tests/cases/view_case.tcl
+	SIGNOFF_MODE=shift VIEW_CASE_DIR=build/view-case $(OPENROAD) -log build/view-case/shift.log tests/cases/view_case.tcl
+	! $(PYTHON) scripts/view_check.py --sdc-dir build/view-case build/view-case/view_case_func.lib
+	$(PYTHON) scripts/view_check.py --sdc-dir build/view-case build/view-case/view_case_func.lib build/view-case/view_case_shift.lib
 
 # The protocol models define their own target, model
 -include proto/model.mk

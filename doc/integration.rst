@@ -256,10 +256,13 @@ GDS         ``LEVEL.gds``             final layout with its filler cells, the
 LEF         ``LEVEL.lef``             abstract with the outline, signal and supply
                                       pins, and every layer of the level blocked
                                       over the whole outline
-Liberty     ``LEVEL_slow.lib``        timing model of the ports at SS, TT and FF
-            ``LEVEL_typical.lib``     (setup and hold at inputs, clock to output
-            ``LEVEL_fast.lib``        and clock tree latency, and in the mover
-                                      reset to output)
+Liberty     ``hpe_MODE_CORNER.lib``   timing model of the ports (setup and hold
+            ``hpe_mover_CORNER.lib``  at inputs, clock to output and clock tree
+                                      latency, and in the mover reset to output),
+                                      the top's one for each mode (``func``,
+                                      ``shift``) and the mover's one for both
+                                      modes, at each corner (``slow``,
+                                      ``typical`` and ``fast`` for SS, TT and FF)
 netlist     ``LEVEL.v``               gate netlist of the final database
 SPEF        ``LEVEL_slow.spef``       parasitics of the level's own nets at SS, TT
             ``LEVEL_typical.spef``    and FF
@@ -291,6 +294,28 @@ output. The models are written from the level's constraints without their
 ``set_driving_cell`` lines, because a model counts the input driver into
 every arc and the chip adds its own driver again.
 
+A model has no check at an input that its mode holds constant. The top's
+models are therefore written once for each handed-over mode, six sessions in
+all, and each is read with the SDC of its own mode. The inputs left without a
+check are given below.
+
+==========  ==================================================================
+Model       Inputs without a check
+==========  ==================================================================
+``func``    ``scan_en`` and ``scan_in[0]`` to ``scan_in[15]`` (held at 0), and
+            the hold of ``core_rst_n`` and ``fabric_rst_n``, whose assertion
+            has no hold relation to a clock
+``shift``   ``scan_en``, ``core_rst_n`` and ``fabric_rst_n`` (held at 1)
+==========  ==================================================================
+
+The mover's models are written in the flow's own mode, which holds no input
+of the mover constant and times the paths of both modes, so one model of each
+corner serves the top in either mode. The view step ends with
+``scripts/view_check.py``, which stops the step when any loaded input of a
+model other than a clock lacks a setup and a hold check against its clock,
+unless the model's mode holds it constant and another mode checks it.
+``scan_en`` selects the mode, so neither mode checks it.
+
 Parasitics are extracted by OpenRCX, one corner in each session. The kit has
 one set of extraction rules, so the three SPEF files of a level hold the same
 RC. In the base revision of both levels the typical and fast files equal the
@@ -299,9 +324,9 @@ slow one apart from their date line.
 The SDC of each mode is written by ``write_sdc`` from ``constraints/LEVEL.sdc``
 with that mode selected, so that its clocks, case analysis, exceptions and
 port delays appear as plain commands. Port delays are given against the mean
-clock arrival at the port registers (``-reference_pin``). The flow's own
-mode, which leaves ``scan_en`` free so that shift paths are repaired, is not
-handed over.
+clock arrival at the port registers (``-reference_pin``). No SDC is handed
+over for the flow's own mode, which leaves ``scan_en`` free so that shift
+paths are repaired.
 
 9.3 Estimates
 --------------------------------------------------------------------------------

@@ -44,9 +44,11 @@ handoff:
 
 # Views that the flow writes are taken as built. The hand-off never starts
 # the flow, so it cannot rebuild a signed-off level; a view older than the
-# final database stops it instead.
+# final database stops it instead. The timing views are those of the
+# Makefile's views rule, one a corner for the mover and one a mode and corner
+# for the top.
 FLOW_VIEWS = $(BUILD)/7_final.gds $(BUILD)/$(LEVEL).lef $(BUILD)/$(LEVEL).v $(BUILD)/$(LEVEL).spef \
-             $(BUILD)/$(LEVEL)_slow.lib $(BUILD)/$(LEVEL)_typical.lib $(BUILD)/$(LEVEL)_fast.lib
+             $(TIMING_VIEWS)
 
 # One corner a session, as for the timing views. The kit has one set of
 # extraction rules, so the corners get the same RC.
@@ -79,7 +81,7 @@ handoff-level:
 # Layout, abstract, netlist, timing views and slow parasitics of the flow
 	cp $(BUILD)/7_final.gds $(HANDOFF_OUT)/$(LEVEL).gds
 	cp $(BUILD)/$(LEVEL).lef $(BUILD)/$(LEVEL).v $(HANDOFF_OUT)/
-	cp $(BUILD)/$(LEVEL)_slow.lib $(BUILD)/$(LEVEL)_typical.lib $(BUILD)/$(LEVEL)_fast.lib $(HANDOFF_OUT)/
+	cp $(TIMING_VIEWS) $(HANDOFF_OUT)/
 	cp $(BUILD)/$(LEVEL).spef $(HANDOFF_OUT)/$(LEVEL)_slow.spef
 
 # Parasitics at the other corners

@@ -1,10 +1,18 @@
 # ==============================================================================
-# views.tcl  Hand-off views of a level, one corner a session
+# views.tcl  Hand-off views of a level, one mode and corner a session
 # ==============================================================================
 
 set level  $::env(LEVEL)
 set build  build/$level-$::env(REV)
 set corner $::env(CORNER)
+set mode   $::env(SIGNOFF_MODE)
+
+# The mover's views are written in the flow's mode and keep the names that the
+# top's flow reads
+set view ${level}_${mode}_$corner
+if {$mode eq "flow"} {
+  set view ${level}_$corner
+}
 
 source flow/platform.tcl
 load_design $build/7_final.odb $corner
@@ -19,7 +27,7 @@ file mkdir $build/views
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 
 # ------------------------------------------------------------------------------
-# Constraints without port drivers
+# Constraints of the mode without port drivers
 # ------------------------------------------------------------------------------
 
 # write_timing_model counts the SDC's input driver into every arc, which
@@ -47,17 +55,20 @@ read_sdc $view_sdc
 # Timing view
 # ------------------------------------------------------------------------------
 
-write_timing_model -library_name ${level}_$corner $build/${level}_$corner.lib
-puts "views: $build/${level}_$corner.lib"
+# The plain constraints beside the view tell scripts/view_check.py which
+# inputs the mode holds constant
+write_timing_model -library_name $view $build/$view.lib
+write_sdc -no_timestamp $build/views/$view.sdc
+puts "views: $build/$view.lib"
 
 # ------------------------------------------------------------------------------
 # Abstract, netlist, parasitics and constraints
 # ------------------------------------------------------------------------------
 
-# The corner-free views come with the slow session. Every layer that the
-# level uses is blocked whole in the abstract, so the top meets none of its
-# wires.
-if {$corner eq "slow"} {
+# The corner-free views come with the first slow session. Every layer that
+# the level uses is blocked whole in the abstract, so the top meets none of
+# its wires.
+if {$corner eq "slow" && $mode ne "shift"} {
   write_abstract_lef -bloat_occupied_layers $build/$level.lef
   write_verilog $build/$level.v
   write_spef $build/$level.spef
