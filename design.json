@@ -49,7 +49,8 @@
       "+test=registers",
       "+test=latency",
       "+test=stop_resume",
-      "+test=zero"
+      "+test=zero",
+      "+test=table_ports"
     ]
   },
   "spec": "doc/specification.rst",

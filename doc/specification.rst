@@ -898,7 +898,10 @@ of every line at the end. In every run, each mover must take its read slots in
 ring order, and a write beat must carry a version of its own line (the
 original data, a host write to it, or zero where the old line was zero at the
 fresh START). While ZERO_EN is set, a read may skip the 16 slots of each zero
-job issued since the previous read.
+job issued since the previous read. Every AHB-Lite access must end within 30
+fabric cycles of its address phase, and two host bubbles must be at least 32
+core cycles apart, where a bubble is a short run of host_req_ready low under a
+request, away from a stall of host_fwd_ready and a core reset.
 
 The runs are listed below with what each one covers.
 
@@ -922,14 +925,16 @@ Run               Content
                   is allocated, and a recopy round that must wait for such a
                   write to become visible
 ``errors``        SLVERR and DECERR on reads and write responses, ERROR commit
-                  and steering, resume retrying OLD and ERROR subpages, and a
-                  collapse with one failing read in every read slot of every
-                  mover
+                  and steering, resume retrying OLD and ERROR subpages with
+                  CTX_STATUS.ERROR kept, and a collapse with one failing read
+                  in every read slot of every mover
 ``resets``        each reset alone in mid-traffic and both together, at the
                   minimum lengths, from a random state, in each cycle of a
                   crossing, with an access in the first cycle after each reset,
-                  a register write cut by a fabric reset, and a fabric reset
-                  swept in 0.5 ns steps over a gather table read
+                  a register write cut by a fabric reset, a fabric reset
+                  swept in 0.5 ns steps over a gather table read, and a core
+                  reset swept in 0.2 ns steps over a register read and over a
+                  write to CTX_STATUS, each followed by an access
 ``registers``     every register, reset values, reserved bits, W1C, legality
                   and sizes, writes refused while a context is not IDLE,
                   ``irq`` with and without its enable, back-to-back accesses
@@ -943,14 +948,21 @@ Run               Content
 ``stop_resume``   stop mid-collapse, host writes to copied and uncopied
                   subpages, resume, then in every context a STOP with each
                   in-flight entry in turn the last one outstanding, which must
-                  hold STOPPING until that entry commits
+                  hold STOPPING until that entry commits, and a STOP in every
+                  cycle around the end of a resumed walk with nothing to copy
 ``zero``          zero collapse jobs without reads, WRITTEN from a host write
                   before allocation and during a zero job, split subpages that
                   commit ZERO next to one with a single nonzero line, a host
                   write turning ZERO into NEW with AW and W stalls, in the
                   final revision a split with one nonzero line in every read
-                  slot of every mover, and no effect of ZERO_EN and the ZERO
-                  flag in the base revision
+                  slot of every mover, no effect of ZERO_EN and the ZERO
+                  flag in the base revision, and in both revisions host
+                  writes ahead of the walk while ZERO_EN is cleared and set
+                  again, or probed, during a collapse of ZERO subpages
+``table_ports``   tracker reads over AHB-Lite during a stall of
+                  ``host_fwd_ready`` with hits in R2 to R5, then tracker reads
+                  that start to wait at every offset from a dispatcher gather
+                  read under host reads every cycle
 ================  ==============================================================
 
 The sign-off command runs the testbench on the RTL and on the netlists, and

@@ -83,6 +83,12 @@ module hpe_ahb_master (
         return;
       end
     end while (!ahb_hreadyout);
+    if (waited > RESPONSE_LIMIT) begin
+      fail($sformatf("AHB-Lite access at %h took %0d fabric cycles, more than %0d", address, waited, RESPONSE_LIMIT));
+    end
+    if (waited > ahb_slowest) begin
+      ahb_slowest = waited;
+    end
     result        = ahb_hresp ? RESULT_ERROR : RESULT_OKAY;
     read_data     = ahb_hrdata;
     address_taken = overlap;

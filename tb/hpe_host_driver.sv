@@ -27,6 +27,12 @@ module hpe_host_driver (
   // latency to be owed, so a backlog from an earlier stall has drained.
   localparam int DRAIN_CYCLES = 8;
 
+  // A low this close to host_fwd_ready low or to a core reset can come from
+  // the skid buffer, so it is not judged as a bubble. Nor is a run of lows
+  // longer than BUBBLE_RUN, which can only be a stall.
+  localparam int STALL_CLEAR = 8;
+  localparam int BUBBLE_RUN  = 3;
+
   accepted_t   accepted[$];
   logic [15:0] next_tag;
   longint      last_ready_low;
@@ -34,6 +40,10 @@ module hpe_host_driver (
   logic [39:0] fwd_held_address;
   logic [3:0]  fwd_held_opcode;
   logic [15:0] fwd_held_tag;
+  longint      run_start;
+  bit          run_clear;
+  bit          run_held;
+  bit          ready_before;
 
   function automatic bit chance(int percent);
     return int'($urandom_range(99)) < percent;
@@ -68,8 +78,11 @@ module hpe_host_driver (
       // Accepted requests are dropped with the core. A presented one stays
       // offered, so an ungated ready would take it.
       accepted.delete();
-      fwd_waiting     = 0;
-      host_fwd_ready <= 1'b1;
+      fwd_waiting        = 0;
+      run_start          = -1;
+      ready_before       = 0;
+      last_spaced_bubble = -1;
+      host_fwd_ready    <= 1'b1;
     end else begin
 
       if (core_reset_seen && $isunknown({host_req_ready, host_fwd_valid})) begin
@@ -84,6 +97,35 @@ module hpe_host_driver (
         bubble_cycles++;
         last_bubble = core_cycle;
       end
+
+      // Bubble spacing, judged once ready is high again. Each cycle of a short
+      // run of lows is a bubble. A write held by the recopy bound also holds
+      // ready low, so a run of two or more is judged only with no such write
+      // outstanding.
+      if (host_req_valid && !host_req_ready) begin
+        if (run_start < 0) begin
+          run_start = core_cycle;
+          run_clear = ready_before;
+          run_held  = 0;
+        end
+        run_clear = run_clear && core_reset_seen && last_ready_low < core_cycle - STALL_CLEAR
+                 && core_cycle > core_reset_release + STALL_CLEAR;
+        run_held  = run_held || any_exempt();
+      end else if (run_start >= 0) begin
+        if (run_clear && host_req_ready && core_cycle - run_start <= BUBBLE_RUN
+            && (core_cycle - run_start == 1 || !run_held)) begin
+          for (longint bubble = run_start; bubble < core_cycle; bubble++) begin
+            if (last_spaced_bubble >= 0 && bubble - last_spaced_bubble < BUBBLE_SPACING) begin
+              fail($sformatf("host bubbles at core cycles %0d and %0d, %0d apart, fewer than %0d",
+                             last_spaced_bubble, bubble, bubble - last_spaced_bubble, BUBBLE_SPACING));
+            end
+            spaced_bubbles++;
+            last_spaced_bubble = bubble;
+          end
+        end
+        run_start = -1;
+      end
+      ready_before = host_req_ready;
 
       // acceptance
       if (host_req_valid && host_req_ready) begin
@@ -157,13 +199,15 @@ module hpe_host_driver (
   end
 
   initial begin
-    host_req_valid  = 1'b0;
-    host_req_addr   = '0;
-    host_req_opcode = '0;
-    host_req_tag    = '0;
-    host_fwd_ready  = 1'b1;
-    next_tag        = 16'h0100;
-    last_ready_low  = 0;
+    host_req_valid   = 1'b0;
+    host_req_addr    = '0;
+    host_req_opcode  = '0;
+    host_req_tag     = '0;
+    host_fwd_ready   = 1'b1;
+    next_tag         = 16'h0100;
+    last_ready_low   = 0;
+    run_start        = -1;
+    ready_before     = 0;
   end
 
 endmodule

@@ -747,6 +747,27 @@ module hpe_tb;
     end
   end
 
+  // A read every cycle to a range of subpages of one context, so the
+  // redirect holds that context's gather table and the tracker
+  bit hits_on;
+  int hits_context;
+  int hits_first;
+  int hits_last;
+
+  always @(posedge core_tick) begin
+    if (hits_on && host_requests.size() < 2) begin
+      push_request(subpage_address(hits_context, int'($urandom_range(hits_last, hits_first)),
+                                   int'($urandom_range(63))), 0);
+    end
+  end
+
+  task automatic start_hits(input int k, input int first, input int last);
+    hits_context = k;
+    hits_first   = first;
+    hits_last    = last;
+    hits_on      = 1;
+  endtask
+
   task automatic start_traffic(input logic [7:0] contexts, input int percent, input int write_percent,
                                input int target_percent = 40);
     traffic_contexts       = contexts;
@@ -1235,6 +1256,8 @@ module hpe_tb;
   // ---------------------------------------------------------------------------
 
   task automatic test_errors();
+    logic [31:0] status;
+    logic [2:0]  state;
     memory_settings(5, 15, 1, 6, 80, 90, 1);
     load_context(0, 0, fresh_host_base(), fresh_frame(), first_subpages(12));
     load_context(1, 1, fresh_host_base(), fresh_frame(), first_subpages(8));
@@ -1262,9 +1285,16 @@ module hpe_tb;
     end
     drain_host(4000);
 
-    // resume: only the failed subpages are copied again
+    // Resume: only the failed subpages are copied again, and this time
+    // without an error. ERROR still holds the commits of the run before.
     start_context(0, 0);
     start_context(1, 0);
+    for (int k = 0; k < 2; k++) begin
+      read_state(k, state, status);
+      if (!status[8]) begin
+        fail($sformatf("context %0d CTX_STATUS reads %h right after a resume, ERROR cleared", k, status));
+      end
+    end
     wait_contexts(8'h03, 12000);
     finish_context(0, STATE_DONE, 0, 0);
     finish_context(1, STATE_DONE, 0, 0);
@@ -1415,6 +1445,7 @@ module hpe_tb;
     ahb_check(ctx_frame_base(2), 32'h0001_2345);
 
     fabric_reset_sweep();
+    core_reset_sweep();
   endtask
 
   // A fabric reset at each half nanosecond of a gather table read. The table
@@ -1449,6 +1480,72 @@ module hpe_tb;
       if (data != 32'h0001_2345) begin
         fail($sformatf("CTX_FRAME_BASE 2 reads %h right after a fabric reset, expected 00012345", data));
       end
+    end
+  endtask
+
+  // A core reset at each 200 ps of an access and of the crossing of its
+  // response, first under a read of CTX_HOST_BASE, then under a write to
+  // CTX_STATUS. The core side answers a few nanoseconds into the sweep, and
+  // the fabric side takes the answer two fabric edges later. An access that
+  // ends OKAY must carry its own outcome: the read its data, and the write
+  // none, because a write to CTX_STATUS always ends with ERROR. The next
+  // access after the reset must be performed.
+  localparam int  RESET_STEPS = 80;
+  localparam real RESET_FIRST = 3.0;
+  localparam real RESET_STEP  = 0.2;
+
+  task automatic core_reset_sweep();
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] next_value;
+    int          result;
+    longint      ended_at;
+    bit          read;
+    real         offset;
+    for (int step = 0; step < 2 * RESET_STEPS; step++) begin
+      read   = step < RESET_STEPS;
+      offset = RESET_FIRST + RESET_STEP * real'(step % RESET_STEPS);
+      value  = {13'd0, 19'($urandom()) | 19'h40000};
+      ahb_write(ctx_host_base(6), value);
+      @(posedge fabric_clk);
+      fork
+        begin
+          if (read) begin
+            ahb_transfer(1'b0, ctx_host_base(6), 3'd2, 32'd0, data, result);
+          end else begin
+            ahb_transfer(1'b1, ctx_status(6), 3'd2, 32'h0000_0004, data, result);
+          end
+          ended_at = ahb_completed_cycle;
+        end
+        begin
+          #(offset);
+          assert_core_reset();
+          #(16.0 * core_period + 0.5);
+          release_core_reset();
+        end
+      join
+      if (result == RESULT_DROPPED) begin
+        fail($sformatf("%s cut by a core reset %0.1f ns after its start was dropped",
+                       read ? "read of CTX_HOST_BASE" : "write to CTX_STATUS", offset));
+      end
+      if (result == RESULT_OKAY && ended_at > core_reset_asserted + 3) begin
+        fail($sformatf("%s cut by a core reset %0.1f ns after its start ended OKAY %0d fabric cycles after the reset",
+                       read ? "read of CTX_HOST_BASE" : "write to CTX_STATUS", offset,
+                       ended_at - core_reset_asserted));
+      end
+      if (read && result == RESULT_OKAY && data != value) begin
+        fail($sformatf("read of CTX_HOST_BASE cut by a core reset %0.1f ns after its start answered OKAY with %0d, expected %0d",
+                       offset, data, value));
+      end
+      if (!read && result == RESULT_OKAY) begin
+        fail($sformatf("write to CTX_STATUS cut by a core reset %0.1f ns after its start answered OKAY", offset));
+      end
+
+      // next access, once the fabric side sees the core out of reset
+      repeat (12) @(posedge fabric_clk);
+      next_value = {13'd0, 19'($urandom())};
+      ahb_write(ctx_frame_base(6), next_value);
+      ahb_check(ctx_frame_base(6), next_value);
     end
   endtask
 
@@ -1948,6 +2045,243 @@ module hpe_tb;
     for (int k = 0; k < CONTEXTS; k++) begin
       stop_with_last_entry(k);
     end
+    stop_at_walk_end(4);
+  endtask
+
+  // Resume of a DONE context with host reads on its gather table until
+  // delay cycles after the START has completed. The reads keep the
+  // dispatcher off gather word 0, so the walk starts delay cycles later.
+  task automatic resume_held(input int k, input int delay, output longint start_done);
+    start_hits(k, 300, 301);
+    wait_cycles(8);
+    start_context(k, 0);
+    start_done = core_cycle;
+    wait_cycles(delay);
+    hits_on = 0;
+    drain_host(200);
+  endtask
+
+  // A STOP that meets the end of a walk with nothing to copy, in a split
+  // context already DONE. The STOP is sent at each fabric cycle of a window
+  // around the measured end of the walk, and the walk starts up to two
+  // cycles later, so the STOP reaches the core in every cycle around the end.
+  // OKAY must lead to STOPPED, and ERROR must leave the context DONE.
+  localparam int STOP_EARLY = 30;
+  localparam int STOP_TRIES = 9;
+
+  task automatic stop_at_walk_end(input int k);
+    logic [31:0] status;
+    logic [2:0]  state;
+    longint      start_done;
+    longint      walk_cycles;
+    longint      stop_cycle;
+    int          result;
+    logic [31:0] unused;
+    int          stopped;
+
+    write_irq_enable(8'(1 << k));
+    load_context(k, 1, fresh_host_base(), fresh_frame(), random_subpages(13));
+    start_context(k, 1);
+    wait_contexts(8'(1 << k), 8000);
+    finish_context(k, STATE_DONE);
+
+    // length of the walk, from the end of the START to irq
+    resume_held(k, 0, start_done);
+    irq_rise_cycle = -1;
+    wait_contexts(8'(1 << k), 8000);
+    copying[k] = 0;
+    walk_cycles = irq_rise_cycle - start_done;
+    $display("resume of a DONE context with nothing to copy: irq %0d cycles after the START", walk_cycles);
+
+    stopped = 0;
+    for (int delay = 0; delay < 3; delay++) begin
+      for (int try = 0; try < STOP_TRIES; try++) begin
+        resume_held(k, delay, start_done);
+        while (core_cycle < start_done + walk_cycles - STOP_EARLY + 5 * try / 2) begin
+          @(posedge fabric_clk);
+        end
+        stop_cycle = core_cycle - start_done;
+        ahb_transfer(1'b1, ctx_cmd(k), 3'd2, CMD_STOP, unused, result);
+        wait_contexts(8'(1 << k), 4000);
+        read_state(k, state, status);
+        copying[k] = 0;
+        check_drained(k, "CTX_STATUS shows it finished");
+        if (result == RESULT_OKAY) begin
+          stopped++;
+        end
+        if (result == RESULT_OKAY && state != STATE_STOPPED) begin
+          fail($sformatf("STOP sent %0d cycles after a resume, %0d before irq, answered OKAY but the context reads state %0d",
+                         stop_cycle, walk_cycles - stop_cycle, state));
+        end
+        if (result == RESULT_ERROR && state != STATE_DONE) begin
+          fail($sformatf("STOP sent %0d cycles after a resume, %0d before irq, answered ERROR but the context reads state %0d",
+                         stop_cycle, walk_cycles - stop_cycle, state));
+        end
+        if (result == RESULT_DROPPED) begin
+          fail("STOP at the end of a walk was dropped");
+        end
+      end
+    end
+    $display("STOP at the end of a walk: %0d of %0d tries answered OKAY", stopped, 3 * STOP_TRIES);
+    if (stopped == 0 || stopped == 3 * STOP_TRIES) begin
+      fail($sformatf("STOP at the end of a walk answered OKAY in %0d of %0d tries, so the window missed the end",
+                     stopped, 3 * STOP_TRIES));
+    end
+    finish_context(k, state, 0, 0);
+    release_context(k);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // table_ports
+  // ---------------------------------------------------------------------------
+
+  // A tracker read over AHB-Lite, timed from its submission in fabric cycles
+  task automatic timed_tracker_read(input int k, input int word, output logic [31:0] data, output int cycles);
+    longint submitted;
+    submitted = fabric_cycle;
+    ahb_read(tracker_address(k, word), data);
+    cycles = int'(ahb_completed_cycle - submitted);
+  endtask
+
+  // host_fwd_ready held low for STALL_CYCLES while R2 to R5 hold reads of
+  // context 0, which copies. R3 keeps its tracker and gather data through the
+  // stall, so the redirect needs no port, and a tracker read must end within
+  // RESPONSE_LIMIT. The stall is kept shorter than the master's own limit.
+  localparam int STALL_CYCLES = 800;
+
+  task automatic tracker_read_in_stall();
+    logic [31:0] quiet_word;
+    logic [31:0] data;
+    int          cycles;
+    longint      stall_start;
+
+    memory_settings(1, 1, 1, 1, 100, 100, 0);
+    write_irq_enable(8'h03);
+    load_context(1, 0, fresh_host_base(), fresh_frame(), first_subpages(40));
+    start_context(1, 1);
+    wait_contexts(8'h02, 8000);
+    finish_context(1, STATE_DONE);
+    ahb_read(tracker_address(1, 2), quiet_word);
+
+    load_context(0, 0, fresh_host_base(), fresh_frame(), '1);
+    start_context(0, 1);
+    wait_until_accessed(0, 24, 4000);
+    start_hits(0, 384, 511);
+    wait_cycles(40);
+    fwd_ready_low = 1;
+    stall_start   = core_cycle;
+    fork
+      begin
+        wait_cycles(20);
+        timed_tracker_read(1, 2, data, cycles);
+        $display("tracker read of a DONE context 20 cycles into a stall: %0d fabric cycles", cycles);
+        if (cycles > RESPONSE_LIMIT) begin
+          fail($sformatf("tracker read of a DONE context in a stall of host_fwd_ready took %0d fabric cycles", cycles));
+        end
+        if (data != quiet_word) begin
+          fail($sformatf("tracker word 2 of context 1 reads %h in a stall, %h without", data, quiet_word));
+        end
+        timed_tracker_read(0, 0, data, cycles);
+        $display("tracker read of a copying context in a stall: %0d fabric cycles", cycles);
+        if (cycles > RESPONSE_LIMIT) begin
+          fail($sformatf("tracker read of a copying context in a stall of host_fwd_ready took %0d fabric cycles",
+                         cycles));
+        end
+      end
+      begin
+        while (core_cycle < stall_start + STALL_CYCLES) begin
+          @(posedge core_clk);
+        end
+        fwd_ready_low = 0;
+      end
+    join
+    hits_on = 0;
+    drain_host(4000);
+
+    ahb_write(ctx_cmd(0), CMD_STOP);
+    wait_contexts(8'h01, 4000);
+    finish_context(0, STATE_STOPPED);
+    release_context(0);
+  endtask
+
+  // A tracker user and a gather user that start to wait at every offset
+  // from each other, with the redirect holding both ports. Context 2 copies
+  // under a host read every cycle of its invalid subpages, and every write
+  // response of a line 63 is held, so the eight in-flight entries stay full.
+  // Each try starts a tracker read over AHB-Lite, then lets one entry go
+  // after a delay that grows by a cycle every second try, so that the
+  // allocations of even and of odd subpages each see every delay. The
+  // dispatcher then waits for its next gather word. The host driver checks
+  // the spacing of the bubbles that the two waits ask for.
+  localparam int SPACING_SUBPAGES = 96;
+  localparam int SPACING_TRIES    = 64;
+
+  task automatic tracker_read_at_allocation();
+    logic [31:0] quiet_words [4];
+    logic [18:0] frame;
+    longint      submitted;
+    longint      id;
+    longint      bubbles_before;
+    longint      tries_start;
+    int          waited;
+
+    for (int index = 0; index < 4; index++) begin
+      ahb_read(tracker_address(1, index), quiet_words[index]);
+    end
+    write_irq_enable(8'h04);
+    frame = fresh_frame();
+    load_context(2, 0, fresh_host_base(), frame, first_subpages(SPACING_SUBPAGES));
+    for (int i = 0; i < SPACING_SUBPAGES; i++) begin
+      b_hold[{frame, 9'(i), 6'd63}] = 1;
+    end
+    start_hits(2, SPACING_SUBPAGES, SUBPAGES - 1);
+    start_context(2, 1);
+    for (int i = 0; i < ENTRIES; i++) begin
+      waited = 0;
+      while (response_count[2][i] < LINES - 1 && waited < 4000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+    end
+    wait_cycles(100);
+
+    tries_start    = core_cycle;
+    bubbles_before = spaced_bubbles;
+    for (int try = 0; try < SPACING_TRIES; try++) begin
+      @(posedge fabric_clk);
+      submitted = core_cycle;
+      id        = ahb_submit(1'b0, tracker_address(1, try % 4), 3'd2, 32'd0);
+      while (core_cycle < submitted + longint'(try / 2)) begin
+        @(posedge core_clk);
+      end
+      b_hold.delete({frame, 9'(try), 6'd63});
+      while (ahb_completed < id) begin
+        @(posedge fabric_clk);
+      end
+      if (ahb_result != RESULT_OKAY || ahb_read_data != quiet_words[try % 4]) begin
+        fail($sformatf("tracker word %0d of context 1 answered %s with %h under host reads, %h without", try % 4,
+                       result_name(ahb_result), ahb_read_data, quiet_words[try % 4]));
+      end
+      wait_until_accessed(2, ENTRIES + try, 400);
+      wait_cycles(80);
+    end
+    $display("%0d tracker reads at allocations under host reads: %0d bubbles in %0d cycles", SPACING_TRIES,
+             spaced_bubbles - bubbles_before, core_cycle - tries_start);
+
+    hits_on = 0;
+    drain_host(400);
+    for (int i = 0; i < SPACING_SUBPAGES; i++) begin
+      b_hold.delete({frame, 9'(i), 6'd63});
+    end
+    wait_contexts(8'h04, 8000);
+    finish_context(2, STATE_DONE);
+    release_context(2);
+    release_context(1);
+  endtask
+
+  task automatic test_table_ports();
+    tracker_read_in_stall();
+    tracker_read_at_allocation();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1991,6 +2325,7 @@ module hpe_tb;
       finish_context(1, STATE_DONE, 1);
       release_context(0);
       release_context(1);
+      zero_enable_changes();
       return;
     end
 
@@ -2074,6 +2409,76 @@ module hpe_tb;
     release_context(2);
     ahb_write(REG_CTRL, 32'h0);
     zero_enable = 0;
+    zero_enable_changes();
+  endtask
+
+  // Collapse of ZERO subpages whose old pages are all zero, with host writes
+  // to subpages ahead of the walk while CTRL.ZERO_EN changes. Every subpage
+  // written before its allocation must be copied with reads, and no write may
+  // be lost. In the base revision CTRL ignores the writes.
+  localparam int ZERO_SUBPAGES = 160;
+
+  task automatic zero_collapse(input bit enable);
+    load_context(0, 0, fresh_host_base(), fresh_frame(), first_subpages(ZERO_SUBPAGES), first_subpages(ZERO_SUBPAGES));
+    for (int i = 0; i < ZERO_SUBPAGES; i++) begin
+      fill_page_zero(old_page(0, i));
+    end
+    ahb_write(REG_CTRL, 32'(enable));
+    start_context(0, 1);
+  endtask
+
+  task automatic check_written_read(input int first, input int last);
+    wait_contexts(8'h01, 8000);
+    finish_context(0, STATE_DONE);
+    for (int i = first; i <= last; i++) begin
+      if (host_written[0][i] && read_count[0][i] == 0) begin
+        fail($sformatf("ZERO subpage %0d, written by the host before its allocation, was copied without reads", i));
+      end
+    end
+    release_context(0);
+  endtask
+
+  // A zero job leaves its 16 read slots unused, which the slot check allows
+  // only while zero_enable is set. It stays set through both collapses, so
+  // that check holds whichever value of ZERO_EN the engine takes for a
+  // subpage that no host write has reached.
+  task automatic zero_enable_changes();
+    logic [31:0] data;
+    memory_settings(1, 1, 1, 1, 100, 100, 0);
+    write_irq_enable(8'h01);
+    zero_enable = final_revision;
+
+    // ZERO_EN set at the START, cleared while the host writes, set again
+    zero_collapse(1);
+    wait_until_accessed(0, 25, 4000);
+    ahb_write(REG_CTRL, 32'h0);
+    for (int i = 100; i < 116; i++) begin
+      push_request(subpage_address(0, i, 9), 1);
+    end
+    drain_host(200);
+    wait_cycles(100);
+    ahb_write(REG_CTRL, 32'h1);
+    if (first_access[0][100] >= 0) begin
+      fail("the walk reached subpage 100 before ZERO_EN was set again");
+    end
+    check_written_read(100, 115);
+
+    // ZERO_EN clear at the START, with the revision probe made while the
+    // walk passes subpages that the host has written
+    zero_collapse(0);
+    wait_until_accessed(0, 60, 4000);
+    for (int i = 64; i < 128; i++) begin
+      push_request(subpage_address(0, i, 9), 1);
+    end
+    drain_host(200);
+    ahb_write(REG_CTRL, 32'h1);
+    ahb_read(REG_CTRL, data);
+    ahb_write(REG_CTRL, 32'h0);
+    if (data[0] != final_revision) begin
+      fail($sformatf("CTRL reads %h in the revision probe during a collapse", data));
+    end
+    check_written_read(64, 127);
+    zero_enable = 0;
   endtask
 
   // ===========================================================================
@@ -2093,6 +2498,7 @@ module hpe_tb;
     end
     watchdog_cycles = 200000;
     traffic_on      = 0;
+    hits_on         = 0;
     irq_seen        = 0;
     irq_rise_cycle  = -1;
     initialize();
@@ -2129,18 +2535,20 @@ module hpe_tb;
       "latency":      test_latency();
       "stop_resume":  test_stop_resume();
       "zero":         test_zero();
+      "table_ports":  test_table_ports();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
     // end of run
     traffic_on = 0;
+    hits_on    = 0;
     drain_host(1000);
     wait_cycles(20);
     if (!movers_idle()) begin
       fail("mover traffic outstanding at the end of the run");
     end
-    $display("run %s: %0d core cycles, %0d host requests forwarded, %0d AHB-Lite accesses", test_name,
-             core_cycle, forwarded_total, ahb.accesses);
+    $display("run %s: %0d core cycles, %0d host requests forwarded, %0d AHB-Lite accesses, slowest %0d fabric cycles",
+             test_name, core_cycle, forwarded_total, ahb.accesses, ahb_slowest);
     foreach (failure_kinds[kind]) begin
       $display("failed %0d times: %s", failure_kinds[kind], kind);
     end

@@ -21,6 +21,10 @@ package hpe_tb_pkg;
   localparam int LATENCY        = 5;
   localparam int BUBBLE_SPACING = 32;
 
+  // Fabric cycles from address phase to the end of an access: its own 8, and
+  // at most 32 core cycles and one bubble more at a table port, with margin
+  localparam int RESPONSE_LIMIT = 30;
+
   // The two kinds are complements, so every bit of a lane's kind field
   // carries both values in the copied data
   localparam logic [7:0] KIND_ORIGINAL = 8'hAD;
@@ -135,10 +139,13 @@ package hpe_tb_pkg;
     bubble_cycles        = 0;
     last_bubble          = 0;
     bubble_gap_min       = 1 << 30;
+    spaced_bubbles       = 0;
+    last_spaced_bubble   = -1;
     host_version         = 0;
     ahb_issued           = 0;
     ahb_completed        = 0;
     ahb_back_to_back     = 0;
+    ahb_slowest          = 0;
     irq_allowed          = '0;
     irq_allowed_changed  = 0;
   endfunction
@@ -208,6 +215,7 @@ package hpe_tb_pkg;
   logic [31:0]  ahb_read_data;
   int           ahb_result;
   bit           ahb_back_to_back;
+  int           ahb_slowest;
 
   // Outcome of each command by its number, for commands issued back to back
   logic [31:0]  ahb_data_log   [longint];
@@ -238,6 +246,11 @@ package hpe_tb_pkg;
   longint bubble_cycles;
   longint last_bubble;
   longint bubble_gap_min;
+
+  // Bubbles judged for their spacing: each cycle of a short run of
+  // host_req_ready low under a request, clear of stalls and resets
+  longint spaced_bubbles;
+  longint last_spaced_bubble;
 
   // ---------------------------------------------------------------------------
   // Line data
@@ -952,6 +965,7 @@ package hpe_tb_pkg;
       return total;
     endfunction
 
+    // ERROR holds from the first ERROR commit until the next fresh START
     static function bit error_expected(int k);
       for (int i = 0; i < SUBPAGES; i++) begin
         if (entry_valid(k, i) && ever_error[k][i]) begin
