@@ -37,10 +37,14 @@ if {[info exists signal_cap_scale]} {
   source flow/wire_rc.tcl
 }
 
-# M2 carries most pin access, so global route leaves it the most room
-set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3 0.30
-set_global_routing_layer_adjustment M4-$max_routing_layer 0.20
+# M2 carries most pin access, so global route leaves it the most room. A
+# level's settings may give other reductions.
+if {![info exists route_adjustments]} {
+  set route_adjustments [list M2 0.45 M3 0.30 M4-$max_routing_layer 0.20]
+}
+foreach {layers adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 
 # ------------------------------------------------------------------------------
 # Global route
