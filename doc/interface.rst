@@ -454,10 +454,12 @@ with a delay of up to 3 fabric cycles.
 
 Each gather table and the tracker have one read port. The redirect has
 priority on them. The dispatcher's prefetch and AHB-Lite reads of the tracker
-take a cycle in which the redirect does not need the port. A user that cannot
-get such a cycle gets a bubble: host_req_ready is 0 for one cycle, and every
-port is free when that empty slot reaches R2 two cycles later. The conditions
-for a bubble are given below.
+take a cycle in which the redirect does not need the port. The redirect reads
+the tables only on the edge at which a request enters R3, and R3 keeps that
+data while host_fwd_ready holds the pipeline, so every held cycle is free for
+other users. A user that cannot get such a cycle gets a bubble: host_req_ready
+is 0 for one cycle, and every port is free when that empty slot reaches R2 two
+cycles later. The conditions for a bubble are given below.
 
 ============  ==================================================================
 Port          A waiting user gets a bubble when
@@ -467,14 +469,16 @@ gather table  it has waited 16 cycles, and the redirect has held the table in
 tracker       it has waited 32 cycles
 ============  ==================================================================
 
-Because any empty slot frees every port, two bubbles are at least 32 cycles
-apart, however often the dispatcher wants a word. The longer wait of the tracker
-lets it share the empty slot of a gather bubble. The dispatcher asks for a
-gather word together with its tracker word, so both can take the empty slot
-of one bubble, and a redirect read of the very word that the dispatcher waits
-for serves the dispatcher as well. Under host traffic that hits one migrating
-context every cycle, the host sees at most one bubble in 32 cycles, both while
-the context copies and in the walk over invalid gather entries.
+Any empty slot frees every port, so a user whose wait ends while the empty slot
+of an earlier bubble is on its way to R2 is served by that slot and gets no
+bubble of its own. Two bubbles are at least 32 cycles apart, however often the
+dispatcher wants a word. The longer wait of the tracker lets it share the empty
+slot of a gather bubble. The dispatcher asks for a gather word together with
+its tracker word, so both can take the empty slot of one bubble, and a redirect
+read of the very word that the dispatcher waits for serves the dispatcher as
+well. Under host traffic that hits one migrating context every cycle, the host
+sees at most one bubble in 32 cycles, both while the context copies and in the
+walk over invalid gather entries.
 
 The tracker has one write port, which takes one write a cycle. Marks from R4
 (5.8) go first, then the clear of a fresh start, then commits. A commit that

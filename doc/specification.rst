@@ -258,14 +258,16 @@ two 32-bit entries, so the 256 words hold the 512 entries of a context. The
 entry format is given in Interface 4.2. The tables are written over AHB-Lite
 only while their context is IDLE.
 
-Each table has one port, and the redirect has priority on it. The dispatcher
-reads a whole word (two entries) in a free cycle, asking for it together with
-the tracker word of the same subpages, and a redirect read of the word that
-the dispatcher waits for serves the dispatcher as well. A user that finds no
-free cycle gets a bubble, in which ``host_req_ready`` is 0 for one cycle, so
-the port is free when the empty slot reaches R2. The conditions for a bubble
-are given in Interface 5.7, and their values follow from the dispatcher's
-pace.
+Each table has one port, and the redirect has priority on it. A request held in
+R3 by ``host_fwd_ready`` keeps the entry and code that it read in registers of
+the ports from the first held cycle on, so the redirect needs no port while the
+pipeline is held. The dispatcher reads a whole word (two entries) in a free
+cycle, asking for it together with the tracker word of the same subpages, and a
+redirect read of the word that the dispatcher waits for serves the dispatcher
+as well. A user that finds no free cycle gets a bubble, in which
+``host_req_ready`` is 0 for one cycle, so the port is free when the empty slot
+reaches R2. The conditions for a bubble are given in Interface 5.7, and their
+values follow from the dispatcher's pace.
 
 At full rate the dispatcher takes one subpage every 16 cycles (section 3.6).
 One word serves two subpages, so a context needs one table read every 32
@@ -276,7 +278,9 @@ few cycles and asks for the next word at once. With the wait alone, a bubble
 would follow every 24 cycles. The gather condition therefore adds 29 cycles in
 which the redirect has held the table. The empty slot of the previous bubble
 reaches R2 two cycles after its ``host_req_ready`` low, and the port is held
-from the next cycle, so at least 32 cycles lie between bubbles. The
+from the next cycle, so at least 32 cycles lie between bubbles. A user whose
+wait ends while that slot is still on its way is served by it, and the
+redirect takes no other bubble within 32 cycles of the last one. The
 tracker's longer wait lets it take the empty slot of a gather bubble when both
 are asked for together. Under host traffic that hits the migrating context
 every cycle, the host therefore sees at most one bubble in 32 cycles in every

@@ -36,8 +36,9 @@ module hpe_gather_port (
   // Arbitration
   // ---------------------------------------------------------------------------
 
-  // The redirect always goes first. Another user may read only where the
-  // macro output is not still owed to a request held in R3 by a stall.
+  // The redirect always goes first. A request held in R3 by a stall keeps
+  // its entry in a register of its own, so the port is free in every cycle
+  // in which the redirect does not read.
   logic        redirect_now;
   logic        port_free;
   logic        dispatch_read;
@@ -46,10 +47,11 @@ module hpe_gather_port (
   logic        ram_write;
   logic [7:0]  ram_address;
   logic [63:0] ram_write_data;
+  logic [63:0] table_data;
   logic [63:0] ram_read_data;
 
   assign redirect_now  = redirect_read & advance;
-  assign port_free     = !redirect_now & (advance | !redirect_hold);
+  assign port_free     = !redirect_now;
   assign access_grant  = port_free & (access_read | access_write);
   assign dispatch_read = port_free & dispatch_request & !(access_read | access_write);
 
@@ -98,7 +100,7 @@ module hpe_gather_port (
     .write      (ram_write),
     .address    (ram_address),
     .write_data (ram_write_data),
-    .read_data  (ram_read_data)
+    .read_data  (table_data)
   );
 
   // ---------------------------------------------------------------------------
@@ -115,9 +117,26 @@ module hpe_gather_port (
     end
   end
 
+  // R3's entry is the macro output until the first stalled edge, and a
+  // kept copy from the next cycle on, when another user may have read the
+  // macro. The copy stands in both halves of the word, so that one half
+  // select serves both sources and loads the copy. The macro output meets
+  // one 2:1 mux with a registered select on its way to captured_entry.
+  logic        r3_kept;
+  logic [31:0] kept_entry;
+  logic [31:0] r3_entry;
+
+  assign ram_read_data = r3_kept ? {kept_entry, kept_entry} : table_data;
+  assign r3_entry      = redirect_half ? ram_read_data[63:32] : ram_read_data[31:0];
+
+  always_ff @(posedge clk) begin
+    r3_kept    <= !advance;
+    kept_entry <= r3_entry;
+  end
+
   always_ff @(posedge clk) begin
     if (word_load) begin
-      word <= ram_read_data;
+      word <= table_data;
     end
     // VALID and PFN are all that steering needs. A port that does not hold
     // the request leaving R3 captures zero, so that the redirect takes the R4

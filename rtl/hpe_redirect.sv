@@ -96,6 +96,9 @@ module hpe_redirect
   logic        accept;
   logic        head_valid;
   logic        pop;
+  logic        bubble;
+  logic        bubble_open;
+  logic [4:0]  bubble_gap;
 
   // Copies of advance and of the R5 state (R4 to R5 below)
   logic                skid_next;
@@ -113,13 +116,32 @@ module hpe_redirect
   assign pop             = head_valid & advance_control & !r1_hold;
   assign count_after_pop = count - 2'(pop);
 
+  // A bubble is taken at most once in 32 cycles. A port whose wait ends
+  // while the empty slot of the last bubble is still on its way to R2 is
+  // served by that slot, as every port is, so its request is dropped here.
+  // The gap counts down from 30 and bubble_open follows it a cycle later,
+  // which opens the next bubble 32 cycles after this one.
+  assign bubble = bubble_request & bubble_open;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      count <= 2'd0;
-      ready <= 1'b0;
+      count       <= 2'd0;
+      ready       <= 1'b0;
+      bubble_open <= 1'b1;
+      bubble_gap  <= 5'd0;
     end else begin
       count <= count_after_pop + 2'(accept);
-      ready <= (count <= 2'd1) & !bubble_request;
+      ready <= (count <= 2'd1) & !bubble;
+
+      if (bubble) begin
+        bubble_open <= 1'b0;
+        bubble_gap  <= 5'd30;
+      end else begin
+        bubble_open <= (bubble_gap == 5'd0);
+        if (bubble_gap != 5'd0) begin
+          bubble_gap <= bubble_gap - 5'd1;
+        end
+      end
     end
   end
 

@@ -64,7 +64,7 @@ module hpe_tracker_port
   logic [CONTEXTS-1:0] dispatch_select;
 
   assign redirect_now = redirect_read & advance;
-  assign port_free    = !redirect_now & (advance | !redirect_hold);
+  assign port_free    = !redirect_now;
   assign access_grant = port_free & access_request;
 
   always_comb begin
@@ -221,9 +221,23 @@ module hpe_tracker_port
   // Read registers
   // ---------------------------------------------------------------------------
 
+  // R3's code is the macro output until the first stalled edge, and a kept
+  // copy from the next cycle on, when another user may have read the macro.
+  // The field meets one 2:1 mux with a registered select on its way to
+  // captured_code.
+  logic       r3_kept;
+  logic [1:0] field_code;
+  logic [1:0] kept_code;
+  logic [1:0] r3_code;
+
+  assign field_code = read_data[2 * redirect_field +: 2];
+  assign r3_code    = r3_kept ? kept_code : field_code;
+
   always_ff @(posedge clk) begin
+    r3_kept   <= !advance;
+    kept_code <= r3_code;
     if (advance && redirect_hold) begin
-      captured_code <= read_data[2 * redirect_field +: 2];
+      captured_code <= r3_code;
     end
   end
 

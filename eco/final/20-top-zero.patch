@@ -425,9 +425,9 @@ diff -ru a/rtl/hpe_gather_port.sv b/rtl/hpe_gather_port.sv
  
    // Dispatcher
    input  logic        dispatch_request,
-@@ -119,16 +120,20 @@
+@@ -138,16 +139,20 @@
      if (word_load) begin
-       word <= ram_read_data;
+       word <= table_data;
      end
 -    // VALID and PFN are all that steering needs. A port that does not hold
 -    // the request leaving R3 captures zero, so that the redirect takes the R4
@@ -598,7 +598,7 @@ diff -ru a/rtl/hpe_redirect.sv b/rtl/hpe_redirect.sv
    // Writes past R4
    output logic                      r5_write_hit,
    output logic [2:0]                r5_context,
-@@ -461,11 +471,16 @@
+@@ -483,11 +493,16 @@
    // R4 select
    // ---------------------------------------------------------------------------
  
@@ -615,7 +615,7 @@ diff -ru a/rtl/hpe_redirect.sv b/rtl/hpe_redirect.sv
    logic        tracker_new;
    logic        committed_new;
    logic        steer_new;
-@@ -496,9 +511,10 @@
+@@ -518,9 +533,10 @@
  
    always_comb begin
      entry      = selected_entry;
@@ -627,7 +627,7 @@ diff -ru a/rtl/hpe_redirect.sv b/rtl/hpe_redirect.sv
        old_page = frame_page;
        new_page = entry[27:0];
      end else begin
-@@ -509,8 +525,9 @@
+@@ -531,8 +547,9 @@
      // In flight first, then a kept commit, then the tracker word. The
      // in-flight results come from across the top, so they select last.
      steer         = r4_hit_flag & entry[28];
@@ -639,7 +639,7 @@ diff -ru a/rtl/hpe_redirect.sv b/rtl/hpe_redirect.sv
      steer_new     = steer & !r4_in_flight & (r4_committed ? committed_new : tracker_new);
  
      if (steer_new) begin
-@@ -523,6 +540,36 @@
+@@ -545,6 +562,36 @@
    end
  
    // ---------------------------------------------------------------------------
@@ -676,7 +676,7 @@ diff -ru a/rtl/hpe_redirect.sv b/rtl/hpe_redirect.sv
    // Outputs
    // ---------------------------------------------------------------------------
  
-@@ -537,6 +584,7 @@
+@@ -559,6 +606,7 @@
    assign r2_select  = r2_select_q;
  
    assign r3_hit     = r3_valid & r3_hit_flag;
@@ -903,7 +903,7 @@ diff -ru a/rtl/hpe_tracker_port.sv b/rtl/hpe_tracker_port.sv
    end
  
    assign clearing = clearing_q | fresh_start;
-@@ -234,6 +301,9 @@
+@@ -248,6 +315,9 @@
    logic [6:0]  landed_word;
    logic [63:0] landed_mask;
    logic [1:0]  landed_code;
@@ -913,7 +913,7 @@ diff -ru a/rtl/hpe_tracker_port.sv b/rtl/hpe_tracker_port.sv
    logic [6:0]  other_word_q;
    logic [63:0] replayed;
  
-@@ -249,13 +319,17 @@
+@@ -263,13 +333,17 @@
      landed_word  <= write_word;
      landed_mask  <= write_mask;
      landed_code  <= write_code;
@@ -932,7 +932,7 @@ diff -ru a/rtl/hpe_tracker_port.sv b/rtl/hpe_tracker_port.sv
      end
      if (write_valid && (write_word == other_word_q)) begin
        replayed = (replayed & ~write_mask) | (write_data & write_mask);
-@@ -274,9 +348,10 @@
+@@ -288,9 +362,10 @@
    logic       waiting;
    logic [4:0] wait_count;
    logic       bubble_sent;
@@ -944,7 +944,7 @@ diff -ru a/rtl/hpe_tracker_port.sv b/rtl/hpe_tracker_port.sv
  
    always_ff @(posedge clk) begin
      if (!rst_n || !waiting) begin
-@@ -292,6 +367,23 @@
+@@ -306,6 +381,23 @@
      end
    end
  
