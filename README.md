@@ -14,27 +14,20 @@ adds zero-subpage handling as a patch in `eco/final/`.
 ![Top level after its global-route repair (run G32, the RTL of ab66056): the port buffer strip along the south edge under the four movers, the gather tables and the tracker along the north edge of the band, placed cells in grey, most of them in the band's western two thirds; no metal drawn](runs/hpe-base-placed.png)
 
 **The design is not signed off.** Both revisions of the mover partition
-are signed off on the RTL of `0201c4a` (28 and 29 checks). The base top's
-latest sign-off run is E11, the ECO round of `c7e6e2a` on the routed
-database of `0201c4a` (R12): SIGNOFF FAIL with 24 checks passed. Its clock
-check now passes (the last clock pin over the slew limit sat on a clock
-gate that drove two SRAM clock buffers 50 um away, and E10's worst classes
-had been launched by a gate clone that the ECO round itself had loaded);
-hold passes (+3.4 ps at FF); setup is open at -69.5 ps (75 endpoints, TNS
--1.30 ns), worst `skid_valid`, the one flop behind the redirect's `advance`,
-and 10 pins are over the slew limit at SS. Three RTL changes followed, each
-at the cause of a run's worst paths (run record section 30): the window's
-lookup in two cycles (`d153c7b`), copies of `advance` and R5's state for
-each group of loads and each mover's job pages from a copy of its own
-(`ab66056`), and the job pages of a recopy and of a new subpage chosen at
-the job registers (`906ec5f`). The base top on `ab66056` with the tree
-and ECO stages of `c529f14` and `9d900d5` routed clean (R14) and ends its
-ECO round E12 at -48.3 ps setup (TNS -2.35 ns) and +7.5 ps hold on its own
-extraction, every failing class but one from `r4_valid` into the job
-registers, the class that `906ec5f` shortens. The final revision's top on `d153c7b` reads
--105.4 ps after its global-route repair (G31; G29 on `0201c4a`: -288.5 ps)
-and -74.6 ps on `906ec5f` (G33), and was not routed. What is closed and
-what is open is listed below.
+passed their full sign-off runs again (28 and 29 checks) after a rebuild
+from an empty build folder, while the top's RTL changed under them; the
+mover RTL did not change, and their routing stage, run again on the
+script of `3f24fcb`, gave byte-identical databases. The top's latest full sign-off run is still
+E12's (the RTL of `ab66056`): SIGNOFF FAIL with 25 checks passed, setup
+open at -48.3 ps. Since then the RTL has changed at the ports and in the
+in-flight table (run record section 32): six defects found at the ports of
+`hpe` are repaired, each with a test that failed before, and a recopy round
+now starts whatever R4 marks in its cycle, which removes E12's failing
+classes from the job registers. The base top is being rebuilt on the RTL of
+`9febbe4`; its tree stage C36 reads +181.5 ps setup and -1.5 ps hold, and
+its routing stage uses the global-route reductions of `3f24fcb`, which took
+the detours of G35 away. The final revision's top has no routed database on
+this RTL. What is closed and what is open is listed below.
 
 ## Targets and measured results
 
@@ -170,23 +163,41 @@ Closed:
 - The top's scan chains are reordered by clock leaf once its tree is
   built, and the chain file is traced again from the database and checked
   (C16: leaf changes in the top's own chains from 2,416 to 581).
+- Six defects at the ports of `hpe` and in its views (run record section
+  32), each with a test that fails before its repair: ZERO_EN taken by a
+  collapse context at its fresh START for both its WRITTEN marks and its
+  zero jobs (`683d9a3`, final revision); the AHB-Lite response held through
+  a core reset, context commands judged on the state they change, and
+  CTX_STATUS.ERROR kept through a resume START (`1b6e640`); R3's read data
+  kept in the table ports so that a stall of `host_fwd_ready` leaves the
+  ports free, and at most one host bubble in 32 cycles (`9febbe4`); the
+  top's Liberty models written for each signed-off mode, with a check of
+  every input's setup and hold after the views (`adf23cd`). On the RTL of
+  `9febbe4` the bench passes 16 of 16 on both revisions, and the final
+  equivalence proof, the reset and idle gate checks on both revisions and
+  the release proof pass.
+- A recopy round starts whatever a write in R4 marks in its cycle, and that
+  write goes into the round's new dirty vector (`e1f29bd`), which takes
+  E12's failing classes off the job registers (G35's tree stage: +169.6 ps).
+- The documents state one rule for each zero-subpage mark, the recopy hold
+  as built, the outcome of an IRQ_STATUS W1C meeting its context's end, when
+  a mover read is issued, and the mover's port budgets as constrained
+  (`40bfa4d`).
+- The top's global route leaves M3 and the layers above more room
+  (`3f24fcb`): with the placer's reductions it removed 1,914 overflows by
+  detours around the movers (G35: 696,537 um of wire and -2,554.8 ps before
+  repair, and the same cause in G30 and in the GRT-0229 stop on
+  `906ec5f`); with the new ones the same database routed with no overflow
+  at 617,588 um and -84.3 ps.
 
 Open, each with its reason in `signoff/pending` where sign-off judges it:
-- Top timing closure. E11 (R12 of the RTL of `0201c4a` with the ECO
-  round of `c7e6e2a`) reads -69.5 ps setup at SS (75 endpoints, TNS
-  -1.30 ns) and +3.4 ps hold at FF on its own extraction and in its
-  sign-off run; worst `skid_valid`, the one flop behind `advance`, into
-  R2 to R4, `host_fwd_addr` and the gather SRAM addresses, then
-  `host_fwd_ready` into `host_fwd_addr` (-30.1 ps) and `ctx_state` into
-  the tracker SRAM's read address (-34.6 ps). The RTL of `ab66056` gives
-  `advance` a copy for each group of its loads: on it the base top routed
-  clean (R14, -59.3 ps on its extraction) and its ECO round E12 reads
-  -48.3 ps setup (TNS -2.35 ns) and +7.5 ps hold, every failing class but
-  one from `r4_valid` through the in-flight table's marks and the recopy
-  choice into `job_dst`, `job_src` and `job_valid` (run record section
-  30). A write in R4 that marks an entry holds back its recopy round in
-  the same cycle, and that decision selects every job register; it has
-  no RTL change yet beyond `906ec5f`.
+- Top timing closure. The base top on the RTL of `9febbe4` is being
+  rebuilt (C36: +181.5 ps setup, -1.5 ps hold at its tree stage); its
+  routed figures and its sign-off run are in the run record as far as
+  they went. The last full sign-off run of the top is E12's (the RTL of
+  `ab66056`): -48.3 ps setup (TNS -2.35 ns), every failing class but one
+  from `r4_valid` through the in-flight table's marks into the job
+  registers, the class that `e1f29bd` removes.
 - The project's own scripts on E11: level targets, scan shift through
   all 21 chains and idle power (8.79% of copy power) pass, and so do the
   reset check, the idle gate check and the release proof; flat timing
@@ -201,9 +212,6 @@ Open, each with its reason in `signoff/pending` where sign-off judges it:
   the gather row is 1,192 to 1,258 nets at every density, 60% of it from
   the gather ports and the engine's own registers, which serve tables on
   both sides (`scripts/cut_report.py`).
-- The base top on `906ec5f`: its routing stage stopped in the
-  incremental global route after the repair with GRT-0229 (an edge usage
-  of 65,535 at one gcell), not traced (run record section 31).
 - Final revision of the top: its bench, equivalence proofs and reset check
   pass on the RTL of `85274e4`; it placed at -59.7 ps (P17), read +5.9 ps
   and -4.6 ps at its tree stage (C22), and -228.3 ps (TNS -14.0 ns) and
@@ -234,6 +242,15 @@ Open, each with its reason in `signoff/pending` where sign-off judges it:
 - The RTL change of `b78d752` rests on the bench and an argument in its
   commit: a scratch proof of it against the RTL before it was undecided
   (run record section 22).
+- Weaknesses of the tests of section 32's defects: a metastable split of
+  the AHB-Lite slave's flops cannot be produced in a zero-delay simulation,
+  so the bench tests the response's deterministic symptoms only; the
+  dispatcher's table reads through a stall and AHB-Lite gather reads in a
+  stall are not visible at the ports. A scratch stress simulation showed
+  the dispatcher waiting 226 to 349 cycles behind back-to-back AHB-Lite
+  tracker reads and other contexts, before and after `9febbe4`, because
+  each bubble serves one user of a port; the bound of Interface
+  Specification 6 holds for the AHB-Lite access.
 - The top bench leaves one mutant alive (the fabric reset's clear of the
   AHB-Lite slave's held access), which reads no cleared value at the
   specified clocks; the mover's `busy` mutant is killed by the mover bench,
