@@ -412,6 +412,9 @@ therefore holds the last T_VIS forwarded writes, and:
   writes or in R5, and a write that reaches R4 as it starts marks the next
   round.
 
+A recopy round that may start is offered to the movers at the next offer,
+ahead of every new subpage, and only to the movers that hold a dirty line.
+
 Once the ``RECOPY_LIMIT``-th recopy round starts, or once a scheduled recopy
 has waited ``RECOPY_WAIT`` cycles, host writes that hit the subpage are held
 in R1 until it commits. Writes already past R1 still mark it, so a subpage

@@ -1242,6 +1242,122 @@ module hpe_tb;
     visibility_max = T_VIS;
   endtask
 
+  // Reads of each mover by subpage of one context, for the order of jobs
+  bit     order_watch;
+  int     order_context;
+  longint mover_first  [MOVERS][SUBPAGES];
+  longint mover_recopy [MOVERS][SUBPAGES];
+  int     mover_reads  [MOVERS][SUBPAGES];
+
+  always @(posedge core_tick) begin
+    if (order_watch) begin
+      for (int mover = 0; mover < MOVERS; mover++) begin
+        int k;
+        int i;
+        bit is_new;
+        if (arvalid_sampled[mover] && arready[mover] && owner_of(araddr_sampled[mover], k, i, is_new)
+            && k == order_context && !is_new) begin
+          if (mover_reads[mover][i] == 0) begin
+            mover_first[mover][i] = core_cycle;
+          end
+          mover_reads[mover][i]++;
+          if (mover_reads[mover][i] == MOVER_LINES + 1) begin
+            mover_recopy[mover][i] = core_cycle;
+          end
+        end
+      end
+    end
+  end
+
+  // A full-rate copy in which every second subpage takes one host write
+  // during its first round. Once that round has ended and the write has been
+  // visible for T_VIS cycles, the recopy goes to its mover ahead of every new
+  // subpage not yet offered, so at most the two jobs queued in the mover and
+  // the one offer in hand start there before it.
+  localparam int ORDER_SUBPAGES = 64;
+  localparam int ORDER_AHEAD    = 3;
+  localparam int ORDER_SETTLE   = 4;
+
+  task automatic race_recopy_order();
+    int     targets   [$];
+    bit     written   [int];
+    longint forwarded [int];
+    longint round_end [int];
+    int     line      [int];
+    int     most_ahead = 0;
+    int     waited     = 0;
+
+    memory_settings(1, 1, 1, 1, 100, 100, 0);
+    load_context(0, 0, fresh_host_base(), fresh_frame(), first_subpages(ORDER_SUBPAGES));
+    foreach (valid_list[0][index]) begin
+      int i = valid_list[0][index];
+      for (int mover = 0; mover < MOVERS; mover++) begin
+        mover_first[mover][i]  = -1;
+        mover_recopy[mover][i] = -1;
+        mover_reads[mover][i]  = 0;
+      end
+      if (i >= 2 && i < ORDER_SUBPAGES - 8 && i % 2 == 0) begin
+        targets.push_back(i);
+        forwarded[i] = -1;
+        round_end[i] = -1;
+        line[i]      = int'($urandom_range(LINES - 1));
+      end
+    end
+    order_context = 0;
+    order_watch   = 1;
+    start_context(0, 1);
+
+    // one write per target, just after its first read
+    while (!irq && waited < 8000) begin
+      foreach (targets[index]) begin
+        int i = targets[index];
+        if (!written.exists(i) && first_access[0][i] >= 0) begin
+          push_request(subpage_address(0, i, line[i]), 1);
+          written[i] = 1;
+        end
+        if (forwarded[i] < 0 && host_written[0][i]) begin
+          forwarded[i] = core_cycle;
+        end
+        if (round_end[i] < 0 && response_count[0][i] >= LINES) begin
+          round_end[i] = last_response[0][i];
+        end
+      end
+      @(posedge core_clk);
+      waited++;
+    end
+    order_watch = 0;
+    wait_contexts(8'h01, 8000);
+
+    foreach (targets[index]) begin
+      int     i     = targets[index];
+      int     mover = line[i] / MOVER_LINES;
+      int     ahead = 0;
+      longint ready;
+      if (forwarded[i] < 0 || round_end[i] < 0 || mover_recopy[mover][i] < 0) begin
+        fail($sformatf("subpage %0d took no recopy of line %0d after a host write in its first round", i,
+                       line[i]));
+        continue;
+      end
+      ready = (round_end[i] > forwarded[i] + T_VIS ? round_end[i] : forwarded[i] + T_VIS) + ORDER_SETTLE;
+      foreach (valid_list[0][other]) begin
+        int j = valid_list[0][other];
+        if (mover_first[mover][j] > ready && mover_first[mover][j] < mover_recopy[mover][i]) begin
+          ahead++;
+        end
+      end
+      if (ahead > most_ahead) begin
+        most_ahead = ahead;
+      end
+      if (ahead > ORDER_AHEAD) begin
+        fail($sformatf("subpage %0d: %0d new subpages started on mover %0d between cycle %0d, when its recopy could start, and the recopy at %0d",
+                       i, ahead, mover, ready, mover_recopy[mover][i]));
+      end
+    end
+    $display("recopies under a full-rate copy: at most %0d new subpages started ahead of one", most_ahead);
+    finish_context(0, STATE_DONE);
+    release_context(0);
+  endtask
+
   task automatic test_races();
     write_irq_enable(8'h01);
     race_last_response();
@@ -1249,6 +1365,7 @@ module hpe_tb;
     race_write_before_start();
     race_error_commit();
     race_window_at_allocation();
+    race_recopy_order();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2279,9 +2396,84 @@ module hpe_tb;
     release_context(1);
   endtask
 
+  // Host reads of one context in runs of GAP_RUN, each run followed by one
+  // read that hits no context and so leaves the tables free for a cycle
+  localparam int GAP_RUN      = 32;
+  localparam int GAP_SUBPAGES = 448;
+
+  bit          gaps_on;
+  int          gaps_context;
+  int          gaps_left;
+  logic [31:0] gaps_held;
+  longint      gaps_bubbles;
+
+  always @(posedge core_tick) begin
+    if (gaps_on) begin
+      while (host_requests.size() < 3) begin
+        if (gaps_left == 0) begin
+          push_request({2'b11, 38'($urandom())}, 0);
+          gaps_left = GAP_RUN;
+        end else begin
+          push_request(subpage_address(gaps_context, int'($urandom_range(SUBPAGES - 1)), int'($urandom_range(63))),
+                       0);
+          gaps_left--;
+        end
+      end
+    end
+  end
+
+  // A request accepted at edge n reads the tables on edge n+2, and a bubble
+  // asked for in the cycle before edge m leaves host_req_ready low at edge
+  // m+1. So the 29 cycles up to the request of a bubble seen at edge B are
+  // the reads of the requests accepted at edges B-31 to B-3.
+  always @(posedge core_tick) begin
+    if (gaps_on) begin
+      if (host_req_valid && !host_req_ready_sampled) begin
+        gaps_bubbles++;
+        if (gaps_held[30:2] != '1) begin
+          fail($sformatf("host bubble at core cycle %0d after the redirect held gather table %0d for only %0d of the 29 cycles before it",
+                         core_cycle, gaps_context, $countones(gaps_held[30:2])));
+        end
+      end
+      gaps_held = {gaps_held[30:0], host_req_valid && host_req_ready_sampled
+                   && host_req_addr[39:21] == context_host_base[gaps_context]};
+    end
+  end
+
+  // A copy and its walk over invalid entries under host reads of the copying
+  // context, with a free cycle after every GAP_RUN reads. At full rate the
+  // dispatcher asks for a gather word every 32 cycles, so its reads drift
+  // against the free cycles and start at every offset from them. A read that
+  // meets a free cycle in its sixteenth cycle of waiting is served there and
+  // must not cause a bubble, and every bubble must follow 29 held cycles.
+  task automatic copy_at_gaps();
+    int k = 5;
+    load_context(k, 0, fresh_host_base(), fresh_frame(), first_subpages(GAP_SUBPAGES));
+    write_irq_enable(8'(1 << k));
+    gaps_context = k;
+    gaps_left    = GAP_RUN;
+    gaps_held    = '0;
+    gaps_bubbles = 0;
+    gaps_on      = 1;
+    wait_cycles(64);
+    start_context(k, 1);
+    wait_contexts(8'(1 << k), 12000);
+    gaps_on = 0;
+    host_requests.delete();
+    drain_host(400);
+    $display("copy of %0d subpages under host reads with a free cycle after every %0d: %0d bubbles",
+             GAP_SUBPAGES, GAP_RUN, gaps_bubbles);
+    if (gaps_bubbles == 0) begin
+      fail("no gather read waited for a bubble, so the free cycles were not tested");
+    end
+    finish_context(k, STATE_DONE);
+    release_context(k);
+  endtask
+
   task automatic test_table_ports();
     tracker_read_in_stall();
     tracker_read_at_allocation();
+    copy_at_gaps();
   endtask
 
   // ---------------------------------------------------------------------------
