@@ -926,8 +926,9 @@ Run               Content
                   steady and periodic write streams to one subpage, writes
                   forwarded just before a START, reads over an ERROR commit,
                   writes at every age of the T_VIS window when their subpage
-                  is allocated, and a recopy round that must wait for such a
-                  write to become visible
+                  is allocated, a recopy round that must wait for such a
+                  write to become visible, and the order of recopies and new
+                  subpages on each mover under a full-rate copy
 ``errors``        SLVERR and DECERR on reads and write responses, ERROR commit
                   and steering, resume retrying OLD and ERROR subpages with
                   CTX_STATUS.ERROR kept, and a collapse with one failing read
@@ -966,7 +967,9 @@ Run               Content
 ``table_ports``   tracker reads over AHB-Lite during a stall of
                   ``host_fwd_ready`` with hits in R2 to R5, then tracker reads
                   that start to wait at every offset from a dispatcher gather
-                  read under host reads every cycle
+                  read under host reads every cycle, and a copy under host
+                  reads with one free table cycle in 33, where every bubble
+                  must follow 29 cycles in which the redirect held the table
 ================  ==============================================================
 
 The sign-off command runs the testbench on the RTL and on the netlists, and
