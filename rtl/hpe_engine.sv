@@ -87,6 +87,7 @@ module hpe_engine
   logic                      r3_hit;
   logic [2:0]                r3_context;
   logic [8:0]                r3_subpage;
+  logic [CONTEXTS-1:0]       r3_half;
   logic [CONTEXTS-1:0]       r3_select;
   logic                      r4_hit;
   logic                      r4_write;
@@ -290,6 +291,7 @@ module hpe_engine
     .r3_hit              (r3_hit),
     .r3_context          (r3_context),
     .r3_subpage          (r3_subpage),
+    .r3_half             (r3_half),
     .r3_select           (r3_select),
     .gather_entry        (gather_entry),
     .tracker_code        (tracker_code),
@@ -331,7 +333,7 @@ module hpe_engine
       .redirect_read    (r2_select[k]),
       .redirect_word    (r2_word),
       .redirect_hold    (r3_select[k]),
-      .redirect_half    (r3_subpage[0]),
+      .redirect_half    (r3_half[k]),
       .captured_entry   (gather_entry[k]),
       .dispatch_request (gather_dispatch_request[k]),
       .dispatch_word    (gather_dispatch_word[k]),

@@ -45,6 +45,7 @@ module hpe_redirect
   output logic                      r3_hit,
   output logic [2:0]                r3_context,
   output logic [8:0]                r3_subpage,
+  output logic [CONTEXTS-1:0]       r3_half,
   output logic [CONTEXTS-1:0]       r3_select,
   input  logic [CONTEXTS-1:0][28:0] gather_entry,
   input  logic [1:0]                tracker_code,
@@ -314,6 +315,19 @@ module hpe_redirect
   end
 
   assign advance = advance_ports;
+
+  // R3's half bit selects the captured entry and the kept copy in every
+  // gather port. As one flop it drove all eight ports along the gather row
+  // and missed setup by 118.4 ps into gather port 6 (run G36), so each
+  // port has a copy, kept apart from the others by its port's own enable.
+  for (genvar k = 0; k < CONTEXTS; k++) begin : g_half
+    (* keep *)
+    always_ff @(posedge gated_clk) begin
+      if (advance_ports[k]) begin
+        r3_half[k] <= r2_address[12];
+      end
+    end
+  end
 
   // Each gather port reads its own bit of the hit context, decoded here
   logic [CONTEXTS-1:0] r2_select_q;

@@ -252,8 +252,8 @@ diff -ru a/rtl/hpe_engine.sv b/rtl/hpe_engine.sv
 +  logic                      r3_write;
    logic [2:0]                r3_context;
    logic [8:0]                r3_subpage;
-   logic [CONTEXTS-1:0]       r3_select;
-@@ -96,6 +100,10 @@
+   logic [CONTEXTS-1:0]       r3_half;
+@@ -97,6 +101,10 @@
    logic                      r4_in_flight;
    logic                      r4_committed;
    logic [1:0]                r4_committed_code;
@@ -264,7 +264,7 @@ diff -ru a/rtl/hpe_engine.sv b/rtl/hpe_engine.sv
    logic                      r5_write_hit;
    logic [2:0]                r5_context;
    logic [8:0]                r5_subpage;
-@@ -116,6 +124,7 @@
+@@ -117,6 +125,7 @@
  
    // Table ports
    logic [CONTEXTS-1:0][28:0] gather_entry;
@@ -272,7 +272,7 @@ diff -ru a/rtl/hpe_engine.sv b/rtl/hpe_engine.sv
    logic [CONTEXTS-1:0][63:0] gather_word;
    logic [CONTEXTS-1:0]       gather_bubble;
    logic [CONTEXTS-1:0]       gather_dispatch_request;
-@@ -155,6 +164,7 @@
+@@ -156,6 +165,7 @@
    logic [27:0]               allocate_pfn;
    logic [63:0]               allocate_dirty;
    logic [5:0]                allocate_recent;
@@ -280,7 +280,7 @@ diff -ru a/rtl/hpe_engine.sv b/rtl/hpe_engine.sv
    logic                      recopy_valid;
    logic [2:0]                recopy_entry;
    logic [2:0]                recopy_context;
-@@ -228,6 +238,22 @@
+@@ -229,6 +239,22 @@
    assign fence_set     = |fresh_start;
    assign fence_pending = redirect_fence | window_fence;
  
@@ -303,7 +303,7 @@ diff -ru a/rtl/hpe_engine.sv b/rtl/hpe_engine.sv
    hpe_contexts u_contexts (
      .clk            (clk),
      .rst_n          (rst_n),
-@@ -277,6 +303,8 @@
+@@ -278,6 +304,8 @@
      .cfg_host_base       (cfg_host_base),
      .cfg_frame_base      (cfg_frame_base),
      .clearing            (clearing),
@@ -312,20 +312,21 @@ diff -ru a/rtl/hpe_engine.sv b/rtl/hpe_engine.sv
      .fence_set           (fence_set),
      .bubble_request      (bubble_request),
      .r1_write            (r1_write),
-@@ -288,10 +316,12 @@
+@@ -289,11 +317,13 @@
      .r2_word             (r2_word),
      .r2_select           (r2_select),
      .r3_hit              (r3_hit),
 +    .r3_write            (r3_write),
      .r3_context          (r3_context),
      .r3_subpage          (r3_subpage),
+     .r3_half             (r3_half),
      .r3_select           (r3_select),
      .gather_entry        (gather_entry),
 +    .gather_zero         (gather_zero),
      .tracker_code        (tracker_code),
      .r4_hit              (r4_hit),
      .r4_write            (r4_write),
-@@ -301,6 +331,10 @@
+@@ -303,6 +333,10 @@
      .r4_in_flight        (r4_in_flight),
      .r4_committed        (r4_committed),
      .r4_committed_code   (r4_committed_code),
@@ -336,15 +337,15 @@ diff -ru a/rtl/hpe_engine.sv b/rtl/hpe_engine.sv
      .r5_write_hit        (r5_write_hit),
      .r5_context          (r5_context),
      .r5_subpage          (r5_subpage),
-@@ -333,6 +367,7 @@
+@@ -335,6 +369,7 @@
        .redirect_hold    (r3_select[k]),
-       .redirect_half    (r3_subpage[0]),
+       .redirect_half    (r3_half[k]),
        .captured_entry   (gather_entry[k]),
 +      .captured_zero    (gather_zero[k]),
        .dispatch_request (gather_dispatch_request[k]),
        .dispatch_word    (gather_dispatch_word[k]),
        .dispatch_grant   (gather_dispatch_grant[k]),
-@@ -368,6 +403,10 @@
+@@ -370,6 +405,10 @@
      .access_word       (tracker_access_word),
      .access_grant      (tracker_access_grant),
      .read_data         (tracker_read_data),
@@ -355,7 +356,7 @@ diff -ru a/rtl/hpe_engine.sv b/rtl/hpe_engine.sv
      .fresh_start       (fresh_start),
      .clearing          (clearing),
      .commit_request    (commit_request),
-@@ -423,6 +462,8 @@
+@@ -425,6 +464,8 @@
      .clk                 (redirect_clk),
      .rst_n               (rst_n),
      .advance             (advance[CONTEXTS+1]),
@@ -364,7 +365,7 @@ diff -ru a/rtl/hpe_engine.sv b/rtl/hpe_engine.sv
      .r1_write            (r1_write),
      .r1_page             (r1_page),
      .r1_hold             (r1_hold),
-@@ -465,6 +506,7 @@
+@@ -467,6 +508,7 @@
      .done_valid          (done_valid),
      .done_entry          (done_entry),
      .done_error          (done_error),
@@ -372,7 +373,7 @@ diff -ru a/rtl/hpe_engine.sv b/rtl/hpe_engine.sv
      .commit_request      (commit_request),
      .commit_context      (commit_context),
      .commit_subpage      (commit_subpage),
-@@ -510,6 +552,11 @@
+@@ -512,6 +554,11 @@
    // Dispatcher
    // ---------------------------------------------------------------------------
  
@@ -384,7 +385,7 @@ diff -ru a/rtl/hpe_engine.sv b/rtl/hpe_engine.sv
    hpe_dispatcher u_dispatcher (
      .clk                 (dispatch_clk),
      .rst_n               (rst_n),
-@@ -520,6 +567,8 @@
+@@ -522,6 +569,8 @@
      .cfg_split           (cfg_split),
      .cfg_host_base       (cfg_host_base),
      .cfg_frame_base      (cfg_frame_base),
@@ -393,7 +394,7 @@ diff -ru a/rtl/hpe_engine.sv b/rtl/hpe_engine.sv
      .walk_done           (walk_done),
      .gather_request      (gather_dispatch_request),
      .gather_word_index   (gather_dispatch_word),
-@@ -541,6 +590,7 @@
+@@ -543,6 +592,7 @@
      .allocate_subpage    (allocate_subpage),
      .allocate_host_base  (allocate_host_base),
      .allocate_pfn        (allocate_pfn),
@@ -401,7 +402,7 @@ diff -ru a/rtl/hpe_engine.sv b/rtl/hpe_engine.sv
      .recopy_valid        (recopy_valid),
      .recopy_entry        (recopy_entry),
      .recopy_context      (recopy_context),
-@@ -554,11 +604,9 @@
+@@ -556,11 +606,9 @@
      .job_src             (job_src),
      .job_dst             (job_dst),
      .job_mask            (job_mask),
@@ -572,20 +573,21 @@ diff -ru a/rtl/hpe_redirect.sv b/rtl/hpe_redirect.sv
    input  logic                      fence_set,
    input  logic                      bubble_request,
  
-@@ -43,10 +45,12 @@
+@@ -43,11 +45,13 @@
    output logic [7:0]                r2_word,
    output logic [CONTEXTS-1:0]       r2_select,
    output logic                      r3_hit,
 +  output logic                      r3_write,
    output logic [2:0]                r3_context,
    output logic [8:0]                r3_subpage,
+   output logic [CONTEXTS-1:0]       r3_half,
    output logic [CONTEXTS-1:0]       r3_select,
    input  logic [CONTEXTS-1:0][28:0] gather_entry,
 +  input  logic [CONTEXTS-1:0]       gather_zero,
    input  logic [1:0]                tracker_code,
  
    // In-flight table
-@@ -59,6 +63,12 @@
+@@ -60,6 +64,12 @@
    input  logic                      r4_committed,
    input  logic [1:0]                r4_committed_code,
  
@@ -598,7 +600,7 @@ diff -ru a/rtl/hpe_redirect.sv b/rtl/hpe_redirect.sv
    // Writes past R4
    output logic                      r5_write_hit,
    output logic [2:0]                r5_context,
-@@ -483,11 +493,16 @@
+@@ -497,11 +507,16 @@
    // R4 select
    // ---------------------------------------------------------------------------
  
@@ -615,7 +617,7 @@ diff -ru a/rtl/hpe_redirect.sv b/rtl/hpe_redirect.sv
    logic        tracker_new;
    logic        committed_new;
    logic        steer_new;
-@@ -518,9 +533,10 @@
+@@ -532,9 +547,10 @@
  
    always_comb begin
      entry      = selected_entry;
@@ -627,7 +629,7 @@ diff -ru a/rtl/hpe_redirect.sv b/rtl/hpe_redirect.sv
        old_page = frame_page;
        new_page = entry[27:0];
      end else begin
-@@ -531,8 +547,9 @@
+@@ -545,8 +561,9 @@
      // In flight first, then a kept commit, then the tracker word. The
      // in-flight results come from across the top, so they select last.
      steer         = r4_hit_flag & entry[28];
@@ -639,7 +641,7 @@ diff -ru a/rtl/hpe_redirect.sv b/rtl/hpe_redirect.sv
      steer_new     = steer & !r4_in_flight & (r4_committed ? committed_new : tracker_new);
  
      if (steer_new) begin
-@@ -545,6 +562,36 @@
+@@ -559,6 +576,36 @@
    end
  
    // ---------------------------------------------------------------------------
@@ -676,7 +678,7 @@ diff -ru a/rtl/hpe_redirect.sv b/rtl/hpe_redirect.sv
    // Outputs
    // ---------------------------------------------------------------------------
  
-@@ -559,6 +606,7 @@
+@@ -573,6 +620,7 @@
    assign r2_select  = r2_select_q;
  
    assign r3_hit     = r3_valid & r3_hit_flag;
