@@ -25,9 +25,13 @@ in-flight table (run record section 32): six defects found at the ports of
 now starts whatever R4 marks in its cycle, which removes E12's failing
 classes from the job registers. The base top is being rebuilt on the RTL of
 `9febbe4`; its tree stage C36 reads +181.5 ps setup and -1.5 ps hold, and
-its routing stage uses the global-route reductions of `3f24fcb`, which took
-the detours of G35 away. The final revision's top has no routed database on
-this RTL. What is closed and what is open is listed below.
+its global route G36, with the reductions of `3f24fcb` that took the
+detours of G35 away, -118.4 ps after repair, worst the single flop of R3's
+half bit, which `9febbe4` loaded with a second use in every gather port.
+`9db1751` gives each port a copy; no layout has been made on it. The final
+revision's top on `9febbe4` reads -25.5 ps (TNS -0.31 ns) and -2.1 ps hold
+after its global-route repair (G37), its best so far, and was not routed.
+What is closed and what is open is listed below.
 
 ## Targets and measured results
 
@@ -192,9 +196,11 @@ Closed:
 
 Open, each with its reason in `signoff/pending` where sign-off judges it:
 - Top timing closure. The base top on the RTL of `9febbe4` is being
-  rebuilt (C36: +181.5 ps setup, -1.5 ps hold at its tree stage); its
-  routed figures and its sign-off run are in the run record as far as
-  they went. The last full sign-off run of the top is E12's (the RTL of
+  rebuilt (C36: +181.5 ps setup, -1.5 ps hold at its tree stage; G36:
+  -118.4 ps, TNS -2.82 ns, after its global-route repair, worst R3's half
+  bit, for which `9db1751` has a copy in each gather port, not yet laid
+  out); its routed figures and its sign-off run are in the run record as
+  far as they went. The last full sign-off run of the top is E12's (the RTL of
   `ab66056`): -48.3 ps setup (TNS -2.35 ns), every failing class but one
   from `r4_valid` through the in-flight table's marks into the job
   registers, the class that `e1f29bd` removes.
@@ -233,7 +239,11 @@ Open, each with its reason in `signoff/pending` where sign-off judges it:
   takes off the frame base lookup: on `906ec5f` it reads -74.6 ps (TNS
   -12.0 ns) after its global-route repair (G33), worst the same start
   point through the marks and the recopy choice into `job_dst` and
-  `job_valid`. It has no ECO round, GDS or sign-off run.
+  `job_valid`. On `9febbe4` it reads +169.8 ps and +7.1 ps at its tree
+  stage (C37) and -25.5 ps (TNS -0.31 ns) and -2.1 ps hold after its
+  global-route repair (G37), worst `allocate_context` into `job_src`; it
+  was stopped when detailed routing began. It has no ECO round, GDS or
+  sign-off run.
 - The formal proof found that the mover's `outstanding` counters have no
   reset, so a write response sent by the fabric after a reset could
   complete a job that was never issued. Item 6 of the design review makes
