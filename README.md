@@ -14,10 +14,10 @@ adds zero-subpage handling as a patch in `eco/final/`.
 ![Top level after its global-route repair (run G32, the RTL of ab66056): the port buffer strip along the south edge under the four movers, the gather tables and the tracker along the north edge of the band, placed cells in grey, most of them in the band's western two thirds; no metal drawn](runs/hpe-base-placed.png)
 
 **The design is not signed off.** Both revisions of the mover partition
-passed their full sign-off runs again (28 and 29 checks) after a rebuild
-from an empty build folder, while the top's RTL changed under them; the
-mover RTL did not change, and their routing stage, run again on the
-script of `3f24fcb`, gave byte-identical databases. The top's latest full sign-off run is still
+pass their full sign-off runs (28 and 29 checks) after a rebuild from an
+empty build folder, signed off from a checkout of `f826b45` (the RTL of
+`9febbe4`); the mover RTL did not change, and their routing stage, run
+again on the script of `3f24fcb`, gave byte-identical databases. The top's latest full sign-off run is still
 E12's (the RTL of `ab66056`): SIGNOFF FAIL with 25 checks passed, setup
 open at -48.3 ps. Since then the RTL has changed at the ports and in the
 in-flight table (run record section 32): six defects found at the ports of
