@@ -75,6 +75,11 @@ module hpe_axi_memory #(
   longint         read_total;
   longint         write_total;
 
+  // Entries whose error response had a later response of the same job behind it
+  logic [7:0]     early_error_entries;
+  bit             error_open [8];
+  logic [27:0]    error_page [8];
+
   // Held requests, for the stability rule
   bit             ar_waiting;
   logic [39:0]    ar_held_address;
@@ -157,6 +162,7 @@ module hpe_axi_memory #(
     end
     for (int entry = 0; entry < 8; entry++) begin
       entry_pending[entry] = 0;
+      error_open[entry]    = 0;
     end
     last_arid  = -1;
     ar_waiting = 0;
@@ -172,11 +178,12 @@ module hpe_axi_memory #(
   endfunction
 
   initial begin
-    read_total         = 0;
-    write_total        = 0;
-    r_index            = 0;
-    active_cycle       = 0;
-    quiet_change_cycle = -1;
+    read_total          = 0;
+    write_total         = 0;
+    early_error_entries = '0;
+    r_index             = 0;
+    active_cycle        = 0;
+    quiet_change_cycle  = -1;
   end
 
   // ---------------------------------------------------------------------------
@@ -313,6 +320,11 @@ module hpe_axi_memory #(
       // B
       if (bvalid && bready) begin
         axi_write_response(responses[0].address, responses[0].response);
+        if (error_open[responses[0].id] && error_page[responses[0].id] == responses[0].address[39:12]) begin
+          early_error_entries[responses[0].id] = 1'b1;
+        end
+        error_open[responses[0].id] = responses[0].response != OKAY;
+        error_page[responses[0].id] = responses[0].address[39:12];
         entry_pending[responses[0].id]--;
         responses.delete(0);
       end

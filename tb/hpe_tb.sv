@@ -1430,6 +1430,47 @@ module hpe_tb;
     wait_contexts(8'h04, 30000);
     finish_context(2, STATE_DONE, 1);
     release_context(2);
+
+    early_write_errors();
+  endtask
+
+  // One write error a subpage on the first line of a single mover, each mover
+  // taking eight subpages in a row so that its errors meet every entry. At one
+  // write latency the responses return in order, so the error always has the
+  // other 15 responses of its job behind it and only the mover's own record
+  // of the error can make the subpage commit ERROR. The read latency keeps
+  // all eight entries in flight.
+  localparam int EARLY_ERROR_SUBPAGES = 64;
+
+  task automatic early_write_errors();
+    logic [7:0] covered [MOVERS];
+    memory_settings(100, 120, 4, 4, 100, 100, 0);
+    load_context(3, 0, fresh_host_base(), fresh_frame(), first_subpages(EARLY_ERROR_SUBPAGES));
+    for (int i = 0; i < EARLY_ERROR_SUBPAGES; i++) begin
+      int mover = (i / ENTRIES) % MOVERS;
+      write_error[{new_page(3, i), 6'(MOVER_LINES * mover)}] = i[0] ? DECERR : SLVERR;
+    end
+    g_memory[0].u_memory.early_error_entries = '0;
+    g_memory[1].u_memory.early_error_entries = '0;
+    g_memory[2].u_memory.early_error_entries = '0;
+    g_memory[3].u_memory.early_error_entries = '0;
+    write_irq_enable(8'h08);
+    start_context(3, 1);
+    wait_contexts(8'h08, 20000);
+    finish_context(3, STATE_DONE, 1);
+    release_context(3);
+
+    // every entry of every mover took an error ahead of its job's last response
+    covered[0] = g_memory[0].u_memory.early_error_entries;
+    covered[1] = g_memory[1].u_memory.early_error_entries;
+    covered[2] = g_memory[2].u_memory.early_error_entries;
+    covered[3] = g_memory[3].u_memory.early_error_entries;
+    for (int mover = 0; mover < MOVERS; mover++) begin
+      if (covered[mover] != '1) begin
+        fail($sformatf("mover %0d took a write error ahead of its job's last response only in entries %b", mover,
+                       covered[mover]));
+      end
+    end
   endtask
 
   // ---------------------------------------------------------------------------
