@@ -46,6 +46,9 @@ module hpe_axi_memory #(
     logic [511:0] data;
     logic [1:0]   response;
     longint       due;
+    bit           held;
+    bit           partner;
+    bit           overtaken;
   } read_t;
 
   typedef struct {
@@ -94,6 +97,14 @@ module hpe_axi_memory #(
   // Idle clock rule
   localparam int SETTLE_CYCLES = 10;
   localparam int OFFER_CYCLES  = 4;
+
+  // Held reads
+  localparam int HOLD_QUIET = 8;
+  localparam int HOLD_LIMIT = 64;
+  longint         last_w_cycle;
+  longint         overtaken_cycle;
+  int             overtakes;
+  bit             last_read_held;
 
   logic [603:0]   port_view;
   logic [603:0]   idle_view;
@@ -164,12 +175,13 @@ module hpe_axi_memory #(
       entry_pending[entry] = 0;
       error_open[entry]    = 0;
     end
-    last_arid  = -1;
-    ar_waiting = 0;
-    aw_waiting = 0;
-    w_waiting  = 0;
-    aw_total   = 0;
-    w_total    = 0;
+    last_arid      = -1;
+    last_read_held = 0;
+    ar_waiting     = 0;
+    aw_waiting     = 0;
+    w_waiting      = 0;
+    aw_total       = 0;
+    w_total        = 0;
   endfunction
 
   function automatic bit outstanding();
@@ -181,6 +193,9 @@ module hpe_axi_memory #(
     read_total          = 0;
     write_total         = 0;
     early_error_entries = '0;
+    last_w_cycle        = 0;
+    overtaken_cycle     = 0;
+    overtakes           = 0;
     r_index             = 0;
     active_cycle        = 0;
     quiet_change_cycle  = -1;
@@ -279,6 +294,11 @@ module hpe_axi_memory #(
           read_error.delete(araddr[39:6]);
         end
         read.due = core_cycle + longint'(random_latency(read_latency_min, read_latency_max)) - 1;
+        read.held      = r_hold.exists(araddr[39:6]);
+        read.partner   = last_read_held;
+        read.overtaken = 0;
+        last_read_held = read.held;
+        r_hold.delete(araddr[39:6]);
         reads.push_back(read);
         read_total++;
       end
@@ -315,6 +335,7 @@ module hpe_axi_memory #(
       if (wvalid && wready) begin
         write_beats.push_back(wdata);
         w_total++;
+        last_w_cycle = core_cycle;
       end
 
       // B
@@ -364,12 +385,45 @@ module hpe_axi_memory #(
 
       // next R. Locals of a block in an always are static, so the list is
       // emptied here: left alone, it replayed stale reads as zero beats.
+      //
+      // The writer waits at the oldest slot that has no data. A held read
+      // keeps back the read issued after it too. Once W has been quiet for
+      // HOLD_QUIET cycles, that younger read goes first, so that its slot
+      // fills while the writer waits, and the held read follows HOLD_QUIET
+      // cycles later. With nothing issued after it, the held read goes after
+      // HOLD_LIMIT quiet cycles.
       if (!(rvalid && !rready)) begin
         int candidates[$];
+        int oldest_held;
+        int partner;
+        int released;
+        bit kept;
         candidates.delete();
+        oldest_held = -1;
+        partner     = -1;
+        released    = -1;
+        foreach (reads[index]) begin
+          if (reads[index].held && oldest_held < 0) begin
+            oldest_held = index;
+          end else if (reads[index].partner && oldest_held >= 0 && partner < 0) begin
+            partner = index;
+          end
+        end
+        if (oldest_held >= 0 && core_cycle > last_w_cycle + HOLD_QUIET) begin
+          if (reads[oldest_held].overtaken) begin
+            if (core_cycle > overtaken_cycle + HOLD_QUIET) begin
+              released = oldest_held;
+            end
+          end else if (partner >= 0) begin
+            released = partner;
+          end else if (core_cycle > last_w_cycle + HOLD_LIMIT) begin
+            released = oldest_held;
+          end
+        end
         rvalid <= 1'b0;
         foreach (reads[index]) begin
-          if (reads[index].due <= core_cycle) begin
+          kept = reads[index].held || (reads[index].partner && oldest_held >= 0 && index > oldest_held);
+          if (reads[index].due <= core_cycle && (!kept || index == released)) begin
             candidates.push_back(index);
             if (!random_order) begin
               break;
@@ -378,6 +432,11 @@ module hpe_axi_memory #(
         end
         if (candidates.size() != 0 && chance(r_valid_percent)) begin
           r_index = candidates[$urandom_range(candidates.size() - 1)];
+          if (r_index == released && released == partner) begin
+            reads[oldest_held].overtaken = 1;
+            overtaken_cycle              = core_cycle;
+            overtakes++;
+          end
           rvalid <= 1'b1;
           rdata  <= reads[r_index].data;
           rid    <= reads[r_index].id;

@@ -957,6 +957,54 @@ module hpe_tb;
     $display("split of 40 subpages at read latency 30 to 50: %0d cycles", core_cycle - start_cycle);
     finish_context(3, STATE_DONE);
     release_context(3);
+
+    held_read_sweep();
+  endtask
+
+  // One read a subpage on every mover is held until the writer has waited
+  // for it, and the read issued after it returns first, so the writer waits
+  // at that slot while a later slot of its ring fills. A lone context with no
+  // host traffic takes 16 slots of each mover's ring for every subpage, and
+  // the held line moves on by one every eight subpages, so 128 subpages hold
+  // each of the 128 slots once, whatever slot the ring starts from. Eight
+  // more keep a held read behind the last of them.
+  localparam int HELD_SWEEP    = 128;
+  localparam int HELD_SUBPAGES = HELD_SWEEP + 8;
+  localparam int HELD_BLOCKS   = HELD_SWEEP / MOVER_LINES;
+
+  task automatic held_read_sweep();
+    int overtakes [MOVERS];
+    memory_settings(2, 6, 1, 4, 100, 100, 0);
+    load_context(2, 1, fresh_host_base(), fresh_frame(), first_subpages(HELD_SUBPAGES));
+    for (int i = 0; i < HELD_SUBPAGES; i++) begin
+      for (int mover = 0; mover < MOVERS; mover++) begin
+        r_hold[{old_page(2, i), 6'(MOVER_LINES * mover + (i / HELD_BLOCKS) % MOVER_LINES)}] = 1;
+      end
+    end
+    g_memory[0].u_memory.overtakes = 0;
+    g_memory[1].u_memory.overtakes = 0;
+    g_memory[2].u_memory.overtakes = 0;
+    g_memory[3].u_memory.overtakes = 0;
+    write_irq_enable(8'h04);
+    start_context(2, 1);
+    wait_contexts(8'h04, 20000);
+    finish_context(2, STATE_DONE, 1);
+    release_context(2);
+    if (r_hold.size() != 0) begin
+      fail($sformatf("%0d held reads were never issued", r_hold.size()));
+    end
+
+    // the writer waited at every held slot while a younger one filled
+    overtakes[0] = g_memory[0].u_memory.overtakes;
+    overtakes[1] = g_memory[1].u_memory.overtakes;
+    overtakes[2] = g_memory[2].u_memory.overtakes;
+    overtakes[3] = g_memory[3].u_memory.overtakes;
+    for (int mover = 0; mover < MOVERS; mover++) begin
+      if (overtakes[mover] < HELD_SWEEP) begin
+        fail($sformatf("mover %0d waited at %0d held slots while a younger one filled, expected %0d", mover,
+                       overtakes[mover], HELD_SWEEP));
+      end
+    end
   endtask
 
   // ---------------------------------------------------------------------------

@@ -196,6 +196,7 @@ package hpe_tb_pkg;
   logic [1:0] read_error  [logic [33:0]];
   logic [1:0] write_error [logic [33:0]];
   bit         b_hold      [logic [33:0]];
+  bit         r_hold      [logic [33:0]];
 
   // ---------------------------------------------------------------------------
   // AHB-Lite commands, carried out in order by the master
