@@ -916,7 +916,11 @@ Run               Content
                   line checked, ``FIGURE collapse_cycles N`` printed (goal at
                   most 8,300), activity for power
 ``split``         split with about 40 cycles of read latency, R out of order,
-                  random ready backpressure
+                  random ready backpressure, then a split in which one read a
+                  subpage on every mover is held until W has been quiet for
+                  8 cycles and the read issued after it returns first, so the
+                  writer waits at every slot of its ring while a younger slot
+                  fills
 ``contexts``      all eight contexts, collapse and split mixed, with host
                   traffic
 ``host_traffic``  random host reads and writes into migrating subpages, writes
@@ -931,8 +935,11 @@ Run               Content
                   subpages on each mover under a full-rate copy
 ``errors``        SLVERR and DECERR on reads and write responses, ERROR commit
                   and steering, resume retrying OLD and ERROR subpages with
-                  CTX_STATUS.ERROR kept, and a collapse with one failing read
-                  in every read slot of every mover
+                  CTX_STATUS.ERROR kept, a collapse with one failing read
+                  in every read slot of every mover, and a collapse with one
+                  write error on the first line of a single mover, B in order
+                  so that 15 responses of the job follow it, reaching every
+                  entry of every mover
 ``resets``        each reset alone in mid-traffic and both together, at the
                   minimum lengths, from a random state, in each cycle of a
                   crossing, with an access in the first cycle after each reset,
