@@ -51,7 +51,7 @@ from R12 with the ECO stage of `c7e6e2a`, signed off from a checkout of
 that commit, and P24 to E12 from the commits named in run record section
 30 (E12 from a checkout of `c529f14` with the ECO stage of `9d900d5`). The
 bench, coverage and mutant figures of the
-top come from E9's sign-off run, its coverage and mutant figures from CI at `9db1751`. The last CI run from a clean clone passed 16 of 16 steps at `9db1751`; the later commits change only the records. Timing figures rest on the typical-only SRAM
+top come from E9's sign-off run, its coverage and mutant figures from CI at `eab482c`. The last CI run from a clean clone passed 16 of 16 steps at `eab482c`. Timing figures rest on the typical-only SRAM
 views, so they are estimates.
 
 | Target | Limit | Measured | Run |
@@ -72,8 +72,8 @@ views, so they are estimates.
 | Idle standard-cell power | at most 15% of copy power | mover 0.09% (7.85 mW copying); top 8.79% (4.06 mW idle, 46.15 mW copying) on E11 (E9: 7.52%) | `scripts/idle_power.py` on R4, E11, E9 |
 | Idle clock gates | closed after their closing delays | pass on both revisions' RTL | `make gate-idle-check` |
 | Static IR drop | 1.0% mover, 2.0% top | both levels pass sign-off's ir | R4, E9 |
-| Coverage | 90% of lines and branches | 99.7% lines, 99.0% branches | sign-off coverage in CI at `9db1751` |
-| Mutants | 26 of 30, 14 of 20 in control | top 27 of 30 (90%), control 20 of 20 on the RTL of `9db1751`: survivors the AHB-Lite slave's fabric-reset clear, as before, and two in the movers (a write-response error off a job's last line, bit 105 of `u_slots.filled`); mover 30 of 30 in both revisions with the mover bench | sign-off mutants in CI at `9db1751`, the mover's at `508339c` |
+| Coverage | 90% of lines and branches | 99.7% lines, 99.0% branches | sign-off coverage in CI at `eab482c` |
+| Mutants | 26 of 30, 14 of 20 in control | top 29 of 30 (96.7%), control 20 of 20 on the RTL of `9db1751` with the bench of `eab482c`: the one survivor is the AHB-Lite slave's fabric-reset clear, which no port sequence at the specified clocks can observe; mover 30 of 30 in both revisions with the mover bench | sign-off mutants in CI at `eab482c`, the mover's at `508339c` |
 | Final equals base with the enable off | proof | proved at both levels (equiv_induct and ABC dprove) | `scripts/equiv_final.sh` at `605a26c`, the top again at `b78d752` |
 
 The synthesized cell counts differ from the plan's estimates: the mover
@@ -261,11 +261,13 @@ Open, each with its reason in `signoff/pending` where sign-off judges it:
   tracker reads and other contexts, before and after `9febbe4`, because
   each bubble serves one user of a port; the bound of Interface
   Specification 6 holds for the AHB-Lite access.
-- The top bench leaves three mutants alive on the RTL of `9db1751`: the
-  fabric reset's clear of the AHB-Lite slave's held access, which reads no
-  cleared value at the specified clocks, and two in the movers that the
-  top bench does not reach (an error response on a write that is not the
-  job's last, and bit 105 of `u_slots.filled`); they want better tests.
+- The top bench leaves one mutant alive: the fabric reset's clear of the
+  AHB-Lite slave's held address and data. The core side reads them only when
+  it accepts a request, the request falls at the first fabric edge of the
+  reset and the clear lands two fabric edges later (5.0 ns), while the core's
+  synchronizer sees the request low within about 2 ns, so the cleared value
+  is never read at the specified clocks. It would show only with a core
+  clock slower than about 2.5 ns.
   The mover's `busy` mutant is killed by the mover bench, which sign-off
   does not count at a release.
 
