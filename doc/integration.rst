@@ -305,8 +305,15 @@ Model       Inputs without a check
 ``func``    ``scan_en`` and ``scan_in[0]`` to ``scan_in[15]`` (held at 0), and
             the hold of ``core_rst_n`` and ``fabric_rst_n``, whose assertion
             has no hold relation to a clock
-``shift``   ``scan_en``, ``core_rst_n`` and ``fabric_rst_n`` (held at 1)
+``shift``   ``core_rst_n`` and ``fabric_rst_n`` (held at 1)
 ==========  ==================================================================
+
+The shift models leave ``scan_en`` free. OpenSTA passes no clock edge
+through a clock gate whose test enable is held at 1, so with ``scan_en``
+held a model would have no check behind the gates, the movers' inputs and
+``scan_in[0]`` to ``scan_in[15]`` among them. With ``scan_en`` free the
+shift models time the capture paths as well as the shift paths, at the
+shift period, and check ``scan_en`` itself.
 
 The mover's models are written in the flow's own mode, which holds no input
 of the mover constant and times the paths of both modes, so one model of each
@@ -314,7 +321,6 @@ corner serves the top in either mode. The view step ends with
 ``scripts/view_check.py``, which stops the step when any loaded input of a
 model other than a clock lacks a setup and a hold check against its clock,
 unless the model's mode holds it constant and another mode checks it.
-``scan_en`` selects the mode, so neither mode checks it.
 
 Parasitics are extracted by OpenRCX, one corner in each session. The kit has
 one set of extraction rules, so the three SPEF files of a level hold the same

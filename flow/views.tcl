@@ -51,6 +51,14 @@ close $channel
 set ::clock_tree_built 1
 read_sdc $view_sdc
 
+# OpenSTA passes no clock edge through a clock gate whose test enable is held
+# at 1, so with scan_en held the shift views would lose every check behind the
+# gates, the movers' pins among them. Those views leave scan_en free and time
+# the capture paths as well, at the shift period.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+}
+
 # ------------------------------------------------------------------------------
 # Timing view
 # ------------------------------------------------------------------------------
