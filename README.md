@@ -15,22 +15,18 @@ adds zero-subpage handling as a patch in `eco/final/`.
 
 **The design is not signed off.** Both revisions of the mover partition
 pass their full sign-off runs (28 and 29 checks) after a rebuild from an
-empty build folder, signed off from a checkout of `f826b45` (the RTL of
-`9febbe4`); the mover RTL did not change, and their routing stage, run
-again on the script of `3f24fcb`, gave byte-identical databases. The top's latest full sign-off run is still
-E12's (the RTL of `ab66056`): SIGNOFF FAIL with 25 checks passed, setup
-open at -48.3 ps. Since then the RTL has changed at the ports and in the
-in-flight table (run record section 32): six defects found at the ports of
-`hpe` are repaired, each with a test that failed before, and a recopy round
-now starts whatever R4 marks in its cycle, which removes E12's failing
-classes from the job registers. The base top is being rebuilt on the RTL of
-`9febbe4`; its tree stage C36 reads +181.5 ps setup and -1.5 ps hold, and
-its global route G36, with the reductions of `3f24fcb` that took the
-detours of G35 away, -118.4 ps after repair, worst the single flop of R3's
-half bit, which `9febbe4` loaded with a second use in every gather port.
-`9db1751` gives each port a copy; no layout has been made on it. The final
-revision's top on `9febbe4` reads -25.5 ps (TNS -0.31 ns) and -2.1 ps hold
-after its global-route repair (G37), its best so far, and was not routed.
+empty build folder, signed off from the checkout of `eab482c`, whose RTL is
+that of `9db1751`. Both tops were laid out again from synthesis on the RTL
+of `9db1751`, which holds the repairs of the six port defects of run record
+section 32, with the flow of `3f24fcb` (run record section 34). Their
+global routes met within 24 ps (G38 base -23.9 ps, G39 final -23.1 ps, no
+overflow) and both routed clean (R16, R17). The base top's ECO round E13
+repaired R16 to +0.1 ps on its own wires and then routed every signal net
+again, which left -86.4 ps setup and 31 pins over the slew limit at SS; its
+sign-off run (from the checkout of `79df350`) reads the same slack. The
+final top's ECO round E14 was still routing when these figures were
+written. The top's timing views, with the shift models of `79df350`, pass
+`scripts/view_check.py` on E13.
 What is closed and what is open is listed below.
 
 ## Targets and measured results
@@ -49,7 +45,9 @@ constraints of `8586ed8`, the tree stage of `6dd344b` and the ECO stage of
 `0201c4a` with the flow of `5036a20` (run record section 28), and E11
 from R12 with the ECO stage of `c7e6e2a`, signed off from a checkout of
 that commit, and P24 to E12 from the commits named in run record section
-30 (E12 from a checkout of `c529f14` with the ECO stage of `9d900d5`). The
+30 (E12 from a checkout of `c529f14` with the ECO stage of `9d900d5`), and
+P31 to E13 from the RTL of `9db1751` with the flow of `3f24fcb` (run record
+section 34). The
 bench, coverage and mutant figures of the
 top come from E9's sign-off run, its coverage and mutant figures from CI at `eab482c`. The last CI run from a clean clone passed 16 of 16 steps at `eab482c`. Timing figures rest on the typical-only SRAM
 views, so they are estimates.
@@ -57,7 +55,7 @@ views, so they are estimates.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, mover | 1.0 ns at SS, every mode and corner | base setup +9.6 ps, hold +6.8 ps; final +2.9 ps, +9.4 ps | R4, R6 sign-off slack |
-| Core clock, top | 1.0 ns at SS | E12 (RTL of `ab66056`, flow of `c529f14` and `9d900d5`): -48.3 ps setup (TNS -2.35 ns), +7.5 ps hold on its own extraction, not yet judged by sign-off; E11 (the base top on the RTL of `0201c4a` after the ECO round of `c7e6e2a`): setup -69.5 ps at SS (75 endpoints, TNS -1.30 ns), hold +3.4 ps at FF through the movers' Liberty views, -8.4 ps at FF flat; E10 -54.6 ps and -2.6 ps | E12 ECO extraction; E11 sign-off slack, `scripts/flat_sta.py` on E11; E10 sign-off slack |
+| Core clock, top | 1.0 ns at SS | E13 (base, RTL of `9db1751`, flow of `3f24fcb`): -86.4 ps setup at SS (54 endpoints, 1.21 ns in all), hold passes; G38 -23.9 ps and G39 (final) -23.1 ps after the global-route repair; E12 (RTL of `ab66056`) -48.3 ps | E13 sign-off slack; G38, G39 route stage |
 | Collapse of one 2 MiB frame, zero-wait memory | at most 8,300 cycles | 8,228 cycles | bench workload on E9 |
 | Host request latency | 5 cycles | 5 cycles, checked on every request | bench latency |
 | Host bubbles under migrating traffic | at most 1 in 32 cycles | at least 32 cycles apart in the copy and in the walk (walk: 47 in 1,500 cycles) | bench latency |
@@ -195,15 +193,14 @@ Closed:
   at 617,588 um and -84.3 ps.
 
 Open, each with its reason in `signoff/pending` where sign-off judges it:
-- Top timing closure. The base top on the RTL of `9febbe4` is being
-  rebuilt (C36: +181.5 ps setup, -1.5 ps hold at its tree stage; G36:
-  -118.4 ps, TNS -2.82 ns, after its global-route repair, worst R3's half
-  bit, for which `9db1751` has a copy in each gather port, not yet laid
-  out); its routed figures and its sign-off run are in the run record as
-  far as they went. The last full sign-off run of the top is E12's (the RTL of
-  `ab66056`): -48.3 ps setup (TNS -2.35 ns), every failing class but one
-  from `r4_valid` through the in-flight table's marks into the job
-  registers, the class that `e1f29bd` removes.
+- Top timing closure. The base top on the RTL of `9db1751` (E13) misses
+  setup by 86.4 ps at SS and has 31 pins over the slew limit, both from its
+  ECO round's new route of every signal net after a repair that had met on
+  R16's wires (run record section 34); `scan_in[20]` lost its port buffer
+  after the tree stage. E13's sign-off run passes lock, size, placement,
+  structure, design, grid, equiv, parasitics, crossings and corners; slack
+  is open and electrical fails. The next ECO round must route only the nets
+  that its repair touches. The own scripts were not run on E13.
 - The project's own scripts on E11: level targets, scan shift through
   all 21 chains and idle power (8.79% of copy power) pass, and so do the
   reset check, the idle gate check and the release proof; flat timing
@@ -242,8 +239,11 @@ Open, each with its reason in `signoff/pending` where sign-off judges it:
   `job_valid`. On `9febbe4` it reads +169.8 ps and +7.1 ps at its tree
   stage (C37) and -25.5 ps (TNS -0.31 ns) and -2.1 ps hold after its
   global-route repair (G37), worst `allocate_context` into `job_src`; it
-  was stopped when detailed routing began. It has no ECO round, GDS or
-  sign-off run.
+  was stopped when detailed routing began. On `9db1751` it reads -1.6 ps
+  and +8.1 ps at its tree stage (C39) and -23.1 ps (TNS -0.05 ns) and
+  +2.4 ps hold after its global-route repair (G39), routed clean (R17) at
+  -39.7 ps and +1.8 ps on its extraction; its ECO round E14 and its
+  sign-off run had not ended when these figures were written.
 - The formal proof found that the mover's `outstanding` counters have no
   reset, so a write response sent by the fabric after a reset could
   complete a job that was never issued. Item 6 of the design review makes
