@@ -23,7 +23,8 @@ global routes met within 24 ps (G38 base -23.9 ps, G39 final -23.1 ps, no
 overflow) and both routed clean (R16, R17). The base top's ECO round E13
 repaired R16 to +0.1 ps on its own wires and then routed every signal net
 again, which left -86.4 ps setup and 31 pins over the slew limit at SS; its
-sign-off run (from the checkout of `79df350`) reads the same slack. The
+sign-off run (from the checkout of `79df350`) reads the same slack and
+passes 27 checks. The
 final top's ECO round E14 was still routing when these figures were
 written. The top's timing views, with the shift models of `79df350`, pass
 `scripts/view_check.py` on E13.
@@ -197,10 +198,13 @@ Open, each with its reason in `signoff/pending` where sign-off judges it:
   setup by 86.4 ps at SS and has 31 pins over the slew limit, both from its
   ECO round's new route of every signal net after a repair that had met on
   R16's wires (run record section 34); `scan_in[20]` lost its port buffer
-  after the tree stage. E13's sign-off run passes lock, size, placement,
-  structure, design, grid, equiv, parasitics, crossings and corners; slack
-  is open and electrical fails. The next ECO round must route only the nets
-  that its repair touches. The own scripts were not run on E13.
+  after the tree stage. E13's sign-off run: SIGNOFF FAIL, 27 checks passed
+  (drc, lvs, clocks, ir and the bench among them), electrical failed, slack
+  and record open. Own scripts on E13: level targets and scan shift pass;
+  flat timing fails (setup -86.40 ps at SS, hold -7.34 ps at FF inside
+  mover 1), and the skew across both levels is 113.7 ps at SS (at most
+  100). The next ECO round must route only the nets that its repair
+  touches.
 - The project's own scripts on E11: level targets, scan shift through
   all 21 chains and idle power (8.79% of copy power) pass, and so do the
   reset check, the idle gate check and the release proof; flat timing
