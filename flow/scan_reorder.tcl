@@ -316,7 +316,10 @@ foreach index [lsort -integer $indices] {
     error "scan_reorder: chain $index has [llength $order] flops after the reorder, [llength $flops] before"
   }
 
-  # Scan inputs onto their new predecessors
+  # Scan inputs onto their new predecessors. The new first flop takes the
+  # net of the old first one, which is the bare port buffer's output where
+  # the port has one, not the port's own net.
+  set head_net [[[lindex $flops 0] findITerm SI] getNet]
   set predecessor [dict create]
   set previous port
   foreach flop $flops {
@@ -331,7 +334,7 @@ foreach index [lsort -integer $indices] {
       set old_net [$scan_input getNet]
       $scan_input disconnect
       if {$previous eq "port"} {
-        $scan_input connect $in_net
+        $scan_input connect $head_net
       } else {
         $scan_input connect [[$previous findITerm QN] getNet]
       }
