@@ -25,9 +25,15 @@ repaired R16 to +0.1 ps on its own wires and then routed every signal net
 again, which left -86.4 ps setup and 31 pins over the slew limit at SS; its
 sign-off run (from the checkout of `79df350`) reads the same slack and
 passes 27 checks. The
-final top's ECO round E14 was still routing when these figures were
-written. The top's timing views, with the shift models of `79df350`, pass
-`scripts/view_check.py` on E13.
+final top's ECO round E14 was ended by the kernel's OOM killer while E13's
+sign-off ran beside it, so the final top was signed off on its routed
+database R17 (-39.7 ps setup, 30 pins over the slew limit, before any ECO
+repair): SIGNOFF FAIL with 28 checks passed (frozen outline, pins and
+pin order of the base, drc, lvs, clocks and the bench among them), slack,
+electrical and record failed. The top's timing views, with the shift
+models of `79df350`, pass `scripts/view_check.py` on E13. Both tops' scan
+input `scan_in[20]` lost its port buffer in the tree stage's scan reorder,
+which `b997d74` mends; no tree stage has run with it yet.
 What is closed and what is open is listed below.
 
 ## Targets and measured results
@@ -67,8 +73,8 @@ views, so they are estimates.
 | Channels between movers | at most 12 um | 10.8 um | P8 floorplan |
 | Outline, top / mover | at most 78,000 / 7,600 um2, about 3.5:1 | 499.0 x 155.2 um, 77,464 um2, 3.21:1 / 116.2 x 65.1 um, 7,561.7 um2 | P8 floorplan, R4 |
 | Port buffers | one at each port that switches | 4,556 AXI4 port buffers in the strip, one under each pin (floorplan check); every other port buffered by the tree stage, sign-off's port_buffers passes | P8, E9 |
-| Core clock skew across the hierarchy | at most 100 ps | across both levels 136.4 ps at SS, 102.4 ps at TT, 85.8 ps at FF on E11 (E9: 138.1, 112.0 and 99.5 ps), the earliest register `cleared_read` 74 ps ahead of its tree balance; sign-off's clocks check (clock pin slew, the top's registers, port skew) passes on E11 | `scripts/flat_sta.py` on E11 and E9; sign-off clocks on E11 |
-| Idle standard-cell power | at most 15% of copy power | mover 0.09% (7.85 mW copying); top 8.79% (4.06 mW idle, 46.15 mW copying) on E11 (E9: 7.52%) | `scripts/idle_power.py` on R4, E11, E9 |
+| Core clock skew across the hierarchy | at most 100 ps | across both levels 113.7 ps at SS, 91.3 ps at TT, 81.0 ps at FF on E13; 136.4, 102.4 and 85.8 ps on E11; sign-off's clocks check (clock pin slew, the top's registers, port skew) passes on E13 and R17 | `scripts/flat_sta.py` on E13 and E11; sign-off clocks on E13 and R17 |
+| Idle standard-cell power | at most 15% of copy power | mover 0.09% (7.85 mW copying); top 8.87% (4.19 mW idle, 47.23 mW copying) on E13 (E11: 8.79%) | `scripts/idle_power.py` on R4, E13, E11 |
 | Idle clock gates | closed after their closing delays | pass on both revisions' RTL | `make gate-idle-check` |
 | Static IR drop | 1.0% mover, 2.0% top | both levels pass sign-off's ir | R4, E9 |
 | Coverage | 90% of lines and branches | 99.7% lines, 99.0% branches | sign-off coverage in CI at `eab482c` |
@@ -200,7 +206,8 @@ Open, each with its reason in `signoff/pending` where sign-off judges it:
   R16's wires (run record section 34); `scan_in[20]` lost its port buffer
   after the tree stage. E13's sign-off run: SIGNOFF FAIL, 27 checks passed
   (drc, lvs, clocks, ir and the bench among them), electrical failed, slack
-  and record open. Own scripts on E13: level targets and scan shift pass;
+  and record open. Own scripts on E13: level targets, scan shift and idle
+  power (8.87% of copy power) pass;
   flat timing fails (setup -86.40 ps at SS, hold -7.34 ps at FF inside
   mover 1), and the skew across both levels is 113.7 ps at SS (at most
   100). The next ECO round must route only the nets that its repair
@@ -246,8 +253,9 @@ Open, each with its reason in `signoff/pending` where sign-off judges it:
   was stopped when detailed routing began. On `9db1751` it reads -1.6 ps
   and +8.1 ps at its tree stage (C39) and -23.1 ps (TNS -0.05 ns) and
   +2.4 ps hold after its global-route repair (G39), routed clean (R17) at
-  -39.7 ps and +1.8 ps on its extraction; its ECO round E14 and its
-  sign-off run had not ended when these figures were written.
+  -39.7 ps and +1.8 ps on its extraction. Its ECO round E14 was killed
+  twice by the OOM killer beside sign-off runs; R17's own sign-off run fails
+  slack (-39.7 ps) and electrical (30 slew pins, `scan_in[20]`).
 - The formal proof found that the mover's `outstanding` counters have no
   reset, so a write response sent by the fabric after a reset could
   complete a job that was never issued. Item 6 of the design review makes
