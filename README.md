@@ -31,7 +31,7 @@ database R17 (-39.7 ps setup, 30 pins over the slew limit, before any ECO
 repair): SIGNOFF FAIL with 28 checks passed (frozen outline, pins and
 pin order of the base, drc, lvs, clocks and the bench among them), slack,
 electrical and record failed. The top's timing views, with the shift
-models of `79df350`, pass `scripts/view_check.py` on E13. Both tops' scan
+models of `79df350`, pass `scripts/view_check.py` on E13 and on R17. Both tops' scan
 input `scan_in[20]` lost its port buffer in the tree stage's scan reorder,
 which `b997d74` mends; no tree stage has run with it yet.
 What is closed and what is open is listed below.
