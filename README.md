@@ -56,7 +56,7 @@ that commit, and P24 to E12 from the commits named in run record section
 P31 to E13 from the RTL of `9db1751` with the flow of `3f24fcb` (run record
 section 34). The
 bench, coverage and mutant figures of the
-top come from E9's sign-off run, its coverage and mutant figures from CI at `eab482c`. The last CI run from a clean clone passed 16 of 16 steps at `eab482c`. Timing figures rest on the typical-only SRAM
+top come from E9's sign-off run, its coverage and mutant figures from CI at `eab482c`. The last CI run from a clean clone passed 16 of 16 steps at `2c17897`; the later commit changes only the records. Timing figures rest on the typical-only SRAM
 views, so they are estimates.
 
 | Target | Limit | Measured | Run |
