@@ -901,12 +901,11 @@ every forwarded request goes, the AXI4 rules at every mover port, and the data
 of every line at the end. In every run, each mover must take its read slots in
 ring order, and a write beat must carry a version of its own line (the
 original data, a host write to it, or zero where the old line was zero at the
-fresh START). While a collapse context whose fresh START saw ZERO_EN at 1 is
-not IDLE, a read may skip the 16 slots of each zero job issued since the
-previous read. Every AHB-Lite access must end within 30 fabric cycles of its
-address phase, and two host bubbles must be at least 32 core cycles apart,
-where a bubble is a short run of host_req_ready low under a request, away from
-a stall of host_fwd_ready and a core reset.
+fresh START). A read may skip the 16 slots of each zero job issued since its
+mover's previous read. Every AHB-Lite access must end within 30 fabric cycles
+of its address phase, and two host bubbles must be at least 32 core cycles
+apart, where a bubble is a short run of host_req_ready low under a request,
+away from a stall of host_fwd_ready and a core reset.
 
 The runs are listed below with what each one covers.
 
