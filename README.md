@@ -273,6 +273,14 @@ Open, each with its reason in `signoff/pending` where sign-off judges it:
   tracker reads and other contexts, before and after `9febbe4`, because
   each bubble serves one user of a port; the bound of Interface
   Specification 6 holds for the AHB-Lite access.
+- The bench's read ring check is narrower than Specification 8.2: it lets
+  a read skip whole zero jobs of 16 slots only while the bench's own
+  zero-enable flag is set. In the final revision the zero test keeps that
+  flag set from before their first START until after the last read of
+  its last collapse, so no test as written reads past a skip with the
+  flag clear; a sequence that clears the flag after a zero context's
+  release and then runs another collapse would be reported as a fault
+  that the design does not have.
 - The top bench leaves one mutant alive: the fabric reset's clear of the
   AHB-Lite slave's held address and data. The core side reads them only when
   it accepts a request, the request falls at the first fabric edge of the
