@@ -276,7 +276,7 @@ Open, each with its reason in `signoff/pending` where sign-off judges it:
 - The bench's read ring check is narrower than Specification 8.2: it lets
   a read skip whole zero jobs of 16 slots only while the bench's own
   zero-enable flag is set. In the final revision the zero test keeps that
-  flag set from before their first START until after the last read of
+  flag set from before its first START until after the last read of
   its last collapse, so no test as written reads past a skip with the
   flag clear; a sequence that clears the flag after a zero context's
   release and then runs another collapse would be reported as a fault
